@@ -141,7 +141,7 @@ def main():
     args = parser.parse_args()
 
     kit = os.path.abspath(args.kit)
-    out = os.path.abspath(args.out)
+    out = os.path.realpath(args.out)
     lef_dir = os.path.join(kit, "lef")
     lib_dir = os.path.join(kit, "lib", "NLDM")
     os.makedirs(out, exist_ok=True)
