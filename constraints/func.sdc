@@ -1,0 +1,39 @@
+set constraints_dir [file dirname [info script]]
+
+# clocks
+create_clock -name clk -period 952 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan held off, so that chains and reset bypasses are not timed as functional paths
+set_case_analysis 0 [get_ports scan_en]
+# synchronizers in use, so that resets reach the logic only through them
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $constraints_dir environment.sdc]
+
+# interfaces
+source [file join $constraints_dir core_ports.sdc]
+source [file join $constraints_dir l2_ports.sdc]
+source [file join $constraints_dir apb_ports.sdc]
+
+# scan ports
+# the chain ends keep the core ports' budget here, because the wires from the scan ports
+# to the first and last flops of each chain are there in every mode
+set scan_clock [at_mean_arrival clk]
+set_input_delay {*}$scan_clock -max 380 [get_ports scan_in]
+set_input_delay {*}$scan_clock -min 0 [get_ports scan_in]
+set_output_delay {*}$scan_clock -max 380 [get_ports scan_out]
+set_output_delay {*}$scan_clock -min 0 [get_ports scan_out]
+
+# clk and pclk crossings
+# clk and pclk are asynchronous. Every crossing is a two-flop synchronizer or data held
+# stable under a request/acknowledge handshake, so only the wire delay matters: it is
+# bounded to one clk period, and hold does not apply.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+source [file join $constraints_dir resets.sdc]
