@@ -1,0 +1,825 @@
+========================
+PAGOSA-L1D specification
+========================
+
+PAGOSA-L1D is a 64 KB, four-way set-associative, write-back and
+write-allocate level-one data cache for one 64-bit real-time core. Lines are
+64 bytes, there are 256 sets, and addresses are physical and 40 bits wide.
+Two load/store pipes share one set per cycle, so two accesses complete in a
+cycle when they fall in the same set and in different 16-byte quarters. A
+flop-based halt-tag array is read in the same cycle as the address add and
+decides which tag and data macros are enabled, so a way whose low tag bits
+differ from the address is never read. The block is one level on ASAP7,
+routed on M2 to M7, and runs at 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C.
+
+The ports, registers and everything visible at them are specified in the
+PAGOSA-L1D interface document. This document describes how the block
+works, its memories, clocks and test structures, its floorplan and power
+grid, and the budgets from which its sizes are derived. Every figure that
+rests on an estimate or on the typical-only SRAM model is marked as an
+estimate. Measured figures name the run that produced them.
+
+Organization
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - capacity
+     - 64 KB, 4 ways of 16 KB
+   * - line
+     - 64 bytes, four 16-byte quarters
+   * - sets
+     - 256
+   * - address
+     - 40-bit physical, no translation
+   * - write policy
+     - write-back, write-allocate
+   * - replacement
+     - tree pseudo-LRU over the enabled ways
+   * - throughput
+     - two accesses a cycle when same set and different quarters
+   * - load hit latency
+     - 5 cycles from request to return
+   * - store buffer
+     - 16 quarters, one drain a cycle
+   * - misses
+     - 8 miss entries, hit under miss
+   * - tag protection
+     - SEC-DED over the 26-bit tag
+   * - size parameter
+     - ``HALT_BITS``, halt bits a way, planned 6, accepted 2 to 8
+
+The address is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - field
+     - bits
+     - use
+   * - byte in quarter
+     - [3:0]
+     - alignment
+   * - quarter
+     - [5:4]
+     - data macro of the way
+   * - set
+     - [13:6]
+     - macro address, halt-array row
+   * - tag
+     - [39:14]
+     - 26 bits, stored with SEC-DED check bits
+   * - halt bits
+     - [14+HALT_BITS-1:14]
+     - the low tag bits held in the halt array
+
+The halt bits select which ways are read. With random tags a way that does
+not hold the line passes the halt compare with a probability of
+2\ :sup:`-HALT_BITS`, so a lookup enables on average 1 + 3 x 2\ :sup:`-6`
+= 1.05 tag and data macro sets at 6 bits, and 1.75 at 2 bits. This is the
+power saving that the array buys, and the reason its size is a parameter.
+
+Pipeline
+========
+
+A request is captured in cycle 0 and passes five stages. A load that hits
+without bank conflict is on its return port in cycle 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - stage
+     - cycle
+     - work
+   * - R
+     - 0
+     - The request ports are captured in the request queue. The 380 ps input budget leaves about 540 ps, which is too little for the address add.
+   * - A
+     - 1
+     - Each pipe adds base and sign-extended offset. The halt array is read with the set index as it forms, by a sum-addressed row decode that works on base and offset directly and does not wait for the carry. Each way's halt bits are compared, ANDed with the entry's valid bit and with the way-enable mask. The pairing of the two requests is checked, and the macros are arbitrated between the pipes, the store drain, the refill write, tag writes and the sweep. The result is registered in one enable, address and write-enable flop set for each of the 20 macros, placed beside the halt array.
+   * - M
+     - 2
+     - The macro inputs travel from the enable flops to the macros and are captured at the end of the cycle. The request tag is encoded to its 32-bit codeword, and a first match is made against the store buffer and the miss entries.
+   * - T
+     - 3
+     - The macros deliver their words. Each pipe compares its codeword with every enabled way of the one tag read, the syndrome of each enabled tag word is checked, and the way is selected inside each quarter group.
+   * - W
+     - 4
+     - The quarter and doubleword are selected, aligned and sign-extended, with forwarding from the store buffer and from older stores still in T and W. The final match is made against the miss entries and the store buffer as they stand in this cycle and against the other pipe's request. Hit, miss, join or replay is decided. Stores enter the store buffer, misses take or join a miss entry, and the return registers are loaded.
+
+Stage A is the single-cycle path that the requirements fix, and it is
+never split. Every timing fix for it is made inside the cycle (decode style,
+threshold voltage, placement of the array next to the enable flops). The
+full cycle M is left for the wires from the enable flops to the macros.
+
+Request order and replay
+------------------------
+
+Requests are in program order. A request accepted at an earlier edge is
+older, and of two accepted together the one on port 0 is older. Every
+accepted request enters one in-order request queue of 16 entries and stays
+there until it leaves stage W. In each cycle the two oldest waiting requests
+enter stage A, the older in pipe 0. They proceed together only when they
+share a set and use different quarters. Otherwise the younger stays in the
+queue, and nothing younger passes it.
+
+A request that is blocked in W is replayed from the queue with every
+younger request in flight, in order. It is blocked when it needs a miss
+entry and none is free, when no way of its set can be chosen as a victim,
+and when it finds an uncorrectable tag error. The ready outputs are
+registered, equal, and high only when the queue can take two more requests
+after every request already accepted, so an accepted request always has a
+place.
+
+Both pipes compare against the same tag read, each with its own codeword.
+Every allocation, of a miss entry or a store-buffer entry, is decided in W
+against the tables as they stand in that cycle and against the other pipe's
+W request. Two requests for one line therefore never take two miss
+entries, and one quarter never has two store-buffer entries.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 10 48
+
+   * - memory
+     - structure
+     - count
+     - organization
+   * - tag banks
+     - ``fakeram7_256x34``, 8.93 x 42 um
+     - 4
+     - one a way, one 34-bit word a set
+   * - data banks
+     - ``fakeram_256x128``, 16.72 x 84 um
+     - 16
+     - way *w* quarter *q*, 16 bytes of every line
+   * - halt-tag array
+     - flops, 2 read ports, 1 fill port
+     - 1
+     - 256 sets x 4 ways x (``HALT_BITS`` + valid)
+   * - pseudo-LRU
+     - flops
+     - 1
+     - 256 x 3 bits
+
+Both macros have one port, no write mask and no reset. Read data is valid
+in the cycle after the enable and is unknown when the macro was not
+enabled, so an unenabled read is never used. Their Liberty is one typical
+view with a clock-to-output delay of 218 ps and a setup and hold time of
+50 ps, so every timing figure that rests on it is an estimate, and sign-off
+derates it by 10%. Each macro sits behind its own wrapper module. The data
+macros are ``u_data_w{W}_q{Q}`` and the tag macros ``u_tag_w{W}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - tag word bits
+     - field
+     - content
+   * - [25:0]
+     - tag
+     - address[39:14]
+   * - [31:26]
+     - check
+     - Hamming(31,26) check bits and an overall parity bit
+   * - [32]
+     - valid
+     - written with the halt valid bit, also needed for a hit
+   * - [33]
+     - dirty
+     - the line holds a store not yet written back
+
+Only the 32-bit codeword {check, tag} is protected. The code places check
+bits 0 to 4 at Hamming positions 1, 2, 4, 8 and 16 and the tag bits in the
+remaining positions in ascending order. Check bit 5 is the even parity over
+all 31 positions. A zero tag encodes to zero.
+
+The halt array's valid bits are the lookup's valid. They are reset, so a
+way is never enabled before it is filled, and no sweep is needed after a
+reset. Because the macros are not reset, the tag word's valid and dirty
+bits survive a reset of the ``clk`` domain. A tag word is therefore trusted
+only while the halt valid bit of its entry is set. The halt array is
+written through one clock gate per set, opened only when that set is
+written.
+
+The pseudo-LRU state of a set is a three-bit tree. Bit 0 chooses the
+half, bit 1 the way within ways 0 and 1, and bit 2 the way within ways 2 and
+3. Hits and fills make their way most recently used. A victim is chosen
+among the ways that are enabled for allocation, not reserved by a miss
+entry and without a queued dirty-bit write.
+
+Loads
+=====
+
+A load reads, in the enabled ways of its set, the data macro of its
+quarter and the tag macro. In T each quarter group keeps the word of the
+way that hit. In W the pipe takes the quarter, selects the doubleword and
+bytes, and zero- or sign-extends them to 64 bits. Data from the store
+buffer and from older stores still in T and W replaces the bytes they hold.
+A load never takes data from a younger store.
+
+Stores and the store buffer
+===========================
+
+A store passes the pipeline like a load and reads its quarter. On a hit it
+enters the store buffer in W with the whole 16-byte quarter, merged with its
+own bytes and with the bytes of older stores still in T and W. A drain is
+therefore one full-quarter write with no read. A later store to a quarter
+that is already held merges into that entry. The store returns to the core
+when it enters the buffer.
+
+An entry is reserved when a store enters stage A, because a buffer found
+full in W would leave an accepted store with nowhere to go. A store that
+finds no free entry waits in the queue with everything younger. The
+reservation is used by the store's write in W, whether it merges or opens
+an entry, and is released when the store is replayed or misses.
+
+The buffer holds 16 quarters and drains one entry a cycle into a quarter
+that neither pipe uses in that cycle. The drain rate is the requirements',
+so two accesses a cycle are sustained by loads, by stores that merge, and
+by mixes that open at most one new entry a cycle. A stream of stores that
+each open an entry runs at one store a cycle.
+
+A drained entry stays visible for matching and merging until every access
+that entered stage A up to its drain cycle has left W. A drain accepted in
+cycle *t* writes the macro at the end of cycle *t* + 1, and the entry is
+freed at the end of cycle *t* + 3. Without this a load that read the macro
+before the write would find no entry in W and return old data. A store
+that merges into a drained entry makes it pending again, and it drains once
+more.
+
+The dirty bit lives in the tag word, so the first store to a clean line
+queues one tag write. A queued tag write waits at most 8 cycles for an idle
+tag macro and then takes one cycle that the pipes give up. A line with a
+queued dirty-bit write is never chosen as a victim.
+
+Misses, refill and write-back
+=============================
+
+A miss takes one of 8 miss entries in W, or joins the entry that already
+holds its line. Every later request to that line, load or store, joins the
+entry's waiting list in order, so nothing younger is applied before an
+older request on the line. The entry number is the id of its L2 read.
+
+Victim sequence
+---------------
+
+The entry chooses a victim way by pseudo-LRU and reserves it. The same
+sequence serves every line that leaves the cache, whether it is a victim or
+is swept:
+
+#. The victim's tag word is read, because its way may not have been read by
+   the lookup, and the halt valid bit of the entry is saved.
+#. The line is invalidated at once (halt valid and tag valid cleared).
+#. The entry waits until every access that looked the line up earlier has
+   left W.
+#. The store-buffer entries of the line are drained.
+#. A queued dirty-bit write for the line is folded into its dirty state and
+   cancelled.
+#. The line counts as dirty only if the saved halt valid bit was set and
+   its dirty state is set.
+#. A dirty line is read, all four quarter macros in one cycle, into the
+   write-back buffer, and its write command is queued.
+
+The write-back buffer holds two lines. Beats go out on ``l2_wb`` after
+their command has transferred, quarter 0 to 3, lines in command order.
+
+The L2 processes commands in the order of ``l2_req``. A miss whose line is
+the victim of any miss entry, from that victim's invalidation until its
+write command has been sent or it has been found clean, holds its read
+command until after that write command. Without this the L2 would return
+the line from before the write-back.
+
+Refill
+------
+
+Refill beats are collected in one line buffer. When the line is complete it
+is written, with its tag word and halt bits, in a cycle that both pipes give
+up: all four data macros of the victim way, its tag macro and the halt
+array's fill port. The tag word is written valid and clean. The waiting
+requests then re-enter stage A in order, ahead of new ones, and the stores
+among them are applied like any store hit. The entry is released only
+after its tag and halt writes are visible to every stage and its waiting
+list has been replayed, so an access that looked up the set before the fill
+still finds the entry in W and joins it.
+
+Tag errors
+==========
+
+The tag compare takes a stored codeword as a hit when it differs from the
+encoded request tag in at most one bit, and the way's valid bits are set.
+Codewords of different tags differ in at least four bits, so a word with
+one error still hits its own tag and no other, and a word with two errors
+hits nothing. A single-bit error therefore neither changes a result nor
+delays a load. It is logged, and the corrected word is written back by a
+queued tag write.
+
+An uncorrectable error found in W invalidates the entry, is logged with the
+data-lost flag when the line held a store not yet written back, sets
+``err`` on each access whose own halt compare enabled the way, and replays
+those accesses. The store-buffer entries of that set and way are dropped in
+the same cycle. Their line address can no longer be found from the corrupt
+tag, so a later victim sequence could not drain them, and they would
+otherwise drain into the next line filled into the way. Errors found in a
+victim or sweep tag read are logged in the same way. A double error there
+means the line cannot be written back, and its data is lost.
+
+Data banks carry no check bits.
+
+Every tag read that finds an error gives one event, which records the set,
+the ways with an error, whether any was uncorrectable and whether data was
+lost. Events cross to ``pclk`` as described under Clock-domain crossings.
+
+Way-enable mask and sweep
+=========================
+
+The way-enable mask turns ways off for allocation and lookup. It follows
+the selective-ways scheme, in which the ways that a working set does not
+need are disabled, as summarized in *Resizable Caches in an SMT GALS
+Processor*, section 6 (Related Work). The same paper resizes its L1 data
+cache by ways (section 2.1), and *Reconfigurable Cache for a Multithreaded
+Processor*, section 2.2, chooses the number of ways of a data cache for each
+program. Here software sets the mask through the WAY_ENABLE register, and
+the cache keeps its contents correct across every change.
+
+A new mask applies in two parts. Ways that it turns on join lookup and
+allocation at once. Ways that it turns off leave allocation at once and are
+then swept, and they leave lookup only when the sweep ends. During a change
+the lookup mask is therefore the old mask ORed with the new one. Were the
+new ways left out of lookup, a miss allocated in them could never find its
+own line.
+
+The sweep first waits for every miss entry whose victim lies in a
+turned-off way. It then takes every line of those ways, set by set,
+through the victim sequence: invalidate, wait for earlier lookups, drain,
+resolve the dirty state, write back. Each of its tag and data accesses
+waits at most 8 cycles for an idle macro and then takes one cycle that the
+pipes give up, so the sweep ends under any traffic. When it ends the
+``clk`` domain takes the new mask for lookup and acknowledges it. A write of
+0 to the mask leaves way 0 on.
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 0.952 ns
+     - pipes, memories, store buffer, miss entries, L2 channels, the ``clk`` side of both crossings
+   * - ``pclk``
+     - 10 ns
+     - APB registers and the ``pclk`` side of both crossings, asynchronous to ``clk``
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer of their own domain. Only those synchronizers use
+asynchronous flops. Every other flop has a synchronous reset or none, since
+the scan flops have no asynchronous reset. In ``scan_mode`` the
+synchronizers are bypassed.
+
+Each ready and valid output is the AND of its flop with the synchronized
+reset of its domain, so that it falls as the reset asserts and no port
+completes a transfer at the edge where its logic enters reset. That path
+starts at an asynchronous assertion and is bounded by ``set_max_delay``.
+
+Reset of one domain
+-------------------
+
+A reset of one domain clears that domain's state and leaves the other
+running. After ``rst_n`` alone the cache is empty, accesses in flight are
+dropped, and the lookup mask is 1111 until the ``pclk`` side sends the
+written mask again. The core's request side and the L2's channel state are
+reset with ``rst_n``, because neither side can finish a transfer that the
+other has forgotten. After ``presetn`` alone the registers return to their
+reset values, and the mask 1111 is sent to ``clk`` and applied like a
+write.
+
+Clock-domain crossings
+----------------------
+
+The mask crosses from ``pclk`` to ``clk`` by a request and acknowledge
+toggle pair, the mask being held stable in ``pclk`` until acknowledged.
+``clk`` acknowledges when it has applied the mask, after the sweep. A write
+while a change is in flight is sent after the acknowledge.
+
+Error events cross the other way. ``clk`` holds one event until an
+acknowledge toggle returns from ``pclk``, and counts the events that arrive
+meanwhile. The count goes with the next delivery and is added to
+ERR_MISSED. A count left after an acknowledge is sent alone.
+
+Either reset takes both sides of both handshakes to idle at once. A side
+leaves idle only when its own reset has ended and it has seen, through a
+synchronizer, that the other side's has too, so both sides are clear before
+either starts a transfer. The ``clk`` side then sends a held event again,
+and the ``pclk`` side sends its current mask. After ``presetn`` alone the
+log was cleared, so a resent event is seen once.
+
+Every crossing path is bounded by ``set_max_delay`` of one ``clk`` period
+with ``set_false_path -hold``. ``scan_mode`` and ``scan_en`` are static in
+each mode.
+
+Scan and clock gating
+---------------------
+
+Every flop is replaced by a scan flop. There are 8 chains, balanced within
+10% and stitched by location after global placement, and no chain ends on
+the first stage of a synchronizer. The ``pclk`` flops sit at the head of
+one chain behind a lockup latch. Both clocks shift at 10 ns.
+
+Clock gates are kit ``ICGx1_ASAP7_75t_L`` cells behind a wrapper, with the
+test enable tied to ``scan_en``. They gate the halt array by set, each
+store-buffer and miss entry, and idle pipeline stages.
+
+The ``clk`` tree comes in from the west edge. The macro clock pins hang on
+their own subtree about 50 ps ahead of the registers. The early clock
+covers the macros' 50 ps hold time on their inputs without hold buffers and
+gives that time to stage T. Its offset is checked at every corner, because
+an early clock that turns late would break stage T.
+
+Timing budgets
+==============
+
+The budgets below are estimates from the SS Liberty and the typical macro
+model, to be replaced by placed and routed timing.
+
+Stage A
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - stage A at SS, ps
+     - LVT
+     - SLVT on decode, read and compare
+   * - clock to output (scan flop)
+     - 71
+     - 71
+   * - sum-addressed row decode
+     - 238
+     -
+   * - select fan-out
+     - 58
+     -
+   * - 256-to-1 AND-OR read
+     - 199
+     -
+   * - wire across the array
+     - 40
+     - 40
+   * - halt compare, valid and mask
+     - 105
+     -
+   * - enable combine with arbitration
+     - 83
+     -
+   * - logic above in SLVT
+     -
+     - about 495
+   * - setup
+     - 29
+     - 29
+   * - uncertainty 30 and OCV 5%
+     - 75
+     - 65
+   * - total
+     - 898
+     - about 700
+   * - margin in 952
+     - 54
+     - about 250
+
+In LVT the margin is 54 ps, under 6% of the period and too little for
+placed wire, so stage A closes only with SLVT on its decode, read trees and
+compare. That is about 11,000 cells, 13% of 84,000, within the 32% SLVT
+allowance.
+
+Stage T
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - stage T at SS, ps
+     - LVT
+     - SLVT on compare and broadcast
+   * - macro clock to output, 218 with the 10% derate
+     - 240
+     - 240
+   * - wire to the compare
+     - 20
+     - 20
+   * - one-bit-tolerant compare over 32 bits
+     - 298
+     - about 215
+   * - hit broadcast to the quarter groups
+     - 200
+     - about 145
+   * - way select
+     - 85
+     - 85
+   * - setup
+     - 29
+     - 29
+   * - uncertainty and OCV
+     - 75
+     - 70
+   * - total
+     - 947
+     - about 805
+   * - margin in 952, without the early macro clock
+     - 5
+     - about 145
+
+The SLVT figures scale the LVT ones by 0.72, the ratio that the stage A
+estimate gives. The 50 ps early macro clock comes on top of the margins
+above.
+
+Stage M and the ports
+---------------------
+
+Stage M launches from the enable flops and ends at the macro inputs, 50 ps
+early. It has 952 - 50 (early clock) - 71 (clock to output) - 55 (macro
+setup with derate) - 75 (uncertainty and OCV) = 701 ps for the wire. The
+farthest macro pin lies about 250 um from the enable flops, which takes
+about 150 ps buffered (estimate), so stage M has about 550 ps of margin.
+
+The core ports have 380 ps of input and output delay, which leaves 952 -
+380 - 29 - 30 = 513 ps from an input pin to its register and 952 - 380 -
+71 - 30 = 471 ps from a register to an output pin. The L2 ports have 475
+ps, which leaves 418 ps and 376 ps. Every input is captured by a flop and
+every output driven by one, so these paths are pin wires and buffers.
+
+Cell budget
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - unit
+     - cells at 6 bits (estimate)
+     - flops (estimate)
+   * - halt-tag array, read trees, decoders, write gating
+     - 19,000
+     - 7,168
+   * - store buffer, 16 quarters with addresses
+     - 12,000
+     - 2,900
+   * - data select, alignment, forwarding, both pipes
+     - 9,000
+     - 600
+   * - miss entries and waiting lists, write-back and refill buffers, pseudo-LRU, L2 channels
+     - 12,000
+     - 3,300
+   * - request queue, address units, arbitration, macro enables
+     - 10,000
+     - 2,400
+   * - tag check, APB, synchronizers, sweep
+     - 7,000
+     - 300
+   * - total
+     - 69,000
+     - 16,700
+
+The halt array holds 256 x 4 x (``HALT_BITS`` + 1) flops: 3,072 at 2
+bits, 7,168 at 6 and 9,216 at 8. Its read trees cost about 0.67 cells a bit
+and port, so the array is about 2.5 cells a bit. The structure gives about
+69,000 cells at 6 bits, 75,000 at 8 and 60,000 at 2 (9,000 for the array),
+a cut of about 14% at 2 bits rather than a third. The requirements plan
+about 84,000 cells. The first synthesis counts the cells at 2, 6 and 8
+bits, ``HALT_BITS`` is then set within 2 to 8 nearest 84,000, and if the
+count is still off, the planned size is corrected here. No logic is added
+to reach a size.
+
+With about 16,700 flops the 8 scan chains hold about 2,100 flops each, and
+one scan load takes about 21 us at 10 ns (estimate).
+
+Floorplan
+=========
+
+Die size
+--------
+
+Utilization counts standard cells, taps and macros over the core area, as
+the flow reports it, and starts at 66% on the scan-inserted netlist before
+timing repair. The macros take 16 x 16.72 x 84 + 4 x 8.93 x 42 = 23,972
+um\ :sup:`2`. With 13,000 um\ :sup:`2` of cells (estimate, to be replaced by
+the first synthesis) the core area is (13,000 + 23,972) / 0.66 = 56,018
+um\ :sup:`2`. At 1.25 to 1 this gives a core of 264.6 um by 211.7 um. Each
+further 1,000 um\ :sup:`2` of cells widens the core by about 3.6 um.
+
+Arrangement
+-----------
+
+.. code-block:: text
+
+                                 north
+   +--------+-----------------------------------------------+-------+
+   |        | Q0: w0 w1 | w2 w3   | tag 0 | Q1: w0 w1 | w2 w3 |       |
+   | west   |                     | tag 1 |                   | east  |
+   | strip  +----------------- middle band -------------------+ strip |
+   |        | Q2: w0 w1 | w2 w3   | tag 2 | Q3: w0 w1 | w2 w3 |       |
+   |        |                     | tag 3 |                   |       |
+   +--------+-----------------------------------------------+-------+
+                          south: APB, scan
+
+The floorplan follows the data flow from the core on the west to the L2 on
+the east.
+
+West strip, 45 um
+   Request queue, both address units, the halt array with the macro
+   enable flops at its east side, the load return registers and
+   alignment. The halt array is the centre of stage A, so it sits between
+   the core pins and the macro field.
+
+Macro field
+   Four quarter groups of four data macros, quarters 0 and 1 in the north
+   row and 2 and 3 in the south row. The data macros stand (84 um tall) in
+   face-to-face pairs that share one pin channel. North-row macros are R0
+   and MY, south-row macros MX and R180, so that the read-data pins in the
+   lower 37 um of an R0 macro face the middle band. Two tag macros stand
+   one above the other between the quarter groups of each row.
+
+Middle band
+   Tag compare at the centre, the way select and write-data registers
+   under each quarter group, the store buffer, and the west-east buses:
+   four 128-bit quarter buses to the load pipes, the refill and the
+   write-back buses.
+
+East strip, 30 um
+   Miss entries, write-back and refill buffers, pseudo-LRU and the L2
+   channel registers.
+
+The macro rows reach the north and south core edges, so the APB registers,
+synchronizers and scan ports sit at the south ends of the strips, and the
+south pins lie within the strips' spans.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - um
+     - source
+   * - core height
+     - 211.7
+     - estimate
+   * - two macro rows
+     - 168.0
+     - macro
+   * - halos facing the band, 2 x 1
+     - 2.0
+     -
+   * - middle band
+     - 41.7
+     - estimate
+   * - core width
+     - 264.6
+     - estimate
+   * - west and east strips
+     - 75.0
+     -
+   * - eight data macros in a row
+     - 133.8
+     - macro
+   * - tag column
+     - 8.9
+     - macro
+   * - halos, 1 um on the outer sides of four pairs and the tag column
+     - 10.0
+     -
+   * - four pair channels and the tag channel
+     - 36.9
+     - estimate
+   * - each channel
+     - 7.4
+     - estimate
+
+The channels come out at 7.4 um against the 8 um planned. The pair
+channels shrink before the strips do, and a larger cell area widens them
+again.
+
+The estimated cell area fills the regions unevenly. The west strip (9,500
+um\ :sup:`2`) holds the halt array and the request queue, about 6,000
+um\ :sup:`2`, or 63%. The middle band (8,000 um\ :sup:`2`) holds about 3,400
+um\ :sup:`2`, or 42%, and the east strip (6,400 um\ :sup:`2`) about 2,000
+um\ :sup:`2`, or 32%. These are estimates from the cell budget. The west
+strip is the tightest, and the east strip is the one that can give width.
+
+The macros block M1 to M4. The middle band offers about 870 horizontal M4
+tracks and 460 M6 tracks after the straps to the roughly 900 wires of the
+west-east buses, and the buses also run on M6 over the macro rows, where
+each row offers about 920 M6 tracks after the straps. Vertical routes
+leave the pin channels on M5 and M7 over the macros.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - edge
+     - pins
+     - ports
+   * - west
+     - 410
+     - ``core_*``, ``clk``, ``rst_n``
+   * - east
+     - 303
+     - ``l2_*``
+   * - south
+     - 101
+     - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
+
+Side-edge pins use horizontal layers (M4, M6) and south pins vertical
+layers (M5, M7). The 410 west pins need one in every 0.52 um of the 211.7
+um edge, against 4,400 M4 tracks on it. The south pins lie in the 75 um of
+the strips' spans, against about 1,560 M5 tracks.
+
+Power grid and IR drop
+======================
+
+M1 and M2 carry the follow-pin rails. M6 carries horizontal straps and M7
+vertical straps, with stacked vias from M7 to the rails and to the macros'
+M4 supply pins. The straps take 30% of each layer's tracks, 15% a rail,
+which is the most the requirements allow, because a lighter grid does not
+meet 3%. Supply pins are on M7.
+
+Each rail is fed on its M7 straps at points 50 um apart in both directions,
+starting at the die edges. They model the chip's bumps over the block and
+are sign-off's power sources. Over the 264.6 by 211.7 um core this gives
+six columns and five rows, 30 points a rail. The drop limit is 3% of the
+supply a rail, 18.9 mV at 0.63 V and 21 mV at 0.7 V. It is this level's
+share, and the chip's grid above the feed points has its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - load (estimate)
+     - 0.63 V
+     - 0.7 V
+   * - 16 data macros at 2.5 mW
+     - 40 mW
+     - 40 mW
+   * - 4 tag macros at 1.0 mW
+     - 4 mW
+     - 4 mW
+   * - cells at 1.05 GHz
+     - 24 mW
+     - 30 mW
+   * - total
+     - 68 mW
+     - 74 mW
+   * - current a rail
+     - 108 mA
+     - 106 mA
+
+The cell figure assumes about 8,000 flops clocked in every cycle (the halt
+array is gated), the clock tree, and 10% activity on the logic. Sign-off
+charges every macro as enabled in every cycle, so the drop it reports is an
+upper bound, and the cell power comes from the workload run's activity.
+
+An interior feed point serves a 50 by 50 um square, about 4.7 mA. The straps
+at 15% density with the kit's M6 and M7 resistance (about 0.4 ohm a square)
+make a mesh of about 2.6 ohm a square. Treating each square as a disk of
+28 um radius fed at its centre, the drop to its edge is J R\ :sub:`s`
+/ 2 x (a\ :sup:`2` ln(a/r\ :sub:`0`) - a\ :sup:`2`/2) = 1.9
+uA/um\ :sup:`2` x 2.6 / 2 x 2,800 um\ :sup:`2` = 7 mV, with a 0.5 um feed.
+Over the data macros the current density is about 1.35 times the average,
+giving about 9 mV. The via stacks and rails add under 1 mV. The estimate is
+therefore about 10 mV, or 1.5% at 0.7 V, against 21 mV, and leaves about
+half the limit for current crowding at the feed points, which this
+estimate does not model. A coarser estimate of the same grid gave 2.3% to
+2.8%. Sign-off's IR check on the routed layout gives the figure.
+
+Verification
+============
+
+The testbench is written from the interface document and a reference
+model and checks every return against the model. Two Murphi models check
+the protocol before the miss, store-buffer and replay logic is written: the
+L1-to-L2 messages, and the pipeline cycle by cycle with its request queue,
+miss entries, store buffer and valid state, and only the stalls and
+bypasses stated here. The planned testbench runs are listed with the
+findings they cover in the design review. None has been run yet.
