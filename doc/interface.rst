@@ -291,14 +291,19 @@ at the port registers. Every input, the clocks included, is driven by a
      - ``pclk``
      - 5 ns
      - 5 ns
-   * - ``scan_in``, ``scan_out`` (shift mode)
-     - both, 10 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - ``clk``
+     - 380 ps
+     - 380 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - ``clk``, 10 ns
      - 5 ns
      - 5 ns
 
-``rst_n`` and ``presetn`` are asynchronous and reach only the reset
-synchronizers. ``scan_mode`` and ``scan_en`` are constant in each mode (0 in
-``func``, 1 in ``shift``).
+The APB budgets hold in both modes. ``rst_n`` and ``presetn`` are
+asynchronous, have no input delay and reach only the reset synchronizers,
+bounded to one ``clk`` period. ``scan_mode`` and ``scan_en`` are constant
+in each mode (0 in ``func``, 1 in ``shift``).
 
 Core requests
 =============
