@@ -502,9 +502,9 @@ In ``clk`` a new mask applies in two parts. Ways that it turns on are used
 for lookup and allocation at once. Ways that it turns off are no longer
 chosen for allocation at once, and are then swept. The sweep writes back
 every line of those ways that holds a store made since its fill,
-invalidates every line, and ends. Until it ends, lookups still use the turned-off ways. When it ends,
-the ``clk`` domain acknowledges, STATUS[3:0] takes the new mask and
-STATUS[4] clears. A mask that only turns ways on is acknowledged without a
+invalidates every line, and ends. Until it ends, lookups still use the
+turned-off ways. When it ends, the ``clk`` domain acknowledges, STATUS[3:0]
+takes the new mask and STATUS[4] clears. A mask that only turns ways on is acknowledged without a
 sweep. The sweep proceeds under any traffic, because each of its steps waits
 at most 8 cycles for a macro and then takes one cycle that the pipes give
 up.
@@ -514,8 +514,8 @@ change has been acknowledged. The last mask written is always applied, and
 masks written in between may be skipped. Software that needs every change
 applied waits for STATUS[4] to clear between writes.
 
-There is no way to turn way 0 off, so the mask cannot be used to write back
-the whole cache.
+The mask never has every way off. Writing back the whole cache therefore
+takes two changes, for example 0001 and then 1110.
 
 Error log
 ---------
@@ -639,9 +639,10 @@ cache sends no write command for a line that has not been stored to since
 the reset.
 
 The ``clk`` domain's mask starts at 1111. The ``pclk`` domain sees the reset
-through a synchronized indication, sets STATUS[4] and sends WAY_ENABLE
-again once the reset has ended. The ``clk`` domain applies it as a normal
-change. WAY_ENABLE and ERR_LOG are kept.
+through a synchronized indication, and STATUS reads 1111 in [3:0] and 1 in
+[4] until WAY_ENABLE, sent again once the reset has ended, is acknowledged.
+The ``clk`` domain applies it as a normal change. WAY_ENABLE and ERR_LOG
+are kept.
 
 Reset of the ``pclk`` domain
 ----------------------------
@@ -657,7 +658,8 @@ the first ``pclk`` cycle after the synchronized reset is released.
 Crossings after either reset
 ----------------------------
 
-When either reset ends, both sides of the mask and error handshakes return
-to idle. The side that kept its state then starts again: the ``clk`` side
-resends a held event, and the ``pclk`` side sends its current mask. No
+Either reset takes both sides of the mask and error handshakes to idle, and
+they leave idle together after the reset has ended in both domains' view.
+The side that kept its state then starts again: the ``clk`` side resends a
+held event, and the ``pclk`` side sends its current mask. No
 event is invented or repeated, and no mask change is lost.
