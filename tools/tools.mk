@@ -1,0 +1,15 @@
+# synthesis: gatesyn runs a Tcl script, reading its settings from the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# layout, timing and sign-off views: laypnr runs an OpenROAD Tcl script
+LAYOUT = laypnr -no_init -no_splash -threads 8 -exit
+LAYOUT_LOG = -log
+
+# simulation: poppy compiles and runs in four states
+SIMULATE = poppy sim
+VERILATE = poppy verilate
+
+# equivalence: eqcheck against the RTL, scan outputs taken off both sides
+EQUIVALENCE = tools/equiv.sh
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
