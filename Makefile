@@ -1,0 +1,86 @@
+TOP := pagosa_l1d
+BUILD ?= build
+HALT_BITS ?= 6
+PYTHON ?= python3
+
+KIT := $(BUILD)/kit
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all kit synth synth-timing equiv versions FORCE
+all: synth
+
+# content_stamp: the stamp $@ is rewritten only when the hash of the files $(1)
+# or the settings $(2) changes, so a stage reruns on content and not on dates
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# technology
+$(KIT)/inputs.sha256: FORCE
+	$(call content_stamp,flow/tech_setup.py,FLOW_HOME=$(FLOW_HOME))
+
+$(KIT)/kit.tcl: $(KIT)/inputs.sha256
+	$(PYTHON) flow/tech_setup.py --out $(KIT) > $(KIT)/tech_setup.log
+
+kit: $(KIT)/kit.tcl
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha256: $(KIT)/kit.tcl FORCE
+	$(call content_stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl $(KIT)/kit.tcl,HALT_BITS=$(HALT_BITS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	KIT=$(KIT) HALT_BITS=$(HALT_BITS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/count_cells.py $@ --liberty $(KIT)/lib/*_SS_*.lib $(KIT)/lib/fakeram*.lib \
+	    --json $(SYNTH_DIR)/cells.json --max-slvt-share 0.32 > $(SYNTH_DIR)/cells.txt \
+	    || { cat $(SYNTH_DIR)/cells.txt; exit 1; }
+	cat $(SYNTH_DIR)/cells.txt
+
+synth: $(SYNTH_NETLIST)
+
+# timing of the synthesized netlist at the slow corner, ideal clocks and no wires
+$(SYNTH_DIR)/timing.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) flow/synth_timing.tcl $(CONSTRAINTS))
+
+$(SYNTH_DIR)/timing.rpt: $(SYNTH_DIR)/timing.sha256
+	KIT=$(KIT) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) REPORT=$@ $(LAYOUT) flow/synth_timing.tcl > $(SYNTH_DIR)/timing.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/timing.log; exit 1; }
+
+synth-timing: $(SYNTH_DIR)/timing.rpt
+
+# layout stages set LAST_NETLIST to the netlist of their last stage
+-include flow/layout.mk
+LAST_NETLIST ?= $(SYNTH_NETLIST)
+
+# equivalence of the last netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/inputs.sha256: $(LAST_NETLIST) FORCE
+	$(call content_stamp,$(LAST_NETLIST) $(RTL) tools/equiv.sh tools/drop_ports.py,HALT_BITS=$(HALT_BITS))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	KIT=$(KIT) HALT_BITS=$(HALT_BITS) RTL="$(RTL)" STAGES=$(SYNTH_DIR)/stages \
+	    $(EQUIVALENCE) $(LAST_NETLIST) $(EQUIV_DIR)/run > $(EQUIV_DIR)/equiv.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	cp $< $@
+
+equiv: $(EQUIV_DIR)/passed
+
+versions:
+	@$(TOOL_VERSIONS)
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
