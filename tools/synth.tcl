@@ -13,7 +13,7 @@ read_lef -tech {*}$kit_tech_lef
 read_lef -library {*}$kit_cell_lefs {*}$kit_macro_lefs
 
 # cells kept out
-# the layout swaps every flop for its scan twin (DFFHQN to SDFH), so flops without one are barred;
+# the layout swaps every flop for SDFH, so DFFHQN is the only plain flop left to map to;
 # the smallest sizes are barred as in the kit's own flow, because their pins crowd the tracks
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFLQN* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
