@@ -528,6 +528,11 @@ whether an uncorrectable way held data not yet written back (data lost). A
 single-bit error is logged with [16] at 0. It changes no result, and the
 tag is written back corrected.
 
+One injected error can give several events, one for each tag read of the
+word before it is corrected or cleared, because replayed and later accesses
+read it again. A testbench can therefore check the count of events only as
+at least one for each error.
+
 The ``clk`` domain holds one event until the ``pclk`` domain acknowledges
 it. Events found meanwhile are counted, not logged. A delivered event
 replaces ERR_LOG and adds its count to ERR_MISSED. When no event is in
@@ -597,7 +602,7 @@ is still the one given under Result of loads, and only timing varies.
    * - all eight miss entries busy
      - A new miss and every younger request are replayed until an entry is free. Order is kept.
    * - every enabled way of a set reserved by a miss or waiting for a dirty-bit write
-     - A miss in that set is replayed until a way is free.
+     - A miss in that set takes a miss entry and waits until a way can be chosen. Requests to other lines go on.
    * - both pipes find the same tag error
      - One event is logged. Each access that enabled the way returns ``err`` if the error is uncorrectable.
    * - WAY_ENABLE write during a sweep

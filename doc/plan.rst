@@ -84,6 +84,40 @@ not hold the line passes the halt compare with a probability of
 = 1.05 tag and data macro sets at 6 bits, and 1.75 at 2 bits. This is the
 power saving that the array buys, and the reason its size is a parameter.
 
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - module
+     - work
+   * - ``pagosa_l1d``
+     - top level: reset synchronizers, macros, units, and the reset gates on the ready and valid outputs
+   * - ``request_queue``
+     - the 16 requests in age order, issue into stage A, registered ready
+   * - ``stage_a``
+     - address units, halt array reads, pairing, way enables, macro arbitration, the 20 macro flop sets, quarter write-data registers, maintenance slots
+   * - ``tag_lookup``
+     - tag encode in M, compare for each pipe and way, SEC-DED check of each way, way select for each quarter in T
+   * - ``stage_w``
+     - hit, miss, join or replay, store-buffer writes, dirty-bit requests, error events, return registers
+   * - ``miss_unit``
+     - the 8 miss entries, victim engine, read holds, L2 command register, refill slot request
+   * - ``dirty_queue``
+     - four queued tag writes (dirty bits and single-bit corrections)
+   * - ``way_sweep``
+     - lookup and allocation masks, turn-off sweep, acknowledge to the mask crossing
+   * - ``store_buffer``, ``writeback_buffer``, ``refill_buffer``
+     - the 16 quarters, the two write-back lines, the refill line
+   * - ``halt_array``, ``plru``
+     - halt bits and valid bits, pseudo-LRU state
+   * - ``apb_regs``, ``mask_crossing``, ``event_crossing``, ``link_reset``
+     - registers and the two crossings with their reset control
+   * - ``sram_data``, ``sram_tag``, ``clock_gate``, ``reset_sync``, ``sync_bit``
+     - wrappers of the macros, the clock gate cell and the synchronizers
+
 Pipeline
 ========
 
@@ -123,19 +157,39 @@ Request order and replay
 
 Requests are in program order. A request accepted at an earlier edge is
 older, and of two accepted together the one on port 0 is older. Every
-accepted request enters one in-order request queue of 16 entries and stays
-there until it leaves stage W. In each cycle the two oldest waiting requests
-enter stage A, the older in pipe 0. They proceed together only when they
-share a set and use different quarters. Otherwise the younger stays in the
-queue, and nothing younger passes it.
+accepted request takes an entry of the 16-entry request queue
+(``request_queue``) in arrival order and keeps it until it leaves stage W.
+An entry waits, is in flight between A and W, or is parked on a miss entry.
+The ready outputs are registered and equal, and are high when at least two
+entries are free after the cycle's transfers, so an accepted request always
+has a place. The ready flop resets to 1 and is gated by the synchronized
+reset.
 
-A request that is blocked in W is replayed from the queue with every
-younger request in flight, in order. It is blocked when it needs a miss
-entry and none is free, when no way of its set can be chosen as a victim,
-and when it finds an uncorrectable tag error. The ready outputs are
-registered, equal, and high only when the queue can take two more requests
-after every request already accepted, so an accepted request always has a
-place.
+In each cycle the two oldest waiting entries are loaded into the stage A
+registers, the older in pipe 0. When no older entry waits, a request
+arriving in R is loaded straight from the ports, which gives the five-cycle
+load. In stage A the pair proceeds only when both sets are equal and the
+quarters differ. Otherwise pipe 1 is cancelled in A and loaded into pipe 0
+for the next cycle, ahead of every waiting entry, so nothing younger passes
+it. No stage ever holds. A request moves from A to W in consecutive cycles
+or is squashed.
+
+Issue is suppressed for a cycle when a maintenance slot is granted, during
+a replay, and when a store would exceed the store buffer's free count.
+
+Replay
+------
+
+A request is blocked in W when it needs a miss entry and none is free, when
+it misses on a line whose fill is still settling, when it needs a dirty-bit
+write and the dirty-bit queue is full, and when it finds an uncorrectable
+tag error. A blocked request does nothing in W, and a blocked pipe 0 also
+blocks pipe 1 of the same cycle. The block is registered. In the next
+cycle the W stage is squashed, every request in flight returns to waiting,
+the contents of A, M and T are dropped and nothing issues. The blocked
+request is then the oldest waiting entry and re-enters A three cycles after
+its W. Registering the block costs one cycle and keeps it off the issue
+path.
 
 Both pipes compare against the same tag read, each with its own codeword.
 Every allocation, of a miss entry or a store-buffer entry, is decided in W
@@ -216,7 +270,8 @@ The pseudo-LRU state of a set is a three-bit tree. Bit 0 chooses the
 half, bit 1 the way within ways 0 and 1, and bit 2 the way within ways 2 and
 3. Hits and fills make their way most recently used. A victim is chosen
 among the ways that are enabled for allocation, not reserved by a miss
-entry and without a queued dirty-bit write.
+entry and without a queued dirty-bit write, an empty way first and
+otherwise by pseudo-LRU.
 
 Loads
 =====
@@ -259,59 +314,155 @@ that merges into a drained entry makes it pending again, and it drains once
 more.
 
 The dirty bit lives in the tag word, so the first store to a clean line
-queues one tag write. A queued tag write waits at most 8 cycles for an idle
-tag macro and then takes one cycle that the pipes give up. A line with a
-queued dirty-bit write is never chosen as a victim.
+queues one tag write in the four-entry dirty-bit queue (``dirty_queue``),
+unless a queued or recent write for that line already sets it. Entries for
+one line merge. A queued write issues when neither pipe enables its tag
+macro and no slot uses it, and after 8 cycles of waiting it takes a forced
+maintenance slot. A line with a queued dirty-bit write is never chosen as a
+victim. A store that finds the queue full is replayed.
 
 Misses, refill and write-back
 =============================
 
-A miss takes one of 8 miss entries in W, or joins the entry that already
-holds its line. Every later request to that line, load or store, joins the
-entry's waiting list in order, so nothing younger is applied before an
-older request on the line. The entry number is the id of its L2 read.
+A miss takes one of 8 miss entries (``miss_unit``) in W, or joins the
+entry that already holds its line. When both pipes miss on one new line,
+pipe 1 joins the entry that pipe 0 takes. Joined and allocating requests
+park in the request queue bound to the entry, so the waiting list is the
+set of parked entries, already in age order, and nothing younger is
+applied before an older request on the line. The entry number is the id of
+its L2 read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - state
+     - meaning
+   * - free
+     -
+   * - need victim
+     - allocated for line X, waiting for the victim engine
+   * - victim held
+     - way reserved, the read command may be sent
+   * - victim done
+     - victim sequence past its last slot, the refill may be written
+   * - settle
+     - fill written, three cycles for lookups that entered A before it
+   * - bound
+     - waits until no queue entry is bound to it
 
 Victim sequence
 ---------------
 
-The entry chooses a victim way by pseudo-LRU and reserves it. The same
-sequence serves every line that leaves the cache, whether it is a victim or
-is swept:
+One victim engine runs one job at a time: the clean-up after an
+uncorrectable tag error first, then miss victims and sweep lines in turn.
+The same sequence serves every line that leaves the cache. For a victim in
+set *s* and way *v*, with slot 1 in cycle V:
 
-#. The victim's tag word is read, because its way may not have been read by
-   the lookup, and the halt valid bit of the entry is saved.
-#. The line is invalidated at once (halt valid and tag valid cleared).
-#. The entry waits until every access that looked the line up earlier has
-   left W.
-#. The store-buffer entries of the line are drained.
-#. A queued dirty-bit write for the line is folded into its dirty state and
-   cancelled.
-#. The line counts as dirty only if the saved halt valid bit was set and
-   its dirty state is set.
-#. A dirty line is read, all four quarter macros in one cycle, into the
-   write-back buffer, and its write command is queued.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - step
+     - cycle
+     - work
+   * - pick
+     - before V
+     - Way chosen among the allowed ways and reserved. A sweep line whose halt valid bit is 0 is skipped at once.
+   * - slot 1
+     - V
+     - Tag word read, because the way may not have been read by the lookup. Halt valid cleared, its value before the edge saved.
+   * - wait
+     - V+1, V+2
+     - The tag word arrives in T, giving the corrected tag, the victim line address, valid, dirty and any error event.
+   * - fold
+     - V+3
+     - Every earlier lookup has left W. Queued dirty-bit writes for the line are cancelled and folded into its dirty state.
+   * - flush
+     - from V+3
+     - The store-buffer entries of set *s* and way *v* are drained, with bubbles requested so that each drain finds its quarter free.
+   * - slot 3
+     - after the flush
+     - Tag word cleared. A dirty line is read, all four quarter macros in one cycle, when a write-back slot is free.
+   * - push
+     - slot 3 + 2
+     - Line pushed into the write-back buffer and its write command queued.
+
+The line counts as dirty only if its saved halt valid bit, its tag valid
+bit and its dirty state (the tag dirty bit or a folded write) are set and
+its tag word is not uncorrectable. The halt valid condition matters because
+the macros keep their words through a reset. From the pick to the end of
+the job the dirty-bit queue issues no write for the line, so no dirty bit
+can land between the tag read and the fold.
 
 The write-back buffer holds two lines. Beats go out on ``l2_wb`` after
-their command has transferred, quarter 0 to 3, lines in command order.
+their command has transferred, quarter 0 to 3, lines in command order. The
+one command register sends write commands ahead of reads, and the reads of
+ready entries in turn.
 
-The L2 processes commands in the order of ``l2_req``. A miss whose line is
-the victim of any miss entry, from that victim's invalidation until its
-write command has been sent or it has been found clean, holds its read
-command until after that write command. Without this the L2 would return
-the line from before the write-back.
+Read order
+----------
+
+The L2 processes commands in the order of ``l2_req``, so a read of line X
+must not overtake a write of X. An entry sends its read command only when:
+
+- its own victim has been chosen, so that a refill never waits in the line
+  buffer for a victim that needs another fill,
+- the victim engine is not between a tag read and the arrival of that tag,
+  when the victim address is still unknown,
+- the engine's current victim line is not X, unless it has been found
+  clean or pushed into the write-back buffer,
+- the write-back buffer holds no write command for X that has not yet been
+  sent.
+
+Without these rules a miss to a line being evicted would read the L2 copy
+from before the write-back.
 
 Refill
 ------
 
-Refill beats are collected in one line buffer. When the line is complete it
-is written, with its tag word and halt bits, in a cycle that both pipes give
-up: all four data macros of the victim way, its tag macro and the halt
-array's fill port. The tag word is written valid and clean. The waiting
-requests then re-enter stage A in order, ahead of new ones, and the stores
-among them are applied like any store hit. The entry is released only
-after its tag and halt writes are visible to every stage and its waiting
-list has been replayed, so an access that looked up the set before the fill
-still finds the entry in W and joins it.
+Refill beats are collected in one line buffer. When the line is complete
+and its entry is victim done, a refill slot is requested. The grant, at the
+end of cycle F-1, returns the entry's parked requests to waiting. In slot
+cycle F the four data macros of the victim way, its tag macro (valid, clean,
+with the codeword) and the halt entry are written, and the pseudo-LRU state
+is touched. Lookups entering A from F+1 see the line, and the parked
+requests, now the oldest waiting entries, issue from F+1 in order. The
+stores among them are applied like any store hit.
+
+The entry then settles for three cycles. An access that looked up the set
+before the fill misses in W, finds the entry settling and is replayed, and
+it hits on its second pass. The entry is freed once no queue entry is bound
+to it.
+
+Maintenance slots
+-----------------
+
+A maintenance slot is a cycle in A without a request, granted a cycle
+ahead so that issue can be suppressed. Slots go to the refill first, then
+to the victim engine (slot 1, slot 3 and flush bubbles), then to a forced
+dirty-bit write. The refill and slot 3 use the data macros and the quarter
+write-data registers, so no drain is granted in those slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 26 14 24
+
+   * - macro
+     - pipes
+     - drain
+     - dirty-bit queue
+     - slot
+   * - data (*w*, *q*)
+     - read when a pipe's quarter is *q* and its halt compare matches *w*
+     - write, when *q* is no pipe's quarter in A (from the quarter add, not the halt compare)
+     -
+     - refill write, slot 3 read
+   * - tag *w*
+     - read when either pipe's halt compare matches *w*
+     -
+     - write when neither pipe enables *w* and no slot uses it
+     - refill write, slot 1 read, slot 3 write
 
 Tag errors
 ==========
@@ -321,24 +472,30 @@ encoded request tag in at most one bit, and the way's valid bits are set.
 Codewords of different tags differ in at least four bits, so a word with
 one error still hits its own tag and no other, and a word with two errors
 hits nothing. A single-bit error therefore neither changes a result nor
-delays a load. It is logged, and the corrected word is written back by a
-queued tag write.
+delays a load. It is logged, and the corrected word, with the dirty bit
+as read, is written back through the dirty-bit queue. When the queue is
+full the correction is dropped, and the next lookup finds the error again.
 
-An uncorrectable error found in W invalidates the entry, is logged with the
-data-lost flag when the line held a store not yet written back, sets
-``err`` on each access whose own halt compare enabled the way, and replays
-those accesses. The store-buffer entries of that set and way are dropped in
-the same cycle. Their line address can no longer be found from the corrupt
-tag, so a later victim sequence could not drain them, and they would
-otherwise drain into the next line filled into the way. Errors found in a
-victim or sweep tag read are logged in the same way. A double error there
-means the line cannot be written back, and its data is lost.
+An uncorrectable error found in W clears the halt valid bit of the entry at
+once and queues a clean-up job, which takes the line through the victim
+sequence without a write-back: fold, flush, tag word cleared. The event
+carries the data-lost flag when the tag dirty bit or a queued dirty-bit
+write was set. Each access whose own halt compare enabled the way gets
+``err`` and is replayed. If a clean-up job is already waiting, the access
+is replayed with ``err`` and nothing else happens, and its next pass finds
+the error again. The line's store-buffer entries are found by set and way,
+because its address cannot be read from the corrupt tag. They are drained
+into the invalid line before the way can be filled again, and their stores
+are lost. Errors found in a victim or sweep tag read send their own event.
+A double error there means the line cannot be written back, and its data is
+lost.
 
 Data banks carry no check bits.
 
 Every tag read that finds an error gives one event, which records the set,
 the ways with an error, whether any was uncorrectable and whether data was
-lost. Events cross to ``pclk`` as described under Clock-domain crossings.
+lost. One error can therefore give several events, one for each lookup
+that reads the word before it is corrected or cleared. Events cross to ``pclk`` as described under Clock-domain crossings.
 
 Way-enable mask and sweep
 =========================
