@@ -315,7 +315,7 @@ because the cache keeps nothing from it.
 
 The ready outputs are registered and equal. Ready is high in a cycle only if
 the request queue has room for two more requests after every request
-accepted at earlier edges, so the core never needs to look at more than the
+accepted at earlier edges. The core never needs to look at more than the
 ready of the cycle. Ready may fall in any cycle, and the core must not
 assume a queue depth.
 
@@ -334,7 +334,7 @@ Core returns
 
 Every accepted access, load or store, returns exactly once, on either return
 port. Both return ports may be valid in one cycle. A return carries the id
-of its access, and ids are never compared, so the core may repeat them.
+of its access. Ids are never compared, and the core may repeat them.
 
 A load returns the addressed bytes at bit 0, zero-extended, or
 sign-extended when ``signed`` is 1 and the size is below 8 bytes. A store
@@ -370,7 +370,7 @@ Two accesses are accepted in every cycle when every pair shares a set and
 uses different quarters, every line is present and at most one store per
 cycle needs a new store-buffer entry. A store needs a new entry when no
 older store to its quarter is still held. The buffer drains one entry per
-cycle, so a stream of stores that each need a new entry runs at one store
+cycle. A stream of stores that each need a new entry runs at one store
 per cycle.
 
 Result of loads
@@ -396,7 +396,7 @@ it high and the command unchanged until the command is accepted.
 
 A line read (``l2_req_write`` 0) carries the id of its miss entry. At most
 one read per id is outstanding, and an id is used again only after the
-fourth refill beat of its read has been accepted, so at most eight reads
+fourth refill beat of its read has been accepted. At most eight reads
 are outstanding. A line write (``l2_req_write`` 1) carries id 0 and is
 followed by four beats on ``l2_wb``.
 
@@ -448,7 +448,7 @@ Which lines are written back
 A line is written back only when it has been evicted or swept and holds a
 store made since its fill. A line that has not been stored to since its
 fill is never written back, and no line is written back twice without a
-store between. The choice of victim is not specified, so the order and
+store between. The choice of victim is not specified, and the order and
 number of write-backs under a given workload are free within these rules.
 
 Registers

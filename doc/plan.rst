@@ -5,19 +5,17 @@ PAGOSA-L1D specification
 PAGOSA-L1D is a 64 KB, four-way set-associative, write-back and
 write-allocate level-one data cache for one 64-bit real-time core. Lines are
 64 bytes, there are 256 sets, and addresses are physical and 40 bits wide.
-Two load/store pipes share one set per cycle, so two accesses complete in a
-cycle when they fall in the same set and in different 16-byte quarters. A
+Two load/store pipes share one set per cycle, and two accesses complete in
+a cycle when they fall in the same set and in different 16-byte quarters. A
 flop-based halt-tag array is read in the same cycle as the address add and
-decides which tag and data macros are enabled, so a way whose low tag bits
+decides which tag and data macros are enabled. A way whose low tag bits
 differ from the address is never read. The block is one level on ASAP7,
 routed on M2 to M7, and runs at 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C.
 
-The ports, registers and everything visible at them are specified in the
-PAGOSA-L1D interface document. This document describes how the block
-works, its memories, clocks and test structures, its floorplan and power
-grid, and the budgets from which its sizes are derived. Every figure that
-rests on an estimate or on the typical-only SRAM model is marked as an
-estimate. Measured figures name the run that produced them.
+Everything visible at the ports and registers is specified in the
+PAGOSA-L1D interface document. Figures that rest on an estimate or on the
+typical-only SRAM model are marked as estimates, and measured figures name
+the run that produced them.
 
 Organization
 ============
@@ -80,7 +78,7 @@ The address is split as follows.
 
 The halt bits select which ways are read. With random tags a way that does
 not hold the line passes the halt compare with a probability of
-2\ :sup:`-HALT_BITS`, so a lookup enables on average 1 + 3 x 2\ :sup:`-6`
+2\ :sup:`-HALT_BITS`. A lookup therefore enables on average 1 + 3 x 2\ :sup:`-6`
 = 1.05 tag and data macro sets at 6 bits, and 1.75 at 2 bits. This is the
 power saving that the array buys, and the reason its size is a parameter.
 
@@ -161,7 +159,7 @@ accepted request takes an entry of the 16-entry request queue
 (``request_queue``) in arrival order and keeps it until it leaves stage W.
 An entry waits, is in flight between A and W, or is parked on a miss entry.
 The ready outputs are registered and equal, and are high when at least two
-entries are free after the cycle's transfers, so an accepted request always
+entries are free after the cycle's transfers. An accepted request always
 has a place. The ready flop resets to 1 and is gated by the synchronized
 reset.
 
@@ -229,7 +227,7 @@ Both macros have one port, no write mask and no reset. Read data is valid
 in the cycle after the enable and is unknown when the macro was not
 enabled, so an unenabled read is never used. Their Liberty is one typical
 view with a clock-to-output delay of 218 ps and a setup and hold time of
-50 ps, so every timing figure that rests on it is an estimate, and sign-off
+50 ps. Every timing figure that rests on it is an estimate, and sign-off
 derates it by 10%. Each macro sits behind its own wrapper module. The data
 macros are ``u_data_w{W}_q{Q}`` and the tag macros ``u_tag_w{W}``.
 
@@ -258,7 +256,7 @@ bits 0 to 4 at Hamming positions 1, 2, 4, 8 and 16 and the tag bits in the
 remaining positions in ascending order. Check bit 5 is the even parity over
 all 31 positions. A zero tag encodes to zero.
 
-The halt array's valid bits are the lookup's valid. They are reset, so a
+The halt array's valid bits are the lookup's valid. Because they are reset, a
 way is never enabled before it is filled, and no sweep is needed after a
 reset. Because the macros are not reset, the tag word's valid and dirty
 bits survive a reset of the ``clk`` domain. A tag word is therefore trusted
@@ -313,7 +311,7 @@ before the write would find no entry in W and return old data. A store
 that merges into a drained entry makes it pending again, and it drains once
 more.
 
-The dirty bit lives in the tag word, so the first store to a clean line
+The dirty bit lives in the tag word. The first store to a clean line
 queues one tag write in the four-entry dirty-bit queue (``dirty_queue``),
 unless a queued or recent write for that line already sets it. Entries for
 one line merge. A queued write issues when neither pipe enables its tag
@@ -327,7 +325,7 @@ Misses, refill and write-back
 A miss takes one of 8 miss entries (``miss_unit``) in W, or joins the
 entry that already holds its line. When both pipes miss on one new line,
 pipe 1 joins the entry that pipe 0 takes. Joined and allocating requests
-park in the request queue bound to the entry, so the waiting list is the
+park in the request queue bound to the entry. The waiting list is the
 set of parked entries, already in age order, and nothing younger is
 applied before an older request on the line. The entry number is the id of
 its L2 read.
@@ -392,8 +390,8 @@ The line counts as dirty only if its saved halt valid bit, its tag valid
 bit and its dirty state (the tag dirty bit or a folded write) are set and
 its tag word is not uncorrectable. The halt valid condition matters because
 the macros keep their words through a reset. From the pick to the end of
-the job the dirty-bit queue issues no write for the line, so no dirty bit
-can land between the tag read and the fold.
+the job the dirty-bit queue issues no write for the line. No dirty bit
+can then land between the tag read and the fold.
 
 The write-back buffer holds two lines. Beats go out on ``l2_wb`` after
 their command has transferred, quarter 0 to 3, lines in command order. The
@@ -403,8 +401,8 @@ ready entries in turn.
 Read order
 ----------
 
-The L2 processes commands in the order of ``l2_req``, so a read of line X
-must not overtake a write of X. An entry sends its read command only when:
+The L2 processes commands in the order of ``l2_req``. A read of line X
+must therefore not overtake a write of X. An entry sends its read command only when:
 
 - its own victim has been chosen, so that a refill never waits in the line
   buffer for a victim that needs another fill,
@@ -469,7 +467,7 @@ Tag errors
 
 The tag compare takes a stored codeword as a hit when it differs from the
 encoded request tag in at most one bit, and the way's valid bits are set.
-Codewords of different tags differ in at least four bits, so a word with
+Codewords of different tags differ in at least four bits. A word with
 one error still hits its own tag and no other, and a word with two errors
 hits nothing. A single-bit error therefore neither changes a result nor
 delays a load. It is logged, and the corrected word, with the dirty bit
@@ -521,7 +519,7 @@ turned-off way. It then takes every line of those ways, set by set,
 through the victim sequence: invalidate, wait for earlier lookups, drain,
 resolve the dirty state, write back. Each of its tag and data accesses
 waits at most 8 cycles for an idle macro and then takes one cycle that the
-pipes give up, so the sweep ends under any traffic. When it ends the
+pipes give up. The sweep therefore ends under any traffic. When it ends the
 ``clk`` domain takes the new mask for lookup and acknowledges it. A write of
 0 to the mask leaves way 0 on.
 
@@ -580,10 +578,10 @@ ERR_MISSED. A count left after an acknowledge is sent alone.
 
 Either reset takes both sides of both handshakes to idle at once. A side
 leaves idle only when its own reset has ended and it has seen, through a
-synchronizer, that the other side's has too, so both sides are clear before
+synchronizer, that the other side's has too. Both sides are then clear before
 either starts a transfer. The ``clk`` side then sends a held event again,
 and the ``pclk`` side sends its current mask. After ``presetn`` alone the
-log was cleared, so a resent event is seen once.
+log has been cleared, and a resent event is seen once.
 
 Every crossing path is bounded by ``set_max_delay`` of one ``clk`` period
 with ``set_false_path -hold``. ``scan_mode`` and ``scan_en`` are static in
@@ -661,7 +659,7 @@ Stage A
      - about 250
 
 In LVT the margin is 54 ps, under 6% of the period and too little for
-placed wire, so stage A closes only with SLVT on its decode, read trees and
+placed wire. Stage A closes only with SLVT on its decode, read trees and
 compare. That is about 11,000 cells, 13% of 84,000, within the 32% SLVT
 allowance.
 
@@ -720,7 +718,7 @@ The core ports have 380 ps of input and output delay, which leaves 952 -
 380 - 29 - 30 = 513 ps from an input pin to its register and 952 - 380 -
 71 - 30 = 471 ps from a register to an output pin. The L2 ports have 475
 ps, which leaves 418 ps and 376 ps. Every input is captured by a flop and
-every output driven by one, so these paths are pin wires and buffers.
+every output driven by one. These paths are pin wires and buffers.
 
 Cell budget
 ===========
@@ -756,7 +754,7 @@ Cell budget
 
 The halt array holds 256 x 4 x (``HALT_BITS`` + 1) flops: 3,072 at 2
 bits, 7,168 at 6 and 9,216 at 8. Its read trees cost about 0.67 cells a bit
-and port, so the array is about 2.5 cells a bit. The structure gives about
+and port, and the array is about 2.5 cells a bit. The structure gives about
 69,000 cells at 6 bits, 75,000 at 8 and 60,000 at 2 (9,000 for the array),
 a cut of about 14% at 2 bits rather than a third. The requirements plan
 about 84,000 cells. The first synthesis counts the cells at 2, 6 and 8
@@ -802,7 +800,7 @@ the east.
 West strip, 45 um
    Request queue, both address units, the halt array with the macro
    enable flops at its east side, the load return registers and
-   alignment. The halt array is the centre of stage A, so it sits between
+   alignment. The halt array is the centre of stage A and sits between
    the core pins and the macro field.
 
 Macro field
@@ -823,7 +821,7 @@ East strip, 30 um
    Miss entries, write-back and refill buffers, pseudo-LRU and the L2
    channel registers.
 
-The macro rows reach the north and south core edges, so the APB registers,
+Because the macro rows reach the north and south core edges, the APB registers,
 synchronizers and scan ports sit at the south ends of the strips, and the
 south pins lie within the strips' spans.
 
