@@ -1,0 +1,112 @@
+source $::env(KIT)/kit.tcl
+set layout_dir $::env(LAYOUT_DIR)
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+foreach lef [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $kit_slow_libs $kit_macro_libs] {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design pagosa_l1d
+read_sdc $::env(SDC)
+
+# measured area, with every flop counted at its scan twin
+set db [ord::get_db]
+set block [ord::get_db_block]
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
+  if {[regexp {^DFFHQN(x[123])_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    set twin [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
+  } elseif {[regexp {^DFFHQx4_ASAP7_75t_(\w+)$} $name -> vt]} {
+    set twin [$db findMaster SDFHx4_ASAP7_75t_$vt]
+  } else {
+    set twin ""
+  }
+  if {$twin ne ""} {
+    set area [expr {[$twin getWidth] * [$twin getHeight] / 1e6}]
+  }
+  set scan_area [expr {$scan_area + $area}]
+}
+
+set site [[lindex [$db getLibs] 0] findSite $kit_site]
+if {$site eq "NULL"} {
+  foreach lib [$db getLibs] {
+    set site [$lib findSite $kit_site]
+    if {$site ne "NULL"} { break }
+  }
+}
+set tap [$db findMaster TAPCELL_ASAP7_75t_L]
+
+set facts_file $layout_dir/floorplan.facts
+set facts [open $facts_file w]
+puts $facts "cell_area $cell_area"
+puts $facts "scan_cell_area $scan_area"
+puts $facts "tap_area [expr {[$tap getWidth] * [$tap getHeight] / 1e6}]"
+puts $facts "site $kit_site [expr {[$site getWidth] / 1000.0}] [expr {[$site getHeight] / 1000.0}]"
+puts $facts "tracks_file $kit_tracks"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    puts $facts "macro [$inst getName] [$master getName] [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  puts $facts "port [$bterm getName] [$bterm getIoType]"
+}
+close $facts
+
+set plan_file $layout_dir/floorplan.plan.tcl
+exec python3 [file dirname [info script]]/floorplan.py $facts_file $plan_file
+source $plan_file
+
+# die and rows
+initialize_floorplan -die_area $die_area -core_area $core_area -site $kit_site
+source $kit_tracks
+if {[llength [info commands layout_hook]]} {
+  layout_hook floorplan
+}
+
+# macros, fixed, with a halo that keeps rows and cells clear of their pins
+foreach place $macro_places {
+  lassign $place name x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# pins
+foreach place $pin_places {
+  lassign $place name layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# settings that the floorplan check holds to the targets
+set tech [$db getTech]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set settings [open $layout_dir/layout_settings.txt w]
+puts $settings "core_area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $micron}}]"
+puts $settings "routing_layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+puts $settings "clock_routing_layers [[$tech findRoutingLayer [$block getMinLayerForClock]] getName] [[$tech findRoutingLayer [$block getMaxLayerForClock]] getName]"
+close $settings
+
+report_design_area
+write_db $layout_dir/1_floorplan.odb

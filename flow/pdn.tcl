@@ -1,0 +1,106 @@
+source $::env(KIT)/kit.tcl
+set layout_dir $::env(LAYOUT_DIR)
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+foreach lef [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $kit_slow_libs $kit_macro_libs] {
+  read_liberty $lib
+}
+read_db $layout_dir/2_scan.odb
+set block [ord::get_db_block]
+
+# taps, with rows cut 1 um around the macros
+tapcell \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -distance 25 \
+  -halo_width_x 1 \
+  -halo_width_y 1
+
+# a row piece beside a macro can be too short for the tap pattern: give each a tap of its own
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend taps_by_row $y $x
+  }
+}
+set extra 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  set covered 0
+  if {[dict exists $taps_by_row $y]} {
+    foreach x [dict get $taps_by_row $y] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set covered 1
+        break
+      }
+    }
+  }
+  if {!$covered} {
+    set tap [odb::dbInst_create $block $tap_master "TAP_ROW_[$row getName]"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] $y
+    $tap setPlacementStatus FIRM
+    incr extra
+  }
+}
+puts "pdn: $extra short rows given a tap"
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# M7 straps take the widest width the layer allows, 0.544 um, which blocks 11
+# tracks of 0.064 um with its wide-metal spacing, so a pitch of 74 tracks a
+# rail keeps each rail to 15% of the layer.
+set m7_width 0.544
+set m7_pitch [expr {74 * 0.064}]
+set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
+
+# M6 runs parallel to the rails.  Each M6 strap is 0.288 um wide and centred on
+# a rail of its own net, so that the stacked vias of the neighbouring rails of
+# the other net still pass beside it; a wider strap would shadow those rails
+# over the whole row.  It blocks 7 tracks, and 3.24 um (a multiple of the rail
+# pair) between straps of a rail gives 14% of the layer a rail.
+set m6_width 0.288
+set m6_pitch 3.24
+set m6_spacing [expr {5 * 0.27 - $m6_width}]
+set m6_offset [expr {4 * 0.27}]
+
+# rails and M7 straps, with stacked vias from M7 down to the rails
+define_pdn_grid -name core -pins {M7}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
+  -spacing $m7_spacing -offset 1.0 -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+
+# M6 straps in a grid of their own, built after the rail stacks: the channel
+# repair wants the first layer above the rails to cross them
+define_pdn_grid -name mesh
+add_pdn_stripe -grid mesh -layer M6 -width $m6_width -pitch $m6_pitch \
+  -spacing $m6_spacing -offset $m6_offset
+# the default via arrays between M6 and M7 break the cut spacing rule
+add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# macros: stacked vias from the M7 straps down to their M4 supply pins
+define_pdn_grid -macro -name macros -cells {fakeram_256x128 fakeram7_256x34} -halo {1 1 1 1}
+add_pdn_connect -grid macros -layers {M4 M7}
+
+pdngen -failed_via_report $layout_dir/pdn_failed_vias.rpt
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+report_design_area
+write_db $layout_dir/3_pdn.odb
+write_def $layout_dir/3_pdn.def
