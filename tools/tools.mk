@@ -4,6 +4,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # layout, timing and sign-off views: laypnr runs an OpenROAD Tcl script
 LAYOUT = laypnr -no_init -no_splash -threads 8 -exit
 LAYOUT_LOG = -log
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # simulation: poppy compiles and runs in four states
 SIMULATE = poppy sim
