@@ -1,0 +1,206 @@
+module dirty_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // requests from stage W, all in one set
+  input  logic [7:0]  request_set,
+  input  logic [3:0]  store_ways [2],
+  input  logic [3:0]  enqueue,
+  input  logic [33:0] words [4],
+  output logic        ok0,
+  output logic        ok01,
+  output logic [3:0]  queued,
+
+  // tag macro write
+  output logic        offer,
+  output logic [7:0]  offer_set,
+  output logic [1:0]  offer_way,
+  output logic [33:0] offer_word,
+  input  logic        issued,
+  output logic        force_request,
+
+  // victim engine
+  input  logic        block_valid,
+  input  logic [7:0]  block_set,
+  input  logic [1:0]  block_way,
+  input  logic [7:0]  pick_set,
+  output logic [3:0]  pick_ways,
+  input  logic        fold_enable,
+  output logic        fold_dirty
+);
+
+  logic        valid [4];
+  logic [7:0]  set [4];
+  logic [1:0]  way [4];
+  logic [33:0] word [4];
+  logic        stale [4];
+
+  logic        offered;
+  logic [1:0]  offered_slot;
+  logic [3:0]  wait_count;
+
+  // writes issued in the last three cycles
+  logic        recent_valid [3];
+  logic [7:0]  recent_set [3];
+  logic [1:0]  recent_way [3];
+  logic        recent_dirty [3];
+
+  // lookups on the request set
+  logic [3:0] recent_dirty_ways;
+  logic [2:0] free_slots;
+
+  always_comb begin
+    queued = 4'd0;
+    recent_dirty_ways = 4'd0;
+    free_slots = 3'd0;
+    pick_ways = 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (valid[i] && set[i] == request_set) begin
+        queued[way[i]] = 1'b1;
+      end
+      if (valid[i] && set[i] == pick_set) begin
+        pick_ways[way[i]] = 1'b1;
+      end
+      if (!valid[i]) begin
+        free_slots = free_slots + 3'd1;
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      if (recent_valid[r] && recent_dirty[r] && recent_set[r] == request_set) begin
+        recent_dirty_ways[recent_way[r]] = 1'b1;
+      end
+    end
+  end
+
+  // room for the stores' new entries
+  logic [3:0] new0;
+  logic [3:0] new01;
+
+  assign new0 = store_ways[0] & ~queued;
+  assign new01 = (store_ways[0] | store_ways[1]) & ~queued;
+  assign ok0 = (new0 == 4'd0) | (free_slots != 3'd0);
+  assign ok01 = ($countones(new01) <= free_slots);
+
+  // offer: lowest slot not blocked, none in the cycle after an issue
+  logic [1:0] offer_slot;
+  logic       candidate;
+
+  always_comb begin
+    candidate = 1'b0;
+    offer_slot = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (valid[i] && !(block_valid && set[i] == block_set && way[i] == block_way)) begin
+        candidate = 1'b1;
+        offer_slot = 2'(i);
+      end
+    end
+  end
+
+  assign offer = candidate & !issued;
+  assign offer_set = set[offer_slot];
+  assign offer_way = way[offer_slot];
+  assign offer_word = word[offer_slot];
+  assign force_request = offer & (wait_count >= 4'd8);
+
+  // fold
+  always_comb begin
+    fold_dirty = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (valid[i] && set[i] == block_set && way[i] == block_way) begin
+        fold_dirty = fold_dirty | word[i][33];
+      end
+    end
+  end
+
+  // table update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        valid[i] <= 1'b0;
+        stale[i] <= 1'b0;
+      end
+      offered <= 1'b0;
+      offered_slot <= 2'd0;
+      wait_count <= 4'd0;
+      for (int r = 0; r < 3; r++) begin
+        recent_valid[r] <= 1'b0;
+      end
+    end else begin
+      logic [3:0] taken;
+      logic       placed;
+      logic [3:0] pass_ways;
+      taken = 4'd0;
+
+      // issued write leaves unless a merge came after its offer
+      if (issued && offered) begin
+        if (stale[offered_slot]) begin
+          stale[offered_slot] <= 1'b0;
+        end else begin
+          valid[offered_slot] <= 1'b0;
+        end
+      end
+
+      if (fold_enable) begin
+        for (int i = 0; i < 4; i++) begin
+          if (valid[i] && set[i] == block_set && way[i] == block_way) begin
+            valid[i] <= 1'b0;
+          end
+        end
+      end
+
+      // merges and new entries, stores first
+      for (int pass = 0; pass < 2; pass++) begin
+        pass_ways = (pass == 0) ? (store_ways[0] | store_ways[1]) : ~(store_ways[0] | store_ways[1]);
+        for (int w = 0; w < 4; w++) begin
+          if (enqueue[w] && pass_ways[w]) begin
+            placed = 1'b0;
+            for (int i = 0; i < 4; i++) begin
+              if (!placed && valid[i] && set[i] == request_set && way[i] == 2'(w)) begin
+                placed = 1'b1;
+                word[i] <= {word[i][33] | words[w][33], words[w][32:0]};
+                valid[i] <= 1'b1;
+                if (offer && offer_slot == 2'(i)) begin
+                  stale[i] <= 1'b1;
+                end
+                if (issued && offered && offered_slot == 2'(i)) begin
+                  stale[i] <= 1'b0;
+                end
+              end
+            end
+            for (int i = 0; i < 4; i++) begin
+              if (!placed && !valid[i] && !taken[i]) begin
+                placed = 1'b1;
+                taken[i] = 1'b1;
+                valid[i] <= 1'b1;
+                stale[i] <= 1'b0;
+                set[i] <= request_set;
+                way[i] <= 2'(w);
+                word[i] <= {words[w][33] | recent_dirty_ways[w], words[w][32:0]};
+              end
+            end
+          end
+        end
+      end
+
+      offered <= offer;
+      offered_slot <= offer_slot;
+      if (!offer || issued) begin
+        wait_count <= 4'd0;
+      end else begin
+        wait_count <= wait_count + 4'd1;
+      end
+
+      recent_valid[0] <= issued & offered;
+      recent_set[0] <= set[offered_slot];
+      recent_way[0] <= way[offered_slot];
+      recent_dirty[0] <= word[offered_slot][33];
+      for (int r = 1; r < 3; r++) begin
+        recent_valid[r] <= recent_valid[r-1];
+        recent_set[r] <= recent_set[r-1];
+        recent_way[r] <= recent_way[r-1];
+        recent_dirty[r] <= recent_dirty[r-1];
+      end
+    end
+  end
+
+endmodule

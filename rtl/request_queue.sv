@@ -1,0 +1,358 @@
+module request_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // core request ports
+  input  logic        req0_valid,
+  input  logic [7:0]  req0_id,
+  input  logic        req0_op,
+  input  logic [1:0]  req0_size,
+  input  logic        req0_signed,
+  input  logic [39:0] req0_base,
+  input  logic [11:0] req0_offset,
+  input  logic [63:0] req0_wdata,
+  input  logic        req1_valid,
+  input  logic [7:0]  req1_id,
+  input  logic        req1_op,
+  input  logic [1:0]  req1_size,
+  input  logic        req1_signed,
+  input  logic [39:0] req1_base,
+  input  logic [11:0] req1_offset,
+  input  logic [63:0] req1_wdata,
+  output logic        ready,
+
+  // stage A registers
+  output logic [1:0]  a_valid,
+  output logic [3:0]  a_index [2],
+  output logic        a_op [2],
+  output logic [39:0] a_base [2],
+  output logic [11:0] a_offset [2],
+
+  // issue control
+  input  logic        issue_block,
+  input  logic        pair_cancel,
+  input  logic        replay,
+  input  logic [4:0]  store_free,
+  output logic [1:0]  reserve_count,
+  output logic        cancel_release,
+
+  // stage W results
+  input  logic [1:0]  w_retire,
+  input  logic [1:0]  w_park,
+  input  logic [1:0]  w_error,
+  input  logic [3:0]  w_index [2],
+  input  logic [2:0]  w_owner [2],
+  output logic [7:0]  w_id [2],
+  output logic [1:0]  w_size [2],
+  output logic        w_signed [2],
+  output logic [63:0] w_wdata [2],
+  output logic        w_err [2],
+
+  // miss entries
+  input  logic        wake_valid,
+  input  logic [2:0]  wake_entry,
+  output logic [7:0]  bound
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] WAIT = 2'd1;
+  localparam logic [1:0] FLIGHT = 2'd2;
+  localparam logic [1:0] PARK = 2'd3;
+
+  logic [1:0]  state [16];
+  logic        owner_valid [16];
+  logic [2:0]  owner [16];
+  logic        err [16];
+  logic [7:0]  entry_id [16];
+  logic        entry_op [16];
+  logic [1:0]  entry_size [16];
+  logic        entry_signed [16];
+  logic [39:0] entry_base [16];
+  logic [11:0] entry_offset [16];
+  logic [63:0] entry_wdata [16];
+
+  logic [3:0]  head;
+  logic [3:0]  tail;
+  logic [4:0]  count;
+
+  // port transfers
+  logic        accept0;
+  logic        accept1;
+  logic [3:0]  slot0;
+  logic [3:0]  slot1;
+
+  assign accept0 = req0_valid & ready;
+  assign accept1 = req1_valid & ready;
+  assign slot0 = tail;
+  assign slot1 = tail + {3'd0, accept0};
+
+  // two oldest waiting entries
+  logic [15:0] waiting;
+  logic        found0;
+  logic        found1;
+  logic [3:0]  first;
+  logic [3:0]  second;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      waiting[i] = state[i] == WAIT;
+    end
+  end
+
+  always_comb begin
+    logic [3:0] position;
+    found0 = 1'b0;
+    found1 = 1'b0;
+    first = 4'd0;
+    second = 4'd0;
+    for (int k = 0; k < 16; k++) begin
+      position = head + 4'(k);
+      if (waiting[position] && found0 && !found1) begin
+        found1 = 1'b1;
+        second = position;
+      end
+      if (waiting[position] && !found0) begin
+        found0 = 1'b1;
+        first = position;
+      end
+    end
+  end
+
+  // candidate list: waiting entries, then port 0, then port 1
+  typedef struct packed {
+    logic        valid;
+    logic        from_port;
+    logic [3:0]  index;
+    logic        op;
+    logic [39:0] base;
+    logic [11:0] offset;
+  } candidate_t;
+
+  candidate_t port0;
+  candidate_t port1;
+  candidate_t queued0;
+  candidate_t queued1;
+  candidate_t cand0;
+  candidate_t cand1;
+  candidate_t reload;
+  candidate_t none;
+
+  assign port0 = '{accept0, 1'b1, slot0, req0_op, req0_base, req0_offset};
+  assign port1 = '{accept1, 1'b1, slot1, req1_op, req1_base, req1_offset};
+  assign queued0 = '{found0, 1'b0, first, entry_op[first], entry_base[first], entry_offset[first]};
+  assign queued1 = '{found1, 1'b0, second, entry_op[second], entry_base[second], entry_offset[second]};
+  assign reload = '{a_valid[1], 1'b0, a_index[1], a_op[1], a_base[1], a_offset[1]};
+  assign none = '0;
+
+  always_comb begin
+    if (found0) begin
+      cand0 = queued0;
+    end else if (accept0) begin
+      cand0 = port0;
+    end else begin
+      cand0 = port1;
+    end
+    if (found1) begin
+      cand1 = queued1;
+    end else if (found0) begin
+      cand1 = accept0 ? port0 : port1;
+    end else if (accept0) begin
+      cand1 = port1;
+    end else begin
+      cand1 = none;
+    end
+  end
+
+  // store buffer places
+  logic go0;
+  logic go1;
+  logic go_after_reload;
+
+  assign go0 = cand0.valid & (!cand0.op | (store_free >= 5'd1)) & !issue_block;
+  assign go1 = go0 & cand1.valid & (!cand1.op | (store_free >= 5'd1 + {4'd0, cand0.op}));
+  assign go_after_reload = cand0.valid & (!cand0.op | (store_free >= 5'd1)) & !issue_block;
+
+  // next stage A contents; pair_cancel is the only late select
+  candidate_t next0;
+  candidate_t next1;
+  logic       new0;
+  logic       new1;
+
+  always_comb begin
+    if (pair_cancel && !issue_block) begin
+      next0 = reload;
+      next1 = go_after_reload ? cand0 : none;
+      new0 = 1'b0;
+      new1 = go_after_reload;
+    end else begin
+      next0 = go0 ? cand0 : none;
+      next1 = go1 ? cand1 : none;
+      new0 = go0;
+      new1 = go1;
+    end
+  end
+
+  assign reserve_count = {1'b0, new0 & next0.op} + {1'b0, new1 & next1.op};
+  assign cancel_release = pair_cancel & issue_block & !replay & a_op[1];
+
+  logic port0_issued;
+  logic port1_issued;
+
+  assign port0_issued = (new0 & next0.from_port & (next0.index == slot0)) | (new1 & next1.from_port & (next1.index == slot0));
+  assign port1_issued = (new0 & next0.from_port & (next0.index == slot1)) | (new1 & next1.from_port & (next1.index == slot1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 2'b00;
+    end else begin
+      a_valid <= {next1.valid & !replay, next0.valid & !replay};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_index[0] <= next0.index;
+    a_op[0] <= next0.op;
+    a_base[0] <= next0.base;
+    a_offset[0] <= next0.offset;
+    a_index[1] <= next1.index;
+    a_op[1] <= next1.op;
+    a_base[1] <= next1.base;
+    a_offset[1] <= next1.offset;
+  end
+
+  // head moves over retired entries, up to four a cycle
+  logic [2:0] head_step;
+
+  always_comb begin
+    logic run;
+    run = 1'b1;
+    head_step = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (run && (5'(k) < count) && state[head + 4'(k)] == FREE) begin
+        head_step = 3'(k + 1);
+      end else begin
+        run = 1'b0;
+      end
+    end
+  end
+
+  logic [4:0] count_next;
+
+  assign count_next = count - {2'd0, head_step} + {4'd0, accept0} + {4'd0, accept1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 4'd0;
+      tail <= 4'd0;
+      count <= 5'd0;
+      ready <= 1'b1;
+    end else begin
+      head <= head + {1'b0, head_step};
+      tail <= tail + {3'd0, accept0} + {3'd0, accept1};
+      count <= count_next;
+      ready <= count_next <= 5'd14;
+    end
+  end
+
+  // entry payload
+  always_ff @(posedge clk) begin
+    if (accept0) begin
+      entry_id[slot0] <= req0_id;
+      entry_op[slot0] <= req0_op;
+      entry_size[slot0] <= req0_size;
+      entry_signed[slot0] <= req0_signed;
+      entry_base[slot0] <= req0_base;
+      entry_offset[slot0] <= req0_offset;
+      entry_wdata[slot0] <= req0_wdata;
+    end
+    if (accept1) begin
+      entry_id[slot1] <= req1_id;
+      entry_op[slot1] <= req1_op;
+      entry_size[slot1] <= req1_size;
+      entry_signed[slot1] <= req1_signed;
+      entry_base[slot1] <= req1_base;
+      entry_offset[slot1] <= req1_offset;
+      entry_wdata[slot1] <= req1_wdata;
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        state[i] <= FREE;
+        owner_valid[i] <= 1'b0;
+        owner[i] <= 3'd0;
+        err[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (replay && state[i] == FLIGHT) begin
+          state[i] <= WAIT;
+        end
+        if (wake_valid && state[i] == PARK && owner[i] == wake_entry) begin
+          state[i] <= WAIT;
+        end
+      end
+
+      if (!replay) begin
+        if (new0 && !next0.from_port) begin
+          state[next0.index] <= FLIGHT;
+        end
+        if (new1 && !next1.from_port) begin
+          state[next1.index] <= FLIGHT;
+        end
+        if (pair_cancel && issue_block) begin
+          state[a_index[1]] <= WAIT;
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (w_retire[p]) begin
+            state[w_index[p]] <= FREE;
+            owner_valid[w_index[p]] <= 1'b0;
+          end
+          if (w_park[p]) begin
+            state[w_index[p]] <= PARK;
+            owner_valid[w_index[p]] <= 1'b1;
+            owner[w_index[p]] <= w_owner[p];
+          end
+          if (w_error[p]) begin
+            err[w_index[p]] <= 1'b1;
+          end
+        end
+      end
+
+      if (accept0) begin
+        state[slot0] <= (!replay && port0_issued) ? FLIGHT : WAIT;
+        owner_valid[slot0] <= 1'b0;
+        err[slot0] <= 1'b0;
+      end
+      if (accept1) begin
+        state[slot1] <= (!replay && port1_issued) ? FLIGHT : WAIT;
+        owner_valid[slot1] <= 1'b0;
+        err[slot1] <= 1'b0;
+      end
+    end
+  end
+
+  // stage W reads
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      w_id[p] = entry_id[w_index[p]];
+      w_size[p] = entry_size[w_index[p]];
+      w_signed[p] = entry_signed[w_index[p]];
+      w_wdata[p] = entry_wdata[w_index[p]];
+      w_err[p] = err[w_index[p]];
+    end
+  end
+
+  // entries still tied to a miss entry
+  always_comb begin
+    bound = 8'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (state[i] != FREE && owner_valid[i]) begin
+        bound[owner[i]] = 1'b1;
+      end
+    end
+  end
+
+endmodule
