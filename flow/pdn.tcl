@@ -66,14 +66,14 @@ set m7_width 0.544
 set m7_pitch [expr {74 * 0.064}]
 set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 
-# M6 runs parallel to the rails.  Each M6 strap is 0.288 um wide and centred on
+# M6 runs parallel to the rails.  Each M6 strap is 0.16 um wide and centred on
 # a rail of its own net, so that the stacked vias of the neighbouring rails of
-# the other net still pass beside it; a wider strap would shadow those rails
-# over the whole row.  It blocks 7 tracks, and 3.24 um (a multiple of the rail
-# pair) between straps of a rail gives 14% of the layer a rail.
-set m6_width 0.288
-set m6_pitch 3.24
-set m6_spacing [expr {5 * 0.27 - $m6_width}]
+# the other net still pass beside it; a strap much wider would shadow those
+# rails over the whole row.  It blocks 5 tracks, and 2.16 um (four rail pairs)
+# between straps of a rail keeps that to 15% of the layer a rail.
+set m6_width 0.16
+set m6_pitch 2.16
+set m6_spacing [expr {3 * 0.27 - $m6_width}]
 set m6_offset [expr {4 * 0.27}]
 
 # rails and M7 straps, with stacked vias from M7 down to the rails
