@@ -1,0 +1,848 @@
+  int next_mark = 1;
+
+  function automatic int new_mark();
+    next_mark++;
+    return next_mark;
+  endfunction
+
+  function automatic void l2_profile(int latency_min, int latency_max, int req_ready, int wb_ready, int rfl_valid);
+    l2_latency_min = latency_min;
+    l2_latency_max = latency_max;
+    l2_req_ready_percent = req_ready;
+    l2_wb_ready_percent = wb_ready;
+    l2_rfl_valid_percent = rfl_valid;
+  endfunction
+
+  // lines at both ends of the address space, reached through a wrapping add
+  function automatic void add_edge_lines();
+    pool.push_back(line_address(26'd0, 8'd2));
+    pool.push_back(line_address(26'h3FF_FFFF, 8'd9));
+  endfunction
+
+  function automatic bit [39:0] random_in_quarter(bit [39:0] line, int quarter, bit [1:0] size);
+    return aligned(with_quarter(line, quarter) + 40'(random_below(16)), size);
+  endfunction
+
+  // accepted accesses per cycle between two marked slots
+  function automatic real rate(int first_mark, int last_mark, int accesses_between);
+    access_t first;
+    access_t last;
+    first = result(first_mark);
+    last = result(last_mark);
+    return real'(accesses_between) / real'(longint'(last.accepted) - longint'(first.accepted) + 1);
+  endfunction
+
+  task automatic test_workload();
+    bit [7:0] order [64];
+    int first_mark;
+    int last_mark;
+    longint reads_before;
+    real start_ns;
+    real end_ns;
+    int slots_measured;
+
+    l2_profile(4, 12, 100, 100, 100);
+    make_pool(64, 4, 4, 8'd0);
+
+    // every line present and dirty, so the window has no miss and no dirty-bit write
+    warm_pool(1'b1);
+    for (int pass = 0; pass < 3; pass++) begin
+      reads_before = l2_reads;
+      foreach (pool[i]) push_paced(1'b1, load_op(with_quarter(pool[i], 2)), 1'b1, store_op(with_quarter(pool[i], 3), 2'd3, random64()));
+      wait_quiet(60);
+      if (l2_reads == reads_before) break;
+    end
+
+    for (int s = 0; s < 64; s++) order[s] = 8'(s * 4);
+    for (int s = 63; s > 0; s--) begin
+      int j;
+      bit [7:0] held;
+      j = random_below(s + 1);
+      held = order[s];
+      order[s] = order[j];
+      order[j] = held;
+    end
+
+    // pairs in one set, quarters n and n+1, the store always in quarter n so that
+    // a quarter that neither pipe uses holds an entry to drain in every cycle
+    slots_measured = 3000;
+    reads_before = l2_reads;
+    for (int n = 0; n < slots_measured; n++) begin
+      bit [7:0] set_index;
+      int quarter_a;
+      int quarter_b;
+      bit [39:0] line_a;
+      bit [39:0] line_b;
+      op_t store;
+      op_t load_a;
+      op_t load_b;
+      op_t first;
+      op_t second;
+      bit [1:0] size;
+      int mark;
+      set_index = order[(n / 2) % 64];
+      quarter_a = n % 4;
+      quarter_b = (n + 1) % 4;
+      line_a = pool_pick_in_set(set_index);
+      line_b = pool_pick_in_set(set_index);
+      mark = (n == 0 || n == slots_measured - 1) ? new_mark() : 0;
+      if (n == 0) first_mark = mark;
+      if (n == slots_measured - 1) last_mark = mark;
+      size = 2'(random_below(4));
+      store = store_op(random_in_quarter(line_a, quarter_a, size), size, random64());
+      size = 2'(random_below(4));
+      load_a = load_op(random_in_quarter(line_a, quarter_a, size), size, chance(50));
+      size = 2'(random_below(4));
+      load_b = load_op(random_in_quarter(line_b, quarter_b, size), size, chance(50));
+      case (random_below(4))
+        0, 1: begin
+          first = store;
+          second = load_b;
+        end
+        2: begin
+          first = load_b;
+          second = store;
+        end
+        default: begin
+          first = load_a;
+          second = load_b;
+        end
+      endcase
+      first.mark = 16'(mark);
+      push(1'b1, first, 1'b1, second);
+    end
+    start_ns = $realtime;
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    wait_slots();
+    end_ns = $realtime;
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    $display("FIGURE ops_per_cycle %0.3f", rate(first_mark, last_mark, 2 * slots_measured));
+    if (l2_reads != reads_before)
+      $display("note: %0d line reads in the measured window, so some line was not present", l2_reads - reads_before);
+    wait_quiet();
+
+    // stores that each need a new entry, on both pipes in every cycle
+    slots_measured = 0;
+    for (int i = 0; i < pool.size(); i++) begin
+      int mark0;
+      int mark1;
+      mark0 = i == 32 ? new_mark() : 0;
+      mark1 = i == pool.size() - 1 ? new_mark() : 0;
+      if (i == 32) first_mark = mark0;
+      if (i == pool.size() - 1) last_mark = mark1;
+      push(1'b1, store_op(with_quarter(pool[i], 0), 2'd3, random64(), mark0), 1'b1, store_op(with_quarter(pool[i], 1), 2'd3, random64()));
+      push(1'b1, store_op(with_quarter(pool[i], 2), 2'd3, random64()), 1'b1, store_op(with_quarter(pool[i], 3), 2'd3, random64(), mark1));
+      if (i >= 32) slots_measured += 2;
+    end
+    wait_slots();
+    $display("FIGURE store_stream_per_cycle %0.3f", rate(first_mark, last_mark, 2 * slots_measured));
+    wait_quiet();
+    read_back();
+  endtask
+
+  task automatic test_random();
+    case (seed % 3)
+      1: begin
+        make_pool(16, 6, 16, 8'd3);
+        mix_store_percent = 40;
+        mix_pair_percent = 60;
+        mix_same_quarter_percent = 10;
+        l2_profile(4, 20, 80, 80, 80);
+      end
+      2: begin
+        make_pool(32, 8, 8, 8'd1);
+        mix_store_percent = 65;
+        mix_pair_percent = 40;
+        mix_same_quarter_percent = 20;
+        mix_idle_percent = 5;
+        l2_profile(10, 40, 50, 50, 60);
+      end
+      default: begin
+        make_pool(8, 5, 32, 8'd7);
+        mix_store_percent = 30;
+        mix_pair_percent = 85;
+        mix_same_quarter_percent = 5;
+        mix_single_percent = 5;
+        l2_profile(1, 6, 100, 100, 100);
+      end
+    endcase
+    add_edge_lines();
+    random_traffic(1000);
+    hit_phase(120);
+    random_traffic(1000);
+    hit_phase(120);
+    flush_and_compare();
+  endtask
+
+  // victim sequence cases, first with one way so that the victim is known
+  task automatic evict_cases(int sets, bit [7:0] first_set, int lines_per_set);
+    for (int k = 0; k < sets; k++) begin
+      bit [7:0] set_index;
+      bit [39:0] victim;
+      bit [39:0] other [$];
+      int gap;
+      set_index = first_set + 8'(k * 3);
+      gap = k % 6;
+      victim = line_address({24'(random64()), 2'd0}, set_index);
+      other.delete();
+      for (int j = 1; j < lines_per_set; j++) other.push_back(line_address({24'(random64()), 2'(j)}, set_index));
+
+      // stores to a line while it is evicted
+      push(1'b1, load_op(with_quarter(victim, 0)));
+      foreach (other[j]) push(1'b1, load_op(with_quarter(other[j], 0)));
+      push(1'b1, store_op(with_quarter(victim, 0), 2'd3, random64()));
+      push(1'b1, store_op(with_quarter(victim, 1), 2'd3, random64()));
+      push(1'b1, load_op(with_quarter(line_address({24'(random64()), 2'd3}, set_index), 2)));
+      push_idle(gap);
+      push(1'b1, store_op(with_quarter(victim, 2), 2'd3, random64()), 1'b1, store_op(with_quarter(victim, 3), 2'd3, random64()));
+      push(1'b1, load_op(with_quarter(victim, 0)), 1'b1, load_op(with_quarter(victim, 2)));
+      wait_quiet(20);
+
+      // a miss to the line being evicted, with its stores still buffered
+      push(1'b1, store_op(with_quarter(victim, 0), 2'd3, random64()), 1'b1, store_op(with_quarter(victim, 1), 2'd3, random64()));
+      push(1'b1, store_op(with_quarter(victim, 2), 2'd3, random64()), 1'b1, store_op(with_quarter(victim, 3), 2'd3, random64()));
+      push(1'b1, load_op(with_quarter(line_address({24'(random64()), 2'd1}, set_index), 0)));
+      push_idle(gap % 3);
+      push(1'b1, load_op(with_quarter(victim, 0)), 1'b1, load_op(with_quarter(victim, 3)));
+      wait_quiet(20);
+
+      // a clean victim stored to while the miss that chose it is in W
+      push(1'b1, load_op(with_quarter(victim, 1)));
+      wait_quiet(20);
+      push(1'b1, load_op(with_quarter(line_address({24'(random64()), 2'd2}, set_index), 1)));
+      push_idle(gap % 4);
+      push(1'b1, store_op(with_quarter(victim, 1), 2'd3, random64()));
+      push_idle(30);
+      push(1'b1, load_op(with_quarter(victim, 1)));
+      wait_quiet(20);
+    end
+  endtask
+
+  task automatic test_evict();
+    l2_profile(2, 10, 90, 90, 90);
+    set_mask(32'h1);
+    evict_cases(24, 8'd5, 1);
+
+    // first stores to clean lines of one hot way, then evictions of all of them
+    make_pool(128, 1, 2, 8'd0);
+    warm_pool(1'b0);
+    for (int round = 0; round < 2; round++) begin
+      foreach (pool[i]) push(1'b1, store_op(with_quarter(pool[i], round), 2'd3, random64()), 1'b1, load_op(with_quarter(pool[i], round + 2)));
+    end
+    wait_quiet();
+    foreach (pool[i]) push(1'b1, load_op(with_quarter(pool[i] ^ 40'h00_0040_0000, 0)), 1'b1, load_op(with_quarter(pool[i] ^ 40'h00_0040_0000, 1)));
+    wait_quiet();
+    foreach (pool[i]) push(1'b1, load_op(with_quarter(pool[i], 0)), 1'b1, load_op(with_quarter(pool[i], 1)));
+    wait_quiet();
+
+    set_mask(32'hF);
+    evict_cases(24, 8'd6, 4);
+
+    // pressure with every way on
+    make_pool(6, 7, 40, 8'd11);
+    mix_store_percent = 50;
+    mix_pair_percent = 50;
+    l2_profile(2, 25, 70, 70, 70);
+    random_traffic(800);
+    flush_and_compare();
+  endtask
+
+  task automatic test_order();
+    bit [39:0] line;
+    bit [39:0] first;
+    bit [63:0] value;
+    l2_profile(6, 14, 90, 90, 90);
+
+    // one absent line requested in three cycles in a row on both pipes
+    for (int k = 0; k < 8; k++) begin
+      line = line_address({24'(random64()), 2'(k)}, 8'(16 + k));
+      push(1'b1, load_op(with_quarter(line, 0)), 1'b1, load_op(with_quarter(line, 1)));
+      push(1'b1, load_op(with_quarter(line, 2)), 1'b1, store_op(with_quarter(line, 3), 2'(k % 4), random64()));
+      push(1'b1, store_op(with_quarter(line, 0), 2'd3, random64()), 1'b1, load_op(with_quarter(line, 3), 2'(k % 4), 1'b1));
+      push(1'b1, load_op(with_quarter(line, 0)));
+      if (k % 2 == 1) wait_quiet(10);
+    end
+    wait_quiet();
+
+    // stores to one quarter on both pipes, present and absent lines
+    for (int k = 0; k < 12; k++) begin
+      line = line_address({24'(random64()), 2'(k)}, 8'(40 + k));
+      if (k % 2 == 0) begin
+        push(1'b1, load_op(with_quarter(line, 3)));
+        wait_quiet(10);
+      end
+      push(1'b1, store_op(with_quarter(line, 1, 0), 2'd3, random64()), 1'b1, store_op(with_quarter(line, 1, 1), 2'd3, random64()));
+      push(1'b1, store_op(with_quarter(line, 1, 0) + 40'd2, 2'd1, random64()), 1'b1, store_op(with_quarter(line, 1, 0) + 40'd4, 2'd2, random64()));
+      push_idle(k % 4);
+      push(1'b1, store_op(with_quarter(line, 1, 1) + 40'd7, 2'd0, random64()), 1'b1, load_op(with_quarter(line, 1, 1)));
+      push(1'b1, load_op(with_quarter(line, 1, 0)), 1'b1, load_op(with_quarter(line, 1, 1)));
+    end
+    wait_quiet();
+
+    // a missed load, then a younger store to the same address, then a load
+    for (int k = 0; k < 8; k++) begin
+      line = line_address({24'(random64()), 2'(k)}, 8'(70 + k));
+      push(1'b1, load_op(with_quarter(line, 2)));
+      push_idle(k % 3);
+      push(1'b1, store_op(with_quarter(line, 2), 2'd3, random64()));
+      push(1'b1, load_op(with_quarter(line, 2)));
+      push(1'b1, load_op(with_quarter(line, 2), 2'd2), 1'b1, store_op(with_quarter(line, 2), 2'd2, random64()));
+      push(1'b1, load_op(with_quarter(line, 2), 2'd2, 1'b1));
+    end
+    wait_quiet();
+
+    // a split pair, then a store to the younger half's address
+    for (int k = 0; k < 8; k++) begin
+      first = line_address({24'(random64()), 2'd0}, 8'(90 + k));
+      line = line_address({24'(random64()), 2'd1}, 8'(100 + k));
+      if (k >= 4) begin
+        push(1'b1, load_op(with_quarter(line, 0)));
+        wait_quiet(10);
+      end
+      push(1'b1, load_op(with_quarter(first, 0)), 1'b1, load_op(with_quarter(line, 0)));
+      push(1'b1, store_op(with_quarter(line, 0), 2'd3, random64()));
+      push(1'b1, load_op(with_quarter(line, 0)));
+    end
+    wait_quiet();
+
+    // a load or store while a store to its quarter drains
+    for (int gap = 0; gap < 12; gap++) begin
+      line = line_address({24'(random64()), 2'(gap)}, 8'(120 + gap));
+      push(1'b1, load_op(with_quarter(line, 0)));
+      wait_quiet(10);
+      push(1'b1, store_op(with_quarter(line, 1), 2'd3, random64()));
+      push_idle(gap);
+      push(1'b1, load_op(with_quarter(line, 1)));
+      push_idle(gap);
+      push(1'b1, store_op(with_quarter(line, 1) + 40'd3, 2'd0, random64()));
+      push_idle(gap / 2);
+      push(1'b1, load_op(with_quarter(line, 1)), 1'b1, load_op(with_quarter(line, 2)));
+      push_idle(gap);
+      push(1'b1, store_op(with_quarter(line, 1, 1), 2'd2, random64()));
+      push_idle(12 - gap);
+      push(1'b1, load_op(with_quarter(line, 1, 1)));
+      wait_quiet(10);
+    end
+
+    // stores and loads of one doubleword at every distance
+    line = line_address(26'h12_3456, 8'd200);
+    push(1'b1, load_op(line));
+    wait_quiet(10);
+    for (int gap = 0; gap < 10; gap++) begin
+      value = random64();
+      push(1'b1, store_op(line, 2'd3, value));
+      push_idle(gap);
+      push(1'b1, load_op(line + 40'(gap % 8), 2'd0, 1'b1), 1'b1, load_op(with_quarter(line, 3)));
+      push(1'b1, load_op(line + 40'(gap % 4 * 2), 2'd1, gap % 2 == 1));
+    end
+    wait_quiet();
+
+    make_pool(4, 6, 60, 8'd21);
+    mix_store_percent = 50;
+    mix_pair_percent = 50;
+    mix_same_quarter_percent = 30;
+    random_traffic(600);
+    hit_phase(100);
+    flush_and_compare();
+  endtask
+
+  task automatic test_full();
+    l2_profile(4, 16, 100, 100, 100);
+    make_pool(16, 4, 16, 8'd4);
+    warm_pool(1'b1);
+
+    // stores to new quarters on both pipes in every cycle fill the store buffer
+    for (int round = 0; round < 2; round++) begin
+      foreach (pool[i]) begin
+        push(1'b1, store_op(with_quarter(pool[i], 0), 2'd3, random64()), 1'b1, store_op(with_quarter(pool[i], 1), 2'd3, random64()));
+        push(1'b1, store_op(with_quarter(pool[i], 2), 2'd3, random64()), 1'b1, store_op(with_quarter(pool[i], 3), 2'd3, random64()));
+      end
+    end
+    wait_quiet();
+    read_back();
+
+    // every buffer full: the l2 takes no command and no beat while both pipes present
+    l2_hold_req = 1'b1;
+    l2_hold_wb = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      bit [39:0] absent;
+      absent = line_address({24'(random64()), 2'(i)}, 8'(4 + 16 * (i % 16)));
+      push(1'b1, load_op(with_quarter(absent, 0)), 1'b1, store_op(with_quarter(absent, 1), 2'd3, random64()));
+      push(1'b1, store_op(with_quarter(pool[i % pool.size()], i % 4), 2'd3, random64()),
+           1'b1, store_op(with_quarter(pool[(i + 7) % pool.size()], (i + 1) % 4), 2'd3, random64()));
+      push(1'b1, load_op(with_quarter(pool[(i + 3) % pool.size()], 2)), 1'b1, load_op(with_quarter(absent, 3)));
+    end
+    repeat (600) @(posedge clk);
+    if (core_req0_ready) $display("note: ready is still high with the l2 held for 600 cycles");
+    l2_hold_req = 1'b0;
+    repeat (200) @(posedge clk);
+    l2_hold_wb = 1'b0;
+    wait_quiet();
+
+    // refill beats held back, then slow write-back
+    l2_profile(1, 60, 30, 20, 30);
+    mix_store_percent = 60;
+    mix_pair_percent = 70;
+    mix_idle_percent = 0;
+    mix_single_percent = 0;
+    make_pool(16, 7, 16, 8'd4);
+    random_traffic(700);
+    l2_profile(4, 16, 100, 100, 100);
+    read_back();
+    flush_and_compare();
+  endtask
+
+  // error log helpers
+  task automatic expect_log(bit [7:0] set_index, bit [3:0] ways, bit uncorrectable, bit lost, int missed,
+                            string what);
+    bit [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      apb_read(12'h008, data);
+      reads++;
+    end while (data[31] !== 1'b1 && reads < 200);
+    if (data[31] !== 1'b1) begin
+      fail($sformatf("%s: ERR_LOG not valid after %0d reads", what, reads));
+      return;
+    end
+    repeat (3) apb_read(12'h008, data);
+    if (data[7:0] !== set_index || (ways != 0 && data[11:8] !== ways) || data[16] !== uncorrectable ||
+        data[17] !== lost || data[30:18] !== '0 || data[15:12] !== '0)
+      fail($sformatf("%s: ERR_LOG reads %h, expected set %h ways %b uncorrectable %0d lost %0d",
+                     what, data, set_index, ways, uncorrectable, lost));
+    if (missed >= 0) apb_expect(12'h00C, 32'(missed), 32'hFFFF_FFFF, {what, ": ERR_MISSED"});
+    apb_expect(12'h004, 32'h20, 32'h20, {what, ": STATUS[5]"});
+  endtask
+
+  task automatic clear_log();
+    apb_write(12'h008, 32'hFFFF_FFFF);
+    apb_expect(12'h008, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after a clear");
+    apb_expect(12'h00C, 32'h0, 32'hFFFF_FFFF, "ERR_MISSED after a clear");
+    apb_expect(12'h004, 32'h0, 32'h20, "STATUS[5] after a clear");
+  endtask
+
+  function automatic bit [3:0] way_bit(int index);
+    int way;
+    way = tb_inject_pkg::fault_way[index];
+    return way < 0 ? 4'd0 : 4'(1 << way);
+  endfunction
+
+  task automatic expect_rewrite(int index, string what);
+    int waited;
+    waited = 0;
+    while (!tb_inject_pkg::fault_rewritten[index] && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!tb_inject_pkg::fault_rewritten[index])
+      fail($sformatf("%s: the tag word with a single-bit error was not written back corrected", what));
+    else if (tb_inject_pkg::fault_rewrite[index][32:0] !== tb_inject_pkg::fault_original[index][32:0])
+      fail($sformatf("%s: tag word rewritten as %h, expected %h", what, tb_inject_pkg::fault_rewrite[index],
+                     tb_inject_pkg::fault_original[index]));
+  endtask
+
+  task automatic test_tagerr();
+    bit [39:0] line [$];
+    int index;
+    int second;
+    int mark;
+    int mark1;
+    access_t entry;
+    bit [25:0] tag;
+    l2_profile(3, 10, 100, 100, 100);
+
+    // lines 0..15 in sets 0x30.., lines 16..19 share the low tag byte in pairs
+    for (int i = 0; i < 16; i++) line.push_back(line_address({24'(random64()), 2'(i)}, 8'(8'h30 + i)));
+    tag = 26'(random64());
+    line.push_back(line_address(tag, 8'h50));
+    line.push_back(line_address(tag ^ 26'h100_0000, 8'h50));
+    line.push_back(line_address(tag ^ 26'h000_0100, 8'h51));
+    line.push_back(line_address(tag ^ 26'h020_0100, 8'h51));
+    foreach (line[i]) push(1'b1, load_op(with_quarter(line[i], 0)));
+    push(1'b1, store_op(with_quarter(line[2], 1), 2'd3, random64()));
+    push(1'b1, store_op(with_quarter(line[3], 2), 2'd3, random64()));
+    wait_quiet(80);
+    clear_log();
+    evidence_blocked = 1'b1;
+
+    // single-bit error: same data, no err, no delay, logged and corrected
+    inject(line[0], random_bits(1), index);
+    mark = new_mark();
+    push(1'b1, load_op(with_quarter(line[0], 2), 2'd3, 1'b0, mark));
+    wait_quiet();
+    entry = result(mark);
+    if (entry.err) fail("single-bit tag error set err");
+    if (entry.returned_at - entry.accepted > 5)
+      fail($sformatf("load with a single-bit tag error returned after %0d cycles", entry.returned_at - entry.accepted));
+    expect_rewrite(index, "single-bit error");
+    expect_log(set_of(line[0]), way_bit(index), 1'b0, 1'b0, 0, "single-bit error");
+    clear_log();
+
+    // double-bit error on a clean line
+    inject(line[1], random_bits(2), index);
+    mark = new_mark();
+    push(1'b1, load_op(with_quarter(line[1], 3), 2'd3, 1'b0, mark));
+    wait_quiet();
+    if (!result(mark).err) fail("double-bit tag error on a clean line did not set err");
+    expect_log(set_of(line[1]), way_bit(index), 1'b1, 1'b0, 0, "double-bit error, clean line");
+    clear_log();
+    retire_faults();
+
+    // double-bit error on a line with a store not written back: the store is lost
+    inject(line[2], random_bits(2), index);
+    mark = new_mark();
+    push(1'b1, load_op(with_quarter(line[2], 1), 2'd3, 1'b0, mark));
+    wait_quiet();
+    if (!result(mark).err) fail("double-bit tag error on a dirty line did not set err");
+    expect_log(set_of(line[2]), way_bit(index), 1'b1, 1'b1, 0, "double-bit error, dirty line");
+    clear_log();
+    retire_faults();
+    push(1'b1, store_op(with_quarter(line[2], 1), 2'd3, random64()));
+    push(1'b1, load_op(with_quarter(line[2], 1)));
+    wait_quiet();
+
+    // single-bit errors in two ways of one lookup make one event
+    inject(line[16], random_bits(1), index);
+    inject(line[17], random_bits(1), second);
+    push(1'b1, load_op(with_quarter(line[16], 0)));
+    wait_quiet();
+    expect_rewrite(index, "two ways, first");
+    expect_log(8'h50, way_bit(index) | way_bit(second), 1'b0, 1'b0, 0, "single-bit errors in two ways");
+    clear_log();
+    push(1'b1, load_op(with_quarter(line[17], 0)));
+    wait_quiet();
+    clear_log();
+
+    // double-bit errors in two ways of one lookup
+    inject(line[18], random_bits(2), index);
+    inject(line[19], random_bits(2), second);
+    mark = new_mark();
+    push(1'b1, load_op(with_quarter(line[18], 2), 2'd3, 1'b0, mark));
+    wait_quiet();
+    if (!result(mark).err) fail("double-bit errors in two ways did not set err");
+    expect_log(8'h51, way_bit(index) | way_bit(second), 1'b1, 1'b0, 0, "double-bit errors in two ways");
+    clear_log();
+    push(1'b1, load_op(with_quarter(line[19], 2)));
+    wait_quiet();
+    retire_faults();
+    clear_log();
+
+    // both pipes find one error: one event, and err on both for a double error
+    inject(line[4], random_bits(1), index);
+    push(1'b1, load_op(with_quarter(line[4], 0)), 1'b1, load_op(with_quarter(line[4], 3)));
+    wait_quiet();
+    expect_rewrite(index, "both pipes");
+    expect_log(set_of(line[4]), way_bit(index), 1'b0, 1'b0, 0, "single-bit error found by both pipes");
+    clear_log();
+    inject(line[5], random_bits(2), index);
+    mark = new_mark();
+    mark1 = new_mark();
+    push(1'b1, load_op(with_quarter(line[5], 0), 2'd3, 1'b0, mark), 1'b1, load_op(with_quarter(line[5], 3), 2'd3, 1'b0, mark1));
+    wait_quiet();
+    if (!result(mark).err || !result(mark1).err) fail("a double-bit error seen by both pipes did not set err on both");
+    expect_log(set_of(line[5]), way_bit(index), 1'b1, 1'b0, 0, "double-bit error found by both pipes");
+    clear_log();
+    retire_faults();
+
+    // a burst of four single-bit errors in four cycles: the first is logged, three are counted
+    for (int i = 6; i < 10; i++) inject(line[i], random_bits(1), index);
+    for (int i = 6; i < 10; i++) push(1'b1, load_op(with_quarter(line[i], 1)));
+    wait_quiet();
+    repeat (300) @(posedge clk);
+    expect_log(set_of(line[6]), 4'd0, 1'b0, 1'b0, 3, "burst of single-bit errors");
+    clear_log();
+
+    // a burst of double-bit errors
+    for (int i = 10; i < 13; i++) inject(line[i], random_bits(2), index);
+    for (int i = 10; i < 13; i++) push(1'b1, load_op(with_quarter(line[i], 1)));
+    wait_quiet();
+    repeat (300) @(posedge clk);
+    begin
+      bit [31:0] data;
+      apb_read(12'h008, data);
+      if (data[31] !== 1'b1 || data[16] !== 1'b1 || (data[7:0] !== set_of(line[10]) && data[7:0] !== set_of(line[11]) &&
+          data[7:0] !== set_of(line[12])))
+        fail($sformatf("burst of double-bit errors: ERR_LOG reads %h", data));
+      apb_read(12'h00C, data);
+      if (data < 32'd1 || data > 32'd16) fail($sformatf("burst of double-bit errors: ERR_MISSED reads %h", data));
+    end
+    retire_faults();
+    clear_log();
+    evidence_blocked = 1'b0;
+    forget_all_lines();
+
+    make_pool(8, 5, 8, 8'h80);
+    mix_store_percent = 40;
+    random_traffic(400);
+    flush_and_compare();
+  endtask
+
+  task automatic expect_no_growth(longint tag_enables [4], longint tag_writes [4], longint data_enables [4],
+                                  bit [3:0] off, string what);
+    for (int w = 0; w < 4; w++) begin
+      if (off[w] && (tb_inject_pkg::tag_enables[w] != tag_enables[w] || tb_inject_pkg::tag_writes[w] != tag_writes[w] ||
+                     tb_inject_pkg::data_enables[w] != data_enables[w]))
+        fail($sformatf("%s: way %0d macros were enabled after the sweep that turned it off ended", what, w));
+    end
+  endtask
+
+  task automatic off_way_phase(bit [31:0] mask, int cycles);
+    longint tag_enables [4];
+    longint tag_writes [4];
+    longint data_enables [4];
+    set_mask(mask);
+    for (int w = 0; w < 4; w++) begin
+      tag_enables[w] = tb_inject_pkg::tag_enables[w];
+      tag_writes[w] = tb_inject_pkg::tag_writes[w];
+      data_enables[w] = tb_inject_pkg::data_enables[w];
+    end
+    repeat (cycles) @(posedge clk);
+    expect_no_growth(tag_enables, tag_writes, data_enables, ~way_enable_expect[3:0],
+                     $sformatf("mask %b", way_enable_expect[3:0]));
+  endtask
+
+  task automatic test_mask();
+    l2_profile(4, 30, 70, 70, 80);
+    make_pool(32, 6, 8, 8'd0);
+    warm_pool(1'b1);
+    mix_store_percent = 50;
+    mix_pair_percent = 60;
+    mix_idle_percent = 5;
+
+    // 1111, 0001, 1111 under traffic with dirty lines and misses in flight
+    background_traffic();
+    repeat (300) @(posedge clk);
+    off_way_phase(32'h1, 1500);
+    set_mask(32'hF);
+    repeat (500) @(posedge clk);
+
+    // a change written while a sweep runs is applied when it ends
+    write_mask(32'h1);
+    write_mask(32'h3);
+    wait_mask_applied();
+    off_way_phase(32'h6, 800);
+    off_way_phase(32'h0, 800);
+    set_mask(32'hF);
+    stop_traffic();
+    hit_phase(100);
+    flush_and_compare();
+  endtask
+
+  task automatic test_reset();
+    int waits;
+    bit [31:0] data;
+    bit [31:0] log_before;
+    int index;
+    l2_profile(6, 20, 80, 80, 80);
+    make_pool(16, 6, 16, 8'd2);
+    warm_pool(1'b1);
+    mix_store_percent = 50;
+
+    // an event in the log must survive a clk reset
+    evidence_blocked = 1'b1;
+    touch(pool[0]);
+    inject(pool[0], random_bits(1), index);
+    push(1'b1, load_op(with_quarter(pool[0], 1)));
+    wait_quiet();
+    expect_log(set_of(pool[0]), way_bit(index), 1'b0, 1'b0, 0, "event before the clk reset");
+    apb_read(12'h008, log_before);
+    evidence_blocked = 1'b0;
+
+    // rst_n with a refill beat on its channel, requests presented throughout
+    background_traffic();
+    repeat (200) @(posedge clk);
+    waits = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.2);
+      waits++;
+    end while (l2_rfl_valid !== 1'b1 && waits < 5000);
+    if (l2_rfl_valid !== 1'b1) fail("no refill beat appeared to reset against");
+    rst_n = 1'b0;
+    repeat (3) @(posedge pclk);
+    apb_expect(12'h004, 32'h1F, 32'h1F, "STATUS while rst_n is low");
+    repeat (4) @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    disturb(200);
+    repeat (400) @(posedge clk);
+    apb_expect(12'h008, log_before, 32'hFFFF_FFFF, "ERR_LOG after the clk reset");
+    apb_expect(12'h000, 32'hF, 32'hFFFF_FFFF, "WAY_ENABLE after the clk reset");
+    wait_mask_applied();
+
+    // rst_n during a write-back
+    repeat (300) @(posedge clk);
+    waits = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      waits++;
+    end while (l2_wb_valid !== 1'b1 && waits < 5000);
+    if (l2_wb_valid !== 1'b1) fail("no write-back beat appeared to reset against");
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    disturb(200);
+
+    // rst_n while a mask change crosses: it is sent again and applied
+    repeat (300) @(posedge clk);
+    @(posedge pclk);
+    apb_transfer(1'b1, 12'h000, 32'h3, data);
+    way_enable_expect = 32'h3;
+    evidence_blocked = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    repeat (3) @(posedge pclk);
+    apb_expect(12'h004, 32'h1F, 32'h1F, "STATUS while rst_n is low during a mask change");
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    apb_expect(12'h000, 32'h3, 32'hFFFF_FFFF, "WAY_ENABLE after a clk reset during a mask change");
+    wait_mask_applied();
+    off_way_phase(32'h5, 400);
+    set_mask(32'hF);
+
+    // a pulse of rst_n alone, with an access in the first cycle after it
+    clk_reset(2);
+    repeat (500) @(posedge clk);
+    stop_traffic();
+    flush_and_compare();
+  endtask
+
+  task automatic test_preset();
+    bit [31:0] data;
+    int index;
+    int mark;
+    int waits;
+    l2_profile(4, 12, 90, 90, 90);
+    make_pool(16, 4, 16, 8'd1);
+    warm_pool(1'b1);
+    set_mask(32'h3);
+    clear_log();
+
+    // an event held in clk while pclk is in reset is logged after the reset
+    evidence_blocked = 1'b1;
+    push(1'b1, load_op(line_address(26'h155_5555, 8'hC8)));
+    push(1'b1, store_op(line_address(26'h155_5555, 8'hC8), 2'd3, random64()));
+    wait_quiet();
+    inject(line_address(26'h155_5555, 8'hC8), random_bits(2), index);
+    pclk_reset_assert();
+    repeat (3) begin
+      @(posedge pclk);
+      if (apb_pready !== 1'b0) fail("apb_pready is high while presetn is low");
+    end
+    mark = new_mark();
+    push(1'b1, load_op(line_address(26'h155_5555, 8'hC8), 2'd3, 1'b0, mark));
+    wait_quiet();
+    if (!result(mark).err) fail("double-bit error while presetn is low did not set err");
+    background_traffic();
+    pclk_reset_release();
+    apb_transfer(1'b0, 12'h000, '0, data);
+    if (data !== 32'hF) fail($sformatf("WAY_ENABLE reads %h in the first transfer after presetn", data));
+    apb_transfer(1'b0, 12'h004, '0, data);
+    if (data[3:0] !== 4'hF) fail($sformatf("STATUS reads %h right after presetn", data));
+    wait_mask_applied();
+    expect_log(8'hC8, way_bit(index), 1'b1, 1'b1, 0, "event held through presetn");
+    retire_faults();
+    stop_traffic();
+    clear_log();
+
+    // presetn while an event crosses: the next event must still be logged
+    touch(pool[8]);
+    touch(pool[9]);
+    inject(pool[8], random_bits(1), index);
+    push(1'b1, load_op(with_quarter(pool[8], 0)));
+    wait_slots();
+    repeat (6) @(posedge clk);
+    #0.3;
+    presetn = 1'b0;
+    background_traffic();
+    repeat (4) @(posedge pclk);
+    pclk_reset_release();
+    wait_mask_applied();
+    stop_traffic();
+    repeat (300) @(posedge clk);
+    clear_log();
+    inject(pool[9], random_bits(1), index);
+    push(1'b1, load_op(with_quarter(pool[9], 0)));
+    wait_quiet();
+    expect_log(set_of(pool[9]), way_bit(index), 1'b0, 1'b0, 0, "event after presetn during a crossing");
+    clear_log();
+
+    // a write in the first cycle after presetn takes effect, with traffic running
+    background_traffic();
+    pclk_reset_assert();
+    repeat (3) @(posedge pclk);
+    pclk_reset_release();
+    push(1'b1, load_op(with_quarter(pool[1], 1)));
+    apb_transfer(1'b1, 12'h000, 32'h5, data);
+    way_enable_expect = 32'h5;
+    apb_expect(12'h000, 32'h5, 32'hFFFF_FFFF, "WAY_ENABLE written in the first cycle after presetn");
+    wait_mask_applied();
+    set_mask(32'hF);
+    evidence_blocked = 1'b0;
+    stop_traffic();
+    hit_phase(60);
+    flush_and_compare();
+  endtask
+
+  task automatic test_apb();
+    bit [31:0] data;
+    int index;
+    l2_profile(4, 12, 90, 90, 90);
+    make_pool(16, 6, 16, 8'd0);
+
+    apb_expect(12'h000, 32'hF, 32'hFFFF_FFFF, "WAY_ENABLE reset value");
+    apb_expect(12'h004, 32'hF, 32'hFFFF_FFFF, "STATUS reset value");
+    apb_expect(12'h008, 32'h0, 32'hFFFF_FFFF, "ERR_LOG reset value");
+    apb_expect(12'h00C, 32'h0, 32'hFFFF_FFFF, "ERR_MISSED reset value");
+    apb_expect(12'h010, 32'h0, 32'hFFFF_FFFF, "unmapped 0x010");
+    apb_expect(12'h800, 32'h0, 32'hFFFF_FFFF, "unmapped 0x800");
+    apb_expect(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped 0xFFC");
+
+    background_traffic();
+    set_mask(32'hFFFF_FFF5);
+    apb_expect(12'h003, 32'h5, 32'hFFFF_FFFF, "WAY_ENABLE at 0x003, low address bits ignored");
+    apb_expect(12'h004, 32'h5, 32'hFFFF_FFFF, "STATUS after 0101");
+    set_mask(32'h0);
+    apb_expect(12'h004, 32'h1, 32'hFFFF_FFFF, "STATUS after a write of 0");
+
+    // read-only and unmapped writes change nothing
+    apb_write(12'h004, 32'hFFFF_FFF0);
+    apb_write(12'h00C, 32'hFFFF_FFFF);
+    apb_write(12'h010, 32'hFFFF_FFFF);
+    apb_write(12'hFFC, 32'h0);
+    apb_expect(12'h000, 32'h1, 32'hFFFF_FFFF, "WAY_ENABLE after writes elsewhere");
+    apb_expect(12'h004, 32'h1, 32'hFFFF_FFFF, "STATUS after a write to it");
+    apb_expect(12'h00C, 32'h0, 32'hFFFF_FFFF, "ERR_MISSED after a write to it");
+    apb_expect(12'h010, 32'h0, 32'hFFFF_FFFF, "unmapped 0x010 after a write");
+
+    // writes through the low address bits
+    @(posedge pclk);
+    apb_transfer(1'b1, 12'h002, 32'hA, data);
+    way_enable_expect = 32'hA;
+    evidence_blocked = 1'b1;
+    forget_all_lines();
+    wait_mask_applied();
+    set_mask(32'hF);
+    stop_traffic();
+
+    // the error log: a write with any data clears it
+    warm_pool(1'b0);
+    evidence_blocked = 1'b1;
+    touch(pool[3]);
+    inject(pool[3], random_bits(1), index);
+    push(1'b1, load_op(with_quarter(pool[3], 3)));
+    wait_quiet();
+    expect_log(set_of(pool[3]), way_bit(index), 1'b0, 1'b0, 0, "log for the register run");
+    apb_write(12'h008, 32'h0);
+    apb_expect(12'h008, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after a write of 0");
+    apb_expect(12'h004, 32'hF, 32'hFFFF_FFFF, "STATUS after the log cleared");
+    evidence_blocked = 1'b0;
+    forget_all_lines();
+
+    mix_store_percent = 40;
+    random_traffic(300);
+    flush_and_compare();
+  endtask
