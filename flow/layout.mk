@@ -21,7 +21,7 @@ define run_stage
 	    || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan scan pdn place resize layout layout-check layout-congestion layout-picture test-floorplan-check
+.PHONY: floorplan scan pdn place resize layout layout-check layout-congestion layout-picture power-sources test-floorplan-check
 
 # floorplan, macros and pins
 $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) $(KIT)/kit.tcl FORCE
@@ -78,6 +78,10 @@ LAST_NETLIST := $(LAYOUT_DIR)/5_resize.v
 layout-congestion: $(LAYOUT_DIR)/5_resize.odb
 	$(call run_stage,flow/congestion.tcl,congestion)
 	@grep -E "GRT-0096|GRT-0097|Total|^M[0-9]|worst slack|tns" $(LAYOUT_DIR)/congestion.log
+
+# supply feed points on the M7 straps, for the sign-off configuration
+power-sources: $(LAYOUT_DIR)/3_pdn.odb
+	@$(PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/3_pdn.def
 
 # floorplan and scan targets of the placed design
 CHECK_LEFS = $(foreach lef,$(KIT)/lef/asap7_tech_m7.lef $(wildcard $(KIT)/lef/asap7sc7p5t_*.lef) $(wildcard $(KIT)/lef/fakeram*.lef),--lef $(lef))
