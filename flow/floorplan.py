@@ -72,7 +72,7 @@ def snap_up(value, grid):
 
 
 def die_size(facts):
-    site_name, site_width, row_height = facts["site"]
+    _, site_width, row_height = facts["site"]
     margin_x = MARGIN_SITES * site_width
     margin_y = MARGIN_ROWS * row_height
     macro_area = sum(m["width"] * m["height"] for m in facts["macros"])
@@ -134,8 +134,7 @@ def macro_grid(facts, core):
         tag_channel -= 0.5
     west = WEST_SHARE * strips
     return {"data_width": data_width, "tag_width": tag_width, "channel": channel,
-            "tag_channel": tag_channel, "west_strip": west, "east_strip": strips - west,
-            "field": field}
+            "tag_channel": tag_channel, "west_strip": west, "east_strip": strips - west}
 
 
 def place_macros(facts, core, grid):
@@ -193,7 +192,7 @@ def place_macros(facts, core, grid):
             y = south_y + (0.0 if way == 3 else height)
             orient = "MX"
         placements.append((macro["name"], snap_down(tag_x, site_width), snap_up(y, m4_pitch), orient))
-    return placements, {"north_y": north_y, "south_y": south_y, "data_height": data_height}
+    return placements
 
 
 def port_bits(ports, pattern):
@@ -273,7 +272,7 @@ def main():
     size = die_size(facts)
     die, core = size["die"], size["core"]
     grid = macro_grid(facts, core)
-    macros, rows = place_macros(facts, core, grid)
+    macros = place_macros(facts, core, grid)
     pins = place_ports(facts, die, core, grid)
 
     with open(args.plan, "w") as out:
