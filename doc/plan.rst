@@ -772,12 +772,29 @@ Die size
 --------
 
 Utilization counts standard cells, taps and macros over the core area, as
-the flow reports it, and starts at 66% on the scan-inserted netlist before
+the flow reports it, and is set to 66% on the scan-inserted netlist before
 timing repair. The macros take 16 x 16.72 x 84 + 4 x 8.93 x 42 = 23,972
 um\ :sup:`2`. With 13,000 um\ :sup:`2` of cells (estimate, to be replaced by
-the first synthesis) the core area is (13,000 + 23,972) / 0.66 = 56,018
-um\ :sup:`2`. At 1.25 to 1 this gives a core of 264.6 um by 211.7 um. Each
-further 1,000 um\ :sup:`2` of cells widens the core by about 3.6 um.
+the first synthesis) and about 9,900 taps of 0.015 um\ :sup:`2`, one every 25
+um of row, the core needs (13,000 + 144 + 23,972) / 0.66 = 56,240
+um\ :sup:`2`. The die adds a margin of 2.16 um (40 sites, 8 rows) on each
+side and keeps 1.25 to 1. A core of 784 rows then gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outline (estimate)
+     - width, um
+     - height, um
+   * - die
+     - 270.0
+     - 216.0
+   * - core
+     - 265.7
+     - 211.7
+
+Each further 1,000 um\ :sup:`2` of cells widens the die by about 3.6 um.
 
 Arrangement
 -----------
@@ -797,7 +814,7 @@ Arrangement
 The floorplan follows the data flow from the core on the west to the L2 on
 the east.
 
-West strip, 45 um
+West strip, about 46 um
    Request queue, both address units, the halt array with the macro
    enable flops at its east side, the load return registers and
    alignment. The halt array is the centre of stage A and sits between
@@ -817,7 +834,7 @@ Middle band
    four 128-bit quarter buses to the load pipes, the refill and the
    write-back buses.
 
-East strip, 30 um
+East strip, about 31 um
    Miss entries, write-back and refill buffers, pseudo-LRU and the L2
    channel registers.
 
@@ -828,6 +845,12 @@ south pins lie within the strips' spans.
 Sizes and margins
 -----------------
 
+The macro field is built from fixed widths, and the strips take the rest of
+the core width, 60% to the west and 40% to the east. The pin channels start
+at 8 um and shrink in steps of 0.5 um only if the strips would fall below
+20 um each. Macro rows sit on a 2.16 um grid, the common multiple of the row
+height and the M4 track pitch that reaches the macro pins.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
@@ -835,56 +858,49 @@ Sizes and margins
    * - item
      - um
      - source
-   * - core height
-     - 211.7
+   * - eight data macros in a row
+     - 133.8
+     - macro
+   * - four pair channels
+     - 32.0
+     -
+   * - tag column and its channel
+     - 16.9
+     - macro
+   * - three gaps between pairs and column, and the halos
+     - 6.0
+     -
+   * - macro field
+     - 188.7
+     -
+   * - strips, from the core width of 265.7
+     - 77.0
+     - estimate
+   * - west strip
+     - 46.2
+     - estimate
+   * - east strip
+     - 30.8
      - estimate
    * - two macro rows
      - 168.0
      - macro
-   * - halos facing the band, 2 x 1
-     - 2.0
-     -
-   * - middle band
-     - 41.7
-     - estimate
-   * - core width
-     - 264.6
-     - estimate
-   * - west and east strips
-     - 75.0
-     -
-   * - eight data macros in a row
-     - 133.8
-     - macro
-   * - tag column
-     - 8.9
-     - macro
-   * - halos, 1 um on the outer sides of four pairs and the tag column
-     - 10.0
-     -
-   * - four pair channels and the tag channel
-     - 36.9
-     - estimate
-   * - each channel
-     - 7.4
+   * - middle band, from the core height of 211.7
+     - 43.4
      - estimate
 
-The channels come out at 7.4 um against the 8 um planned. The pair
-channels shrink before the strips do, and a larger cell area widens them
-again.
-
-The estimated cell area fills the regions unevenly. The west strip (9,500
+The estimated cell area fills the regions unevenly. The west strip (9,800
 um\ :sup:`2`) holds the halt array and the request queue, about 6,000
-um\ :sup:`2`, or 63%. The middle band (8,000 um\ :sup:`2`) holds about 3,400
-um\ :sup:`2`, or 42%, and the east strip (6,400 um\ :sup:`2`) about 2,000
-um\ :sup:`2`, or 32%. These are estimates from the cell budget. The west
+um\ :sup:`2`, or 61%. The middle band (8,200 um\ :sup:`2`) holds about 3,400
+um\ :sup:`2`, or 41%, and the east strip (6,500 um\ :sup:`2`) about 2,000
+um\ :sup:`2`, or 31%. These are estimates from the cell budget. The west
 strip is the tightest, and the east strip is the one that can give width.
 
-The macros block M1 to M4. The middle band offers about 870 horizontal M4
-tracks and 460 M6 tracks after the straps to the roughly 900 wires of the
-west-east buses, and the buses also run on M6 over the macro rows, where
-each row offers about 920 M6 tracks after the straps. Vertical routes
-leave the pin channels on M5 and M7 over the macros.
+The macros block M1 to M4. The middle band offers about 900 horizontal M4
+tracks and, after the straps, about 470 M6 tracks to the roughly 900 wires
+of the west-east buses. Over the macro rows, where M6 carries no straps,
+each row offers about 1,300 M6 tracks. Vertical routes leave the pin
+channels on M5 and M7 over the macros.
 
 Pins
 ----
@@ -898,34 +914,59 @@ Pins
      - ports
    * - west
      - 410
-     - ``core_*``, ``clk``, ``rst_n``
+     - core requests to the north of the centre, ``clk`` and ``rst_n`` at the centre, core returns to the south
    * - east
      - 303
-     - ``l2_*``
+     - refill to the north, commands in the middle, write-back to the south
    * - south
      - 101
-     - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
+     - ``pclk``, ``presetn``, ``apb_*``, ``scan_en``, ``scan_mode`` and chains 0 to 3 under the west strip, chains 4 to 7 under the east strip
 
-Side-edge pins use horizontal layers (M4, M6) and south pins vertical
-layers (M5, M7). The 410 west pins need one in every 0.52 um of the 211.7
-um edge, against 4,400 M4 tracks on it. The south pins lie in the 75 um of
-the strips' spans, against about 1,560 M5 tracks.
+Side pins are on M4 and south pins on M5, each on a track. The 410 west
+pins need one in every 0.52 um of the 211.7 um edge, against about 4,400 M4
+tracks. The 93 south pins under the west strip have about 960 M5 tracks in
+its 46 um.
 
 Power grid and IR drop
 ======================
 
-M1 and M2 carry the follow-pin rails. M6 carries horizontal straps and M7
-vertical straps, with stacked vias from M7 to the rails and to the macros'
-M4 supply pins. The straps take 30% of each layer's tracks, 15% a rail,
-which is the most the requirements allow, because a lighter grid does not
-meet 3%. Supply pins are on M7.
+M1 and M2 carry the follow-pin rails. M7 carries vertical straps over the
+whole core and M6 horizontal straps outside the macros, with stacked vias
+from the straps to the rails and from M7 to the macros' M4 supply pins.
+Supply pins are on M7. The straps take 30% of each layer's tracks, 15% a
+rail, which is the most the requirements allow, because a lighter grid does
+not meet 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - layer
+     - width, um
+     - pitch a rail, um
+     - tracks a rail
+     - metal a rail
+   * - M7
+     - 0.544
+     - 4.736
+     - 11 of 74, 14.9%
+     - 11.5%
+   * - M6
+     - 0.16
+     - 2.16
+     - 5 of 33.75, 14.8%
+     - 7.4%
+
+M6 cannot be wider, because it runs along the rails and would cover the
+other net's rail vias. Over the macros the macros' own M4 supply bars, 0.096
+um wide at 0.768 um a rail, take the place of M6.
 
 Each rail is fed on its M7 straps at points 50 um apart in both directions,
 starting at the die edges. They model the chip's bumps over the block and
-are sign-off's power sources. Over the 264.6 by 211.7 um core this gives
-six columns and five rows, 30 points a rail. The drop limit is 3% of the
-supply a rail, 18.9 mV at 0.63 V and 21 mV at 0.7 V. It is this level's
-share, and the chip's grid above the feed points has its own.
+are sign-off's power sources. Over the 270 by 216 um die this gives six
+columns and five rows, 30 points a rail. The drop limit is 3% of the supply
+a rail, 18.9 mV at 0.63 V and 21 mV at 0.7 V. It is this level's share,
+and the chip's grid above the feed points has its own.
 
 .. list-table::
    :header-rows: 1
@@ -952,21 +993,45 @@ share, and the chip's grid above the feed points has its own.
 
 The cell figure assumes about 8,000 flops clocked in every cycle (the halt
 array is gated), the clock tree, and 10% activity on the logic. Sign-off
-charges every macro as enabled in every cycle, so the drop it reports is an
-upper bound, and the cell power comes from the workload run's activity.
+charges every macro as enabled in every cycle, which makes the drop it
+reports an upper bound, and takes the cell power from the workload run's
+activity.
 
-An interior feed point serves a 50 by 50 um square, about 4.7 mA. The straps
-at 15% density with the kit's M6 and M7 resistance (about 0.4 ohm a square)
-make a mesh of about 2.6 ohm a square. Treating each square as a disk of
-28 um radius fed at its centre, the drop to its edge is J R\ :sub:`s`
-/ 2 x (a\ :sup:`2` ln(a/r\ :sub:`0`) - a\ :sup:`2`/2) = 1.9
-uA/um\ :sup:`2` x 2.6 / 2 x 2,800 um\ :sup:`2` = 7 mV, with a 0.5 um feed.
-Over the data macros the current density is about 1.35 times the average,
-giving about 9 mV. The via stacks and rails add under 1 mV. The estimate is
-therefore about 10 mV, or 1.5% at 0.7 V, against 21 mV, and leaves about
-half the limit for current crowding at the feed points, which this
-estimate does not model. A coarser estimate of the same grid gave 2.3% to
-2.8%. Sign-off's IR check on the routed layout gives the figure.
+An interior feed point serves a 50 by 50 um square and about 4.7 mA, a
+current density J of 1.9 uA/um\ :sup:`2`. With the kit's resistance of
+about 0.4 ohm a square on M6 and M7 and 0.5 ohm on M4, the grid's sheet
+resistance is about 3.5 ohm vertically (M7) and 3.8 ohm horizontally (M6
+with the rails, or the macros' M4 bars), about 3.6 ohm a square together.
+Taking each square as a disk of radius a = 28 um fed at its centre through
+r\ :sub:`0` = 0.5 um, the drop to its edge is J R\ :sub:`s` / 2 x
+(a\ :sup:`2` ln(a/r\ :sub:`0`) - a\ :sup:`2` / 2) = 1.9
+uA/um\ :sup:`2` x 3.6 / 2 x 2,800 um\ :sup:`2` = 9.6 mV. Over the data
+macros the current density is 1.35 times the average, which gives about 13
+mV, and the via stacks and rails add about 1 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - static IR drop a rail (estimate)
+     - 0.63 V
+     - 0.7 V
+   * - drop
+     - 14 mV
+     - 14 mV
+   * - limit, 3%
+     - 18.9 mV
+     - 21 mV
+   * - share of the supply
+     - 2.2%
+     - 2.0%
+   * - margin
+     - 4.9 mV
+     - 7 mV
+
+Current crowding at the feed points is not modelled and must fit in those
+margins. Sign-off's IR check on the routed
+layout gives the figure.
 
 Verification
 ============
