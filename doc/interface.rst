@@ -505,9 +505,8 @@ every line of those ways that holds a store made since its fill,
 invalidates every line, and ends. Until it ends, lookups still use the
 turned-off ways. When it ends, the ``clk`` domain acknowledges, STATUS[3:0]
 takes the new mask and STATUS[4] clears. A mask that only turns ways on is acknowledged without a
-sweep. The sweep proceeds under any traffic, because each of its steps waits
-at most 8 cycles for a macro and then takes one cycle that the pipes give
-up.
+sweep. The sweep proceeds under any traffic, because its macro accesses
+take cycles that the pipes give up, ahead of new requests.
 
 A write while STATUS[4] is set is stored at once and sent when the current
 change has been acknowledged. The last mask written is always applied, and
@@ -595,7 +594,7 @@ is still the one given under Result of loads, and only timing varies.
      - If it looked the line up before the line was chosen, it is in the write-back. Otherwise it misses, and the line is read again after the write.
    * - refill write against store drain and lookups
      - The refill write takes a cycle that both pipes give up, and the drain waits. Order free.
-   * - tag write (dirty bit, corrected tag, sweep step) against lookups
+   * - tag write (dirty bit or corrected tag) against lookups
      - It waits at most 8 cycles for an idle tag macro, then takes one cycle that the pipes give up. Order free.
    * - store buffer full
      - A store that needs a new entry waits in the request queue with every younger request until an entry drains. Ready may fall.

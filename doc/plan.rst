@@ -517,9 +517,11 @@ own line.
 The sweep first waits for every miss entry whose victim lies in a
 turned-off way. It then takes every line of those ways, set by set,
 through the victim sequence: invalidate, wait for earlier lookups, drain,
-resolve the dirty state, write back. Each of its tag and data accesses
-waits at most 8 cycles for an idle macro and then takes one cycle that the
-pipes give up. The sweep therefore ends under any traffic. When it ends the
+resolve the dirty state, write back. Its jobs alternate with miss victims
+in the victim engine, and a line whose halt valid bit is already 0 is
+skipped. The engine's tag reads, tag writes and line reads use maintenance
+slots, which go ahead of new requests, so the sweep ends under any
+traffic. When it ends the
 ``clk`` domain takes the new mask for lookup and acknowledges it. A write of
 0 to the mask leaves way 0 on.
 
@@ -590,7 +592,8 @@ each mode.
 Scan and clock gating
 ---------------------
 
-Every flop is replaced by a scan flop. There are 8 chains, balanced within
+Every flop except those of the reset synchronizers is replaced by a scan
+flop. There are 8 chains, balanced within
 10% and stitched by location after global placement, and no chain ends on
 the first stage of a synchronizer. The ``pclk`` flops sit at the head of
 one chain behind a lockup latch. Both clocks shift at 10 ns.
