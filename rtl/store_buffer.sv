@@ -90,25 +90,32 @@ module store_buffer (
   assign match1_hit = |match1_vector;
   assign flush_pending = |flush_vector;
 
-  // allocation: port 0 takes the lowest free entry, port 1 the next one
+  // allocation: port 0 takes the lowest free entry and port 1 the highest,
+  // so neither choice waits for the other port's write enable
   logic               write0_allocate;
   logic               write1_allocate;
+  logic               write0_any_hit;
+  logic               write1_any_hit;
   logic [Entries-1:0] free_vector;
-  logic [Entries-1:0] first_free;
-  logic [Entries-1:0] rest_free;
-  logic [Entries-1:0] second_free;
-  logic [Entries-1:0] allocate0_vector;
-  logic [Entries-1:0] allocate1_vector;
+  logic [Entries-1:0] free_reversed;
+  logic [Entries-1:0] lowest_free;
+  logic [Entries-1:0] highest_reversed;
+  logic [Entries-1:0] highest_free;
+  logic [Entries-1:0] target0;
+  logic [Entries-1:0] target1;
 
-  assign write0_allocate = write0_enable & ~(|write0_hit);
-  assign write1_allocate = write1_enable & ~(|write1_hit);
+  assign write0_any_hit = |write0_hit;
+  assign write1_any_hit = |write1_hit;
+  assign write0_allocate = write0_enable & ~write0_any_hit;
+  assign write1_allocate = write1_enable & ~write1_any_hit;
 
   assign free_vector = ~valid_q;
-  assign first_free = free_vector & (~free_vector + 1'b1);
-  assign rest_free = free_vector & ~first_free;
-  assign second_free = rest_free & (~rest_free + 1'b1);
-  assign allocate0_vector = first_free & {Entries{write0_allocate}};
-  assign allocate1_vector = (write0_allocate ? second_free : first_free) & {Entries{write1_allocate}};
+  assign free_reversed = {<<{free_vector}};
+  assign lowest_free = free_vector & (~free_vector + 1'b1);
+  assign highest_reversed = free_reversed & (~free_reversed + 1'b1);
+  assign highest_free = {<<{highest_reversed}};
+  assign target0 = write0_any_hit ? write0_hit : lowest_free;
+  assign target1 = write1_any_hit ? write1_hit : highest_free;
 
   // drain choice: flush line first, then round robin from the pointer
   logic [3:0]         pointer_q;
@@ -164,9 +171,8 @@ module store_buffer (
   for (genvar e = 0; e < Entries; e++) begin : g_entry
     logic         entry_clk;
     logic         by_port0;
-    logic         merge_here;
-    logic [127:0] write_data;
-    logic [15:0]  write_mask;
+    logic [127:0] merge0_data;
+    logic [127:0] merge1_data;
     logic [39:4]  write_address;
     logic [1:0]   write_way;
     logic [127:0] next_data;
@@ -174,17 +180,18 @@ module store_buffer (
     logic [39:4]  entry_address_q;
     logic [1:0]   entry_way_q;
 
-    assign by_port0 = allocate0_vector[e] | (write0_enable & write0_hit[e]);
-    assign written[e] = by_port0 | allocate1_vector[e] | (write1_enable & write1_hit[e]);
-    assign merge_here = (write0_enable & write0_hit[e]) | (write1_enable & write1_hit[e]);
-    assign write_data = by_port0 ? write0_data : write1_data;
-    assign write_mask = by_port0 ? write0_mask : write1_mask;
-    assign write_address = by_port0 ? write0_address : write1_address;
-    assign write_way = by_port0 ? write0_way : write1_way;
+    // the byte merge of each port is formed before its write enable arrives
+    assign by_port0 = write0_enable & target0[e];
+    assign written[e] = by_port0 | (write1_enable & target1[e]);
 
     for (genvar b = 0; b < 16; b++) begin : g_byte
-      assign next_data[8*b +: 8] = (!merge_here || write_mask[b]) ? write_data[8*b +: 8] : data_q[e][8*b +: 8];
+      assign merge0_data[8*b +: 8] = (write0_hit[e] & ~write0_mask[b]) ? data_q[e][8*b +: 8] : write0_data[8*b +: 8];
+      assign merge1_data[8*b +: 8] = (write1_hit[e] & ~write1_mask[b]) ? data_q[e][8*b +: 8] : write1_data[8*b +: 8];
     end
+
+    assign next_data = by_port0 ? merge0_data : merge1_data;
+    assign write_address = by_port0 ? write0_address : write1_address;
+    assign write_way = by_port0 ? write0_way : write1_way;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -280,6 +287,7 @@ module store_buffer (
     if (rst_n) begin
       assert (!(write0_enable && write1_enable) || write0_address != write1_address);
       assert (!drain_accept || drain_valid);
+      assert (!(write0_allocate && write1_allocate) || lowest_free != highest_free);
       assert (used_q + reserved_q <= 5'(Entries));
       assert (reserved_q + 5'(reserve_count) >= 5'(release_count) + writes);
     end
