@@ -4,11 +4,10 @@ module dirty_queue (
 
   // requests from stage W, all in one set
   input  logic [7:0]  request_set,
-  input  logic [3:0]  store_ways [2],
+  input  logic [3:0]  store_ways,
   input  logic [3:0]  enqueue,
   input  logic [33:0] words [4],
-  output logic        ok0,
-  output logic        ok01,
+  output logic [2:0]  room,
   output logic [3:0]  queued,
 
   // tag macro write
@@ -45,6 +44,28 @@ module dirty_queue (
   logic [1:0]  recent_way [3];
   logic        recent_dirty [3];
 
+  // requests wait one cycle in a register, off the stage W path
+  logic [7:0]  pend_set;
+  logic [3:0]  pend_store;
+  logic [3:0]  pend_enqueue;
+  logic [33:0] pend_words [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_enqueue <= 4'd0;
+    end else begin
+      pend_enqueue <= enqueue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pend_set <= request_set;
+    pend_store <= store_ways;
+    for (int w = 0; w < 4; w++) begin
+      pend_words[w] <= words[w];
+    end
+  end
+
   // lookups on the request set
   logic [3:0] recent_dirty_ways;
   logic [2:0] free_slots;
@@ -65,21 +86,21 @@ module dirty_queue (
         free_slots = free_slots + 3'd1;
       end
     end
+    if (pend_set == request_set) begin
+      queued = queued | pend_enqueue;
+    end
+    if (pend_set == pick_set) begin
+      pick_ways = pick_ways | pend_enqueue;
+    end
     for (int r = 0; r < 3; r++) begin
-      if (recent_valid[r] && recent_dirty[r] && recent_set[r] == request_set) begin
+      if (recent_valid[r] && recent_dirty[r] && recent_set[r] == pend_set) begin
         recent_dirty_ways[recent_way[r]] = 1'b1;
       end
     end
   end
 
-  // room for the stores' new entries
-  logic [3:0] new0;
-  logic [3:0] new01;
-
-  assign new0 = store_ways[0] & ~queued;
-  assign new01 = (store_ways[0] | store_ways[1]) & ~queued;
-  assign ok0 = (new0 == 4'd0) | (free_slots != 3'd0);
-  assign ok01 = ($countones(new01) <= free_slots);
+  // room for new entries, from registered state alone
+  assign room = free_slots - 3'($countones(pend_enqueue));
 
   // offer: lowest slot not blocked, none in the cycle after an issue
   logic [1:0] offer_slot;
@@ -109,6 +130,9 @@ module dirty_queue (
       if (valid[i] && set[i] == block_set && way[i] == block_way) begin
         fold_dirty = fold_dirty | word[i][33];
       end
+    end
+    if (pend_set == block_set && pend_enqueue[block_way]) begin
+      fold_dirty = fold_dirty | pend_words[block_way][33];
     end
   end
 
@@ -150,14 +174,14 @@ module dirty_queue (
 
       // merges and new entries, stores first
       for (int pass = 0; pass < 2; pass++) begin
-        pass_ways = (pass == 0) ? (store_ways[0] | store_ways[1]) : ~(store_ways[0] | store_ways[1]);
+        pass_ways = (pass == 0) ? pend_store : ~pend_store;
         for (int w = 0; w < 4; w++) begin
-          if (enqueue[w] && pass_ways[w]) begin
+          if (pend_enqueue[w] && pass_ways[w] && !(fold_enable && pend_set == block_set && block_way == 2'(w))) begin
             placed = 1'b0;
             for (int i = 0; i < 4; i++) begin
-              if (!placed && valid[i] && set[i] == request_set && way[i] == 2'(w)) begin
+              if (!placed && valid[i] && set[i] == pend_set && way[i] == 2'(w)) begin
                 placed = 1'b1;
-                word[i] <= {word[i][33] | words[w][33], words[w][32:0]};
+                word[i] <= {word[i][33] | pend_words[w][33], pend_words[w][32:0]};
                 valid[i] <= 1'b1;
                 if (offer && offer_slot == 2'(i)) begin
                   stale[i] <= 1'b1;
@@ -173,9 +197,9 @@ module dirty_queue (
                 taken[i] = 1'b1;
                 valid[i] <= 1'b1;
                 stale[i] <= 1'b0;
-                set[i] <= request_set;
+                set[i] <= pend_set;
                 way[i] <= 2'(w);
-                word[i] <= {words[w][33] | recent_dirty_ways[w], words[w][32:0]};
+                word[i] <= {pend_words[w][33] | recent_dirty_ways[w], pend_words[w][32:0]};
               end
             end
           end

@@ -186,22 +186,37 @@ module miss_unit #(
     end
   end
 
-  // miss entry waiting for a victim, from the pick pointer
-  logic       miss_found;
+  // miss entry waiting for a victim, found a cycle ahead
+  logic       miss_search_found;
+  logic [2:0] miss_search_entry;
+  logic       miss_candidate;
   logic [2:0] miss_entry;
+  logic       miss_found;
 
   always_comb begin
     logic [2:0] position;
-    miss_found = 1'b0;
-    miss_entry = 3'd0;
+    miss_search_found = 1'b0;
+    miss_search_entry = 3'd0;
     for (int k = 7; k >= 0; k--) begin
       position = pick_pointer + 3'(k);
       if (e_valid[position] && !e_victim[position]) begin
-        miss_found = 1'b1;
-        miss_entry = position;
+        miss_search_found = 1'b1;
+        miss_search_entry = position;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_candidate <= 1'b0;
+      miss_entry <= 3'd0;
+    end else begin
+      miss_candidate <= miss_search_found;
+      miss_entry <= miss_search_entry;
+    end
+  end
+
+  assign miss_found = miss_candidate & e_valid[miss_entry] & !e_victim[miss_entry];
 
   // pick: one candidate a cycle, the invalidate port peeks its set
   logic pick_clean;
@@ -333,20 +348,36 @@ module miss_unit #(
   logic [2:0] read_pointer;
 
   assign hold_all = (engine == SLOT1) | (engine == READ1) | (engine == READ2);
-  assign hold_line_valid = (engine == FOLD) | (job_dirty & ((engine == FLUSH) | (engine == REQUEST3) | (engine == SLOT3) | (engine == READ3) | (engine == READ4) | (engine == PUSH)));
+  assign hold_line_valid = job_was_valid & ((engine == FOLD) | (job_dirty & ((engine == FLUSH) | (engine == REQUEST3) | (engine == SLOT3) | (engine == READ3) | (engine == READ4) | (engine == PUSH))));
+
+  logic       read_search_found;
+  logic [2:0] read_search_entry;
+  logic       read_candidate;
 
   always_comb begin
     logic [2:0] position;
-    read_found = 1'b0;
-    read_entry = 3'd0;
+    read_search_found = 1'b0;
+    read_search_entry = 3'd0;
     for (int k = 7; k >= 0; k--) begin
       position = read_pointer + 3'(k);
       if (e_valid[position] && e_victim[position] && !e_sent[position] && !e_filled[position]) begin
-        read_found = 1'b1;
-        read_entry = position;
+        read_search_found = 1'b1;
+        read_search_entry = position;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_candidate <= 1'b0;
+      read_entry <= 3'd0;
+    end else begin
+      read_candidate <= read_search_found;
+      read_entry <= read_search_entry;
+    end
+  end
+
+  assign read_found = read_candidate & e_valid[read_entry] & e_victim[read_entry] & !e_sent[read_entry] & !e_filled[read_entry];
 
   logic [33:0] victim_line;
   logic        read_held;

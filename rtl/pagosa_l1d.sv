@@ -115,6 +115,7 @@ module pagosa_l1d #(
   logic        a_op [2];
   logic [39:0] a_base [2];
   logic [11:0] a_offset [2];
+  logic [1:0]  a_quarter [2];
   logic        issue_block;
   logic        pair_cancel;
   logic        replay;
@@ -125,6 +126,7 @@ module pagosa_l1d #(
   logic [1:0]  w_park;
   logic [1:0]  w_error;
   logic [2:0]  w_owner [2];
+  logic [3:0]  w_index [2];
   logic [7:0]  q_id [2];
   logic [1:0]  q_size [2];
   logic        q_signed [2];
@@ -162,6 +164,7 @@ module pagosa_l1d #(
     .a_op           (a_op),
     .a_base         (a_base),
     .a_offset       (a_offset),
+    .a_quarter      (a_quarter),
     .issue_block    (issue_block),
     .pair_cancel    (pair_cancel),
     .replay         (replay),
@@ -240,6 +243,7 @@ module pagosa_l1d #(
     .a_op               (a_op),
     .a_base             (a_base),
     .a_offset           (a_offset),
+    .a_quarter          (a_quarter),
     .replay             (replay),
     .lookup_mask        (lookup_mask),
     .pair_cancel        (pair_cancel),
@@ -477,11 +481,11 @@ module pagosa_l1d #(
   logic [3:0]   t_double;
   logic [1:0]   t_store;
   logic [1:0]   w_valid;
-  logic [3:0]   w_index [2];
   logic         w_op [2];
   logic [39:0]  w_address [2];
-  logic [3:0]   w_enable [2];
   logic [3:0]   w_way_hit [2];
+  logic [1:0]   w_uncorrectable;
+  logic [1:0]   w_hit_dirty;
   logic [33:0]  w_word [4];
   logic [3:0]   w_single;
   logic [3:0]   w_double;
@@ -508,8 +512,9 @@ module pagosa_l1d #(
     .w_index        (w_index),
     .w_op           (w_op),
     .w_address      (w_address),
-    .w_enable       (w_enable),
     .w_way_hit      (w_way_hit),
+    .w_uncorrectable (w_uncorrectable),
+    .w_hit_dirty    (w_hit_dirty),
     .w_word         (w_word),
     .w_single       (w_single),
     .w_double       (w_double),
@@ -535,11 +540,10 @@ module pagosa_l1d #(
   logic [2:0]   allocate_entry [2];
   logic [33:0]  allocate_line [2];
   logic [7:0]   dirty_request_set;
-  logic [3:0]   dirty_store_ways [2];
+  logic [3:0]   dirty_store_ways;
   logic [3:0]   dirty_enqueue;
   logic [33:0]  dirty_words [4];
-  logic         dirty_ok0;
-  logic         dirty_ok01;
+  logic [2:0]   dirty_room;
   logic [3:0]   dirty_queued;
   logic         clean_ready;
   logic         clean_request;
@@ -561,8 +565,9 @@ module pagosa_l1d #(
     .w_valid           (w_valid),
     .w_op              (w_op),
     .w_address         (w_address),
-    .w_enable          (w_enable),
     .w_way_hit         (w_way_hit),
+    .w_uncorrectable   (w_uncorrectable),
+    .w_hit_dirty       (w_hit_dirty),
     .w_word            (w_word),
     .w_single          (w_single),
     .w_double          (w_double),
@@ -597,8 +602,7 @@ module pagosa_l1d #(
     .dirty_store_ways  (dirty_store_ways),
     .dirty_enqueue     (dirty_enqueue),
     .dirty_words       (dirty_words),
-    .dirty_ok0         (dirty_ok0),
-    .dirty_ok01        (dirty_ok01),
+    .dirty_room        (dirty_room),
     .dirty_queued      (dirty_queued),
     .clean_ready       (clean_ready),
     .clean_request     (clean_request),
@@ -692,8 +696,7 @@ module pagosa_l1d #(
     .store_ways    (dirty_store_ways),
     .enqueue       (dirty_enqueue),
     .words         (dirty_words),
-    .ok0           (dirty_ok0),
-    .ok01          (dirty_ok01),
+    .room          (dirty_room),
     .queued        (dirty_queued),
     .offer         (dirty_offer),
     .offer_set     (dirty_set),

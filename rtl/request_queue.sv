@@ -27,6 +27,7 @@ module request_queue (
   output logic        a_op [2],
   output logic [39:0] a_base [2],
   output logic [11:0] a_offset [2],
+  output logic [1:0]  a_quarter [2],
 
   // issue control
   input  logic        issue_block,
@@ -83,8 +84,10 @@ module request_queue (
 
   assign accept0 = req0_valid & ready;
   assign accept1 = req1_valid & ready;
+  // port 1 always takes the entry after port 0's, so the payload writes wait on no valid;
+  // an entry left empty by port 0 is skipped by the head like a retired one
   assign slot0 = tail;
-  assign slot1 = tail + {3'd0, accept0};
+  assign slot1 = tail + 4'd1;
 
   // two oldest waiting entries
   logic [15:0] waiting;
@@ -168,9 +171,13 @@ module request_queue (
   logic go1;
   logic go_after_reload;
 
-  assign go0 = cand0.valid & (!cand0.op | (store_free >= 5'd1)) & !issue_block;
-  assign go1 = go0 & cand1.valid & (!cand1.op | (store_free >= 5'd1 + {4'd0, cand0.op}));
-  assign go_after_reload = cand0.valid & (!cand0.op | (store_free >= 5'd1)) & !issue_block;
+  // the buffer sees a reservation one cycle late, so the free count is corrected here
+  logic [4:0] free_now;
+
+  assign free_now = store_free - {3'd0, reserve_count};
+  assign go0 = cand0.valid & (!cand0.op | (free_now >= 5'd1)) & !issue_block;
+  assign go1 = go0 & cand1.valid & (!cand1.op | (free_now >= 5'd1 + {4'd0, cand0.op}));
+  assign go_after_reload = cand0.valid & (!cand0.op | (free_now >= 5'd1)) & !issue_block;
 
   // next stage A contents; pair_cancel is the only late select
   candidate_t next0;
@@ -192,7 +199,13 @@ module request_queue (
     end
   end
 
-  assign reserve_count = {1'b0, new0 & next0.op} + {1'b0, new1 & next1.op};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_count <= 2'd0;
+    end else begin
+      reserve_count <= {1'b0, new0 & next0.op} + {1'b0, new1 & next1.op};
+    end
+  end
   assign cancel_release = pair_cancel & issue_block & !replay & a_op[1];
 
   logic port0_issued;
@@ -218,7 +231,15 @@ module request_queue (
     a_op[1] <= next1.op;
     a_base[1] <= next1.base;
     a_offset[1] <= next1.offset;
+    a_quarter[0] <= (pair_cancel && !issue_block) ? a_quarter[1] : quarter_of(next0.base[5:0], next0.offset[5:0]);
+    a_quarter[1] <= quarter_of(next1.base[5:0], next1.offset[5:0]);
   end
+
+  function automatic logic [1:0] quarter_of(input logic [5:0] base, input logic [5:0] offset);
+    logic [5:0] sum;
+    sum = base + offset;
+    return sum[5:4];
+  endfunction
 
   // head moves over retired entries, up to four a cycle
   logic [2:0] head_step;
@@ -238,7 +259,10 @@ module request_queue (
 
   logic [4:0] count_next;
 
-  assign count_next = count - {2'd0, head_step} + {4'd0, accept0} + {4'd0, accept1};
+  logic [1:0] tail_step;
+
+  assign tail_step = accept1 ? 2'd2 : {1'b0, accept0};
+  assign count_next = count - {2'd0, head_step} + {3'd0, tail_step};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,7 +272,7 @@ module request_queue (
       ready <= 1'b1;
     end else begin
       head <= head + {1'b0, head_step};
-      tail <= tail + {3'd0, accept0} + {3'd0, accept1};
+      tail <= tail + {2'd0, tail_step};
       count <= count_next;
       ready <= count_next <= 5'd14;
     end
@@ -256,7 +280,7 @@ module request_queue (
 
   // entry payload
   always_ff @(posedge clk) begin
-    if (accept0) begin
+    if (ready) begin
       entry_id[slot0] <= req0_id;
       entry_op[slot0] <= req0_op;
       entry_size[slot0] <= req0_size;
@@ -264,8 +288,6 @@ module request_queue (
       entry_base[slot0] <= req0_base;
       entry_offset[slot0] <= req0_offset;
       entry_wdata[slot0] <= req0_wdata;
-    end
-    if (accept1) begin
       entry_id[slot1] <= req1_id;
       entry_op[slot1] <= req1_op;
       entry_size[slot1] <= req1_size;
@@ -321,15 +343,17 @@ module request_queue (
         end
       end
 
-      if (accept0) begin
-        state[slot0] <= (!replay && port0_issued) ? FLIGHT : WAIT;
+      if (ready) begin
         owner_valid[slot0] <= 1'b0;
         err[slot0] <= 1'b0;
+        owner_valid[slot1] <= 1'b0;
+        err[slot1] <= 1'b0;
+      end
+      if (accept0) begin
+        state[slot0] <= (!replay && port0_issued) ? FLIGHT : WAIT;
       end
       if (accept1) begin
         state[slot1] <= (!replay && port1_issued) ? FLIGHT : WAIT;
-        owner_valid[slot1] <= 1'b0;
-        err[slot1] <= 1'b0;
       end
     end
   end

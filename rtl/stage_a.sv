@@ -11,6 +11,7 @@ module stage_a #(
   input  logic                 a_op [2],
   input  logic [39:0]          a_base [2],
   input  logic [11:0]          a_offset [2],
+  input  logic [1:0]           a_quarter [2],
   input  logic                 replay,
   input  logic [3:0]           lookup_mask,
   output logic                 pair_cancel,
@@ -119,8 +120,8 @@ module stage_a #(
   logic [1:0] quarter [2];
   logic       pair_ok;
 
-  assign quarter[0] = address[0][5:4];
-  assign quarter[1] = address[1][5:4];
+  assign quarter[0] = a_quarter[0];
+  assign quarter[1] = a_quarter[1];
   assign pair_ok = (set_index[0] == set_index[1]) & (quarter[0] != quarter[1]);
   assign pair_cancel = a_valid[0] & a_valid[1] & !pair_ok;
 

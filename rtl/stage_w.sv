@@ -6,8 +6,9 @@ module stage_w (
   input  logic [1:0]   w_valid,
   input  logic         w_op [2],
   input  logic [39:0]  w_address [2],
-  input  logic [3:0]   w_enable [2],
   input  logic [3:0]   w_way_hit [2],
+  input  logic [1:0]   w_uncorrectable,
+  input  logic [1:0]   w_hit_dirty,
   input  logic [33:0]  w_word [4],
   input  logic [3:0]   w_single,
   input  logic [3:0]   w_double,
@@ -49,11 +50,10 @@ module stage_w (
 
   // dirty-bit queue
   output logic [7:0]   dirty_request_set,
-  output logic [3:0]   dirty_store_ways [2],
+  output logic [3:0]   dirty_store_ways,
   output logic [3:0]   dirty_enqueue,
   output logic [33:0]  dirty_words [4],
-  input  logic         dirty_ok0,
-  input  logic         dirty_ok01,
+  input  logic [2:0]   dirty_room,
   input  logic [3:0]   dirty_queued,
 
   // uncorrectable tag
@@ -87,7 +87,6 @@ module stage_w (
   // hit way and word per pipe
   logic [1:0]  hit;
   logic [1:0]  hit_way [2];
-  logic [33:0] hit_word [2];
   logic [1:0]  uncorrectable;
 
   always_comb begin
@@ -99,8 +98,7 @@ module stage_w (
           hit_way[p] = 2'(w);
         end
       end
-      hit_word[p] = w_word[hit_way[p]];
-      uncorrectable[p] = |(w_double & w_enable[p]);
+      uncorrectable[p] = w_uncorrectable[p];
     end
   end
 
@@ -153,14 +151,20 @@ module stage_w (
 
   // dirty bits needed by store hits
   logic [1:0] needs_dirty;
+  logic [3:0] store_ways [2];
+  logic       dirty_ok0;
+  logic       dirty_ok01;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      needs_dirty[p] = active[p] & w_op[p] & hit[p] & !uncorrectable[p] & !hit_word[p][33];
-      dirty_store_ways[p] = needs_dirty[p] ? (4'd1 << hit_way[p]) : 4'd0;
+      needs_dirty[p] = w_op[p] & hit[p] & !w_hit_dirty[p];
+      store_ways[p] = needs_dirty[p] ? (4'd1 << hit_way[p]) : 4'd0;
     end
   end
 
+  assign dirty_ok0 = dirty_room != 3'd0;
+  assign dirty_ok01 = dirty_room >= (3'd1 + {2'd0, needs_dirty[0]});
+  assign dirty_store_ways = store_ways[0] | store_ways[1];
   assign dirty_request_set = set;
 
   // decision
@@ -283,8 +287,8 @@ module stage_w (
   // single-bit corrections and dirty-bit writes
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      dirty_words[w] = {w_word[w][33] | (complete[0] & dirty_store_ways[0][w]) | (complete[1] & dirty_store_ways[1][w]), w_word[w][32:0]};
-      dirty_enqueue[w] = (|active & w_single[w] & !w_double[w] & w_word[w][32]) | (complete[0] & dirty_store_ways[0][w]) | (complete[1] & dirty_store_ways[1][w]);
+      dirty_words[w] = {w_word[w][33] | (complete[0] & store_ways[0][w]) | (complete[1] & store_ways[1][w]), w_word[w][32:0]};
+      dirty_enqueue[w] = (|active & w_single[w] & !w_double[w] & w_word[w][32]) | (complete[0] & store_ways[0][w]) | (complete[1] & store_ways[1][w]);
     end
   end
 
@@ -329,11 +333,20 @@ module stage_w (
     end
   end
 
-  // pseudo-LRU
-  assign touch = complete;
-  assign touch_set = set;
-  assign touch_way[0] = hit_way[0];
-  assign touch_way[1] = hit_way[1];
+  // pseudo-LRU, touched one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touch <= 2'b00;
+    end else begin
+      touch <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    touch_set <= set;
+    touch_way[0] <= hit_way[0];
+    touch_way[1] <= hit_way[1];
+  end
 
   // load data and return registers
   logic [63:0] load_data [2];

@@ -27,8 +27,9 @@ module tag_lookup (
   output logic [3:0]   w_index [2],
   output logic         w_op [2],
   output logic [39:0]  w_address [2],
-  output logic [3:0]   w_enable [2],
   output logic [3:0]   w_way_hit [2],
+  output logic [1:0]   w_uncorrectable,
+  output logic [1:0]   w_hit_dirty,
   output logic [33:0]  w_word [4],
   output logic [3:0]   w_single,
   output logic [3:0]   w_double,
@@ -116,6 +117,13 @@ module tag_lookup (
   end
 
   logic [3:0] read_ways;
+  logic [3:0] dirty_bits;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      dirty_bits[w] = tag_read_data[w][33];
+    end
+  end
 
   assign read_ways = ({4{t_valid[0]}} & t_enable[0]) | ({4{t_valid[1]}} & t_enable[1]);
 
@@ -159,8 +167,9 @@ module tag_lookup (
       w_index[p] <= t_index[p];
       w_op[p] <= t_op[p];
       w_address[p] <= t_address[p];
-      w_enable[p] <= t_enable[p] & {4{t_valid[p]}};
       w_way_hit[p] <= way_hit[p];
+      w_uncorrectable[p] <= |(double_error & t_enable[p]) & t_valid[p];
+      w_hit_dirty[p] <= |(way_hit[p] & dirty_bits);
     end
     for (int w = 0; w < 4; w++) begin
       w_word[w] <= t_word[w];
