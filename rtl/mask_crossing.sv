@@ -66,7 +66,8 @@ module mask_crossing (
     end
   end
 
-  assign pending = dirty_q | in_flight_q;
+  // the write strobe counts too, so a read right after the write sees the change
+  assign pending = mask_written | dirty_q | in_flight_q;
 
   // clk side: capture the held mask when the toggle differs from the acknowledge
   sync_bit u_request_sync (
