@@ -760,13 +760,50 @@ bits, 7,168 at 6 and 9,216 at 8. Its read trees cost about 0.67 cells a bit
 and port, and the array is about 2.5 cells a bit. The structure gives about
 69,000 cells at 6 bits, 75,000 at 8 and 60,000 at 2 (9,000 for the array),
 a cut of about 14% at 2 bits rather than a third. The requirements plan
-about 84,000 cells. The first synthesis counts the cells at 2, 6 and 8
-bits, ``HALT_BITS`` is then set within 2 to 8 nearest 84,000, and if the
-count is still off, the planned size is corrected here. No logic is added
-to reach a size.
+about 84,000 cells. The cells are counted at 2, 6 and 8 bits,
+``HALT_BITS`` is then set within 2 to 8 nearest 84,000, and if the count is
+still off, the planned size is corrected here. No logic is added to reach a
+size.
 
-With about 16,700 flops the 8 scan chains hold about 2,100 flops each, and
-one scan load takes about 21 us at 10 ns (estimate).
+The first synthesis of the full RTL, at 6 bits, counted more than the
+structure gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - HALT_BITS 6
+     - estimate
+     - first synthesis
+   * - instances
+     -
+     - 90,742
+   * - standard cells
+     - 69,000
+     - 90,722
+   * - flops
+     - 16,700
+     - 17,902
+   * - clock gates
+     -
+     - 272
+   * - SLVT cells
+     - about 11,000
+     - 8,911 (9.8%)
+   * - cell area before scan insertion
+     - 13,000 um\ :sup:`2`
+     - 12,990 um\ :sup:`2`
+   * - cell area with scan flops
+     -
+     - 14,295 um\ :sup:`2`
+
+The count lies 6,700 above the planned 84,000 at 6 bits. Each halt bit
+costs about 2,600 cells (estimate) (1,024 flops with their read trees), so 4 bits would
+come to about 85,600 and 3 bits to about 83,000. The counts at 2 and 8 bits
+decide ``HALT_BITS``. The SLVT share is well inside the 32% allowance.
+
+With 17,902 flops the 8 scan chains hold about 2,240 flops each, and one
+scan load takes about 22 us at 10 ns.
 
 Floorplan
 =========
@@ -777,27 +814,33 @@ Die size
 Utilization counts standard cells, taps and macros over the core area, as
 the flow reports it, and is set to 66% on the scan-inserted netlist before
 timing repair. The macros take 16 x 16.72 x 84 + 4 x 8.93 x 42 = 23,972
-um\ :sup:`2`. With 13,000 um\ :sup:`2` of cells (estimate, to be replaced by
-the first synthesis) and about 9,900 taps of 0.015 um\ :sup:`2`, one every 25
-um of row, the core needs (13,000 + 144 + 23,972) / 0.66 = 56,240
-um\ :sup:`2`. The die adds a margin of 2.16 um (40 sites, 8 rows) on each
-side and keeps 1.25 to 1. A core of 784 rows then gives:
+um\ :sup:`2`. Taps of two sites (0.029 um\ :sup:`2`) stand every 25 um
+of row. The die adds a margin of 2.16 um (40 sites, 8 rows) on each side
+and keeps 1.25 to 1, and the core is a whole number of rows.
+
+The plan's estimate of 13,000 um\ :sup:`2` of cells gave a die of 270.0 by
+216.0 um. The first synthesis at 6 bits measured 14,295 um\ :sup:`2` of
+cells with scan flops, and its floorplan counted about 300 um\ :sup:`2` of
+taps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 52 24 24
 
-   * - outline (estimate)
+   * - outline, first synthesis at HALT_BITS 6
      - width, um
      - height, um
    * - die
-     - 270.0
-     - 216.0
-   * - core
-     - 265.7
-     - 211.7
+     - 275.40
+     - 220.32
+   * - core, 800 rows
+     - 271.08
+     - 216.00
 
-Each further 1,000 um\ :sup:`2` of cells widens the die by about 3.6 um.
+The core area is 58,553 um\ :sup:`2`, and (14,295 + 299 + 23,972) / 58,553
+gives 65.9% utilization. Each further 1,000 um\ :sup:`2` of cells widens
+the die by about 3.6 um. The outline is fixed at RTL freeze from the frozen
+netlist.
 
 Arrangement
 -----------
@@ -817,7 +860,7 @@ Arrangement
 The floorplan follows the data flow from the core on the west to the L2 on
 the east.
 
-West strip, about 46 um
+West strip, 56 um
    Request queue, both address units, the halt array with the macro
    enable flops at its east side, the load return registers and
    alignment. The halt array is the centre of stage A and sits between
@@ -837,7 +880,7 @@ Middle band
    four 128-bit quarter buses to the load pipes, the refill and the
    write-back buses.
 
-East strip, about 31 um
+East strip, 26 um
    Miss entries, write-back and refill buffers, pseudo-LRU and the L2
    channel registers.
 
@@ -849,58 +892,48 @@ Sizes and margins
 -----------------
 
 The macro field is built from fixed widths, and the strips take the rest of
-the core width, 60% to the west and 40% to the east. The pin channels start
-at 8 um and shrink in steps of 0.5 um only if the strips would fall below
-20 um each. Macro rows sit on a 2.16 um grid, the common multiple of the row
-height and the M4 track pitch that reaches the macro pins.
+the core width, 68% to the west and 32% to the east, because the west strip
+holds the densest logic. The pin channels start at 8 um and shrink in steps
+of 0.5 um only if the strips would fall below 20 um each. Macro rows sit on
+a 2.16 um grid, the common multiple of the row height and the M4 track pitch
+that reaches the macro pins. The figures below are those of the first
+synthesis at 6 bits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - item
      - um
-     - source
    * - eight data macros in a row
-     - 133.8
-     - macro
+     - 133.76
    * - four pair channels
-     - 32.0
-     -
+     - 32.00
    * - tag column and its channel
-     - 16.9
-     - macro
+     - 16.93
    * - three gaps between pairs and column, and the halos
-     - 6.0
-     -
+     - 6.00
    * - macro field
-     - 188.7
-     -
-   * - strips, from the core width of 265.7
-     - 77.0
-     - estimate
+     - 188.69
+   * - strips, from the core width of 271.08
+     - 82.39
    * - west strip
-     - 46.2
-     - estimate
+     - 56.03
    * - east strip
-     - 30.8
-     - estimate
+     - 26.36
    * - two macro rows
-     - 168.0
-     - macro
-   * - middle band, from the core height of 211.7
-     - 43.4
-     - estimate
+     - 168.00
+   * - middle band, from the core height of 216.00
+     - 47.76
 
-The estimated cell area fills the regions unevenly. The west strip (9,800
-um\ :sup:`2`) holds the halt array and the request queue, about 6,000
-um\ :sup:`2`, or 61%. The middle band (8,200 um\ :sup:`2`) holds about 3,400
-um\ :sup:`2`, or 41%, and the east strip (6,500 um\ :sup:`2`) about 2,000
-um\ :sup:`2`, or 31%. These are estimates from the cell budget. The west
-strip is the tightest, and the east strip is the one that can give width.
+The unit budget, scaled to the measured cell area, puts about 6,600
+um\ :sup:`2` in the west strip (12,100 um\ :sup:`2`, 55%), 3,700 um\ :sup:`2`
+in the middle band (9,000 um\ :sup:`2`, 41%) and 2,200 um\ :sup:`2` in the
+east strip (5,700 um\ :sup:`2`, 39%). These shares are estimates until the
+placed design reports the regions.
 
-The macros block M1 to M4. The middle band offers about 900 horizontal M4
-tracks and, after the straps, about 470 M6 tracks to the roughly 900 wires
+The macros block M1 to M4. The middle band offers about 990 horizontal M4
+tracks and, after the straps, about 520 M6 tracks to the roughly 900 wires
 of the west-east buses. Over the macro rows, where M6 carries no straps,
 each row offers about 1,300 M6 tracks. Vertical routes leave the pin
 channels on M5 and M7 over the macros.
@@ -926,9 +959,9 @@ Pins
      - ``pclk``, ``presetn``, ``apb_*``, ``scan_en``, ``scan_mode`` and chains 0 to 3 under the west strip, chains 4 to 7 under the east strip
 
 Side pins are on M4 and south pins on M5, each on a track. The 410 west
-pins need one in every 0.52 um of the 211.7 um edge, against about 4,400 M4
-tracks. The 93 south pins under the west strip have about 960 M5 tracks in
-its 46 um.
+pins need one in every 0.53 um of the 216 um edge, against about 4,500 M4
+tracks. The 93 south pins under the west strip have about 1,160 M5 tracks
+in its 56 um.
 
 Power grid and IR drop
 ======================
@@ -966,7 +999,7 @@ um wide at 0.768 um a rail, take the place of M6.
 
 Each rail is fed on its M7 straps at points 50 um apart in both directions,
 starting at the die edges. They model the chip's bumps over the block and
-are sign-off's power sources. Over the 270 by 216 um die this gives six
+are sign-off's power sources. Over the 275.4 by 220.3 um die this gives six
 columns and five rows, 30 points a rail. The drop limit is 3% of the supply
 a rail, 18.9 mV at 0.63 V and 21 mV at 0.7 V. It is this level's share,
 and the chip's grid above the feed points has its own.
@@ -985,23 +1018,25 @@ and the chip's grid above the feed points has its own.
      - 4 mW
      - 4 mW
    * - cells at 1.05 GHz
-     - 24 mW
-     - 30 mW
+     - 26 mW
+     - 32 mW
    * - total
-     - 68 mW
-     - 74 mW
+     - 70 mW
+     - 76 mW
    * - current a rail
-     - 108 mA
-     - 106 mA
+     - 111 mA
+     - 109 mA
 
-The cell figure assumes about 8,000 flops clocked in every cycle (the halt
-array is gated), the clock tree, and 10% activity on the logic. Sign-off
+The cell figure assumes about 8,600 of the 17,902 flops clocked in every
+cycle (the halt array is gated), the clock tree, and 10% activity on the
+logic. Sign-off
 charges every macro as enabled in every cycle, which makes the drop it
 reports an upper bound, and takes the cell power from the workload run's
 activity.
 
 An interior feed point serves a 50 by 50 um square and about 4.7 mA, a
-current density J of 1.9 uA/um\ :sup:`2`. With the kit's resistance of
+current density J of 1.9 uA/um\ :sup:`2` over the 58,553 um\ :sup:`2`
+core. With the kit's resistance of
 about 0.4 ohm a square on M6 and M7 and 0.5 ohm on M4, the grid's sheet
 resistance is about 3.5 ohm vertically (M7) and 3.8 ohm horizontally (M6
 with the rails, or the macros' M4 bars), about 3.6 ohm a square together.
