@@ -71,7 +71,7 @@ finding. A run marked planned has not been run yet.
      - high
      - The cut at HALT_BITS 2 is about 14%, not a third, and the halt array had no valid bits.
      - The array holds a reset valid bit per entry, the cell budget is taken from structure, and HALT_BITS is set from the first synthesis nearest 84,000 cells without padding.
-     - first synthesis at HALT_BITS 2, 6 and 8 (planned)
+     - first synthesis at HALT_BITS 6: 90,722 cells, above the plan's structure count; counts at 2 and 8 (planned)
    * - DR-11
      - medium
      - Static IR met 3% only with the straps near their allowed share, and the feed points were not placed.
