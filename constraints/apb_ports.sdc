@@ -2,7 +2,7 @@ set apb_clock [at_mean_arrival pclk]
 
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]
 set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr}]
-set_input_delay {*}$apb_clock -max 5000 $apb_inputs
+set_input_delay {*}$apb_clock -max $apb_budget $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
-set_output_delay {*}$apb_clock -max 5000 $apb_outputs
+set_output_delay {*}$apb_clock -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs

@@ -6,7 +6,7 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan held off, so that chains and reset bypasses are not timed as functional paths
+# scan shift off, so that every flop loads its functional input
 set_case_analysis 0 [get_ports scan_en]
 # synchronizers in use, so that resets reach the logic only through them
 set_case_analysis 0 [get_ports scan_mode]
@@ -14,18 +14,17 @@ set_case_analysis 0 [get_ports scan_mode]
 source [file join $constraints_dir environment.sdc]
 
 # interfaces
+set core_budget 380
+set l2_budget 475
+set apb_budget 5000
 source [file join $constraints_dir core_ports.sdc]
 source [file join $constraints_dir l2_ports.sdc]
 source [file join $constraints_dir apb_ports.sdc]
 
-# scan ports
 # the chain ends keep the core ports' budget here, because the wires from the scan ports
 # to the first and last flops of each chain are there in every mode
-set scan_clock [at_mean_arrival clk]
-set_input_delay {*}$scan_clock -max 380 [get_ports scan_in]
-set_input_delay {*}$scan_clock -min 0 [get_ports scan_in]
-set_output_delay {*}$scan_clock -max 380 [get_ports scan_out]
-set_output_delay {*}$scan_clock -min 0 [get_ports scan_out]
+set scan_budget 380
+source [file join $constraints_dir scan_ports.sdc]
 
 # clk and pclk crossings
 # clk and pclk are asynchronous. Every crossing is a two-flop synchronizer or data held

@@ -16,15 +16,15 @@ set_case_analysis 1 [get_ports scan_mode]
 source [file join $constraints_dir environment.sdc]
 
 # interfaces
+# every port takes the core ports' budget in this mode: with the synchronizers bypassed the resets
+# reach the ready and valid outputs directly, and their bound of one clk period includes the port's delay
+set core_budget 380
+set l2_budget 380
+set apb_budget 380
+set scan_budget 380
 source [file join $constraints_dir core_ports.sdc]
 source [file join $constraints_dir l2_ports.sdc]
 source [file join $constraints_dir apb_ports.sdc]
-
-# scan ports
-set scan_clock [at_mean_arrival clk]
-set_input_delay {*}$scan_clock -max 5000 [get_ports scan_in]
-set_input_delay {*}$scan_clock -min 0 [get_ports scan_in]
-set_output_delay {*}$scan_clock -max 5000 [get_ports scan_out]
-set_output_delay {*}$scan_clock -min 0 [get_ports scan_out]
+source [file join $constraints_dir scan_ports.sdc]
 
 source [file join $constraints_dir resets.sdc]
