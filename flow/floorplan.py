@@ -20,7 +20,7 @@ CHANNEL_MIN = 4.0
 HALO = 1.0
 BACK_TO_BACK = 2 * HALO
 STRIP_MIN = 20.0
-WEST_SHARE = 0.6
+WEST_SHARE = 0.68
 
 SIDE_LAYER = "M4"
 SOUTH_LAYER = "M5"
@@ -224,17 +224,28 @@ def place_ports(facts, die, core, grid):
     width, height = die[2], die[3]
     pins = []
 
-    # west: core request groups to the north, returns to the south, clock and reset between
-    west_top = port_bits(ports, r"core_req0_.*") + port_bits(ports, r"core_req1_.*")
+    # West: requests to the north of the clock and returns to the south.  The
+    # handshake and command bits of both pipes sit next to the clock, where the
+    # request queue takes them, the address bits beyond them and the store and
+    # load data at the ends, which have the most time.
+    def both_pipes(fields, kind):
+        names = []
+        for field in fields:
+            for pipe in (0, 1):
+                names += port_bits(ports, rf"core_{kind}{pipe}_{field}(\[\d+\])?")
+        return names
+
+    west_top = both_pipes(["valid", "ready", "op", "size", "signed", "id", "offset", "base",
+                           "wdata"], "req")
     west_mid = port_bits(ports, r"clk|rst_n")
-    west_bottom = port_bits(ports, r"core_ret0_.*") + port_bits(ports, r"core_ret1_.*")
+    west_bottom = both_pipes(["valid", "err", "id", "data"], "ret")
     middle = (core[1] + core[3]) / 2
     gap = 2.0
     for name, y in spread(west_top, middle + gap, core[3], h_offset, h_pitch):
         pins.append((name, SIDE_LAYER, 0.0, y))
     for name, y in spread(west_mid, middle - gap, middle + gap, h_offset, h_pitch):
         pins.append((name, SIDE_LAYER, 0.0, y))
-    for name, y in spread(west_bottom, core[1], middle - gap, h_offset, h_pitch):
+    for name, y in spread(list(reversed(west_bottom)), core[1], middle - gap, h_offset, h_pitch):
         pins.append((name, SIDE_LAYER, 0.0, y))
 
     # east: refill to the north, commands in the middle, write-back to the south

@@ -18,6 +18,34 @@ if {[llength [info commands layout_hook]]} {
   layout_hook place
 }
 
+# Stage A stays in the west strip: the request queue, the address units, the
+# halt array and the macro enable and address flops, with the logic between
+# them.  The enable flops would otherwise follow their macros across the die
+# and stretch the one-cycle lookup; the wires to the macros then get cycle M.
+# The write data registers are left out: they belong under the quarter groups.
+source $layout_dir/floorplan.plan.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set stage_a_flops [get_cells -quiet {u_queue.* u_stage_a.*}]
+set stage_a_ends [get_pins -quiet {u_stage_a.data_enable*/D u_stage_a.tag_enable*/D}]
+set stage_a_insts {}
+foreach cell [concat $stage_a_flops [get_fanin -to $stage_a_ends -only_cells -flat]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![regexp {quarter_write_data|tag_write_data} [$inst getName]]} {
+    dict set stage_a_insts $inst 1
+  }
+}
+set west_region [odb::dbRegion_create $block west_strip]
+odb::dbBox_create $west_region \
+  [expr {round([lindex $core_area 0] * $micron)}] [expr {round([lindex $core_area 1] * $micron)}] \
+  [expr {round(([lindex $strips 0] - $macro_halo) * $micron)}] [expr {round([lindex $core_area 3] * $micron)}]
+$west_region setRegionType INCLUSIVE
+set west_group [odb::dbGroup_create $west_region stage_a]
+foreach inst [dict keys $stage_a_insts] {
+  $west_group addInst $inst
+}
+puts "place: [dict size $stage_a_insts] stage A cells held in the west strip"
+
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 write_db $layout_dir/4_1_global.odb

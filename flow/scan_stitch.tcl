@@ -42,21 +42,27 @@ proc location {inst} {
   return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-# the cell that drives a pin, looking through buffers and inverters
-proc driver_inst {iterm} {
+# registers that feed a pin through at most a few gates
+proc source_registers {iterm depth} {
   set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
+  if {$net eq "NULL" || $depth == 0} {
+    return {}
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
-    return ""
+    return {}
   }
   set inst [$driver getInst]
-  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-    return [driver_inst [$inst findITerm A]]
+  if {[regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+    return [list $inst]
   }
-  return $inst
+  set found {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[source_registers $input [expr {$depth - 1}]]
+    }
+  }
+  return $found
 }
 
 # scan flops by domain
@@ -80,17 +86,16 @@ foreach domain [dict keys $flops] {
   }
 }
 
-# first stages of synchronizers: fed straight from a flop of the other clock
+# first stages of synchronizers: fed from a flop of the other clock through
+# at most a reset gate or two
 set first_stage {}
 foreach inst [concat $capture_flops $test_flops] {
-  set from [driver_inst [$inst findITerm D]]
-  if {$from eq "" || ![string match SDFH* [[$from getMaster] getName]]} {
-    continue
-  }
   set here [clock_source [[$inst findITerm CLK] getNet]]
-  set there [clock_source [[$from findITerm CLK] getNet]]
-  if {$here ne $there} {
-    dict set first_stage $inst 1
+  foreach from [source_registers [$inst findITerm D] 3] {
+    if {[clock_source [[$from findITerm CLK] getNet]] ne $here} {
+      dict set first_stage $inst 1
+      break
+    }
   }
 }
 puts "scan_stitch: [dict size $first_stage] synchronizer first stages"

@@ -368,14 +368,20 @@ class Netlist:
                 return self.clock_source(driver[0], through, depth + 1)
         return None
 
-    def data_source(self, inst, pin, depth=0):
+    def source_registers(self, inst, pin, depth=3):
+        """Registers that feed a pin through at most a few gates."""
         net = self.pin_net.get((inst, pin))
         driver = self.driver.get(net) if net else None
-        if driver is None or driver[0] == "PIN" or depth > 64:
-            return driver
-        if re.match(r"(BUF|INV|HB)", self.master(driver[0])):
-            return self.data_source(driver[0], "A", depth + 1)
-        return driver
+        if driver is None or driver[0] == "PIN" or depth == 0:
+            return []
+        master = self.master(driver[0])
+        if re.match(r"(SDF|DFF|DLL|DHL)", master):
+            return [driver[0]]
+        found = []
+        for input_pin, direction in self.masters[master]["pins"].items():
+            if direction == "INPUT" and (driver[0], input_pin) in self.pin_net:
+                found += self.source_registers(driver[0], input_pin, depth - 1)
+        return found
 
     def next_scan(self, net, depth=0):
         """Follow a scan net through buffers to the next SI, lockup latch or scan output."""
@@ -477,9 +483,8 @@ def check_chains(report, design, masters):
         if not members:
             continue
         last = members[-1]
-        source = netlist.data_source(last, "D")
-        if source and source[0] != "PIN" and source[0] in domain \
-                and domain[source[0]] != domain.get(last):
+        sources = netlist.source_registers(last, "D")
+        if any(domain.get(source, domain.get(last)) != domain.get(last) for source in sources):
             bad_ends.append(f"chain {index} ends on {last}")
     report.check("chain ends", not bad_ends, "no chain ends on a synchronizer's first stage"
                  if not bad_ends else ", ".join(bad_ends))
