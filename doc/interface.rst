@@ -268,7 +268,10 @@ the output low as soon as its domain enters reset. No input reaches an
 output through logic, and no ready depends on a valid in the same cycle.
 
 The constraints use the budgets below, measured from the mean clock arrival
-at the port registers. Every input, the clocks included, is driven by a
+at the port registers. The table holds in ``func``. In ``shift`` both clocks
+run at 10 ns and every port takes 380 ps, because the bypassed resets then
+reach the ready and valid outputs within one ``clk`` period including the
+port's delay. Every input, the clocks included, is driven by a
 ``BUFx2_ASAP7_75t_L``, and every output drives a load of 4 fF.
 
 .. list-table::
@@ -291,16 +294,12 @@ at the port registers. Every input, the clocks included, is driven by a
      - ``pclk``
      - 5 ns
      - 5 ns
-   * - ``scan_in``, ``scan_out`` in ``func``
+   * - ``scan_in``, ``scan_out``
      - ``clk``
      - 380 ps
      - 380 ps
-   * - ``scan_in``, ``scan_out`` in ``shift``
-     - ``clk``, 10 ns
-     - 5 ns
-     - 5 ns
 
-The APB budgets hold in both modes. ``rst_n`` and ``presetn`` are
+``rst_n`` and ``presetn`` are
 asynchronous, have no input delay and reach only the reset synchronizers,
 bounded to one ``clk`` period. ``scan_mode`` and ``scan_en`` are constant
 in each mode (0 in ``func``, 1 in ``shift``).
@@ -519,18 +518,20 @@ takes two changes, for example 0001 and then 1110.
 Error log
 ---------
 
-Every tag read that finds an error makes one error event, whatever the
-number of pipes that use the read. This includes a lookup, the tag read of
-a victim and a tag read of the sweep. An event records the set, the ways
-whose codewords held an error, whether any of them was uncorrectable, and
-whether an uncorrectable way held data not yet written back (data lost). A
-single-bit error is logged with [16] at 0. It changes no result, and the
-tag is written back corrected.
+Every lookup that finds an error makes one error event, for all the ways
+it read and whatever the number of pipes that use the read. A tag read of a
+victim or of the sweep that finds an error makes its own event. An event
+records the set, the ways whose codewords held an error, whether any of
+them was uncorrectable, and whether an uncorrectable way held data not yet
+written back (data lost). A single-bit error is logged with [16] at 0. It
+changes no result, and the tag is written back corrected.
 
-One injected error can give several events, one for each tag read of the
-word before it is corrected or cleared, because replayed and later accesses
-read it again. A testbench can therefore check the count of events only as
-at least one for each error.
+An uncorrectable error invalidates every way of the lookup that holds one
+in the same cycle. Neither the replay of the access nor the clean-up of the
+line reads the error again, so one lookup gives exactly one event. An error
+that has not yet been corrected or cleared is logged again by any later
+lookup that reads it, so a single-bit error read by several accesses before
+its correction lands can give several events.
 
 The ``clk`` domain holds one event until the ``pclk`` domain acknowledges
 it. Events found meanwhile are counted, not logged. A delivered event

@@ -474,14 +474,15 @@ delays a load. It is logged, and the corrected word, with the dirty bit
 as read, is written back through the dirty-bit queue. When the queue is
 full the correction is dropped, and the next lookup finds the error again.
 
-An uncorrectable error found in W clears the halt valid bit of the entry at
-once and queues a clean-up job, which takes the line through the victim
-sequence without a write-back: fold, flush, tag word cleared. The event
+An uncorrectable error found in W clears the halt valid bit of every way of
+the lookup that holds one, at once, and queues a clean-up job for each,
+which takes the line through the victim sequence without a write-back:
+fold, flush, tag word cleared. The clean-up's own tag read makes no error
+event. The event
 carries the data-lost flag when the tag dirty bit or a queued dirty-bit
 write was set. Each access whose own halt compare enabled the way gets
-``err`` and is replayed. If a clean-up job is already waiting, the access
-is replayed with ``err`` and nothing else happens, and its next pass finds
-the error again. The line's store-buffer entries are found by set and way,
+``err`` and is replayed, and the replay no longer enables the invalidated
+ways. The line's store-buffer entries are found by set and way,
 because its address cannot be read from the corrupt tag. They are drained
 into the invalid line before the way can be filled again, and their stores
 are lost. Errors found in a victim or sweep tag read send their own event.
@@ -492,8 +493,9 @@ Data banks carry no check bits.
 
 Every tag read that finds an error gives one event, which records the set,
 the ways with an error, whether any was uncorrectable and whether data was
-lost. One error can therefore give several events, one for each lookup
-that reads the word before it is corrected or cleared. Events cross to ``pclk`` as described under Clock-domain crossings.
+lost. One lookup gives one event for all its ways. A single-bit error is
+logged again by each later lookup that reads the word before the
+correction lands. Events cross to ``pclk`` as described under Clock-domain crossings.
 
 Way-enable mask and sweep
 =========================
@@ -666,6 +668,15 @@ placed wire. Stage A closes only with SLVT on its decode, read trees and
 compare. That is about 11,000 cells, 13% of 84,000, within the 32% SLVT
 allowance.
 
+The synthesized netlist of commit af0d660 at 6 bits, timed at SS with ideal
+clocks and no wires, gives the first measured figures. The lookup path from
+the queue's operands through the add, the sum decode, the halt read and the
+compare arrives at the tag enables at 730 ps, 176 ps of slack. The path from
+the queue's quarter and the victim engine's set through the arbitration to
+the data enables arrives at 805 ps, 110 ps of slack, and is the tighter of
+the two. Synthesis chose SLVT for only 10.9% of the cells. Wires and clock
+skew come on top of these figures.
+
 Stage T
 -------
 
@@ -706,7 +717,9 @@ Stage T
 
 The SLVT figures scale the LVT ones by 0.72, the ratio that the stage A
 estimate gives. The 50 ps early macro clock comes on top of the margins
-above.
+above. In the same synthesized netlist (af0d660, ideal clocks, no wires)
+the path from a tag macro through the compare, the hit net (fanout 128) and
+the way select arrives at 703 ps, 202 ps of slack.
 
 Stage M and the ports
 ---------------------
@@ -719,7 +732,10 @@ about 150 ps buffered (estimate), so stage M has about 550 ps of margin.
 
 The core ports have 380 ps of input and output delay, which leaves 952 -
 380 - 29 - 30 = 513 ps from an input pin to its register and 952 - 380 -
-71 - 30 = 471 ps from a register to an output pin. The L2 ports have 475
+71 - 30 = 471 ps from a register to an output pin. The request queue's
+insert must therefore use the port's valid only as a final write enable.
+In the synthesized netlist of af0d660 the valid passed about 620 ps of
+insert logic and missed by 144 ps, the worst path of that netlist. The L2 ports have 475
 ps, which leaves 418 ps and 376 ps. Every input is captured by a flop and
 every output driven by one. These paths are pin wires and buffers.
 
@@ -765,45 +781,62 @@ about 84,000 cells. The cells are counted at 2, 6 and 8 bits,
 still off, the planned size is corrected here. No logic is added to reach a
 size.
 
-The first synthesis of the full RTL, at 6 bits, counted more than the
-structure gave:
+Synthesis of the RTL at commit af0d660, at five sizes, counted more than
+the structure gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 16 17 17 17 16 17
 
-   * - HALT_BITS 6
-     - estimate
-     - first synthesis
-   * - instances
-     -
-     - 90,742
-   * - standard cells
-     - 69,000
-     - 90,722
-   * - flops
-     - 16,700
+   * - HALT_BITS
+     - standard cells
+     - flops
+     - SLVT share
+     - cell area, um\ :sup:`2`
+     - against 84,000
+   * - 2
+     - 73,739
+     - 13,802
+     - 9.9%
+     - 10,384
+     - -12.2%
+   * - 4
+     - 81,378
+     - 15,852
+     - 10.2%
+     - 11,625
+     - -3.1%
+   * - 5
+     - 85,250
+     - 16,877
+     - 8.2%
+     - 12,251
+     - +1.5%
+   * - 6
+     - 90,769
      - 17,902
-   * - clock gates
-     -
-     - 272
-   * - SLVT cells
-     - about 11,000
-     - 8,911 (9.8%)
-   * - cell area before scan insertion
-     - 13,000 um\ :sup:`2`
-     - 12,990 um\ :sup:`2`
-   * - cell area with scan flops
-     -
-     - 14,295 um\ :sup:`2`
+     - 10.9%
+     - 12,988
+     - +8.1%
+   * - 8
+     - 100,846
+     - 19,952
+     - 9.1%
+     - 14,289
+     - +20.1%
 
-The count lies 6,700 above the planned 84,000 at 6 bits. Each halt bit
-costs about 2,600 cells (estimate) (1,024 flops with their read trees), so 4 bits would
-come to about 85,600 and 3 bits to about 83,000. The counts at 2 and 8 bits
-decide ``HALT_BITS``. The SLVT share is well inside the 32% allowance.
+Each synthesis also has 272 clock gates and the 20 macros. At 6 bits the
+structure gave 69,000 cells and 13,000 um\ :sup:`2`, so the cell count was
+24% low and the area almost exact. Each halt bit adds about 4,500 cells
+(1,024 flops and both read trees), not the 2,600 of the estimate. The cut
+from 6 to 2 bits is 19% and from 8 to 2 bits 27%, short of the third that
+the requirements expect at 2 bits, while throughput does not change. The
+rule above gives ``HALT_BITS`` = 5, 1.5% above 84,000, and 84,000 stays
+the planned size. The SLVT share is far inside the 32% allowance at every
+size.
 
-With 17,902 flops the 8 scan chains hold about 2,240 flops each, and one
-scan load takes about 22 us at 10 ns.
+With 16,877 flops at 5 bits the 8 scan chains hold about 2,110 flops each,
+and one scan load takes about 21 us at 10 ns.
 
 Floorplan
 =========
