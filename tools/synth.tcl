@@ -14,8 +14,9 @@ read_lef -library {*}$kit_cell_lefs {*}$kit_macro_lefs
 
 # cells kept out
 # the layout swaps every flop for SDFH, so DFFHQN is the only plain flop left to map to;
-# the smallest sizes are barred as in the kit's own flow, because their pins crowd the tracks
-set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFLQN* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# flops stay LVT like the clock tree, and the smallest sizes are barred as in the kit's own
+# flow, because their pins crowd the tracks
+set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFLQN* SDF* *DFF*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # registers as written
