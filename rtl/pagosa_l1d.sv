@@ -127,6 +127,7 @@ module pagosa_l1d #(
   logic [1:0]  w_error;
   logic [2:0]  w_owner [2];
   logic [3:0]  w_index [2];
+  logic [3:0]  t_read_index [2];
   logic [7:0]  q_id [2];
   logic [1:0]  q_size [2];
   logic        q_signed [2];
@@ -175,7 +176,8 @@ module pagosa_l1d #(
     .w_park         (w_park),
     .w_error        (w_error),
     .w_index        (w_index),
-    .w_owner         (w_owner),
+    .w_owner        (w_owner),
+    .read_index     (t_read_index),
     .w_id           (q_id),
     .w_size         (q_size),
     .w_signed       (q_signed),
@@ -508,6 +510,7 @@ module pagosa_l1d #(
     .t_single       (t_single),
     .t_double       (t_double),
     .t_store        (t_store),
+    .t_read_index   (t_read_index),
     .w_valid        (w_valid),
     .w_index        (w_index),
     .w_op           (w_op),
@@ -572,11 +575,11 @@ module pagosa_l1d #(
     .w_single          (w_single),
     .w_double          (w_double),
     .w_quarter_data    (w_quarter_data),
-    .q_id              (q_id),
-    .q_size            (q_size),
-    .q_signed          (q_signed),
-    .q_wdata           (q_wdata),
-    .q_err             (q_err),
+    .t_id              (q_id),
+    .t_size            (q_size),
+    .t_signed          (q_signed),
+    .t_wdata           (q_wdata),
+    .t_err             (q_err),
     .retire            (w_retire),
     .park              (w_park),
     .error             (w_error),

@@ -43,6 +43,7 @@ module request_queue (
   input  logic [1:0]  w_error,
   input  logic [3:0]  w_index [2],
   input  logic [2:0]  w_owner [2],
+  input  logic [3:0]  read_index [2],
   output logic [7:0]  w_id [2],
   output logic [1:0]  w_size [2],
   output logic        w_signed [2],
@@ -123,123 +124,105 @@ module request_queue (
 
   // candidate list: waiting entries, then port 0, then port 1
   typedef struct packed {
-    logic        valid;
-    logic        from_port;
     logic [3:0]  index;
     logic        op;
     logic [39:0] base;
     logic [11:0] offset;
+    logic [1:0]  quarter;
   } candidate_t;
-
-  candidate_t port0;
-  candidate_t port1;
-  candidate_t queued0;
-  candidate_t queued1;
-  candidate_t cand0;
-  candidate_t cand1;
-  candidate_t reload;
-  candidate_t none;
-
-  assign port0 = '{accept0, 1'b1, slot0, req0_op, req0_base, req0_offset};
-  assign port1 = '{accept1, 1'b1, slot1, req1_op, req1_base, req1_offset};
-  assign queued0 = '{found0, 1'b0, first, entry_op[first], entry_base[first], entry_offset[first]};
-  assign queued1 = '{found1, 1'b0, second, entry_op[second], entry_base[second], entry_offset[second]};
-  assign reload = '{a_valid[1], 1'b0, a_index[1], a_op[1], a_base[1], a_offset[1]};
-  assign none = '0;
-
-  always_comb begin
-    if (found0) begin
-      cand0 = queued0;
-    end else if (accept0) begin
-      cand0 = port0;
-    end else begin
-      cand0 = port1;
-    end
-    if (found1) begin
-      cand1 = queued1;
-    end else if (found0) begin
-      cand1 = accept0 ? port0 : port1;
-    end else if (accept0) begin
-      cand1 = port1;
-    end else begin
-      cand1 = none;
-    end
-  end
-
-  // store buffer places
-  logic go0;
-  logic go1;
-  logic go_after_reload;
-
-  // the buffer sees a reservation one cycle late, so the free count is corrected here
-  logic [4:0] free_now;
-
-  assign free_now = store_free - {3'd0, reserve_count};
-  assign go0 = cand0.valid & (!cand0.op | (free_now >= 5'd1)) & !issue_block;
-  assign go1 = go0 & cand1.valid & (!cand1.op | (free_now >= 5'd1 + {4'd0, cand0.op}));
-  assign go_after_reload = cand0.valid & (!cand0.op | (free_now >= 5'd1)) & !issue_block;
-
-  // next stage A contents; pair_cancel is the only late select
-  candidate_t next0;
-  candidate_t next1;
-  logic       new0;
-  logic       new1;
-
-  always_comb begin
-    if (pair_cancel && !issue_block) begin
-      next0 = reload;
-      next1 = go_after_reload ? cand0 : none;
-      new0 = 1'b0;
-      new1 = go_after_reload;
-    end else begin
-      next0 = go0 ? cand0 : none;
-      next1 = go1 ? cand1 : none;
-      new0 = go0;
-      new1 = go1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reserve_count <= 2'd0;
-    end else begin
-      reserve_count <= {1'b0, new0 & next0.op} + {1'b0, new1 & next1.op};
-    end
-  end
-  assign cancel_release = pair_cancel & issue_block & !replay & a_op[1];
-
-  logic port0_issued;
-  logic port1_issued;
-
-  assign port0_issued = (new0 & next0.from_port & (next0.index == slot0)) | (new1 & next1.from_port & (next1.index == slot0));
-  assign port1_issued = (new0 & next0.from_port & (next0.index == slot1)) | (new1 & next1.from_port & (next1.index == slot1));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_valid <= 2'b00;
-    end else begin
-      a_valid <= {next1.valid & !replay, next0.valid & !replay};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    a_index[0] <= next0.index;
-    a_op[0] <= next0.op;
-    a_base[0] <= next0.base;
-    a_offset[0] <= next0.offset;
-    a_index[1] <= next1.index;
-    a_op[1] <= next1.op;
-    a_base[1] <= next1.base;
-    a_offset[1] <= next1.offset;
-    a_quarter[0] <= (pair_cancel && !issue_block) ? a_quarter[1] : quarter_of(next0.base[5:0], next0.offset[5:0]);
-    a_quarter[1] <= quarter_of(next1.base[5:0], next1.offset[5:0]);
-  end
 
   function automatic logic [1:0] quarter_of(input logic [5:0] base, input logic [5:0] offset);
     logic [5:0] sum;
     sum = base + offset;
     return sum[5:4];
   endfunction
+
+  candidate_t port0;
+  candidate_t port1;
+  candidate_t queued0;
+  candidate_t queued1;
+  candidate_t reload;
+  candidate_t port_first;
+  candidate_t cand0;
+  candidate_t cand1;
+
+  assign port0 = '{slot0, req0_op, req0_base, req0_offset, quarter_of(req0_base[5:0], req0_offset[5:0])};
+  assign port1 = '{slot1, req1_op, req1_base, req1_offset, quarter_of(req1_base[5:0], req1_offset[5:0])};
+  assign queued0 = '{first, entry_op[first], entry_base[first], entry_offset[first], quarter_of(entry_base[first][5:0], entry_offset[first][5:0])};
+  assign queued1 = '{second, entry_op[second], entry_base[second], entry_offset[second], quarter_of(entry_base[second][5:0], entry_offset[second][5:0])};
+  assign reload = '{a_index[1], a_op[1], a_base[1], a_offset[1], a_quarter[1]};
+
+  // payloads are chosen on valid alone; whether they issue is decided apart
+  assign port_first = req0_valid ? port0 : port1;
+  assign cand0 = found0 ? queued0 : port_first;
+  assign cand1 = found1 ? queued1 : (found0 ? port_first : port1);
+
+  logic cand0_valid;
+  logic cand1_valid;
+
+  assign cand0_valid = found0 | accept0 | accept1;
+  assign cand1_valid = found1 | (found0 & (accept0 | accept1)) | (!found0 & accept0 & accept1);
+
+  // store buffer places; the buffer sees a reservation one cycle late, so the count is corrected here
+  logic [4:0] free_now;
+  logic       go0;
+  logic       go1;
+  logic       cancel;
+
+  assign free_now = store_free - {3'd0, reserve_count};
+  assign go0 = cand0_valid & (!cand0.op | (free_now >= 5'd1)) & !issue_block;
+  assign go1 = go0 & cand1_valid & (!cand1.op | (free_now >= 5'd1 + {4'd0, cand0.op}));
+  assign cancel = pair_cancel & !issue_block;
+  assign cancel_release = pair_cancel & issue_block & !replay & a_op[1];
+
+  // a cancelled pipe 1 request goes back into pipe 0 ahead of every waiting one
+  logic issue1;
+
+  assign issue1 = !cancel & go1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 2'b00;
+      reserve_count <= 2'd0;
+    end else begin
+      a_valid[0] <= (cancel | go0) & !replay;
+      a_valid[1] <= (cancel ? go0 : go1) & !replay;
+      reserve_count <= {1'b0, go0 & cand0.op} + {1'b0, issue1 & cand1.op};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cancel) begin
+      a_index[0] <= reload.index;
+      a_op[0] <= reload.op;
+      a_base[0] <= reload.base;
+      a_offset[0] <= reload.offset;
+      a_quarter[0] <= reload.quarter;
+      a_index[1] <= cand0.index;
+      a_op[1] <= cand0.op;
+      a_base[1] <= cand0.base;
+      a_offset[1] <= cand0.offset;
+      a_quarter[1] <= cand0.quarter;
+    end else begin
+      a_index[0] <= cand0.index;
+      a_op[0] <= cand0.op;
+      a_base[0] <= cand0.base;
+      a_offset[0] <= cand0.offset;
+      a_quarter[0] <= cand0.quarter;
+      a_index[1] <= cand1.index;
+      a_op[1] <= cand1.op;
+      a_base[1] <= cand1.base;
+      a_offset[1] <= cand1.offset;
+      a_quarter[1] <= cand1.quarter;
+    end
+  end
+
+  // which new port entries issue at once
+  logic port0_issued;
+  logic port1_issued;
+
+  assign port0_issued = (!found0 & accept0 & go0) | (found0 & !found1 & accept0 & issue1);
+  assign port1_issued = (!found0 & !accept0 & accept1 & go0) | (((found0 & !found1 & !accept0) | (!found0 & accept0)) & accept1 & issue1);
 
   // head moves over retired entries, up to four a cycle
   logic [2:0] head_step;
@@ -260,9 +243,11 @@ module request_queue (
   logic [4:0] count_next;
 
   logic [1:0] tail_step;
+  logic [4:0] count_kept;
 
   assign tail_step = accept1 ? 2'd2 : {1'b0, accept0};
-  assign count_next = count - {2'd0, head_step} + {3'd0, tail_step};
+  assign count_kept = count - {2'd0, head_step};
+  assign count_next = count_kept + {3'd0, tail_step};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -274,7 +259,7 @@ module request_queue (
       head <= head + {1'b0, head_step};
       tail <= tail + {2'd0, tail_step};
       count <= count_next;
-      ready <= count_next <= 5'd14;
+      ready <= accept1 ? (count_kept <= 5'd12) : (accept0 ? (count_kept <= 5'd13) : (count_kept <= 5'd14));
     end
   end
 
@@ -318,11 +303,11 @@ module request_queue (
       end
 
       if (!replay) begin
-        if (new0 && !next0.from_port) begin
-          state[next0.index] <= FLIGHT;
+        if (found0 && go0) begin
+          state[first] <= FLIGHT;
         end
-        if (new1 && !next1.from_port) begin
-          state[next1.index] <= FLIGHT;
+        if (found1 && issue1) begin
+          state[second] <= FLIGHT;
         end
         if (pair_cancel && issue_block) begin
           state[a_index[1]] <= WAIT;
@@ -358,14 +343,14 @@ module request_queue (
     end
   end
 
-  // stage W reads
+  // fields for stage W, read while the request is in T
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      w_id[p] = entry_id[w_index[p]];
-      w_size[p] = entry_size[w_index[p]];
-      w_signed[p] = entry_signed[w_index[p]];
-      w_wdata[p] = entry_wdata[w_index[p]];
-      w_err[p] = err[w_index[p]];
+      w_id[p] = entry_id[read_index[p]];
+      w_size[p] = entry_size[read_index[p]];
+      w_signed[p] = entry_signed[read_index[p]];
+      w_wdata[p] = entry_wdata[read_index[p]];
+      w_err[p] = err[read_index[p]];
     end
   end
 

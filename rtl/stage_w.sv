@@ -14,12 +14,12 @@ module stage_w (
   input  logic [3:0]   w_double,
   input  logic [127:0] w_quarter_data [4],
 
-  // request fields from the queue
-  input  logic [7:0]   q_id [2],
-  input  logic [1:0]   q_size [2],
-  input  logic         q_signed [2],
-  input  logic [63:0]  q_wdata [2],
-  input  logic         q_err [2],
+  // request fields from the queue, read in stage T
+  input  logic [7:0]   t_id [2],
+  input  logic [1:0]   t_size [2],
+  input  logic         t_signed [2],
+  input  logic [63:0]  t_wdata [2],
+  input  logic         t_err [2],
 
   // queue results
   output logic [1:0]   retire,
@@ -80,6 +80,23 @@ module stage_w (
 
   logic [1:0] active;
   logic [7:0] set;
+
+  // request fields
+  logic [7:0]  q_id [2];
+  logic [1:0]  q_size [2];
+  logic        q_signed [2];
+  logic [63:0] q_wdata [2];
+  logic        q_err [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      q_id[p] <= t_id[p];
+      q_size[p] <= t_size[p];
+      q_signed[p] <= t_signed[p];
+      q_wdata[p] <= t_wdata[p];
+      q_err[p] <= t_err[p];
+    end
+  end
 
   assign active = w_valid & {2{!replay}};
   assign set = w_address[0][13:6];

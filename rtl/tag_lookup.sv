@@ -21,6 +21,7 @@ module tag_lookup (
   output logic [3:0]   t_single,
   output logic [3:0]   t_double,
   output logic [1:0]   t_store,
+  output logic [3:0]   t_read_index [2],
 
   // stage W
   output logic [1:0]   w_valid,
@@ -134,6 +135,8 @@ module tag_lookup (
   end
 
   assign t_store = t_valid & {t_op[1], t_op[0]};
+  assign t_read_index[0] = t_index[0];
+  assign t_read_index[1] = t_index[1];
   assign t_single = single_error;
   assign t_double = double_error;
 
