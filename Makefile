@@ -37,7 +37,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha256: $(KIT)/kit.tcl FORCE
-	$(call content_stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl $(KIT)/kit.tcl,HALT_BITS=$(HALT_BITS))
+	$(call content_stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl scripts/count_cells.py $(KIT)/kit.tcl,HALT_BITS=$(HALT_BITS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
