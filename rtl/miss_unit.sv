@@ -186,12 +186,9 @@ module miss_unit #(
     end
   end
 
-  // miss entry waiting for a victim, found a cycle ahead
+  // candidate chosen a cycle ahead: a clean-up, a sweep line, or a miss entry without a victim
   logic       miss_search_found;
   logic [2:0] miss_search_entry;
-  logic       miss_candidate;
-  logic [2:0] miss_entry;
-  logic       miss_found;
 
   always_comb begin
     logic [2:0] position;
@@ -206,29 +203,60 @@ module miss_unit #(
     end
   end
 
+  logic       pick_ready;
+  logic       candidate_valid;
+  logic [1:0] candidate_kind;
+  logic [7:0] candidate_set;
+  logic [1:0] candidate_way;
+  logic [2:0] candidate_entry;
+  logic       engine_was_idle;
+  logic       picked;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_candidate <= 1'b0;
-      miss_entry <= 3'd0;
+      candidate_valid <= 1'b0;
+      candidate_kind <= JOB_MISS;
+      engine_was_idle <= 1'b0;
     end else begin
-      miss_candidate <= miss_search_found;
-      miss_entry <= miss_search_entry;
+      engine_was_idle <= (engine == IDLE) & !picked;
+      if (clean_pending) begin
+        candidate_valid <= 1'b1;
+        candidate_kind <= JOB_CLEAN;
+      end else if (sweep_valid && (prefer_sweep || !miss_search_found)) begin
+        candidate_valid <= 1'b1;
+        candidate_kind <= JOB_SWEEP;
+      end else begin
+        candidate_valid <= miss_search_found;
+        candidate_kind <= JOB_MISS;
+      end
     end
   end
 
-  assign miss_found = miss_candidate & e_valid[miss_entry] & !e_victim[miss_entry];
+  always_ff @(posedge clk) begin
+    candidate_entry <= miss_search_entry;
+    if (clean_pending) begin
+      candidate_set <= clean_pending_set;
+      candidate_way <= clean_pending_way;
+    end else if (sweep_valid && (prefer_sweep || !miss_search_found)) begin
+      candidate_set <= sweep_set;
+      candidate_way <= sweep_way;
+    end else begin
+      candidate_set <= e_line[miss_search_entry][7:0];
+      candidate_way <= 2'd0;
+    end
+  end
 
-  // pick: one candidate a cycle, the invalidate port peeks its set
+  // pick: the invalidate port peeks the candidate's set; nothing is picked in the cycle after a change
   logic pick_clean;
   logic pick_sweep;
   logic pick_miss;
-  logic port_free;
 
-  assign port_free = (engine == IDLE) & !kill_pending;
-  assign pick_clean = port_free & clean_pending;
-  assign pick_sweep = port_free & !clean_pending & sweep_valid & (prefer_sweep | !miss_found);
-  assign pick_miss = port_free & !clean_pending & !pick_sweep & miss_found;
-  assign pick_set = pick_sweep ? sweep_set : e_line[miss_entry][7:0];
+  assign pick_ready = (engine == IDLE) & engine_was_idle & !kill_pending & candidate_valid;
+  assign pick_clean = pick_ready & (candidate_kind == JOB_CLEAN);
+  assign pick_sweep = pick_ready & (candidate_kind == JOB_SWEEP);
+  assign pick_miss = pick_ready & (candidate_kind == JOB_MISS) & e_valid[candidate_entry] & !e_victim[candidate_entry] & (e_line[candidate_entry][7:0] == candidate_set);
+  assign pick_set = candidate_set;
+  assign picked = pick_clean | pick_sweep | pick_miss;
 
   logic [3:0] allowed;
   logic [3:0] allowed_empty;
@@ -240,7 +268,7 @@ module miss_unit #(
 
   logic sweep_skip;
 
-  assign sweep_skip = pick_sweep & !invalidate_valid[sweep_way];
+  assign sweep_skip = pick_sweep & !invalidate_valid[candidate_way];
   assign sweep_done = sweep_skip | ((engine == PUSH) & (job_kind == JOB_SWEEP)) | ((engine == FLUSH) & !flush_pending & (job_kind == JOB_SWEEP) & !job_was_valid);
 
   // halt invalidate port: slot 1, then an uncorrectable tag, then the peek
@@ -463,8 +491,8 @@ module miss_unit #(
       end
 
       if (pick_miss && victim_found) begin
-        e_victim[miss_entry] <= 1'b1;
-        e_way[miss_entry] <= victim_way;
+        e_victim[candidate_entry] <= 1'b1;
+        e_way[candidate_entry] <= victim_way;
       end
 
       if (job_kind == JOB_MISS && ((engine == SLOT3) || (engine == FLUSH && !flush_pending && !line_needed))) begin
@@ -518,25 +546,25 @@ module miss_unit #(
           if (pick_clean) begin
             engine <= REQUEST1;
             job_kind <= JOB_CLEAN;
-            job_set <= clean_pending_set;
-            job_way <= clean_pending_way;
+            job_set <= candidate_set;
+            job_way <= candidate_way;
             clean_pending <= 1'b0;
           end else if (pick_sweep && !sweep_skip) begin
             engine <= REQUEST1;
             job_kind <= JOB_SWEEP;
-            job_set <= sweep_set;
-            job_way <= sweep_way;
+            job_set <= candidate_set;
+            job_way <= candidate_way;
             prefer_sweep <= 1'b0;
           end else if (pick_miss && victim_found) begin
             engine <= REQUEST1;
             job_kind <= JOB_MISS;
-            job_owner <= miss_entry;
-            job_set <= pick_set;
+            job_owner <= candidate_entry;
+            job_set <= candidate_set;
             job_way <= victim_way;
             prefer_sweep <= 1'b1;
-            pick_pointer <= miss_entry + 3'd1;
+            pick_pointer <= candidate_entry + 3'd1;
           end else if (pick_miss) begin
-            pick_pointer <= miss_entry + 3'd1;
+            pick_pointer <= candidate_entry + 3'd1;
           end
           job_dirty <= 1'b0;
         end

@@ -103,24 +103,32 @@ module request_queue (
     end
   end
 
+  // waiting entries rotated so that the head is bit 0, then the two lowest set bits
+  logic [15:0] rotated;
+  logic [15:0] rest;
+  logic [3:0]  first_offset;
+  logic [3:0]  second_offset;
+
+  assign rotated = 16'(({waiting, waiting} >> head));
+  assign rest = rotated & (rotated - 16'd1);
+  assign found0 = rotated != 16'd0;
+  assign found1 = rest != 16'd0;
+
   always_comb begin
-    logic [3:0] position;
-    found0 = 1'b0;
-    found1 = 1'b0;
-    first = 4'd0;
-    second = 4'd0;
-    for (int k = 0; k < 16; k++) begin
-      position = head + 4'(k);
-      if (waiting[position] && found0 && !found1) begin
-        found1 = 1'b1;
-        second = position;
+    first_offset = 4'd0;
+    second_offset = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (rotated[k]) begin
+        first_offset = 4'(k);
       end
-      if (waiting[position] && !found0) begin
-        found0 = 1'b1;
-        first = position;
+      if (rest[k]) begin
+        second_offset = 4'(k);
       end
     end
   end
+
+  assign first = head + first_offset;
+  assign second = head + second_offset;
 
   // candidate list: waiting entries, then port 0, then port 1
   typedef struct packed {
