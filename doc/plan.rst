@@ -49,7 +49,7 @@ Organization
    * - tag protection
      - SEC-DED over the 26-bit tag
    * - size parameter
-     - ``HALT_BITS``, halt bits a way, planned 6, accepted 2 to 8
+     - ``HALT_BITS``, halt bits a way, 5, accepted 2 to 8
 
 The address is split as follows.
 
@@ -78,8 +78,8 @@ The address is split as follows.
 
 The halt bits select which ways are read. With random tags a way that does
 not hold the line passes the halt compare with a probability of
-2\ :sup:`-HALT_BITS`. A lookup therefore enables on average 1 + 3 x 2\ :sup:`-6`
-= 1.05 tag and data macro sets at 6 bits, and 1.75 at 2 bits. This is the
+2\ :sup:`-HALT_BITS`. A lookup therefore enables on average 1 + 3 x 2\ :sup:`-5`
+= 1.09 tag and data macro sets at 5 bits, 1.05 at 6 bits and 1.75 at 2 bits. This is the
 power saving that the array buys, and the reason its size is a parameter.
 
 Units
@@ -831,7 +831,7 @@ structure gave 69,000 cells and 13,000 um\ :sup:`2`, so the cell count was
 (1,024 flops and both read trees), not the 2,600 of the estimate. The cut
 from 6 to 2 bits is 19% and from 8 to 2 bits 27%, short of the third that
 the requirements expect at 2 bits, while throughput does not change. The
-rule above gives ``HALT_BITS`` = 5, 1.5% above 84,000, and 84,000 stays
+rule above sets ``HALT_BITS`` to 5, 1.5% above 84,000, and 84,000 stays
 the planned size. The SLVT share is far inside the 32% allowance at every
 size.
 
@@ -871,9 +871,10 @@ taps:
      - 216.00
 
 The core area is 58,553 um\ :sup:`2`, and (14,295 + 299 + 23,972) / 58,553
-gives 65.9% utilization. Each further 1,000 um\ :sup:`2` of cells widens
-the die by about 3.6 um. The outline is fixed at RTL freeze from the frozen
-netlist.
+gives 65.9% utilization. Each 1,000 um\ :sup:`2` of cells changes the
+die width by about 3.6 um, so the netlist at 5 bits, with about 740
+um\ :sup:`2` less before scan insertion, will narrow it by about 3 um. The
+outline is fixed at RTL freeze from the frozen netlist.
 
 Arrangement
 -----------
