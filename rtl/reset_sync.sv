@@ -7,6 +7,7 @@ module reset_sync (
 
   logic first_q;
   logic second_q;
+  logic functional;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
@@ -18,7 +19,20 @@ module reset_sync (
     end
   end
 
-  // scan mode hands the port straight to the logic
-  assign rst_n = scan_mode ? async_rst_n : second_q;
+  // scan mode hands the port straight to the logic. The select is built from kit cells because
+  // synthesis adds a consensus term to a written mux, which keeps the raw port live in the timer
+  // when scan_mode is held at 0.
+  INVx1_ASAP7_75t_L u_select (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (async_rst_n),
+    .B1 (functional),
+    .B2 (second_q),
+    .Y  (rst_n)
+  );
 
 endmodule
