@@ -29,10 +29,11 @@ set_design_rules -same_polarity
 read_slang -top $top -G HALT_BITS=$::env(HALT_BITS) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# clock gates of the RTL stay, also those that are always enabled
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-if {[llength $clock_gates]} {
-    set_dont_touch $clock_gates
+# kit cells of the RTL stay as written: the clock gates, also those that are always enabled,
+# and the reset bypass and reset gates, whose pins the constraints name
+set kit_cells [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*" *]
+if {[llength $kit_cells]} {
+    set_dont_touch $kit_cells
 }
 
 synthesize -effort medium -stages [file join $out stages]
