@@ -29,7 +29,7 @@ module miss_unit #(
   // uncorrectable tag from stage W
   input  logic                 clean_request,
   input  logic [7:0]           clean_set,
-  input  logic [1:0]           clean_way,
+  input  logic [3:0]           clean_ways,
   output logic                 clean_ready,
 
   // dirty-bit queue
@@ -152,10 +152,23 @@ module miss_unit #(
 
   logic        clean_pending;
   logic [7:0]  clean_pending_set;
+  logic [3:0]  clean_pending_ways;
   logic [1:0]  clean_pending_way;
   logic        kill_pending;
   logic [7:0]  kill_set;
   logic [3:0]  kill_ways;
+
+  // clean-up jobs take the lowest way first
+  assign clean_pending = clean_pending_ways != 4'd0;
+
+  always_comb begin
+    clean_pending_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (clean_pending_ways[w]) begin
+        clean_pending_way = 2'(w);
+      end
+    end
+  end
 
   // table views for stage W
   logic       refill_go;
@@ -527,16 +540,15 @@ module miss_unit #(
       job_double <= 1'b0;
       prefer_sweep <= 1'b0;
       pick_pointer <= 3'd0;
-      clean_pending <= 1'b0;
+      clean_pending_ways <= 4'd0;
       kill_pending <= 1'b0;
     end else begin
       if (clean_request) begin
-        clean_pending <= 1'b1;
+        clean_pending_ways <= clean_ways;
         clean_pending_set <= clean_set;
-        clean_pending_way <= clean_way;
         kill_pending <= 1'b1;
         kill_set <= clean_set;
-        kill_ways <= 4'd1 << clean_way;
+        kill_ways <= clean_ways;
       end else if (kill_pending && engine != SLOT1) begin
         kill_pending <= 1'b0;
       end
@@ -548,7 +560,7 @@ module miss_unit #(
             job_kind <= JOB_CLEAN;
             job_set <= candidate_set;
             job_way <= candidate_way;
-            clean_pending <= 1'b0;
+            clean_pending_ways[candidate_way] <= 1'b0;
           end else if (pick_sweep && !sweep_skip) begin
             engine <= REQUEST1;
             job_kind <= JOB_SWEEP;

@@ -1,5 +1,5 @@
 module pagosa_l1d #(
-  parameter int HALT_BITS = 6
+  parameter int HALT_BITS = 5
 ) (
   // clocks and resets
   input  logic         clk,
@@ -551,7 +551,7 @@ module pagosa_l1d #(
   logic         clean_ready;
   logic         clean_request;
   logic [7:0]   clean_set;
-  logic [1:0]   clean_way;
+  logic [3:0]   clean_ways;
   logic [1:0]   touch;
   logic [7:0]   touch_set;
   logic [1:0]   touch_way [2];
@@ -610,7 +610,7 @@ module pagosa_l1d #(
     .clean_ready       (clean_ready),
     .clean_request     (clean_request),
     .clean_set         (clean_set),
-    .clean_way         (clean_way),
+    .clean_ways        (clean_ways),
     .touch             (touch),
     .touch_set         (touch_set),
     .touch_way         (touch_way),
@@ -766,7 +766,7 @@ module pagosa_l1d #(
     .sweep_done       (sweep_done),
     .clean_request    (clean_request),
     .clean_set        (clean_set),
-    .clean_way        (clean_way),
+    .clean_ways       (clean_ways),
     .clean_ready      (clean_ready),
     .pick_set         (pick_set),
     .pick_ways        (pick_ways),
@@ -966,20 +966,61 @@ module pagosa_l1d #(
     .deliver_missed (event_deliver_missed)
   );
 
-  // ports; ready and valid are held low while their logic is in reset
-  assign core_req0_ready = queue_ready & rst_sync_n;
-  assign core_req1_ready = queue_ready & rst_sync_n;
-  assign core_ret0_valid = ret_valid[0] & rst_sync_n;
+  // return ports
   assign core_ret0_id = ret_id[0];
   assign core_ret0_data = ret_data[0];
   assign core_ret0_err = ret_err[0];
-  assign core_ret1_valid = ret_valid[1] & rst_sync_n;
   assign core_ret1_id = ret_id[1];
   assign core_ret1_data = ret_data[1];
   assign core_ret1_err = ret_err[1];
-  assign l2_req_valid = l2_req_valid_q & rst_sync_n;
-  assign l2_wb_valid = wb_valid_q & rst_sync_n;
-  assign l2_rfl_ready = rfl_ready_q & rst_sync_n;
-  assign apb_pready = pready_q & presetn_sync_n;
+
+  // ready and valid outputs are held low while their logic is in reset
+  reset_gate u_core_req0_ready_gate (
+    .value (queue_ready),
+    .rst_n (rst_sync_n),
+    .gated (core_req0_ready)
+  );
+
+  reset_gate u_core_req1_ready_gate (
+    .value (queue_ready),
+    .rst_n (rst_sync_n),
+    .gated (core_req1_ready)
+  );
+
+  reset_gate u_core_ret0_valid_gate (
+    .value (ret_valid[0]),
+    .rst_n (rst_sync_n),
+    .gated (core_ret0_valid)
+  );
+
+  reset_gate u_core_ret1_valid_gate (
+    .value (ret_valid[1]),
+    .rst_n (rst_sync_n),
+    .gated (core_ret1_valid)
+  );
+
+  reset_gate u_l2_req_valid_gate (
+    .value (l2_req_valid_q),
+    .rst_n (rst_sync_n),
+    .gated (l2_req_valid)
+  );
+
+  reset_gate u_l2_wb_valid_gate (
+    .value (wb_valid_q),
+    .rst_n (rst_sync_n),
+    .gated (l2_wb_valid)
+  );
+
+  reset_gate u_l2_rfl_ready_gate (
+    .value (rfl_ready_q),
+    .rst_n (rst_sync_n),
+    .gated (l2_rfl_ready)
+  );
+
+  reset_gate u_apb_pready_gate (
+    .value (pready_q),
+    .rst_n (presetn_sync_n),
+    .gated (apb_pready)
+  );
 
 endmodule

@@ -60,7 +60,7 @@ module stage_w (
   input  logic         clean_ready,
   output logic         clean_request,
   output logic [7:0]   clean_set,
-  output logic [1:0]   clean_way,
+  output logic [3:0]   clean_ways,
 
   // pseudo-LRU
   output logic [1:0]   touch,
@@ -283,23 +283,13 @@ module stage_w (
     end
   end
 
-  // uncorrectable tag: invalidate one way a cycle
-  logic       double_seen;
-  logic [1:0] double_way;
+  // uncorrectable tag: every way with a double error is invalidated together
+  logic double_seen;
 
-  always_comb begin
-    double_seen = |active & |w_double;
-    double_way = 2'd0;
-    for (int w = 3; w >= 0; w--) begin
-      if (w_double[w]) begin
-        double_way = 2'(w);
-      end
-    end
-  end
-
+  assign double_seen = |active & |w_double;
   assign clean_request = double_seen & clean_ready;
   assign clean_set = set;
-  assign clean_way = double_way;
+  assign clean_ways = w_double;
 
   // single-bit corrections and dirty-bit writes
   always_comb begin
@@ -310,11 +300,16 @@ module stage_w (
   end
 
   // error event, one per tag read
-  logic data_lost;
+  logic [3:0] lost_ways;
 
-  assign data_lost = w_word[double_way][33] | dirty_queued[double_way];
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      lost_ways[w] = w_word[w][33] | dirty_queued[w];
+    end
+  end
+
   assign event_valid = |active & |(w_single | w_double) & (!double_seen | clean_ready);
-  assign event_info = {double_seen & data_lost, double_seen, w_single | w_double, set};
+  assign event_info = {|(w_double & lost_ways), double_seen, w_single | w_double, set};
 
   // store buffer
   logic [127:0] quarter [2];
