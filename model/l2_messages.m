@@ -1,7 +1,3 @@
--- one set of two ways, four lines, two miss entries, a write-back buffer
--- of one line and one refill line buffer; a line is two beats that carry
--- its one-bit value
-
 const
   LINES: 4;
   WAYS: 2;

@@ -1,7 +1,3 @@
--- one set of two ways, two lines of two quarters of one bit, two miss
--- entries, two store-buffer entries, a request queue of four and a short
--- program; one rule firing is one clk cycle
-
 const
   WAYS: 2;
   QUARTERS: 2;
