@@ -14,6 +14,7 @@
     "rtl/plru.sv",
     "rtl/refill_buffer.sv",
     "rtl/request_queue.sv",
+    "rtl/reset_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/secded_check.sv",
     "rtl/secded_encode.sv",
