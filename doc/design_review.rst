@@ -7,11 +7,18 @@ arithmetic, three times: for ordinary traffic, for limits, errors and mode
 changes, and for the budgets. Every finding below came with a failing case,
 and the plan was changed as the fix column says. A later reading of the
 corrected plan found six more cases (DR-15 to DR-20), and writing the
-interface specification found one more (DR-21). All of them held for the
-plan and are fixed in the specification.
+interface specification found one more (DR-21). The protocol models found
+that the L2 partner must meet a progress rule (DR-22). All of them held for
+the plan and are fixed in the specification.
 
 The last column names the testbench runs and model runs that cover each
-finding. A run marked planned has not been run yet.
+finding. The testbench runs exist and run under the sign-off bench check,
+but none has yet been recorded as passing on the current RTL. A model run
+is named by the rule switch of the Protocol models document. With every
+rule in place the model passes, and with the named rule switched off it
+ends on the counterexample of the finding (Protocol models, section
+Results). Figures from synthesis name their run, and a check marked
+planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,47 +33,47 @@ finding. A run marked planned has not been run yet.
      - high
      - A victim stayed valid until its refill. A store that hit it after it was read for write-back drained into the way and was then overwritten by the refill, so the store was lost.
      - The victim is invalidated when chosen, read only after every older access has left W and its stores have drained, and its dirty state is taken after that drain.
-     - testbench ``evict`` (planned), pipeline model (planned)
+     - testbench ``evict``; pipeline model, victim_invalidate
    * - DR-02
      - high
      - Matches in M missed entries allocated in W one or two cycles before. Three loads of one absent line took three miss entries, and two stores to one quarter opened two entries whose drains overwrote each other.
      - The final match is made in W against the tables as they stand and against the other pipe's W request, and a merged quarter takes the bytes of older stores still in T and W.
-     - testbench ``order`` (planned), pipeline model (planned)
+     - testbench ``order``; pipeline model, final_match
    * - DR-03
      - high
      - Forwarding ignored age. A load that missed, replayed after the refill and took the value of a younger store to its address.
      - One in-order request queue that nothing younger passes, later requests to a missing line join its miss entry in order, and forwarding comes only from older stores.
-     - testbench ``order`` (planned), pipeline model (planned)
+     - testbench ``order``; pipeline model, in_order_issue
    * - DR-04
      - high
      - Two new-quarter stores per cycle filled the store buffer in 16 cycles against a drain of one per cycle, and stores already accepted found it full in W and were lost.
      - A store-buffer entry is reserved when the store enters A. Two accesses per cycle are sustained by loads, merging stores and mixes that open at most one entry per cycle, and a new-quarter store stream runs at one per cycle.
-     - testbench ``workload`` (``ops_per_cycle``, ``store_stream_per_cycle``) and ``full`` (planned)
+     - testbench ``workload`` (``ops_per_cycle``, ``store_stream_per_cycle``) and ``full``
    * - DR-05
      - high
      - A hot way kept its tag macro busy in every cycle, so the dirty-bit write of a store never issued. Stores replayed without end, or a line was evicted as clean and its stores lost.
      - A dirty-bit write waits at most 8 cycles and then takes one issue cycle, and a line with one queued is never a victim.
-     - testbench ``evict`` (planned)
+     - testbench ``evict``
    * - DR-06
      - high
      - With the store buffer full and stores on both pipes, the stores accepted in the cycles before ready fell reached W with nowhere to go.
      - Every accepted request stays in the in-order queue until it leaves W, a blocked request is replayed with every younger one, and ready follows the queue's free count.
-     - testbench ``full`` (planned)
+     - testbench ``full``
    * - DR-07
      - high
      - When a way was turned off, misses behind the sweep were still allocated in it. The new mask then hid their only copy, and turning the way on again gave two copies.
      - Allocation uses the new mask when the sweep starts, the sweep waits for the way's misses and drains its stores, and lookups switch when the sweep ends.
-     - testbench ``mask`` (planned)
+     - testbench ``mask``
    * - DR-08
      - high
      - A reset of ``clk`` alone left ready high until the edge that reset the logic, so a transfer was accepted and lost, and the L2 still owed beats for forgotten transactions.
      - Each ready and valid output is gated by the synchronized reset under a written timing exception, and the core's request side and the L2 channel state are reset with ``rst_n``.
-     - testbench ``reset`` (planned)
+     - testbench ``reset``
    * - DR-09
      - medium
      - The error toggle lost two events found in one cycle, cancelled events a few cycles apart, and logged an old event again after ``presetn``.
      - Each event is held until acknowledged from ``pclk``, later events are counted, and the edge detectors restart from the synchronized level.
-     - testbench ``tagerr`` and ``preset`` (planned)
+     - testbench ``tagerr`` and ``preset``
    * - DR-10
      - high
      - The cut at HALT_BITS 2 is about 14%, not a third, and the halt array had no valid bits.
@@ -96,34 +103,39 @@ finding. A run marked planned has not been run yet.
      - high
      - A load to line X entered A just after X was chosen as victim, missed, and sent its read before X's write command. The L2 returned the old X, and the core read stale data.
      - The victim's tag is read before invalidation. A new miss that matches any entry's victim holds its read until the victim's write command has been sent or the victim is found to hold no store.
-     - testbench ``evict`` (planned), message model (planned)
+     - testbench ``evict``; message model, victim_read_hold
    * - DR-16
      - high
      - A store-buffer entry drained between a load's macro read in M and its match in W. The load found no entry and returned old data, and a store in its place merged into the old quarter and erased the earlier store.
      - A drained entry stays matchable until every access that entered A up to its drain cycle has left W, and a store merging into it meanwhile makes it drain again.
-     - testbench ``order`` (planned), pipeline model (planned)
+     - testbench ``order``; pipeline model, drain_hold
    * - DR-17
      - high
      - A clean line was chosen as victim while a store in T was about to hit it. The store's dirty-bit write was still queued when the victim's dirty state was taken, so the line was dropped without a write-back.
      - Once earlier lookups have left W, a queued dirty-bit write for the victim is folded into its dirty state and cancelled before the write-back decision.
-     - testbench ``evict`` (planned), pipeline model (planned)
+     - testbench ``evict``; pipeline model, dirty_fold
    * - DR-18
      - high
      - Tag dirty bits survive ``rst_n`` because the macros have no reset. The first miss after the reset wrote an old or random line back to the L2.
      - A victim or swept line counts as dirty only if its halt valid bit was set when it was invalidated.
-     - testbench ``reset`` (planned)
+     - testbench ``reset``; message and pipeline models, victim_halt_valid
    * - DR-19
      - high
      - A store hit a way being turned off after the sweep had drained that line's stores. The sweep wrote back the line without it, and the store drained into an invalid line and was lost.
      - The sweep takes each line through the victim sequence: invalidate, wait for earlier lookups to leave W, drain its stores, resolve its dirty state, write back.
-     - testbench ``mask`` (planned), pipeline model (planned)
+     - testbench ``mask``; pipeline model, sweep_sequence
    * - DR-20
      - high
      - A reset of one domain while a crossing was in flight left the other side waiting for an edge that never came. The error log stopped, or mask changes never crossed again.
      - When either reset ends, both sides of each handshake return to idle, the ``clk`` side resends a held event and the ``pclk`` side resends its current mask.
-     - testbench ``reset`` and ``preset`` (planned)
+     - testbench ``reset`` and ``preset``
    * - DR-21
      - high
      - A single write that turned way 2 on and way 0 off (0011 to 0110) allocated a miss in way 2 while lookups still used the old mask. The refilled line was never found, and the access missed again without end.
      - Ways that a new mask turns on join lookup and allocation at once. Only the turned-off ways wait for the sweep before leaving lookup.
-     - testbench ``mask``, mask 0011 then 0110 (planned)
+     - testbench ``mask``, mask 0011 then 0110
+   * - DR-22
+     - high
+     - Two misses evicted two dirty lines with one write-back line free. The L2 held reads ahead of the write command and took write data only for the command at its head, while the line buffer held a refill whose victim waited for the write-back line. Nothing could move.
+     - The interface requires the L2 to take the write data of every accepted write command while earlier reads wait for their refill beats, and the cache to send write data without waiting for refills.
+     - message model, early_write_data; the testbench's L2 model takes write data early

@@ -434,7 +434,11 @@ Progress rules
 To avoid a deadlock between the channels, each side must meet one rule:
 
 - The L2 accepts the write-back beats of every write command that it has
-  accepted without waiting for a transfer on ``l2_rfl``.
+  accepted without waiting for a transfer on ``l2_rfl``, also while earlier
+  read commands still wait for the cache to take their refill beats. An L2
+  that takes write data only for the command at the head of its queue can
+  deadlock with a refill held in the line buffer for a victim that waits for
+  a write-back line.
 - The cache accepts refill beats without waiting for a transfer on
   ``l2_wb`` or ``l2_req``, and presents the beats of an accepted write
   command without waiting for ``l2_rfl`` or ``l2_req``.

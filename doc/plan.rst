@@ -349,6 +349,10 @@ its L2 read.
    * - bound
      - waits until no queue entry is bound to it
 
+The victim way stays reserved from the pick until the entry is free again,
+so a new miss cannot evict the line while requests parked on it have still
+to replay.
+
 Victim sequence
 ---------------
 
@@ -385,6 +389,11 @@ set *s* and way *v*, with slot 1 in cycle V:
    * - push
      - slot 3 + 2
      - Line pushed into the write-back buffer and its write command queued.
+
+The fold is made at V+3 and no earlier, when every lookup that entered A
+before slot 1 has passed W. A fold one cycle earlier lets a store that hits
+the victim in W at V+2 open its store-buffer entry after the flush check,
+and the store is lost. Any stage added between A and W moves the fold.
 
 The line counts as dirty only if its saved halt valid bit, its tag valid
 bit and its dirty state (the tag dirty bit or a folded write) are set and
@@ -548,12 +557,19 @@ Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer of their own domain. Only those synchronizers use
 asynchronous flops. Every other flop has a synchronous reset or none, since
 the scan flops have no asynchronous reset. In ``scan_mode`` the
-synchronizers are bypassed.
+synchronizers are bypassed. The bypass is built from kit cells (an inverter
+and an AO22) in ``reset_sync``, because a synthesized multiplexer can merge
+into a gate with a consensus term, and then holding ``scan_mode`` at 0 no
+longer cuts the raw reset in timing.
 
 Each ready and valid output is the AND of its flop with the synchronized
 reset of its domain, so that it falls as the reset asserts and no port
-completes a transfer at the edge where its logic enters reset. That path
-starts at an asynchronous assertion and is bounded by ``set_max_delay``.
+completes a transfer at the edge where its logic enters reset. The AND is a
+kit cell in the ``reset_gate`` wrapper, one named instance for each of the
+eight outputs (``u_core_req0_ready_gate`` and so on). The path starts at an
+asynchronous assertion and is bounded by ``set_max_delay`` of one ``clk``
+period to the gate's output pin, because the port's output delay, 5 ns on
+``apb_pready``, could never be met from an asynchronous start.
 
 Reset of one domain
 -------------------
@@ -668,14 +684,15 @@ placed wire. Stage A closes only with SLVT on its decode, read trees and
 compare. That is about 11,000 cells, 13% of 84,000, within the 32% SLVT
 allowance.
 
-The synthesized netlist of commit af0d660 at 6 bits, timed at SS with ideal
-clocks and no wires, gives the first measured figures. The lookup path from
-the queue's operands through the add, the sum decode, the halt read and the
-compare arrives at the tag enables at 730 ps, 176 ps of slack. The path from
-the queue's quarter and the victim engine's set through the arbitration to
-the data enables arrives at 805 ps, 110 ps of slack, and is the tighter of
-the two. Synthesis chose SLVT for only 10.9% of the cells. Wires and clock
-skew come on top of these figures.
+The synthesized netlists, timed at SS with ideal clocks and no wires, give
+the first measured figures. In run synth-hb6 (commit 703b120) the lookup
+path from the queue's operands through the add, the sum decode, the halt
+read and the compare arrives at the tag enables at 755 ps, 151 ps of slack.
+In the earlier netlist of af0d660 the path from the queue's quarter and the
+victim engine's set through the arbitration to the data enables arrived at
+805 ps, 110 ps of slack, the tighter of the two. Synthesis chose SLVT for
+only 8.6% of the cells. Wires and clock skew come on top of these
+figures.
 
 Stage T
 -------
@@ -717,9 +734,9 @@ Stage T
 
 The SLVT figures scale the LVT ones by 0.72, the ratio that the stage A
 estimate gives. The 50 ps early macro clock comes on top of the margins
-above. In the same synthesized netlist (af0d660, ideal clocks, no wires)
-the path from a tag macro through the compare, the hit net (fanout 128) and
-the way select arrives at 703 ps, 202 ps of slack.
+above. In run synth-hb6 (ideal clocks, no wires) the path from a tag macro
+through the compare, the hit net (fanout 128) and the way select arrives at
+711 ps, 194 ps of slack.
 
 Stage M and the ports
 ---------------------
@@ -735,7 +752,9 @@ The core ports have 380 ps of input and output delay, which leaves 952 -
 71 - 30 = 471 ps from a register to an output pin. The request queue's
 insert must therefore use the port's valid only as a final write enable.
 In the synthesized netlist of af0d660 the valid passed about 620 ps of
-insert logic and missed by 144 ps, the worst path of that netlist. The L2 ports have 475
+insert logic and missed by 144 ps. The reworked queue of run synth-hb6
+still misses by 48 ps, its worst path, because the valid still decides the
+write position. The L2 ports have 475
 ps, which leaves 418 ps and 376 ps. Every input is captured by a flop and
 every output driven by one. These paths are pin wires and buffers.
 
@@ -781,59 +800,65 @@ about 84,000 cells. The cells are counted at 2, 6 and 8 bits,
 still off, the planned size is corrected here. No logic is added to reach a
 size.
 
-Synthesis of the RTL at commit af0d660, at five sizes, counted more than
-the structure gave:
+Synthesis at five sizes counted more than the structure gave. The table
+gives runs synth-hb2 to synth-hb8 of the runs table, on the RTL of commit
+703b120, beside the earlier synthesis of commit af0d660.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 17 17 17 16 17
+   :widths: 14 18 18 14 18 18
 
    * - HALT_BITS
-     - standard cells
-     - flops
-     - SLVT share
-     - cell area, um\ :sup:`2`
+     - standard cells, 703b120
      - against 84,000
+     - flops
+     - SLVT share, 703b120
+     - standard cells, af0d660
    * - 2
-     - 73,739
+     - 72,542
+     - -13.6%
      - 13,802
-     - 9.9%
-     - 10,384
-     - -12.2%
+     - 9.6%
+     - 73,739
    * - 4
-     - 81,378
+     - 82,358
+     - -2.0%
      - 15,852
-     - 10.2%
-     - 11,625
-     - -3.1%
+     - 12.2%
+     - 81,378
    * - 5
-     - 85,250
+     - 86,803
+     - +3.3%
      - 16,877
-     - 8.2%
-     - 12,251
-     - +1.5%
+     - 10.1%
+     - 85,250
    * - 6
-     - 90,769
+     - 90,002
+     - +7.1%
      - 17,902
-     - 10.9%
-     - 12,988
-     - +8.1%
+     - 8.6%
+     - 90,769
    * - 8
-     - 100,846
+     - 100,099
+     - +19.2%
      - 19,952
-     - 9.1%
-     - 14,289
-     - +20.1%
+     - 10.5%
+     - 100,846
 
 Each synthesis also has 272 clock gates and the 20 macros. At 6 bits the
-structure gave 69,000 cells and 13,000 um\ :sup:`2`, so the cell count was
-24% low and the area almost exact. Each halt bit adds about 4,500 cells
-(1,024 flops and both read trees), not the 2,600 of the estimate. The cut
+structure gave 69,000 cells, so the count was 30% above the estimate, while
+the cell area of af0d660 at 6 bits (12,988 um\ :sup:`2`) came within 0.1%
+of the 13,000 um\ :sup:`2` estimate. Each halt bit adds about 4,600 cells
+on average from 2 to 8 bits (1,024 flops and both read trees), not the
+2,600 of the estimate. The cut
 from 6 to 2 bits is 19% and from 8 to 2 bits 27%, short of the third that
 the requirements expect at 2 bits, while throughput does not change. The
-rule above sets ``HALT_BITS`` to 5, 1.5% above 84,000, and 84,000 stays
-the planned size. The SLVT share is far inside the 32% allowance at every
-size.
+SLVT share is far inside the 32% allowance at every size.
+
+``HALT_BITS`` is set to 5, the size nearest 84,000 on the counts of
+af0d660. On the counts of 703b120, 4 bits comes nearer (2.0% under against
+3.3% over), so the choice is made again on the count at RTL freeze, and
+84,000 stays the planned size.
 
 With 16,877 flops at 5 bits the 8 scan chains hold about 2,110 flops each,
 and one scan load takes about 21 us at 10 ns.
@@ -1109,9 +1134,38 @@ Verification
 ============
 
 The testbench is written from the interface document and a reference
-model and checks every return against the model. Two Murphi models check
-the protocol before the miss, store-buffer and replay logic is written: the
-L1-to-L2 messages, and the pipeline cycle by cycle with its request queue,
-miss entries, store buffer and valid state, and only the stalls and
-bypasses stated here. The planned testbench runs are listed with the
-findings they cover in the design review. None has been run yet.
+model, and checks every return against the model. Its runs are listed with
+the findings they cover in the design review.
+
+Two Murphi models check the order and replay rules at the smallest size at
+which requests collide: one set of two ways and two miss entries. The
+message model holds the L1 side of one set and the L2 partner with its
+command queue. The pipeline model runs both pipes cycle by cycle through A,
+M, T and W with the request queue, the miss entries and their waiting
+lists, the victim engine, a two-entry store buffer, the dirty-bit queue,
+the refill slot, a way-off sweep and a reset of the ``clk`` domain, with no
+stall or bypass beyond those stated here. With every rule in place neither
+model finds a counterexample, and with each review rule switched off the
+model ends on the check that the rule protects. The runs and their state
+counts are in the Protocol models document, section Results.
+
+The models settled four points that this specification adopts:
+
+- The L2 must take the write-data beats of an accepted write command while
+  earlier reads still wait for the cache to take their refill beats.
+  Otherwise a refill held in the line buffer for a victim that waits for a
+  write-back line, and an L2 that takes data only for the command at its
+  head, deadlock.
+- The fold of a victim's queued dirty-bit write is made at V+3 and no
+  earlier.
+- The victim way stays reserved until the miss entry is free.
+- A miss with no way it may choose keeps its entry and waits, and nothing
+  is replayed for it.
+
+The models leave out tag errors and the clean-up job, more than one set
+(so the window between a swept set and the end of the sweep), byte masks,
+the real table sizes, throughput and latency, and the crossings under a
+reset of one domain. The pipeline model writes a victim to the L2 at once
+and forces a dirty-bit write after one busy cycle instead of up to eight.
+Liveness is checked in the message model only. These parts are covered by
+the testbench alone.
