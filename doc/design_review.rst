@@ -78,7 +78,7 @@ planned has not been run yet.
      - high
      - The cut at HALT_BITS 2 is about 14%, not a third, and the halt array had no valid bits.
      - The array holds a reset valid bit per entry, the cell budget is taken from structure, and HALT_BITS is set from the first synthesis nearest 84,000 cells without padding.
-     - synthesis of af0d660 at 2, 4, 5, 6 and 8 bits: 73,739 to 100,846 cells, 5 bits nearest 84,000, cut of 19% from 6 to 2 bits
+     - runs synth-hb2 to synth-hb8: 72,542 to 100,099 cells, cut of 19% from 6 to 2 bits, choice made again at RTL freeze
    * - DR-11
      - medium
      - Static IR met 3% only with the straps near their allowed share, and the feed points were not placed.
@@ -88,12 +88,12 @@ planned has not been run yet.
      - medium
      - The stage A budget held about 60 ps of margin in LVT, not 272 ps.
      - The budget uses SS Liberty figures, and the decode, read trees and compare are SLVT.
-     - synthesized stage A at SS, ideal clocks (af0d660): +110 ps; placed timing (planned)
+     - run synth-hb6, SS, ideal clocks: stage A +151 ps; placed timing (planned)
    * - DR-13
      - medium
      - Stage T closed only with the 50 ps early macro clock.
      - The compare and hit broadcast are SLVT, and the macro clock pins get their own subtree whose offset is checked at every corner.
-     - synthesized stage T at SS, ideal clocks (af0d660): +202 ps; paths after clock tree synthesis and the offset at every corner (planned)
+     - run synth-hb6, SS, ideal clocks: stage T +194 ps; paths after clock tree synthesis and the offset at every corner (planned)
    * - DR-14
      - low
      - The macro rows filled the core height, leaving no room for the APB and scan logic, and the width left out the tag channel and halos.
