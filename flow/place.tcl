@@ -18,15 +18,14 @@ if {[llength [info commands layout_hook]]} {
   layout_hook place
 }
 
-# Stage A stays in the west strip: the request queue, the address units, the
-# halt array and the macro enable and address flops, with the logic between
-# them.  The enable flops would otherwise follow their macros across the die
+# Stage A stays in the west strip: the address units, the halt array and the
+# macro enable and address flops, with the logic between them.  The enable flops would otherwise follow their macros across the die
 # and stretch the one-cycle lookup; the wires to the macros then get cycle M.
 # The write data registers are left out: they belong under the quarter groups.
 source $layout_dir/floorplan.plan.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set stage_a_flops [get_cells -quiet {u_queue.* u_stage_a.*}]
+set stage_a_flops [get_cells -quiet {u_stage_a.*}]
 set stage_a_ends [get_pins -quiet {u_stage_a.data_enable*/D u_stage_a.tag_enable*/D}]
 set stage_a_insts {}
 foreach cell [concat $stage_a_flops [get_fanin -to $stage_a_ends -only_cells -flat]] {
