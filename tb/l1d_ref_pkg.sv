@@ -27,11 +27,26 @@ package l1d_ref_pkg;
 
   function automatic void seed_random(int unsigned seed);
     random_state = mix64({32'd0, seed} ^ 64'h0123_4567_89ab_cdef);
+    l2_random_state = mix64({32'd0, seed} ^ 64'hfedc_ba98_7654_3210);
   endfunction
 
   function automatic bit [63:0] random64();
     random_state = random_state + 64'h9e37_79b9_7f4a_7c15;
     return mix64(random_state);
+  endfunction
+
+  // the l2 model draws from its own generator, so that the order in which
+  // simulators run processes at one edge does not change the stimulus
+  bit [63:0] l2_random_state = 64'h6a09_e667_f3bc_c908;
+
+  function automatic bit [63:0] l2_random64();
+    l2_random_state = l2_random_state + 64'h9e37_79b9_7f4a_7c15;
+    return mix64(l2_random_state);
+  endfunction
+
+  function automatic int unsigned l2_random_below(int unsigned limit);
+    if (limit == 0) return 0;
+    return int'(l2_random64() % limit);
   endfunction
 
   function automatic int unsigned random_below(int unsigned limit);

@@ -52,6 +52,22 @@ module l2_model (
   bit          in_reset = 1'b1;
   longint      cycle = 0;
 
+  // outputs are worked out at the edge and driven 100 ps later
+  bit          req_ready_next = 1'b0;
+  bit          wb_ready_next = 1'b0;
+  bit          rfl_valid_next = 1'b0;
+  bit [127:0]  rfl_data_next = '0;
+  bit [2:0]    rfl_id_next = '0;
+
+  always @(posedge clk) begin
+    #0.1;
+    l2_req_ready = req_ready_next;
+    l2_wb_ready = wb_ready_next;
+    l2_rfl_valid = rfl_valid_next;
+    l2_rfl_data = rfl_data_next;
+    l2_rfl_id = rfl_id_next;
+  end
+
   initial begin
     l2_req_ready = 1'b0;
     l2_wb_ready = 1'b0;
@@ -83,7 +99,7 @@ module l2_model (
         reply_id.push_back(command_id[0]);
         reply_data.push_back(l2_read(command_line[0]));
         reply_time.push_back(cycle + longint'(l2_latency_min +
-                             random_below(l2_latency_max - l2_latency_min + 1)));
+                             l2_random_below(l2_latency_max - l2_latency_min + 1)));
       end
       void'(command_write.pop_front());
       void'(command_line.pop_front());
@@ -113,9 +129,9 @@ module l2_model (
       in_reset = 1'b1;
       last_req_waiting = 1'b0;
       last_wb_waiting = 1'b0;
-      l2_req_ready <= 1'b0;
-      l2_wb_ready <= 1'b0;
-      l2_rfl_valid <= 1'b0;
+      req_ready_next = 1'b0;
+      wb_ready_next = 1'b0;
+      rfl_valid_next = 1'b0;
     end else begin
       in_reset = 1'b0;
 
@@ -188,19 +204,19 @@ module l2_model (
 
       // next refill beat, held until accepted
       if (l2_rfl_valid && !l2_rfl_ready) begin
-        l2_rfl_valid <= 1'b1;
+        rfl_valid_next = 1'b1;
       end else if (reply_line.size() > 0 && reply_time[0] <= cycle && !l2_hold_rfl &&
-                   (beat_index > 0 ? chance(l2_rfl_valid_percent) : 1'b1)) begin
-        l2_rfl_valid <= 1'b1;
-        l2_rfl_data <= reply_data[0][128*beat_index +: 128];
-        l2_rfl_id <= reply_id[0];
+                   (beat_index > 0 ? l2_random_below(100) < l2_rfl_valid_percent : 1'b1)) begin
+        rfl_valid_next = 1'b1;
+        rfl_data_next = reply_data[0][128*beat_index +: 128];
+        rfl_id_next = reply_id[0];
       end else begin
-        l2_rfl_valid <= 1'b0;
-        l2_rfl_data <= random64();
+        rfl_valid_next = 1'b0;
+        rfl_data_next = {l2_random64(), l2_random64()};
       end
 
-      l2_req_ready <= !l2_hold_req && command_write.size() < COMMAND_DEPTH && chance(l2_req_ready_percent);
-      l2_wb_ready <= !l2_hold_wb && chance(l2_wb_ready_percent);
+      req_ready_next = !l2_hold_req && command_write.size() < COMMAND_DEPTH && l2_random_below(100) < l2_req_ready_percent;
+      wb_ready_next = !l2_hold_wb && l2_random_below(100) < l2_wb_ready_percent;
     end
   end
 

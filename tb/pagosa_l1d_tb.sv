@@ -208,13 +208,14 @@ module pagosa_l1d_tb;
   longint  accepted_count = 0;
   longint  last_return = 0;
 
-  // evidence that a line is present: set by a return while no possible miss is in flight in its set
+  // evidence that a line is present: set by a return when no line of its set was read or written back
+  // since the access was accepted, because only a miss evicts, and every miss reads its line before it returns
   bit [63:0] resident_mark [line_t];
   bit [63:0] dirty_mark [line_t];
   longint  dirty_at [line_t];
   int      set_epoch [256];
   int      global_epoch = 0;
-  int      unsettled [256];
+  line_t   last_read_line [256];
   int      potential_count = 0;
   longint  last_potential_return = 0;
   bit      evidence_blocked = 1'b0;
@@ -240,7 +241,6 @@ module pagosa_l1d_tb;
 
   // figures
   int      checked_loads = 0;
-  int      excused_loads = 0;
   int      max_latency = 0;
   longint  window_first = -1;
   longint  window_last = -1;
@@ -337,8 +337,6 @@ module pagosa_l1d_tb;
     if (!resident(line)) begin
       entry.potential_miss = 1'b1;
       potential_count++;
-      unsettled[line[7:0]]++;
-      set_epoch[line[7:0]]++;
     end
     entry.set_epoch = set_epoch[line[7:0]];
     entry.candidate = !op.store && !entry.potential_miss && !evidence_blocked &&
@@ -360,23 +358,25 @@ module pagosa_l1d_tb;
   endfunction
 
   // a late load is excused when anything that the specification lets steal or replay
-  // its stage A cycle was near it
-  function automatic bit excused(access_t entry);
+  // its stage A cycle was near it; the result names the cause
+  int excuse_counts [5] = '{default: 0};
+
+  function automatic int excuse(access_t entry);
     line_t line;
     line = line_of(entry.op.address);
     for (int i = busy_cycle.size() - 1; i >= 0; i--) begin
       if (busy_cycle[i] < longint'(entry.accepted) - 40) break;
-      if (!busy_single[i] || busy_line[i] != line) return 1'b1;
+      if (!busy_single[i] || busy_line[i] != line) return 1;
     end
-    if (last_disturb + 20 >= longint'(entry.accepted) || disturb_until >= longint'(entry.accepted)) return 1'b1;
-    if (last_clean_store + 20 >= longint'(entry.accepted)) return 1'b1;
+    if (last_disturb + 20 >= longint'(entry.accepted) || disturb_until >= longint'(entry.accepted)) return 2;
+    if (last_clean_store + 20 >= longint'(entry.accepted)) return 3;
     for (longint s = longint'(entry.seq) - 1; s > longint'(entry.seq) - 64 && s > 0; s--) begin
       if (accesses.exists(s) && !accesses[s].dropped) begin
-        if (!accesses[s].returned) return 1'b1;
-        if (accesses[s].returned_at > accesses[s].issue + 4) return 1'b1;
+        if (!accesses[s].returned) return 4;
+        if (accesses[s].returned_at > accesses[s].issue + 4) return 4;
       end
     end
-    return 1'b0;
+    return 0;
   endfunction
 
   function automatic bit line_changes(line_t line);
@@ -441,23 +441,26 @@ module pagosa_l1d_tb;
     latency = int'(cycle - longint'(entry.accepted));
 
     if (entry.candidate && entry.issue == entry.accepted + 1) begin
-      if (latency <= 5 || !excused(entry)) begin
+      int cause;
+      cause = latency > 5 ? excuse(entry) : 0;
+      excuse_counts[cause]++;
+      if (cause == 0) begin
         checked_loads++;
         if (latency > max_latency) max_latency = latency;
         if (latency > 5)
           fail($sformatf("load id %0d %h hit without bank conflict and returned %0d cycles after its request",
                          id, entry.op.address, latency));
-      end else begin
-        excused_loads++;
       end
     end
 
     if (entry.potential_miss) begin
       potential_count--;
-      unsettled[line[7:0]]--;
       last_potential_return = cycle;
     end
-    if (err !== 1'b1 && unsettled[line[7:0]] == 0 && !evidence_blocked && longint'(entry.set_epoch) == set_epoch[line[7:0]]) begin
+    // no line of the set was read or written back since the access was accepted, except its own fill
+    if (err !== 1'b1 && !evidence_blocked &&
+        (longint'(entry.set_epoch) == set_epoch[line[7:0]] ||
+         (longint'(entry.set_epoch) + 1 == set_epoch[line[7:0]] && last_read_line[line[7:0]] == line))) begin
       resident_mark[line] = current_mark(line);
       if (entry.op.store && !(dirty_mark.exists(line) && dirty_mark[line] == current_mark(line))) begin
         dirty_mark[line] = current_mark(line);
@@ -483,7 +486,6 @@ module pagosa_l1d_tb;
     end
     live.delete();
     model_queue.delete();
-    for (int s = 0; s < 256; s++) unsettled[s] = 0;
     potential_count = 0;
     forget_all_lines();
     store_since_writeback.delete();
@@ -513,7 +515,15 @@ module pagosa_l1d_tb;
     bit busy;
     bit single;
     line_t line;
-    if (l2_req_valid && l2_req_ready && !l2_req_write) reads_out.push_back(l2_req_addr);
+    if (l2_req_valid && l2_req_ready) begin
+      set_epoch[l2_req_addr[13:6]]++;
+      if (!l2_req_write) begin
+        reads_out.push_back(l2_req_addr);
+        last_read_line[l2_req_addr[13:6]] = l2_req_addr;
+      end else begin
+        last_read_line[l2_req_addr[13:6]] = '1;
+      end
+    end
     if (l2_rfl_valid && l2_rfl_ready) begin
       refill_beats++;
       last_beat_completed_line = 1'b0;
@@ -595,42 +605,69 @@ module pagosa_l1d_tb;
     if (random_below(4) == 0) base = base + 40'(random_below(1 << op.size));
   endfunction
 
-  function automatic void show(bit port, op_t op);
+  // requests are worked out at the edge and reach the ports a little later,
+  // so that no flop on a gated clock in the design can see them at that edge
+  typedef struct packed {
+    bit        valid;
+    bit [7:0]  id;
+    bit        op;
+    bit [1:0]  size;
+    bit        sign;
     bit [39:0] base;
     bit [11:0] offset;
+    bit [63:0] wdata;
+  } port_drive_t;
+
+  port_drive_t drive0 = '0;
+  port_drive_t drive1 = '0;
+
+  always @(posedge clk) begin
+    #0.1;
+    core_req0_valid = drive0.valid;
+    core_req0_id = drive0.id;
+    core_req0_op = drive0.op;
+    core_req0_size = drive0.size;
+    core_req0_signed = drive0.sign;
+    core_req0_base = drive0.base;
+    core_req0_offset = drive0.offset;
+    core_req0_wdata = drive0.wdata;
+    core_req1_valid = drive1.valid;
+    core_req1_id = drive1.id;
+    core_req1_op = drive1.op;
+    core_req1_size = drive1.size;
+    core_req1_signed = drive1.sign;
+    core_req1_base = drive1.base;
+    core_req1_offset = drive1.offset;
+    core_req1_wdata = drive1.wdata;
+  end
+
+  function automatic void show(bit port, op_t op);
+    port_drive_t drive;
     int id;
     id = id_free.pop_front();
     id_live[id] = 1'b1;
-    split_address(op, base, offset);
+    drive.valid = 1'b1;
+    drive.id = 8'(id);
+    drive.op = op.store;
+    drive.size = op.size;
+    drive.sign = op.sign;
+    split_address(op, drive.base, drive.offset);
+    drive.wdata = op.store ? op.wdata : random64();
     if (port == 1'b0) begin
       shown0 = op;
       present0 = 1'b1;
-      core_req0_valid <= 1'b1;
-      core_req0_id <= 8'(id);
-      core_req0_op <= op.store;
-      core_req0_size <= op.size;
-      core_req0_signed <= op.sign;
-      core_req0_base <= base;
-      core_req0_offset <= offset;
-      core_req0_wdata <= op.store ? op.wdata : random64();
+      drive0 = drive;
     end else begin
       shown1 = op;
       present1 = 1'b1;
-      core_req1_valid <= 1'b1;
-      core_req1_id <= 8'(id);
-      core_req1_op <= op.store;
-      core_req1_size <= op.size;
-      core_req1_signed <= op.sign;
-      core_req1_base <= base;
-      core_req1_offset <= offset;
-      core_req1_wdata <= op.store ? op.wdata : random64();
+      drive1 = drive;
     end
   endfunction
 
   function automatic void drive_requests();
     slot_t slot;
-    if (!present0) core_req0_valid <= 1'b0;
-    if (!present1) core_req1_valid <= 1'b0;
+    if (!present0) drive0.valid = 1'b0;
+    if (!present1) drive1.valid = 1'b0;
     if (present0 || present1) return;
     if (slots.size() == 0 || id_free.size() < 2) return;
     slot = slots.pop_front();
@@ -676,6 +713,7 @@ module pagosa_l1d_tb;
       take_returns();
       take_requests();
       watch_l2();
+      if (live.size() == 0) last_return = cycle;
       if (live.size() > 0 && cycle - last_return > 4000) begin
         fail($sformatf("no return for 4000 cycles with %0d accesses outstanding", live.size()));
         $display("BENCH FAIL hang");
@@ -695,16 +733,19 @@ module pagosa_l1d_tb;
   // apb master
   bit [31:0] way_enable_expect = 32'hF;
 
+  // called at or just after a pclk edge; drives 1 ns later and returns 1 ns after the last edge
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                               output bit [31:0] rdata);
     int waits;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= wdata;
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #1.0;
+    apb_penable = 1'b1;
     waits = 0;
     do begin
       @(posedge pclk);
@@ -713,8 +754,9 @@ module pagosa_l1d_tb;
     if (apb_pready !== 1'b1) fail($sformatf("apb transfer at %h saw no pready", address));
     if (apb_pslverr !== 1'b0) fail($sformatf("apb transfer at %h returned pslverr", address));
     rdata = apb_prdata;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   task automatic apb_write(input bit [11:0] address, input bit [31:0] data);
@@ -1074,7 +1116,7 @@ module pagosa_l1d_tb;
     for (int i = 0; i < 256; i++) begin
       id_live[i] = 1'b0;
       id_seq[i] = 0;
-      unsettled[i] = 0;
+      last_read_line[i] = '0;
       set_epoch[i] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
@@ -1120,8 +1162,10 @@ module pagosa_l1d_tb;
 
     wait_quiet();
     if (checked_loads > 0) $display("FIGURE load_latency %0d", max_latency);
-    $display("loads checked against the latency bound: %0d, excused: %0d, accesses: %0d, l2 reads %0d, writes %0d",
-             checked_loads, excused_loads, accepted_count, l2_reads, l2_writes);
+    $display("cycles %0d, accesses %0d, loads held to the latency bound %0d, l2 reads %0d, writes %0d",
+             cycle, accepted_count, checked_loads, l2_reads, l2_writes);
+    $display("late loads excused by l2 traffic %0d, mask, reset or fault %0d, store to a clean line %0d, older access late %0d",
+             excuse_counts[1], excuse_counts[2], excuse_counts[3], excuse_counts[4]);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures);
     $finish;
