@@ -576,6 +576,38 @@
     end
     retire_faults();
     clear_log();
+
+    // no access finds these faults, so no err is allowed, and the bench drops the stores itself
+    phase("double-bit error found by the tag read of a sweep");
+    push(1'b1, store_op(with_quarter(line[13], 2), 2'd3, random64()));
+    wait_quiet(60);
+    inject(line[13], random_bits(2), index);
+    retire_faults();
+    golden_lose_line(line_of(line[13]));
+    if (tb_inject_pkg::fault_way[index] >= 0) begin
+      set_mask(32'hF & ~(32'd1 << tb_inject_pkg::fault_way[index]));
+      expect_log(set_of(line[13]), way_bit(index), 1'b1, 1'b1, 0, "double-bit error in a sweep");
+      set_mask(32'hF);
+    end
+    clear_log();
+    push(1'b1, load_op(with_quarter(line[13], 2)));
+    wait_quiet();
+
+    phase("double-bit error found by the tag read of a victim");
+    set_mask(32'h1);
+    push(1'b1, store_op(with_quarter(line[14], 1), 2'd3, random64()));
+    wait_quiet(60);
+    inject(line[14], random_bits(2), index);
+    retire_faults();
+    golden_lose_line(line_of(line[14]));
+    push(1'b1, load_op(with_quarter(line_address(line[14][39:14] ^ 26'h1, set_of(line[14])), 0)));
+    wait_quiet();
+    expect_log(set_of(line[14]), 4'b0001, 1'b1, 1'b1, 0, "double-bit error in a victim");
+    clear_log();
+    push(1'b1, load_op(with_quarter(line[14], 1)));
+    wait_quiet();
+    set_mask(32'hF);
+
     evidence_blocked = 1'b0;
     forget_all_lines();
 
