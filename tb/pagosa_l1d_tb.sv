@@ -730,6 +730,19 @@ module pagosa_l1d_tb;
     if (!rst_n) check_reset_outputs("just after");
   end
 
+  // pready is high except while the pclk domain is in reset, and pslverr is always 0
+  int pclk_since_release = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      pclk_since_release = 0;
+    end else begin
+      if (pclk_since_release < 100) pclk_since_release++;
+      if (pclk_since_release > 3 && apb_pready !== 1'b1) fail("apb_pready is low with presetn high for three pclk edges");
+      if (pclk_since_release > 3 && apb_pslverr !== 1'b0) fail("apb_pslverr is not 0");
+    end
+  end
+
   // apb master
   bit [31:0] way_enable_expect = 32'hF;
 
