@@ -268,10 +268,11 @@ the output low as soon as its domain enters reset. No input reaches an
 output through logic, and no ready depends on a valid in the same cycle.
 
 The constraints use the budgets below, measured from the mean clock arrival
-at the port registers. The table holds in ``func``. In ``shift`` both clocks
-run at 10 ns and every port takes 380 ps, because the bypassed resets then
-reach the ready and valid outputs within one ``clk`` period including the
-port's delay. Every input, the clocks included, is driven by a
+at the port registers. The table holds in both modes, and in ``shift`` both
+clocks run at 10 ns. The assertion of a reset is bounded to one ``clk``
+period at the output of each ready and valid gate rather than at the port,
+because an asynchronous start has no clock edge for the port's output
+delay. Every input, the clocks included, is driven by a
 ``BUFx2_ASAP7_75t_L``, and every output drives a load of 4 fF.
 
 .. list-table::
@@ -458,10 +459,11 @@ Registers
 =========
 
 The registers are 32 bits wide on ``pclk``. Unmapped addresses read 0 and
-ignore writes, and fields not listed read 0 and ignore writes. Every
-transfer has no wait states: a write takes effect at the end of its access
-phase, and a read returns the register as it stood at the end of its setup
-phase.
+ignore writes, and fields not listed read 0 and ignore writes. Outside
+reset every transfer has no wait states. A write takes effect at the end of
+its access phase. A read returns the register as it stood at the end of the
+cycle before the one in which the transfer completes, which is the end of
+the setup phase when there is no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -661,8 +663,11 @@ return to 0x0000000F, and ERR_LOG and ERR_MISSED to 0. The cache goes on
 serving the core. When the reset ends, the ``pclk`` domain sends the mask
 1111 to ``clk``, which applies it as a normal change, and STATUS[4] reads 1
 until it is acknowledged. An error event that the ``clk`` domain was holding
-is sent again and logged after the reset. APB transfers are accepted from
-the first ``pclk`` cycle after the synchronized reset is released.
+is sent again and logged after the reset. The synchronized reset is
+released two or three ``pclk`` edges after ``presetn`` rises. A transfer
+that starts in that interval is held by ``apb_pready`` low and completes
+normally once the release has taken effect, a read returning the register's
+value after the reset.
 
 Crossings after either reset
 ----------------------------
