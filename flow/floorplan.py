@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -20,7 +21,7 @@ CHANNEL_MIN = 4.0
 HALO = 1.0
 BACK_TO_BACK = 2 * HALO
 STRIP_MIN = 20.0
-WEST_SHARE = 0.68
+WEST_SHARE = float(os.environ.get("WEST_STRIP_SHARE", "0.68"))
 
 SIDE_LAYER = "M4"
 SOUTH_LAYER = "M5"
