@@ -265,7 +265,7 @@ module stage_w (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      error[p] = active[p] & uncorrectable[p] & !(p == 1 && block[0]);
+      error[p] = active[p] & uncorrectable[p];
     end
   end
 
