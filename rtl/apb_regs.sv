@@ -22,16 +22,17 @@ module apb_regs (
   input  logic [15:0] event_missed
 );
 
-  localparam logic [11:0] AddressWayEnable = 12'h000;
-  localparam logic [11:0] AddressStatus = 12'h004;
-  localparam logic [11:0] AddressErrorLog = 12'h008;
-  localparam logic [11:0] AddressErrorMissed = 12'h00c;
+  localparam logic [9:0] AddressWayEnable = 10'h000;
+  localparam logic [9:0] AddressStatus = 10'h001;
+  localparam logic [9:0] AddressErrorLog = 10'h002;
+  localparam logic [9:0] AddressErrorMissed = 10'h003;
 
   logic        log_valid_q;
   logic [13:0] log_info_q;
   logic [15:0] missed_q;
   logic        write_access;
-  logic        read_setup;
+  logic [9:0]  word_address;
+  logic        read_sample;
   logic        clear_log;
   logic [31:0] error_log;
   logic [31:0] status;
@@ -39,9 +40,10 @@ module apb_regs (
   logic [15:0] missed_base;
   logic [16:0] missed_sum;
 
+  // byte lanes are not decoded
+  assign word_address = paddr[11:2];
   assign write_access = psel & penable & pwrite;
-  assign read_setup = psel & ~penable & ~pwrite;
-  assign clear_log = write_access & (paddr == AddressErrorLog);
+  assign clear_log = write_access & (word_address == AddressErrorLog);
 
   // way-enable mask; a write of no ways keeps way 0
   always_ff @(posedge pclk) begin
@@ -49,8 +51,8 @@ module apb_regs (
       way_mask <= 4'b1111;
       way_mask_written <= 1'b0;
     end else begin
-      way_mask_written <= write_access & (paddr == AddressWayEnable);
-      if (write_access && paddr == AddressWayEnable) begin
+      way_mask_written <= write_access & (word_address == AddressWayEnable);
+      if (write_access && word_address == AddressWayEnable) begin
         way_mask <= (pwdata[3:0] == 4'd0) ? 4'b0001 : pwdata[3:0];
       end
     end
@@ -85,7 +87,7 @@ module apb_regs (
   assign status = {26'd0, log_valid_q, mask_pending, applied_mask};
 
   always_comb begin
-    case (paddr)
+    case (word_address)
       AddressWayEnable: read_value = {28'd0, way_mask};
       AddressStatus: read_value = status;
       AddressErrorLog: read_value = error_log;
@@ -94,14 +96,17 @@ module apb_regs (
     endcase
   end
 
-  // read data is registered in the setup phase, so it is steady in the access phase
+  // read data is sampled in every cycle of a read up to its last, so a wait state
+  // after reset still returns the register and not the cleared output
+  assign read_sample = psel & ~pwrite & ~(penable & pready);
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       prdata <= '0;
       pready <= 1'b0;
     end else begin
       pready <= 1'b1;
-      if (read_setup) begin
+      if (read_sample) begin
         prdata <= read_value;
       end
     end
