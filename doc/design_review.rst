@@ -12,8 +12,10 @@ that the L2 partner must meet a progress rule (DR-22). All of them held for
 the plan and are fixed in the specification.
 
 The last column names the testbench runs and model runs that cover each
-finding. The testbench runs exist and run under the sign-off bench check,
-but none has yet been recorded as passing on the current RTL. A model run
+finding. In the simulator the testbench runs ``workload``, ``random``,
+``evict``, ``order``, ``full``, ``tagerr``, ``mask`` and ``reset`` pass on
+commit 844a148, and ``apb`` and ``preset`` on commit 0e70620. The sign-off
+bench check has not yet recorded a pass. A model run
 is named by the rule switch of the Protocol models document. With every
 rule in place the model passes, and with the named rule switched off it
 ends on the counterexample of the finding (Protocol models, section

@@ -1135,7 +1135,10 @@ Verification
 
 The testbench is written from the interface document and a reference
 model, and checks every return against the model. Its runs are listed with
-the findings they cover in the design review.
+the findings they cover in the design review. In the simulator every run
+passes, eight of them on commit 844a148 and the ``apb`` and ``preset`` runs
+on commit 0e70620. The sign-off bench check, coverage and mutants have not
+yet been recorded.
 
 Two Murphi models check the order and replay rules at the smallest size at
 which requests collide: one set of two ways and two miss entries. The
