@@ -44,11 +44,13 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/cells.v
 	$(call sim_run,$(SCAN_NETLIST),tests/scan/scan_shift_tb.sv,scan_shift_tb,$(CHECKS_DIR)/scan,+incdir+$(CHECKS_DIR)/scan)
 	@test "$$(cat $(CHECKS_DIR)/scan/chains.status)" = 0 || { echo "the chains do not trace"; exit 1; }
 
-# the same check on a copy with one scan input cut must fail on that chain
+# the same check on a copy with one scan input cut must fail on that chain;
+# the copy is checked by this file alone, so that no flow stage is remade
 test-scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT)
 	@mkdir -p $(CHECKS_DIR)/scan_cut
 	$(PYTHON) tests/cases/scan_cut/cut_scan.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cut/netlist.v --chain 3
-	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CHECKS_DIR)/scan_cut/netlist.v \
+	@$(MAKE) --no-print-directory -f tests/checks.mk scan-shift BUILD=$(BUILD) PYTHON=$(PYTHON) \
+	    SCAN_NETLIST=$(CHECKS_DIR)/scan_cut/netlist.v SCAN_REPORT=$(SCAN_REPORT) \
 	    CHECKS_DIR=$(CHECKS_DIR)/scan_cut > $(CHECKS_DIR)/scan_cut/check.txt 2>&1; status=$$?; \
 	    cat $(CHECKS_DIR)/scan_cut/check.txt; \
 	    if [ $$status -eq 0 ]; then echo "the scan check passed a cut chain"; exit 1; fi; \
@@ -68,7 +70,8 @@ test-reset-sim: $(RESET_NETLIST) $(KIT)/kit.tcl
 	@mkdir -p $(CHECKS_DIR)/reset_cut
 	$(PYTHON) tests/cases/reset_cut/cut_reset.py $(RESET_NETLIST) $(CHECKS_DIR)/reset_cut/netlist.v \
 	    --liberty $(wildcard $(KIT)/lib/*_SS_*.lib) --register 'u_queue.count[4]'
-	@$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(CHECKS_DIR)/reset_cut/netlist.v \
+	@$(MAKE) --no-print-directory -f tests/checks.mk reset-sim BUILD=$(BUILD) PYTHON=$(PYTHON) \
+	    RESET_NETLIST=$(CHECKS_DIR)/reset_cut/netlist.v \
 	    CHECKS_DIR=$(CHECKS_DIR)/reset_cut > $(CHECKS_DIR)/reset_cut/check.txt 2>&1; status=$$?; \
 	    cat $(CHECKS_DIR)/reset_cut/check.txt; \
 	    if [ $$status -eq 0 ]; then echo "the reset check passed an unreset register"; exit 1; fi; \
