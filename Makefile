@@ -1,6 +1,6 @@
 TOP := pagosa_l1d
 BUILD ?= build
-HALT_BITS ?= 6
+HALT_BITS ?= 5
 PYTHON ?= python3
 
 KIT := $(BUILD)/kit
@@ -12,7 +12,8 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth synth-timing equiv versions FORCE
+.PHONY: all kit synth synth-timing equiv versions FORCE slack-check test-slack-check \
+    ci ci-function ci-layout ci-early ci-layout-check ci-equiv ci-slack
 all: synth
 
 # content_stamp: the stamp $@ is rewritten only when the hash of the files $(1)
@@ -84,3 +85,60 @@ versions:
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
+
+ifneq ($(wildcard tests/checks.mk),)
+include tests/checks.mk
+endif
+
+# slack at the end of the layout; a negative one passes only with its row in signoff/pending.
+# The last stage's log ends with its report_worst_slack lines, unless the layout names a report of its own.
+LAYOUT_SLACK_REPORT ?= $(LAYOUT_DIR)/5_resize.log
+
+slack-check:
+	@$(PYTHON) scripts/check_slack.py $(LAYOUT_SLACK_REPORT) --pending signoff/pending
+
+# the check must fail on negative setup slack that no pending row covers
+test-slack-check:
+	@$(PYTHON) scripts/check_slack.py tests/cases/slack_bad/slack.rpt --pending tests/cases/slack_bad/pending; \
+	    if [ $$? -ne 1 ]; then echo "the check passed negative setup slack"; exit 1; fi
+	@$(PYTHON) scripts/check_slack.py tests/cases/slack_bad/slack.rpt --pending tests/cases/slack_bad/pending_listed \
+	    || { echo "the check failed slack that a pending row covers"; exit 1; }
+	@echo "negative slack rejected as expected"
+
+# continuous integration
+# The steps run in order and the first failure ends the run. The summary comes either way,
+# with the count of steps on its last line.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_DIR := $(BUILD)/signoff
+CI_STEPS := function layout early layout-check equiv slack
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function
+
+ci-layout: layout
+
+ci-early: layout
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_resize.def --out $(SIGNOFF_DIR)/ci_early
+
+ci-layout-check: layout-check
+
+ci-equiv: equiv
+
+ci-slack: layout
+	@$(PYTHON) scripts/check_slack.py $(LAYOUT_SLACK_REPORT) --pending signoff/pending
+
+ci:
+	@passed=0; failed=0; summary=; \
+	for step in $(CI_STEPS); do \
+	    if [ $$failed -ne 0 ]; then summary="$$summary|skipped $$step"; continue; fi; \
+	    echo "=== ci: $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); summary="$$summary|passed  $$step"; \
+	    else \
+	        failed=$$((failed + 1)); summary="$$summary|FAILED  $$step"; \
+	    fi; \
+	done; \
+	echo "=== ci summary"; \
+	printf '%s\n' "$$summary" | tr '|' '\n' | sed '/^$$/d'; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
