@@ -19,9 +19,10 @@ if {[llength [info commands layout_hook]]} {
 }
 
 # Stage A stays in the west strip: the address units, the halt array and the
-# macro enable and address flops, with the logic between them.  The enable flops would otherwise follow their macros across the die
-# and stretch the one-cycle lookup; the wires to the macros then get cycle M.
-# The write data registers are left out: they belong under the quarter groups.
+# macro enable and address flops, with the logic between them.  The enable
+# flops would otherwise follow their macros across the die and stretch the
+# one-cycle lookup; the wires to the macros then get cycle M.  The write data
+# registers are left out, because they belong under the quarter groups.
 source $layout_dir/floorplan.plan.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
