@@ -75,7 +75,10 @@ module stage_a #(
   logic [39:0]          address [2];
   logic [7:0]           set_index [2];
   logic [HALT_BITS-1:0] halt [2];
-  logic [255:0]         set_select [2];
+  logic [4:0]           row_base [2];
+  logic [4:0]           row_offset [2];
+  logic [1:0]           row_carry;
+  logic [7:0]           bank_select [2];
   logic [3:0]           read_valid [2];
   logic [3:0]           read_match [2];
 
@@ -83,12 +86,15 @@ module stage_a #(
     address_unit #(
       .HALT_BITS (HALT_BITS)
     ) u_address (
-      .base       (a_base[p]),
-      .offset     (a_offset[p]),
-      .address    (address[p]),
-      .set_index  (set_index[p]),
-      .halt       (halt[p]),
-      .set_select (set_select[p])
+      .base        (a_base[p]),
+      .offset      (a_offset[p]),
+      .address     (address[p]),
+      .set_index   (set_index[p]),
+      .halt        (halt[p]),
+      .row_base    (row_base[p]),
+      .row_offset  (row_offset[p]),
+      .row_carry   (row_carry[p]),
+      .bank_select (bank_select[p])
     );
   end
 
@@ -98,11 +104,17 @@ module stage_a #(
     .clk              (clk),
     .rst_n            (rst_n),
     .test_enable      (test_enable),
-    .read0_select     (set_select[0]),
+    .read0_base       (row_base[0]),
+    .read0_offset     (row_offset[0]),
+    .read0_carry      (row_carry[0]),
+    .read0_bank       (bank_select[0]),
     .read0_halt       (halt[0]),
     .read0_valid      (read_valid[0]),
     .read0_match      (read_match[0]),
-    .read1_select     (set_select[1]),
+    .read1_base       (row_base[1]),
+    .read1_offset     (row_offset[1]),
+    .read1_carry      (row_carry[1]),
+    .read1_bank       (bank_select[1]),
     .read1_halt       (halt[1]),
     .read1_valid      (read_valid[1]),
     .read1_match      (read_match[1]),

@@ -1,24 +1,26 @@
-module sum_decode (
-  input  logic [7:0]   a,
-  input  logic [7:0]   b,
-  input  logic         carry_in,
-  output logic [255:0] select
+module sum_decode #(
+  parameter int WIDTH = 8
+) (
+  input  logic [WIDTH-1:0]    a,
+  input  logic [WIDTH-1:0]    b,
+  input  logic                carry_in,
+  output logic [2**WIDTH-1:0] select
 );
 
   // bit i of row k needs the carry that bits i-1 would give if their sum
   // already equalled k, so no carry ripples before the row AND
-  logic [7:0] propagate;
-  logic [6:0] generate_bit;
-  logic [1:0] term0;
-  logic [3:0] term [1:7];
+  logic [WIDTH-1:0] propagate;
+  logic [WIDTH-2:0] generate_bit;
+  logic [1:0]       term0;
+  logic [3:0]       term [1:WIDTH-1];
 
   assign propagate = a ^ b;
-  assign generate_bit = a[6:0] & b[6:0];
+  assign generate_bit = a[WIDTH-2:0] & b[WIDTH-2:0];
 
   assign term0[0] = ~(propagate[0] ^ carry_in);
   assign term0[1] = propagate[0] ^ carry_in;
 
-  for (genvar i = 1; i < 8; i++) begin : g_terms
+  for (genvar i = 1; i < WIDTH; i++) begin : g_terms
     logic carry_if_one;
     logic carry_if_zero;
     assign carry_if_one = generate_bit[i-1];
@@ -30,16 +32,14 @@ module sum_decode (
     assign term[i][3] = propagate[i] ^ carry_if_one;
   end
 
-  for (genvar k = 0; k < 256; k++) begin : g_rows
-    localparam logic [7:0] Row = k;
-    assign select[k] = term0[Row[0]]
-                     & term[1][Row[1:0]]
-                     & term[2][Row[2:1]]
-                     & term[3][Row[3:2]]
-                     & term[4][Row[4:3]]
-                     & term[5][Row[5:4]]
-                     & term[6][Row[6:5]]
-                     & term[7][Row[7:6]];
+  for (genvar k = 0; k < 2**WIDTH; k++) begin : g_rows
+    localparam logic [WIDTH-1:0] Row = k;
+    logic [WIDTH-1:0] bit_hit;
+    assign bit_hit[0] = term0[Row[0]];
+    for (genvar i = 1; i < WIDTH; i++) begin : g_bits
+      assign bit_hit[i] = term[i][Row[i -: 2]];
+    end
+    assign select[k] = &bit_hit;
   end
 
 endmodule
