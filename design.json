@@ -7,6 +7,7 @@
     "rtl/dirty_queue.sv",
     "rtl/event_crossing.sv",
     "rtl/halt_array.sv",
+    "rtl/halt_bank.sv",
     "rtl/link_reset.sv",
     "rtl/load_align.sv",
     "rtl/mask_crossing.sv",
