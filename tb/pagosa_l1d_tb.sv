@@ -1007,16 +1007,27 @@ module pagosa_l1d_tb;
   // address pools
   bit [39:0] pool [$];
 
-  // lines of one set take tags whose low two bits differ, so their halt bits differ at any width
+  // lines of one set take tags whose low two bits differ, so their halt bits differ at any width;
+  // a step of 0 draws distinct sets at random, set 0xC8 aside for the pclk reset run
   function automatic void make_pool(int sets, int lines_per_set, int set_step, bit [7:0] first_set);
     bit [23:0] upper [8];
+    bit taken [256];
+    bit [7:0] set_index;
     pool.delete();
+    for (int s = 0; s < 256; s++) taken[s] = 1'b0;
+    taken[8'hC8] = 1'b1;
     for (int k = 0; k < 8; k++) upper[k] = 24'(random64());
     for (int s = 0; s < sets; s++) begin
+      if (set_step == 0) begin
+        do set_index = 8'(random_below(256)); while (taken[set_index]);
+        taken[set_index] = 1'b1;
+      end else begin
+        set_index = 8'(first_set + s * set_step);
+      end
       for (int k = 0; k < lines_per_set; k++) begin
         bit [25:0] tag;
         tag = {upper[k % 8] ^ 24'(k / 4), 2'(k)};
-        pool.push_back(line_address(tag, 8'(first_set + s * set_step)));
+        pool.push_back(line_address(tag, set_index));
       end
     end
   endfunction
@@ -1174,6 +1185,14 @@ module pagosa_l1d_tb;
     endcase
 
     wait_quiet();
+
+    // with no fault placed, no event may be found: a tag word counts only while its halt valid bit is set
+    if (tb_inject_pkg::fault_count == 0) begin
+      repeat (100) @(posedge clk);
+      apb_expect(12'h008, 32'h0, 32'hFFFF_FFFF, "ERR_LOG at the end of a run with no fault placed");
+      apb_expect(12'h00C, 32'h0, 32'hFFFF_FFFF, "ERR_MISSED at the end of a run with no fault placed");
+    end
+
     if (checked_loads > 0) $display("FIGURE load_latency %0d", max_latency);
     $display("cycles %0d, accesses %0d, loads held to the latency bound %0d, l2 reads %0d, writes %0d",
              cycle, accepted_count, checked_loads, l2_reads, l2_writes);

@@ -46,7 +46,7 @@
     int slots_measured;
 
     l2_profile(4, 12, 100, 100, 100);
-    make_pool(64, 4, 4, 8'd0);
+    make_pool(64, 4, 0, 8'd0);
 
     // every line present and dirty, so the window has no miss and no dirty-bit write
     phase("warm-up");
@@ -58,7 +58,7 @@
       if (l2_reads == reads_before) break;
     end
 
-    for (int s = 0; s < 64; s++) order[s] = 8'(s * 4);
+    for (int s = 0; s < 64; s++) order[s] = set_of(pool[4 * s]);
     for (int s = 63; s > 0; s--) begin
       int j;
       bit [7:0] held;
@@ -149,14 +149,14 @@
   task automatic test_random();
     case (seed % 3)
       1: begin
-        make_pool(16, 6, 16, 8'd3);
+        make_pool(16, 6, 0, 8'd0);
         mix_store_percent = 40;
         mix_pair_percent = 60;
         mix_same_quarter_percent = 10;
         l2_profile(4, 20, 80, 80, 80);
       end
       2: begin
-        make_pool(32, 8, 8, 8'd1);
+        make_pool(32, 8, 0, 8'd0);
         mix_store_percent = 65;
         mix_pair_percent = 40;
         mix_same_quarter_percent = 20;
@@ -164,7 +164,7 @@
         l2_profile(10, 40, 50, 50, 60);
       end
       default: begin
-        make_pool(8, 5, 32, 8'd7);
+        make_pool(8, 5, 0, 8'd0);
         mix_store_percent = 30;
         mix_pair_percent = 85;
         mix_same_quarter_percent = 5;
@@ -245,7 +245,7 @@
     evict_cases(24, 8'd6, 4);
 
     phase("pressure with every way on");
-    make_pool(6, 7, 40, 8'd11);
+    make_pool(6, 7, 0, 8'd0);
     mix_store_percent = 50;
     mix_pair_percent = 50;
     l2_profile(2, 25, 70, 70, 70);
@@ -330,6 +330,30 @@
       wait_quiet(10);
     end
 
+    // quarter 1 stays in use by both pipes' loads, so the first store's entry cannot drain
+    // and the second store merges into a held entry
+    phase("a store merging into an entry that cannot drain");
+    for (int k = 0; k < 6; k++) begin
+      bit [39:0] others [$];
+      line = line_address({24'(random64()), 2'd0}, 8'(150 + k));
+      for (int j = 0; j < 3; j++) others.push_back(line_address({24'(random64()), 2'(j + 1)}, 8'(160 + 3 * k + j)));
+      push(1'b1, load_op(with_quarter(line, 1)));
+      foreach (others[j]) push(1'b1, load_op(with_quarter(others[j], 1)));
+      wait_quiet(20);
+      push(1'b1, store_op(with_quarter(line, 1, k % 2), 2'(k % 3), random64()));
+      for (int n = 0; n < 6; n++) push(1'b1, load_op(with_quarter(others[n % 3], 1)), 1'b1, load_op(with_quarter(others[n % 3], 2)));
+      push(1'b1, store_op(with_quarter(line, 1, k % 2) + 40'(4 + k % 4), 2'd0, random64()),
+           1'b1, load_op(with_quarter(others[0], 2)));
+      for (int n = 0; n < 4; n++) push(1'b1, load_op(with_quarter(others[n % 3], 1)), 1'b1, load_op(with_quarter(others[n % 3], 3)));
+      push(1'b1, load_op(with_quarter(line, 1, k % 2)), 1'b1, load_op(with_quarter(others[1], 2)));
+      for (int n = 0; n < 4; n++) push(1'b1, load_op(with_quarter(others[n % 3], 1)), 1'b1, load_op(with_quarter(others[n % 3], 0)));
+      push(1'b1, store_op(with_quarter(line, 1, k % 2) + 40'(2 * (k % 4)), 2'd1, random64()), 1'b1, load_op(with_quarter(others[2], 3)));
+      push(1'b1, load_op(with_quarter(others[0], 1)), 1'b1, load_op(with_quarter(line, 1, k % 2), 2'd2, 1'b1));
+      push_idle(8);
+      push(1'b1, load_op(with_quarter(line, 1, k % 2)));
+      wait_quiet(10);
+    end
+
     phase("stores and loads of one doubleword at every distance");
     line = line_address(26'h12_3456, 8'd200);
     push(1'b1, load_op(line));
@@ -343,7 +367,7 @@
     end
     wait_quiet();
 
-    make_pool(4, 6, 60, 8'd21);
+    make_pool(4, 6, 0, 8'd0);
     mix_store_percent = 50;
     mix_pair_percent = 50;
     mix_same_quarter_percent = 30;
@@ -354,7 +378,7 @@
 
   task automatic test_full();
     l2_profile(4, 16, 100, 100, 100);
-    make_pool(16, 4, 16, 8'd4);
+    make_pool(16, 4, 0, 8'd0);
     warm_pool(1'b1);
 
     phase("stores to new quarters on both pipes in every cycle fill the store buffer");
@@ -372,7 +396,7 @@
     l2_hold_wb = 1'b1;
     for (int i = 0; i < 40; i++) begin
       bit [39:0] absent;
-      absent = line_address({24'(random64()), 2'(i)}, 8'(4 + 16 * (i % 16)));
+      absent = line_address({24'(random64()), 2'(i)}, set_of(pool[(4 * i) % pool.size()]));
       push(1'b1, load_op(with_quarter(absent, 0)), 1'b1, store_op(with_quarter(absent, 1), 2'd3, random64()));
       push(1'b1, store_op(with_quarter(pool[i % pool.size()], i % 4), 2'd3, random64()),
            1'b1, store_op(with_quarter(pool[(i + 7) % pool.size()], (i + 1) % 4), 2'd3, random64()));
@@ -391,7 +415,7 @@
     mix_pair_percent = 70;
     mix_idle_percent = 0;
     mix_single_percent = 0;
-    make_pool(16, 7, 16, 8'd4);
+    make_pool(16, 7, 0, 8'd0);
     random_traffic(700);
     l2_profile(4, 16, 100, 100, 100);
     read_back();
@@ -611,7 +635,7 @@
     evidence_blocked = 1'b0;
     forget_all_lines();
 
-    make_pool(8, 5, 8, 8'h80);
+    make_pool(8, 5, 0, 8'd0);
     mix_store_percent = 40;
     random_traffic(400);
     flush_and_compare();
@@ -643,7 +667,7 @@
 
   task automatic test_mask();
     l2_profile(4, 30, 70, 70, 80);
-    make_pool(32, 6, 8, 8'd0);
+    make_pool(32, 6, 0, 8'd0);
     warm_pool(1'b1);
     mix_store_percent = 50;
     mix_pair_percent = 60;
@@ -674,7 +698,7 @@
     bit [31:0] log_before;
     int index;
     l2_profile(6, 20, 80, 80, 80);
-    make_pool(16, 6, 16, 8'd2);
+    make_pool(16, 6, 0, 8'd0);
     warm_pool(1'b1);
     mix_store_percent = 50;
 
@@ -755,7 +779,7 @@
     int mark;
     int waits;
     l2_profile(4, 12, 90, 90, 90);
-    make_pool(16, 4, 16, 8'd1);
+    make_pool(16, 4, 0, 8'd0);
     warm_pool(1'b1);
     set_mask(32'h3);
     clear_log();
@@ -830,7 +854,7 @@
     bit [31:0] data;
     int index;
     l2_profile(4, 12, 90, 90, 90);
-    make_pool(16, 6, 16, 8'd0);
+    make_pool(16, 6, 0, 8'd0);
 
     apb_expect(12'h000, 32'hF, 32'hFFFF_FFFF, "WAY_ENABLE reset value");
     apb_expect(12'h004, 32'hF, 32'hFFFF_FFFF, "STATUS reset value");
