@@ -10,6 +10,7 @@ rm -rf "$folder"
 mkdir -p "$folder/in"
 
 kit=$(realpath "$KIT")
+stages=$(realpath -e "$STAGES")
 libraries=("$kit"/lib/*_SS_*.lib "$kit"/lib/fakeram*.lib)
 library_flags=()
 for library in "${libraries[@]}"; do
@@ -37,7 +38,7 @@ coarse_cells: true
 clock: [clk, pclk]
 constants: {scan_en: 0}
 control_rule: off
-hints: ['$(realpath "$STAGES")']
+hints: ['$stages']
 budget_wall_s: 3600
 threads: 8
 report_json: report.json
