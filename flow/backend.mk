@@ -1,0 +1,113 @@
+# clock tree
+CTS_CLUSTER_SIZE := 16
+CTS_CLUSTER_DIAMETER := 30
+MACRO_CLOCK_ROOT := BUFx12f_ASAP7_75t_L
+MACRO_CLOCK_LEAF := BUFx8_ASAP7_75t_L
+MACRO_CLOCK_LEAD := 50
+MACRO_CLOCK_REACH := 60
+MACRO_CLOCK_CHANNEL := 12
+HOLD_MARGIN := 5
+
+# routing
+ROUTING_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+ROUTE_ALLOW_CONGESTION := 0
+DETAILED_ROUTE_ITERATIONS := 64
+FILL_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+CTS_SETTINGS = $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(MACRO_CLOCK_ROOT) $(MACRO_CLOCK_LEAF) \
+    $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_REACH) $(MACRO_CLOCK_CHANNEL) $(HOLD_MARGIN)
+ROUTE_SETTINGS = $(ROUTING_ADJUSTMENTS) $(ROUTE_ALLOW_CONGESTION) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(HOLD_MARGIN)
+
+BACKEND_ENV = $(LAYOUT_ENV) LAYOUT_HOOKS=$(BACKEND_HOOKS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+    CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) MACRO_CLOCK_ROOT=$(MACRO_CLOCK_ROOT) \
+    MACRO_CLOCK_LEAF=$(MACRO_CLOCK_LEAF) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
+    MACRO_CLOCK_REACH=$(MACRO_CLOCK_REACH) MACRO_CLOCK_CHANNEL=$(MACRO_CLOCK_CHANNEL) HOLD_MARGIN=$(HOLD_MARGIN) \
+    ROUTING_ADJUSTMENTS='$(ROUTING_ADJUSTMENTS)' ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) \
+    DETAILED_ROUTE_ITERATIONS=$(DETAILED_ROUTE_ITERATIONS) FILL_CELLS='$(FILL_CELLS)'
+
+define run_backend_stage
+	$(BACKEND_ENV) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
+endef
+
+KLAYOUT_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+VIEWS_DIR := $(BUILD)/views
+
+.PHONY: cts route gds views clock-offsets backend route-picture
+
+# clock trees and timing repair behind them
+$(LAYOUT_DIR)/6_cts.sha256: $(LAYOUT_DIR)/5_resize.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/5_resize.sha256 $(CONSTRAINTS) flow/cts.tcl flow/clock_arrival.tcl $(BACKEND_HOOKS),$(CTS_SETTINGS))
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.sha256
+	$(call run_backend_stage,flow/cts.tcl,6_cts)
+
+cts: $(LAYOUT_DIR)/6_cts.odb
+
+# global route, repair, detailed route, filler
+$(LAYOUT_DIR)/7_route.sha256: $(LAYOUT_DIR)/6_cts.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/6_cts.sha256 flow/route.tcl $(BACKEND_HOOKS),$(ROUTE_SETTINGS))
+
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sha256
+	$(call run_backend_stage,flow/route.tcl,7_route)
+
+$(LAYOUT_DIR)/7_route.def $(LAYOUT_DIR)/7_route.v $(LAYOUT_DIR)/7_route.spef: $(LAYOUT_DIR)/7_route.odb
+
+route: $(LAYOUT_DIR)/7_route.odb
+
+LAST_NETLIST := $(LAYOUT_DIR)/7_route.v
+
+# GDS of the routed layout, the SRAMs as empty abstracts
+$(LAYOUT_DIR)/8_final.sha256: $(LAYOUT_DIR)/7_route.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/7_route.sha256 flow/gds.py)
+
+$(LAYOUT_DIR)/8_final.gds: $(LAYOUT_DIR)/8_final.sha256
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/7_route.def --lyt $(KIT)/klayout/asap7_m7.lyt \
+	    $(foreach gds,$(shell sed -n 's/^KIT_CELL_GDS := //p' $(KIT)/kit.mk),--gds $(gds)) \
+	    --top $(TOP) $@ > $(LAYOUT_DIR)/8_final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/8_final.log; exit 1; }
+
+gds: $(LAYOUT_DIR)/8_final.gds
+
+CHECK_GDS ?= $(LAYOUT_DIR)/8_final.gds
+
+# SRAM clock lead at every corner on the extracted layout
+$(LAYOUT_DIR)/clock_offsets.rpt: $(LAYOUT_DIR)/7_route.odb flow/clock_offset.tcl flow/clock_arrival.tcl
+	echo "corner registers_ps macros_ps lead_ps" > $@.new
+	for corner in ss tt ff; do \
+	    KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(FUNC_SDC) CORNER=$$corner DATABASE=$(LAYOUT_DIR)/7_route.odb \
+	    SPEF=$(LAYOUT_DIR)/7_route.spef REPORT=$@.new $(LAYOUT) flow/clock_offset.tcl \
+	    > $(LAYOUT_DIR)/clock_offset_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_offset_$$corner.log; exit 1; }; \
+	done
+	mv $@.new $@
+	cat $@
+
+clock-offsets: $(LAYOUT_DIR)/clock_offsets.rpt
+
+# hand-off views
+VIEWS_ENV = KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) SDC=$(FUNC_SDC)
+
+$(VIEWS_DIR)/inputs.sha256: $(LAYOUT_DIR)/7_route.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/7_route.sha256 flow/views.tcl $(CONSTRAINTS))
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.sha256
+	$(VIEWS_ENV) VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).lef
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
+	$(VIEWS_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/8_final.gds
+	cp $< $@
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_tt.lib \
+    $(VIEWS_DIR)/$(TOP)_ff.lib
+
+backend: route gds views clock-offsets
+
+# picture of the routed placement
+route-picture: $(LAYOUT_DIR)/7_route.def
+	$(PYTHON) scripts/layout_picture.py $(CHECK_LEFS) --def $(LAYOUT_DIR)/7_route.def $(LAYOUT_DIR)/route.png

@@ -1,0 +1,106 @@
+source $::env(KIT)/kit.tcl
+set layout_dir $::env(LAYOUT_DIR)
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+define_corners ss ff
+foreach lef [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $kit_slow_libs $kit_macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $kit_fast_libs $kit_macro_libs] {
+  read_liberty -corner ff $lib
+}
+read_db $layout_dir/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $kit_set_rc
+set_dont_use $::env(DONT_USE_CELLS)
+if {[llength [info commands layout_hook]]} {
+  layout_hook route
+}
+
+# global route
+set min_layer $::env(MIN_ROUTING_LAYER)
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $min_layer-$max_layer -clock $::env(MIN_CLK_ROUTING_LAYER)-$max_layer
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route {*}$congestion -verbose -congestion_report_file $layout_dir/7_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair on the global routes, then the routes of what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental {*}$congestion -congestion_report_file $layout_dir/7_congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $layout_dir/7_1_groute.odb
+
+# detailed route
+if {[llength [info commands layout_hook]]} {
+  layout_hook detailed_route
+}
+detailed_route \
+  -output_drc $layout_dir/7_route_drc.rpt \
+  -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -verbose 1
+
+# The technology LEF of the kit has no antenna rules, so this check finds
+# nothing and no diodes are inserted.
+check_antennas -report_file $layout_dir/7_antennas.rpt
+
+# filler and decap in every gap of the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {[llength [info commands layout_hook]]} {
+  layout_hook routed
+}
+write_db $layout_dir/7_route.odb
+write_def $layout_dir/7_route.def
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend fill_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fill_masters $layout_dir/7_route.v
+
+# timing on extracted wires at both corners
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $layout_dir/7_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $layout_dir/7_route.spef
+}
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $layout_dir/7_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $layout_dir/7_route_hold.rpt
+sta::redirect_file_begin $layout_dir/7_route_slack.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+sta::redirect_file_end
