@@ -5,6 +5,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_init -no_splash -threads 8 -exit
 LAYOUT_LOG = -log
 LAYOUT_HOOKS = tools/layout_hooks.tcl
+BACKEND_HOOKS = tools/backend_hooks.tcl
 
 # simulation: poppy compiles and runs in four states
 SIMULATE = poppy sim
