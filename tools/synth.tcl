@@ -26,6 +26,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
+# each halt bank keeps its border and its path in the cell names, so that the layout can place it as a block
+set_keep_hierarchy -in_place halt_bank
 read_slang -top $top -G HALT_BITS=$::env(HALT_BITS) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -38,7 +40,7 @@ if {[llength $kit_cells]} {
 
 synthesize -effort medium -stages [file join $out stages]
 
-write_netlist [file join $out $top.v]
+write_netlist -flat -paths [file join $out $top.v]
 report_results > [file join $out results.rpt]
 report_cell_usage > [file join $out cell_usage.rpt]
 report_design_area > [file join $out area.rpt]
