@@ -244,6 +244,18 @@
     set_mask(32'hF);
     evict_cases(24, 8'd6, 4);
 
+    // five lines in every set, so that each set and way is filled and chooses a victim once
+    phase("every set and way");
+    l2_profile(1, 4, 100, 100, 100);
+    for (int set_index = 0; set_index < 256; set_index++) begin
+      bit [39:0] lines [5];
+      for (int k = 0; k < 5; k++) lines[k] = line_address({24'(random64()), 2'(k)}, 8'(set_index));
+      push_paced(1'b1, load_op(with_quarter(lines[0], 0)), 1'b1, store_op(with_quarter(lines[1], 1), 2'd3, random64()));
+      push_paced(1'b1, store_op(with_quarter(lines[2], 2), 2'd2, random64()), 1'b1, load_op(with_quarter(lines[3], 3)));
+      push_paced(1'b1, load_op(with_quarter(lines[4], 1)), 1'b1, load_op(with_quarter(lines[0], 2)));
+    end
+    wait_quiet();
+
     phase("pressure with every way on");
     make_pool(6, 7, 0, 8'd0);
     mix_store_percent = 50;
@@ -351,6 +363,21 @@
       push(1'b1, load_op(with_quarter(others[0], 1)), 1'b1, load_op(with_quarter(line, 1, k % 2), 2'd2, 1'b1));
       push_idle(8);
       push(1'b1, load_op(with_quarter(line, 1, k % 2)));
+      wait_quiet(10);
+    end
+
+    phase("a second store to a quarter at every distance from the first");
+    for (int gap = 0; gap < 10; gap++) begin
+      line = line_address({24'(random64()), 2'(gap)}, 8'(180 + gap));
+      push(1'b1, load_op(with_quarter(line, 2)));
+      wait_quiet(10);
+      push(1'b1, store_op(with_quarter(line, 2, 0), 2'd3, random64()));
+      push_idle(gap);
+      if (gap % 2 == 0) push(1'b1, store_op(with_quarter(line, 2, 1), 2'd3, random64()));
+      else push(1'b1, load_op(with_quarter(line, 0)), 1'b1, store_op(with_quarter(line, 2, 0) + 40'd6, 2'd1, random64()));
+      push_idle(12);
+      push(1'b1, load_op(with_quarter(line, 2, 0)), 1'b1, load_op(with_quarter(line, 3)));
+      push(1'b1, load_op(with_quarter(line, 2, 1)));
       wait_quiet(10);
     end
 
@@ -473,6 +500,7 @@
   endtask
 
   task automatic test_tagerr();
+    bit [23:0] upper_tag [4];
     bit [39:0] line [$];
     int index;
     int second;
@@ -575,6 +603,27 @@
     expect_log(set_of(line[5]), way_bit(index), 1'b1, 1'b0, 0, "double-bit error found by both pipes");
     clear_log();
     retire_faults();
+
+    phase("single-bit errors in each way, found by each pipe");
+    for (int k = 0; k < 4; k++) begin
+      bit [39:0] way_line;
+      upper_tag[k] = 24'(random64());
+      way_line = line_address({upper_tag[k], 2'(k)}, 8'h70);
+      push(1'b1, load_op(with_quarter(way_line, 0)));
+      wait_quiet(20);
+    end
+    for (int k = 0; k < 8; k++) begin
+      bit [39:0] way_line;
+      way_line = line_address({upper_tag[k % 4], 2'(k % 4)}, 8'h70);
+      inject(way_line, random_bits(1), index);
+      if (k < 4) push(1'b1, load_op(with_quarter(way_line, 1)));
+      else push(1'b0, '0, 1'b1, load_op(with_quarter(way_line, 2)));
+      wait_quiet();
+      expect_rewrite(index, "single-bit error by way and pipe");
+      expect_log(8'h70, way_bit(index), 1'b0, 1'b0, 0, $sformatf("single-bit error in way %0d on pipe %0d",
+                 tb_inject_pkg::fault_way[index], k / 4));
+      clear_log();
+    end
 
     phase("a burst of four single-bit errors in four cycles: the first is logged, three are counted");
     for (int i = 6; i < 10; i++) inject(line[i], random_bits(1), index);
