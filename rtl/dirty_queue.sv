@@ -136,6 +136,62 @@ module dirty_queue (
     end
   end
 
+  // placement of the pending requests: a request merges into the entry
+  // of its set and way, and otherwise the k-th new request (stores first,
+  // then by way) takes the k-th free slot, so no slot choice waits on another
+  logic [3:0] folded_ways;
+  logic [3:0] merged_ways;
+  logic [3:0] merge_slot;
+  logic [3:0] need_ways;
+  logic [1:0] need_rank [4];
+  logic [1:0] free_rank [4];
+  logic [3:0] alloc_slot;
+  logic [1:0] alloc_way [4];
+
+  always_comb begin
+    merged_ways = 4'd0;
+    for (int w = 0; w < 4; w++) begin
+      folded_ways[w] = fold_enable & (pend_set == block_set) & (block_way == 2'(w));
+    end
+    for (int i = 0; i < 4; i++) begin
+      merge_slot[i] = 1'b0;
+      if (valid[i] && set[i] == pend_set) begin
+        merged_ways[way[i]] = 1'b1;
+        merge_slot[i] = pend_enqueue[way[i]] & ~folded_ways[way[i]];
+      end
+    end
+    need_ways = pend_enqueue & ~folded_ways & ~merged_ways;
+
+    for (int w = 0; w < 4; w++) begin
+      need_rank[w] = 2'd0;
+      for (int v = 0; v < 4; v++) begin
+        if (v != w && need_ways[v] && ((pend_store[v] && !pend_store[w]) || (pend_store[v] == pend_store[w] && v < w))) begin
+          need_rank[w] = need_rank[w] + 2'd1;
+        end
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      free_rank[i] = 2'd0;
+      for (int j = 0; j < i; j++) begin
+        if (!valid[j]) begin
+          free_rank[i] = free_rank[i] + 2'd1;
+        end
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      alloc_slot[i] = 1'b0;
+      alloc_way[i] = 2'd0;
+      for (int w = 0; w < 4; w++) begin
+        if (!valid[i] && need_ways[w] && need_rank[w] == free_rank[i]) begin
+          alloc_slot[i] = 1'b1;
+          alloc_way[i] = 2'(w);
+        end
+      end
+    end
+  end
+
   // table update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,11 +206,6 @@ module dirty_queue (
         recent_valid[r] <= 1'b0;
       end
     end else begin
-      logic [3:0] taken;
-      logic       placed;
-      logic [3:0] pass_ways;
-      taken = 4'd0;
-
       // issued write leaves unless a merge came after its offer
       if (issued && offered) begin
         if (stale[offered_slot]) begin
@@ -172,37 +223,24 @@ module dirty_queue (
         end
       end
 
-      // merges and new entries, stores first
-      for (int pass = 0; pass < 2; pass++) begin
-        pass_ways = (pass == 0) ? pend_store : ~pend_store;
-        for (int w = 0; w < 4; w++) begin
-          if (pend_enqueue[w] && pass_ways[w] && !(fold_enable && pend_set == block_set && block_way == 2'(w))) begin
-            placed = 1'b0;
-            for (int i = 0; i < 4; i++) begin
-              if (!placed && valid[i] && set[i] == pend_set && way[i] == 2'(w)) begin
-                placed = 1'b1;
-                word[i] <= {word[i][33] | pend_words[w][33], pend_words[w][32:0]};
-                valid[i] <= 1'b1;
-                if (offer && offer_slot == 2'(i)) begin
-                  stale[i] <= 1'b1;
-                end
-                if (issued && offered && offered_slot == 2'(i)) begin
-                  stale[i] <= 1'b0;
-                end
-              end
-            end
-            for (int i = 0; i < 4; i++) begin
-              if (!placed && !valid[i] && !taken[i]) begin
-                placed = 1'b1;
-                taken[i] = 1'b1;
-                valid[i] <= 1'b1;
-                stale[i] <= 1'b0;
-                set[i] <= pend_set;
-                way[i] <= 2'(w);
-                word[i] <= {pend_words[w][33] | recent_dirty_ways[w], pend_words[w][32:0]};
-              end
-            end
+      // merges and new entries
+      for (int i = 0; i < 4; i++) begin
+        if (merge_slot[i]) begin
+          word[i] <= {word[i][33] | pend_words[way[i]][33], pend_words[way[i]][32:0]};
+          valid[i] <= 1'b1;
+          if (offer && offer_slot == 2'(i)) begin
+            stale[i] <= 1'b1;
           end
+          if (issued && offered && offered_slot == 2'(i)) begin
+            stale[i] <= 1'b0;
+          end
+        end
+        if (alloc_slot[i]) begin
+          valid[i] <= 1'b1;
+          stale[i] <= 1'b0;
+          set[i] <= pend_set;
+          way[i] <= alloc_way[i];
+          word[i] <= {pend_words[alloc_way[i]][33] | recent_dirty_ways[alloc_way[i]], pend_words[alloc_way[i]][32:0]};
         end
       end
 
