@@ -72,6 +72,7 @@ module request_queue (
   logic [39:0] entry_base [16];
   logic [11:0] entry_offset [16];
   logic [63:0] entry_wdata [16];
+  logic [1:0]  entry_quarter [16];
 
   logic [3:0]  head;
   logic [3:0]  tail;
@@ -103,32 +104,60 @@ module request_queue (
     end
   end
 
-  // waiting entries rotated so that the head is bit 0, then the two lowest set bits
-  logic [15:0] rotated;
-  logic [15:0] rest;
-  logic [3:0]  first_offset;
-  logic [3:0]  second_offset;
+  // age order runs from the head up to entry 15 and then from entry 0, so
+  // entries at or above the head take bits 0 to 15 of a doubled vector and
+  // the others bits 16 to 31; the two oldest are its two lowest set bits,
+  // found by prefix counts without a rotate or an add
+  logic [15:0] at_or_above_head;
+  logic [31:0] ordered;
+  logic [31:0] one_below;
+  logic [31:0] two_below;
+  logic [31:0] first_ordered;
+  logic [31:0] second_ordered;
+  logic [15:0] first_vector;
+  logic [15:0] second_vector;
 
-  assign rotated = 16'(({waiting, waiting} >> head));
-  assign rest = rotated & (rotated - 16'd1);
-  assign found0 = rotated != 16'd0;
-  assign found1 = rest != 16'd0;
+  assign at_or_above_head = ~((16'd1 << head) - 16'd1);
+  assign ordered = {waiting & ~at_or_above_head, waiting & at_or_above_head};
+
+  // prefix in five levels: after level l, bit k covers bits k - 2**l to k - 1
+  logic [31:0] any_span [6];
+  logic [31:0] two_span [6];
 
   always_comb begin
-    first_offset = 4'd0;
-    second_offset = 4'd0;
-    for (int k = 15; k >= 0; k--) begin
-      if (rotated[k]) begin
-        first_offset = 4'(k);
-      end
-      if (rest[k]) begin
-        second_offset = 4'(k);
+    any_span[0] = {ordered[30:0], 1'b0};
+    two_span[0] = 32'd0;
+    for (int l = 0; l < 5; l++) begin
+      for (int k = 0; k < 32; k++) begin
+        if (k >= (1 << l)) begin
+          any_span[l+1][k] = any_span[l][k] | any_span[l][k - (1 << l)];
+          two_span[l+1][k] = two_span[l][k] | two_span[l][k - (1 << l)] | (any_span[l][k] & any_span[l][k - (1 << l)]);
+        end else begin
+          any_span[l+1][k] = any_span[l][k];
+          two_span[l+1][k] = two_span[l][k];
+        end
       end
     end
   end
 
-  assign first = head + first_offset;
-  assign second = head + second_offset;
+  assign one_below = any_span[5];
+  assign two_below = two_span[5];
+
+  assign first_ordered = ordered & ~one_below;
+  assign second_ordered = ordered & one_below & ~two_below;
+  assign first_vector = first_ordered[15:0] | first_ordered[31:16];
+  assign second_vector = second_ordered[15:0] | second_ordered[31:16];
+  assign found0 = |waiting;
+  assign found1 = |second_vector;
+
+  always_comb begin
+    first = 4'd0;
+    second = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      first = first | (4'(i) & {4{first_vector[i]}});
+      second = second | (4'(i) & {4{second_vector[i]}});
+    end
+  end
 
   // candidate list: waiting entries, then port 0, then port 1
   typedef struct packed {
@@ -156,8 +185,8 @@ module request_queue (
 
   assign port0 = '{slot0, req0_op, req0_base, req0_offset, quarter_of(req0_base[5:0], req0_offset[5:0])};
   assign port1 = '{slot1, req1_op, req1_base, req1_offset, quarter_of(req1_base[5:0], req1_offset[5:0])};
-  assign queued0 = '{first, entry_op[first], entry_base[first], entry_offset[first], quarter_of(entry_base[first][5:0], entry_offset[first][5:0])};
-  assign queued1 = '{second, entry_op[second], entry_base[second], entry_offset[second], quarter_of(entry_base[second][5:0], entry_offset[second][5:0])};
+  assign queued0 = '{first, entry_op[first], entry_base[first], entry_offset[first], entry_quarter[first]};
+  assign queued1 = '{second, entry_op[second], entry_base[second], entry_offset[second], entry_quarter[second]};
   assign reload = '{a_index[1], a_op[1], a_base[1], a_offset[1], a_quarter[1]};
 
   // payloads are chosen on valid alone; whether they issue is decided apart
@@ -271,9 +300,11 @@ module request_queue (
     end
   end
 
-  // entry payload
+  // entry payload, with the quarter added at entry so that no add follows the oldest-entry search
   always_ff @(posedge clk) begin
     if (ready) begin
+      entry_quarter[slot0] <= port0.quarter;
+      entry_quarter[slot1] <= port1.quarter;
       entry_id[slot0] <= req0_id;
       entry_op[slot0] <= req0_op;
       entry_size[slot0] <= req0_size;
