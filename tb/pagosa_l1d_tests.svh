@@ -230,6 +230,25 @@
     evict_cases(24, 8'd5, 1);
 
     phase("first stores to clean lines of one hot way, then evictions of all of them");
+    // a store hits a clean victim just before the miss that chose it reaches W, while loads keep
+    // tag macro 0 busy, so that its dirty-bit write is still queued when the victim folds it in
+    phase("dirty-bit writes folded into victims");
+    make_pool(16, 1, 0, 8'd0);
+    warm_pool(1'b0);
+    for (int k = 0; k < 32; k++) begin
+      bit [39:0] victim;
+      victim = line_address({24'(random64()), 2'd2}, set_of(pool[k % 16]) ^ 8'h01);
+      push(1'b1, load_op(with_quarter(victim, 0)));
+      wait_quiet(20);
+      push(1'b1, load_op(with_quarter(line_address(victim[39:14] ^ 26'h5, set_of(victim)), 1)));
+      push_idle(k % 3);
+      push(1'b1, store_op(with_quarter(victim, 2), 2'(k % 4), random64()));
+      for (int n = 0; n < 12; n++) push(1'b1, load_op(with_quarter(pool[n % 16], n % 4)));
+      push_idle(20);
+      push(1'b1, load_op(with_quarter(victim, 2)));
+    end
+    wait_quiet();
+
     make_pool(128, 1, 2, 8'd0);
     warm_pool(1'b0);
     for (int round = 0; round < 2; round++) begin
@@ -244,15 +263,15 @@
     set_mask(32'hF);
     evict_cases(24, 8'd6, 4);
 
-    // five lines in every set, so that each set and way is filled and chooses a victim once
+    // five dirty lines in every set, so that each set and way is filled and chooses a victim once
     phase("every set and way");
     l2_profile(1, 4, 100, 100, 100);
     for (int set_index = 0; set_index < 256; set_index++) begin
       bit [39:0] lines [5];
       for (int k = 0; k < 5; k++) lines[k] = line_address({24'(random64()), 2'(k)}, 8'(set_index));
-      push_paced(1'b1, load_op(with_quarter(lines[0], 0)), 1'b1, store_op(with_quarter(lines[1], 1), 2'd3, random64()));
-      push_paced(1'b1, store_op(with_quarter(lines[2], 2), 2'd2, random64()), 1'b1, load_op(with_quarter(lines[3], 3)));
-      push_paced(1'b1, load_op(with_quarter(lines[4], 1)), 1'b1, load_op(with_quarter(lines[0], 2)));
+      push_paced(1'b1, store_op(with_quarter(lines[0], 0), 2'd3, random64()), 1'b1, store_op(with_quarter(lines[1], 1), 2'd3, random64()));
+      push_paced(1'b1, store_op(with_quarter(lines[2], 2), 2'd2, random64()), 1'b1, store_op(with_quarter(lines[3], 3), 2'd1, random64()));
+      push_paced(1'b1, store_op(with_quarter(lines[4], 1), 2'd0, random64()), 1'b1, load_op(with_quarter(lines[0], 2)));
     end
     wait_quiet();
 
@@ -363,6 +382,39 @@
       push(1'b1, load_op(with_quarter(others[0], 1)), 1'b1, load_op(with_quarter(line, 1, k % 2), 2'd2, 1'b1));
       push_idle(8);
       push(1'b1, load_op(with_quarter(line, 1, k % 2)));
+      wait_quiet(10);
+    end
+
+    // two lines of one set hold four entries in quarters 1 and 2, which both pipes keep
+    // busy, and every entry takes a merge from each pipe before it can drain
+    phase("merges from both pipes into four held entries");
+    for (int k = 0; k < 4; k++) begin
+      bit [39:0] first_line;
+      bit [39:0] second_line;
+      first_line = line_address({24'(random64()), 2'd0}, 8'(220 + k));
+      second_line = line_address({24'(random64()), 2'd1}, 8'(220 + k));
+      push(1'b1, load_op(with_quarter(first_line, 0)), 1'b1, load_op(with_quarter(second_line, 3)));
+      wait_quiet(20);
+      push(1'b1, store_op(with_quarter(first_line, 1, 0), 2'd2, random64()), 1'b1, store_op(with_quarter(second_line, 2, 1), 2'd2, random64()));
+      push(1'b1, store_op(with_quarter(second_line, 1, 1), 2'd2, random64()), 1'b1, store_op(with_quarter(first_line, 2, 0), 2'd2, random64()));
+      for (int n = 0; n < 3; n++) push(1'b1, load_op(with_quarter(first_line, 1)), 1'b1, load_op(with_quarter(second_line, 2)));
+      push(1'b1, store_op(with_quarter(first_line, 1, 0) + 40'd4, 2'd2, random64()), 1'b1, load_op(with_quarter(second_line, 2)));
+      push(1'b1, store_op(with_quarter(second_line, 2, 1) + 40'd4, 2'd2, random64()), 1'b1, load_op(with_quarter(first_line, 1)));
+      push(1'b1, store_op(with_quarter(second_line, 1, 1) + 40'd4, 2'd2, random64()), 1'b1, load_op(with_quarter(first_line, 2)));
+      push(1'b1, store_op(with_quarter(first_line, 2, 0) + 40'd4, 2'd2, random64()), 1'b1, load_op(with_quarter(second_line, 1)));
+      push(1'b1, load_op(with_quarter(first_line, 2)), 1'b1, store_op(with_quarter(first_line, 1, 1), 2'd1, random64()));
+      push(1'b1, load_op(with_quarter(first_line, 1)), 1'b1, store_op(with_quarter(second_line, 2, 0), 2'd1, random64()));
+      push(1'b1, load_op(with_quarter(second_line, 2)), 1'b1, store_op(with_quarter(second_line, 1, 0) + 40'd2, 2'd1, random64()));
+      push(1'b1, load_op(with_quarter(second_line, 1)), 1'b1, store_op(with_quarter(first_line, 2, 1) + 40'd6, 2'd1, random64()));
+      for (int n = 0; n < 2; n++) begin
+        push(1'b1, load_op(with_quarter(first_line, 1, 0)), 1'b1, load_op(with_quarter(second_line, 2, 1)));
+        push(1'b1, load_op(with_quarter(second_line, 1, 1)), 1'b1, load_op(with_quarter(first_line, 2, 0)));
+        push(1'b1, load_op(with_quarter(first_line, 1, 1)), 1'b1, load_op(with_quarter(second_line, 2, 0)));
+        push(1'b1, load_op(with_quarter(second_line, 1, 0)), 1'b1, load_op(with_quarter(first_line, 2, 1)));
+      end
+      push_idle(10);
+      push(1'b1, load_op(with_quarter(first_line, 1, 0)), 1'b1, load_op(with_quarter(first_line, 2, 0)));
+      push(1'b1, load_op(with_quarter(second_line, 1, 1)), 1'b1, load_op(with_quarter(second_line, 2, 1)));
       wait_quiet(10);
     end
 
@@ -500,6 +552,7 @@
   endtask
 
   task automatic test_tagerr();
+    longint reads_before;
     bit [23:0] upper_tag [4];
     bit [39:0] line [$];
     int index;
@@ -616,9 +669,14 @@
       bit [39:0] way_line;
       way_line = line_address({upper_tag[k % 4], 2'(k % 4)}, 8'h70);
       inject(way_line, random_bits(1), index);
-      if (k < 4) push(1'b1, load_op(with_quarter(way_line, 1)));
-      else push(1'b0, '0, 1'b1, load_op(with_quarter(way_line, 2)));
+      reads_before = l2_reads;
+      mark = new_mark();
+      if (k < 4) push(1'b1, load_op(with_quarter(way_line, 1), 2'd3, 1'b0, mark));
+      else push(1'b0, '0, 1'b1, load_op(with_quarter(way_line, 2), 2'd3, 1'b0, mark));
       wait_quiet();
+      if (l2_reads != reads_before || result(mark).returned_at - result(mark).accepted > 5)
+        fail($sformatf("a single-bit tag error in way %0d on pipe %0d caused a line read or a delay",
+                       tb_inject_pkg::fault_way[index], k / 4));
       expect_rewrite(index, "single-bit error by way and pipe");
       expect_log(8'h70, way_bit(index), 1'b0, 1'b0, 0, $sformatf("single-bit error in way %0d on pipe %0d",
                  tb_inject_pkg::fault_way[index], k / 4));
