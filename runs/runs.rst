@@ -69,3 +69,33 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - see record
      - `synthesis counts <synth-counts.rst>`_
+   * - real_b
+     - 703b120
+     - placement
+     - -47.2
+     - -3.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `first placements <place-floorplan.rst>`_
+   * - real2
+     - 43dec6a
+     - trial global route
+     - -2.6
+     - -0.003
+     - -8.8 (ideal clocks)
+     - 553k
+     - n/a
+     - 13,557
+     - `first placements <place-floorplan.rst>`_
+   * - real3
+     - 323a30e
+     - trial global route
+     - +36.5
+     - 0
+     - -8.9 (ideal clocks)
+     - 6,905
+     - n/a
+     - 12,836
+     - `banked halt array <place-banked.rst>`_
