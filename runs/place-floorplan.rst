@@ -1,8 +1,8 @@
 First placements: stage A region and strip widths
 =================================================
 
-The first placement of the full netlist (HALT_BITS 6, netlist of the 10:40
-synthesis, flow at commit 6d58a08) missed stage A by far. The enable flops sat
+The first placement of the full netlist (HALT_BITS 6, RTL at commit af0d660,
+flow at commit 6d58a08) missed stage A by far. The enable flops sat
 beside their macros and the halt array spread over both strips, so the path
 from the operands through the halt read to the enable flops crossed the die.
 Placement runs of that netlist, each changing one cause that the paths and the

@@ -70,7 +70,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - see record
      - `synthesis counts <synth-counts.rst>`_
    * - real_b
-     - 703b120
+     - af0d660
      - placement
      - -47.2
      - -3.4
