@@ -91,9 +91,8 @@ ifneq ($(wildcard tests/checks.mk),)
 include tests/checks.mk
 endif
 
-# slack at the end of the layout; a negative one passes only with its row in signoff/pending.
-# The last stage's log ends with its report_worst_slack lines, unless the layout names a report of its own.
-LAYOUT_SLACK_REPORT ?= $(LAYOUT_DIR)/5_resize.log
+# slack at the end of the layout; a negative one passes only with its row in signoff/pending
+LAYOUT_SLACK_REPORT ?= $(LAYOUT_DIR)/7_route_slack.rpt
 
 slack-check:
 	@$(PYTHON) scripts/check_slack.py $(LAYOUT_SLACK_REPORT) --pending signoff/pending
@@ -116,7 +115,7 @@ CI_STEPS := function layout early layout-check equiv slack
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function
 
-ci-layout: layout
+ci-layout: route
 
 ci-early: layout
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_resize.def --out $(SIGNOFF_DIR)/ci_early
@@ -125,7 +124,7 @@ ci-layout-check: layout-check
 
 ci-equiv: equiv
 
-ci-slack: layout
+ci-slack: route
 	@$(PYTHON) scripts/check_slack.py $(LAYOUT_SLACK_REPORT) --pending signoff/pending
 
 ci:
