@@ -275,6 +275,25 @@
     end
     wait_quiet();
 
+    // first stores to the lines of one set, spaced so that each dirty-bit write is
+    // queued after the one before has gone, then every line is evicted and read again
+    phase("first stores to the lines of one set, one after another");
+    for (int k = 0; k < 8; k++) begin
+      bit [39:0] lines [4];
+      bit [7:0] set_index;
+      set_index = 8'(random64());
+      for (int j = 0; j < 4; j++) lines[j] = line_address({24'(random64()), 2'(j)}, set_index);
+      foreach (lines[j]) push(1'b1, load_op(with_quarter(lines[j], 0)));
+      wait_quiet(20);
+      foreach (lines[j]) begin
+        push(1'b1, store_op(with_quarter(lines[j], j), 2'd3, random64()));
+        push_idle(j == 2 ? 2 : 16);
+      end
+      for (int j = 0; j < 8; j++) push(1'b1, load_op(with_quarter(line_address({24'(random64()), 2'(j)}, set_index), 1)));
+      foreach (lines[j]) push(1'b1, load_op(with_quarter(lines[j], j)));
+      wait_quiet(20);
+    end
+
     phase("pressure with every way on");
     make_pool(6, 7, 0, 8'd0);
     mix_store_percent = 50;
