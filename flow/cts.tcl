@@ -48,10 +48,14 @@ if {[llength [info commands layout_hook]]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Macro clock tree: one leaf buffer for the SRAMs of each pin channel and
-# row, fed by one root buffer from a net of the register tree.
+# Macro clock tree, two buffers for the SRAMs of each pin channel and row.
+# Their clock pins lie at the far ends of the macros, near the die edges.
+# A leaf buffer beside the pins is driven over the channel by a buffer at
+# the channel's mouth on the middle band, where the register tree has nets
+# of every level to feed it from.  A single buffer at either end gave slow
+# edges at the pins or found only late tree nets near it.
 set leaf_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_LEAF)]
-set root_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_ROOT)]
+set driver_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_DRIVER)]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set channels {}
@@ -73,93 +77,123 @@ foreach row {north south} {
     set last $x
   }
 }
-set root [odb::dbInst_create $block $root_master macro_clock_root]
-set root_net [odb::dbNet_create $block macro_clock_root]
-[$root findITerm Y] connect $root_net
-$root_net setSigType CLOCK
-set leaf_xs {}
-set leaf_ys {}
-set leaf_index 0
+set drivers {}
 dict for {channel pins} $channels {
   set xs {}
   set ys {}
+  set edges {}
   foreach pin $pins {
     lassign [$pin getAvgXY] found x y
     lappend xs $x
     lappend ys $y
+    set box [[$pin getInst] getBBox]
+    lappend edges [expr {$y > $middle ? [$box yMin] : [$box yMax]}]
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set leaf [odb::dbInst_create $block $leaf_master macro_clock_leaf_$leaf_index]
-  set leaf_net [odb::dbNet_create $block macro_clock_leaf_$leaf_index]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  set edge [expr {$y > $middle ? [tcl::mathfunc::min {*}$edges] : [tcl::mathfunc::max {*}$edges]}]
+  set leaf [odb::dbInst_create $block $leaf_master macro_clock_leaf_$channel]
+  set leaf_net [odb::dbNet_create $block macro_clock_leaf_$channel]
+  set driver [odb::dbInst_create $block $driver_master macro_clock_$channel]
+  set driver_net [odb::dbNet_create $block macro_clock_$channel]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect $root_net
+  $driver_net setSigType CLOCK
+  [$driver findITerm Y] connect $driver_net
+  [$leaf findITerm A] connect $driver_net
   [$leaf findITerm Y] connect $leaf_net
   foreach pin $pins {
     $pin connect $leaf_net
   }
-  $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+  $leaf setLocation $x $y
+  $driver setLocation $x $edge
   $leaf setPlacementStatus PLACED
-  lappend leaf_xs $x
-  lappend leaf_ys $y
-  incr leaf_index
+  $driver setPlacementStatus PLACED
+  dict set drivers $driver $leaf
 }
-set root_x [expr {[tcl::mathop::+ {*}$leaf_xs] / [llength $leaf_xs]}]
-set root_y [expr {[tcl::mathop::+ {*}$leaf_ys] / [llength $leaf_ys]}]
-$root setLocation [expr {round($root_x)}] [expr {round($root_y)}]
-$root setPlacementStatus PLACED
 detailed_placement
-puts "cts: [llength $macro_pins] macro clock pins on $leaf_index leaf buffers"
+puts "cts: [llength $macro_pins] macro clock pins on [dict size $drivers] leaf buffers"
 
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
-# The macro clock leads the registers by MACRO_CLOCK_LEAD at the slow
-# corner.  The root is tried on tree nets near it, whose latencies step by
-# a buffer, and the one that comes closest is kept.
+proc leaf_arrival {leaf corner} {
+  set times {}
+  foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      lappend times [clk_arrival [get_pins [[$pin getInst] getName]/clk] $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# true for a net that only buffers join to the clock port, so that no
+# clock gate stands between the port and the SRAMs
+proc ungated {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
+# Each buffer is tried on the tree nets within reach whose latency, with
+# the buffer's own delay, comes nearest the aim, and keeps the best.
 set ::clock_tree_built 1
-set lead $::env(MACRO_CLOCK_LEAD)
-set register_mean [mean_clock_arrival clk ss]
-set root_input [$root findITerm A]
-set candidates {}
+set aim [expr {[mean_clock_arrival clk ss] - $::env(MACRO_CLOCK_LEAD)}]
+set tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [string match macro_clock_* [$net getName]]} {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![ungated $net]} {
+    continue
+  }
+  # nets of the pclk tree carry no clk edge
+  if {[catch {clk_arrival [get_pins [[$driver getInst] getName]/Y] ss} arrival]} {
     continue
   }
   lassign [$driver getAvgXY] found x y
-  set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / $micron}]
-  if {$distance < $::env(MACRO_CLOCK_REACH)} {
-    set pin [get_pins [[$driver getInst] getName]/Y]
-    lappend candidates [list $net [clk_arrival $pin ss]]
-  }
+  lappend tree_nets [list $net $x $y $arrival]
 }
-$root_input connect [lindex $candidates 0 0]
-estimate_parasitics -placement
-set subtree [expr {[macro_clock_arrival ss] - [lindex $candidates 0 1]}]
-set aim [expr {$register_mean - $lead - $subtree}]
-set ranked [lsort -real -index 1 [lmap candidate $candidates {
-  list [lindex $candidate 0] [expr {abs([lindex $candidate 1] - $aim)}]
-}]]
-set best ""
-set best_error ""
-foreach candidate [lrange $ranked 0 7] {
-  $root_input disconnect
-  $root_input connect [lindex $candidate 0]
+dict for {driver leaf} $drivers {
+  lassign [$driver getLocation] driver_x driver_y
+  set nearby {}
+  foreach entry $tree_nets {
+    lassign $entry net x y arrival
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $micron}]
+    if {$distance < $::env(MACRO_CLOCK_REACH)} {
+      lappend nearby [list $net $arrival $distance]
+    }
+  }
+  set input [$driver findITerm A]
+  set nearest [lindex [lsort -real -index 2 $nearby] 0]
+  $input connect [lindex $nearest 0]
   estimate_parasitics -placement
-  set error [expr {abs($register_mean - [macro_clock_arrival ss] - $lead)}]
-  if {$best eq "" || $error < $best_error} {
-    set best [lindex $candidate 0]
-    set best_error $error
+  set delay [expr {[leaf_arrival $leaf ss] - [lindex $nearest 1]}]
+  set ranked [lsort -real -index 1 [lmap entry $nearby {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] + $delay - $aim)}]
+  }]]
+  set best ""
+  set best_error ""
+  foreach entry [lrange $ranked 0 7] {
+    $input disconnect
+    $input connect [lindex $entry 0]
+    estimate_parasitics -placement
+    set error [expr {abs([leaf_arrival $leaf ss] - $aim)}]
+    if {$best eq "" || $error < $best_error} {
+      set best [lindex $entry 0]
+      set best_error $error
+    }
   }
+  $input disconnect
+  $input connect $best
+  puts [format "cts: %s on %s, %.1f ps from the aim at the slow corner" [$driver getName] [$best getName] $best_error]
 }
-$root_input disconnect
-$root_input connect $best
-puts [format "cts: macro clock root on %s, %.1f ps from the lead at the slow corner" [$best getName] $best_error]
-set_dont_touch [get_cells {macro_clock_root macro_clock_leaf_*}]
-set_dont_touch [get_nets {macro_clock_root macro_clock_leaf_*}]
+set_dont_touch [get_cells macro_clock_*]
+set_dont_touch [get_nets macro_clock_*]
 
 # constraints again, port budgets now against the built tree
 read_sdc $::env(SDC)
