@@ -196,10 +196,12 @@ def main():
                     centre, start, end = x1 / units, min(y1, y2) / units, max(y1, y2) / units
                 # a track is taken when a wire of the least width on it would
                 # come closer to the strap than the spacing for the strap's width
-                reach = width / 2 + spacing_for(rule, width) + rule["width"] / 2
+                # distances are rounded to 1 nm, so that a track at exactly the
+                # spacing, which is legal, is not taken through a rounding error
+                reach = round(width / 2 + spacing_for(rule, width) + rule["width"] / 2, 6)
                 first = int((centre - reach - positions[0]) / pitch) - 1
                 for index in range(max(first, 0), len(positions)):
-                    distance = positions[index] - centre
+                    distance = round(positions[index] - centre, 6)
                     if distance >= reach:
                         break
                     if -distance < reach:
