@@ -1,6 +1,6 @@
 TOP := pagosa_l1d
 BUILD ?= build
-HALT_BITS ?= 5
+HALT_BITS ?= 8
 PYTHON ?= python3
 
 KIT := $(BUILD)/kit

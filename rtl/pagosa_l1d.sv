@@ -1,5 +1,5 @@
 module pagosa_l1d #(
-  parameter int HALT_BITS = 5
+  parameter int HALT_BITS = 8
 ) (
   // clocks and resets
   input  logic         clk,
