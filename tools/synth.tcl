@@ -19,6 +19,10 @@ read_lef -library {*}$kit_cell_lefs {*}$kit_macro_lefs
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFLQN* SDF* *DFF*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
+# buffer trees on signals that load many register data pins, such as the halt fill bus,
+# so that the timing of the netlist counts them
+set_layout_estimate -figures {pin_trees 16}
+
 # registers as written
 # sign-off follows the RTL register by register, so none is joined, dropped or inverted
 set_register_policy keep
