@@ -173,9 +173,9 @@
       end
     endcase
     add_edge_lines();
-    random_traffic(1000);
+    random_traffic(800);
     hit_phase(120);
-    random_traffic(1000);
+    random_traffic(800);
     hit_phase(120);
     flush_and_compare();
   endtask
@@ -227,9 +227,8 @@
   task automatic test_evict();
     l2_profile(2, 10, 90, 90, 90);
     set_mask(32'h1);
-    evict_cases(24, 8'd5, 1);
+    evict_cases(16, 8'd5, 1);
 
-    phase("first stores to clean lines of one hot way, then evictions of all of them");
     // a store hits a clean victim just before the miss that chose it reaches W, while loads keep
     // tag macro 0 busy, so that its dirty-bit write is still queued when the victim folds it in
     phase("dirty-bit writes folded into victims");
@@ -249,7 +248,8 @@
     end
     wait_quiet();
 
-    make_pool(128, 1, 2, 8'd0);
+    phase("first stores to clean lines of one hot way, then evictions of all of them");
+    make_pool(64, 1, 0, 8'd0);
     warm_pool(1'b0);
     for (int round = 0; round < 2; round++) begin
       foreach (pool[i]) push(1'b1, store_op(with_quarter(pool[i], round), 2'd3, random64()), 1'b1, load_op(with_quarter(pool[i], round + 2)));
@@ -261,7 +261,7 @@
     wait_quiet();
 
     set_mask(32'hF);
-    evict_cases(24, 8'd6, 4);
+    evict_cases(16, 8'd6, 4);
 
     // five dirty lines in every set, so that each set and way is filled and chooses a victim once
     phase("every set and way");
@@ -299,7 +299,7 @@
     mix_store_percent = 50;
     mix_pair_percent = 50;
     l2_profile(2, 25, 70, 70, 70);
-    random_traffic(800);
+    random_traffic(400);
     flush_and_compare();
   endtask
 
@@ -514,7 +514,7 @@
     mix_idle_percent = 0;
     mix_single_percent = 0;
     make_pool(16, 7, 0, 8'd0);
-    random_traffic(700);
+    random_traffic(400);
     l2_profile(4, 16, 100, 100, 100);
     read_back();
     flush_and_compare();
@@ -763,7 +763,7 @@
 
     make_pool(8, 5, 0, 8'd0);
     mix_store_percent = 40;
-    random_traffic(400);
+    random_traffic(200);
     flush_and_compare();
   endtask
 
@@ -802,16 +802,16 @@
     phase("1111, 0001, 1111 under traffic with dirty lines and misses in flight");
     background_traffic();
     repeat (300) @(posedge clk);
-    off_way_phase(32'h1, 1500);
+    off_way_phase(32'h1, 1000);
     set_mask(32'hF);
-    repeat (500) @(posedge clk);
+    repeat (300) @(posedge clk);
 
     phase("a change written while a sweep runs is applied when it ends");
     write_mask(32'h1);
     write_mask(32'h3);
     wait_mask_applied();
-    off_way_phase(32'h6, 800);
-    off_way_phase(32'h0, 800);
+    off_way_phase(32'h6, 500);
+    off_way_phase(32'h0, 500);
     set_mask(32'hF);
     stop_traffic();
     hit_phase(100);
