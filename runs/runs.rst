@@ -99,3 +99,63 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - 12,836
      - `banked halt array <place-banked.rst>`_
+   * - synth-banked-hb2
+     - f98a954
+     - synthesis
+     - -22.8 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,225
+     - `synthesis counts <synth-counts.rst>`_
+   * - synth-banked-hb4
+     - f98a954
+     - synthesis
+     - -21.3 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,186
+     - `synthesis counts <synth-counts.rst>`_
+   * - synth-banked-hb5
+     - f98a954
+     - synthesis
+     - -48.8 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,663
+     - `synthesis counts <synth-counts.rst>`_
+   * - synth-banked-hb6
+     - f98a954
+     - synthesis
+     - 0.0 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,122
+     - `synthesis counts <synth-counts.rst>`_
+   * - synth-banked-hb7
+     - f98a954
+     - synthesis
+     - -2.4 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,498
+     - `synthesis counts <synth-counts.rst>`_
+   * - synth-banked-hb8
+     - f98a954
+     - synthesis
+     - -6.7 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,980
+     - `synthesis counts <synth-counts.rst>`_
