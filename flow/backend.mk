@@ -101,6 +101,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
 	    || { tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/8_final.gds
+	mkdir -p $(@D)
 	cp $< $@
 
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_tt.lib \

@@ -93,9 +93,9 @@ dict for {channel pins} $channels {
   set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
   set edge [expr {$y > $middle ? [tcl::mathfunc::min {*}$edges] : [tcl::mathfunc::max {*}$edges]}]
   set leaf [odb::dbInst_create $block $leaf_master macro_clock_leaf_$channel]
-  set leaf_net [odb::dbNet_create $block macro_clock_leaf_$channel]
-  set driver [odb::dbInst_create $block $driver_master macro_clock_$channel]
-  set driver_net [odb::dbNet_create $block macro_clock_$channel]
+  set leaf_net [odb::dbNet_create $block macro_clock_pins_$channel]
+  set driver [odb::dbInst_create $block $driver_master macro_clock_driver_$channel]
+  set driver_net [odb::dbNet_create $block macro_clock_channel_$channel]
   $leaf_net setSigType CLOCK
   $driver_net setSigType CLOCK
   [$driver findITerm Y] connect $driver_net
