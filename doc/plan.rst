@@ -49,7 +49,7 @@ Organization
    * - tag protection
      - SEC-DED over the 26-bit tag
    * - size parameter
-     - ``HALT_BITS``, halt bits a way, 5, accepted 2 to 8
+     - ``HALT_BITS``, halt bits a way, 8, accepted 2 to 8
 
 The address is split as follows.
 
@@ -78,9 +78,10 @@ The address is split as follows.
 
 The halt bits select which ways are read. With random tags a way that does
 not hold the line passes the halt compare with a probability of
-2\ :sup:`-HALT_BITS`. A lookup therefore enables on average 1 + 3 x 2\ :sup:`-5`
-= 1.09 tag and data macro sets at 5 bits, 1.05 at 6 bits and 1.75 at 2 bits. This is the
-power saving that the array buys, and the reason its size is a parameter.
+2\ :sup:`-HALT_BITS`. A lookup that hits therefore enables on average 1 + 3
+x 2\ :sup:`-8` = 1.01 tag and data macro sets at 8 bits, 1.09 at 5 bits and
+1.75 at 2 bits. This is the power saving that the array buys, and the reason
+its size is a parameter.
 
 Units
 -----
@@ -109,8 +110,10 @@ Units
      - lookup and allocation masks, turn-off sweep, acknowledge to the mask crossing
    * - ``store_buffer``, ``writeback_buffer``, ``refill_buffer``
      - the 16 quarters, the two write-back lines, the refill line
-   * - ``halt_array``, ``plru``
-     - halt bits and valid bits, pseudo-LRU state
+   * - ``halt_array``, ``halt_bank``
+     - halt bits and valid bits in eight banks of 32 sets, the bank select of each read port
+   * - ``plru``
+     - pseudo-LRU state
    * - ``apb_regs``, ``mask_crossing``, ``event_crossing``, ``link_reset``
      - registers and the two crossings with their reset control
    * - ``sram_data``, ``sram_tag``, ``clock_gate``, ``reset_sync``, ``sync_bit``
@@ -134,7 +137,7 @@ without bank conflict is on its return port in cycle 5.
      - The request ports are captured in the request queue. The 380 ps input budget leaves about 540 ps, which is too little for the address add.
    * - A
      - 1
-     - Each pipe adds base and sign-extended offset. The halt array is read with the set index as it forms, by a sum-addressed row decode that works on base and offset directly and does not wait for the carry. Each way's halt bits are compared, ANDed with the entry's valid bit and with the way-enable mask. The pairing of the two requests is checked, and the macros are arbitrated between the pipes, the store drain, the refill write, tag writes and the sweep. The result is registered in one enable, address and write-enable flop set for each of the 20 macros, placed beside the halt array.
+     - Each pipe adds base and sign-extended offset. The halt array is read with the set index as it forms. Each of its eight banks decodes a row from base and offset directly, without waiting for the carry, reads it and compares each way's halt bits, ANDed with the entry's valid bit. The bank named by set bits [7:5] is then selected, and the result is ANDed with the way-enable mask. The pairing of the two requests is checked, and the macros are arbitrated between the pipes, the store drain, the refill write, tag writes and the sweep. The result is registered in one enable, address and write-enable flop set for each of the 20 macros, placed beside the halt array.
    * - M
      - 2
      - The macro inputs travel from the enable flops to the macros and are captured at the end of the cycle. The request tag is encoded to its 32-bit codeword, and a first match is made against the store buffer and the miss entries.
@@ -216,8 +219,8 @@ Memories
      - way *w* quarter *q*, 16 bytes of every line
    * - halt-tag array
      - flops, 2 read ports, 1 fill port
-     - 1
-     - 256 sets x 4 ways x (``HALT_BITS`` + valid)
+     - 8 banks
+     - 256 sets x 4 ways x (``HALT_BITS`` + valid), 32 sets a bank
    * - pseudo-LRU
      - flops
      - 1
@@ -260,9 +263,41 @@ The halt array's valid bits are the lookup's valid. Because they are reset, a
 way is never enabled before it is filled, and no sweep is needed after a
 reset. Because the macros are not reset, the tag word's valid and dirty
 bits survive a reset of the ``clk`` domain. A tag word is therefore trusted
-only while the halt valid bit of its entry is set. The halt array is
-written through one clock gate per set, opened only when that set is
-written.
+only while the halt valid bit of its entry is set.
+
+Halt array
+----------
+
+The halt array holds 256 x 4 x (``HALT_BITS`` + 1) flops, 9,216 at 8 bits,
+in eight banks (``halt_bank``) of 32 sets. Bank *k* holds sets 32\ *k* to
+32\ *k* + 31, so set bits [7:5] name the bank and bits [4:0] the row. Each
+bank has its own storage and its own fill and invalidate decode. For each
+read port it has its own sum-addressed row decode of set bits [4:0] (from
+base[10:6], offset[10:6] and the carry into bit 6), a 32-to-1 AND-OR read
+and the halt compare of each way. The bank select of each port is a one-hot
+decode of set bits [7:5], made sum-addressed from base[13:11], offset[11]
+and the carry into bit 11. It is ready before the bank reads end, so the
+banks add only a final 8-to-1 AND-OR select of the match and valid bits to
+stage A.
+
+Synthesis keeps each bank as a hierarchy, and its cells are named
+``u_stage_a.u_halt.g_bank[K].u_bank`` in the flat netlist. Every wire of a
+bank's reads stays inside the bank, so that placement keeps each bank
+together, and the whole array is held in the west strip with the rest of
+stage A. Without the kept border, synthesis merges the
+eight identical row decodes into one that drives every bank. The array was
+split into banks to remove the routing congestion of a single array
+(Floorplan, section Placement).
+
+Every entry, a set and way, is written through its own clock gate, which
+opens for a fill or an invalidate of that entry and during reset. The halt
+flops load the fill bus whenever their gate opens, also for an invalidate
+or a reset, because they are read only behind the entry's valid bit. This
+saves the hold multiplexer that a gate per set would need in front of every
+halt flop. Each bit of the fill bus therefore loads 1,024 flops and is
+buffered as a tree. A fill and an invalidate of one entry in the same cycle
+leave it invalid, and a read in the cycle of a write returns the old
+contents.
 
 The pseudo-LRU state of a set is a three-bit tree. Bit 0 chooses the
 half, bit 1 the way within ways 0 and 1, and bit 2 the way within ways 2 and
@@ -569,7 +604,14 @@ kit cell in the ``reset_gate`` wrapper, one named instance for each of the
 eight outputs (``u_core_req0_ready_gate`` and so on). The path starts at an
 asynchronous assertion and is bounded by ``set_max_delay`` of one ``clk``
 period to the gate's output pin, because the port's output delay, 5 ns on
-``apb_pready``, could never be met from an asynchronous start.
+``apb_pready``, could never be met from an asynchronous start. Beyond the
+gate the assertion is not timed against the port's output delay, while the
+clocked paths through the gate, from the output flop and from the reset's
+release, run on to the port and keep its budget. In the synthesis of commit
+d6b26f0 (HALT_BITS 5, SS, ideal clocks, no wires) the assertion reached the
+gate outputs with 695 ps of slack on the core ports, 723 ps on the L2 ports
+and 727 ps on ``apb_pready``. Bounded at the port instead, ``apb_pready``
+missed by 4,171 ps.
 
 Reset of one domain
 -------------------
@@ -614,11 +656,13 @@ Every flop except those of the reset synchronizers is replaced by a scan
 flop. There are 8 chains, balanced within
 10% and stitched by location after global placement, and no chain ends on
 the first stage of a synchronizer. The ``pclk`` flops sit at the head of
-one chain behind a lockup latch. Both clocks shift at 10 ns.
+one chain behind a lockup latch. Both clocks shift at 10 ns. In run real3
+(HALT_BITS 5) the chains hold 2,133 and 2,134 flops.
 
 Clock gates are kit ``ICGx1_ASAP7_75t_L`` cells behind a wrapper, with the
-test enable tied to ``scan_en``. They gate the halt array by set, each
-store-buffer and miss entry, and idle pipeline stages.
+test enable tied to ``scan_en``. They gate each entry of the halt array,
+each store-buffer and miss entry, and idle pipeline stages. The halt array
+alone has 1,024 of them, and the netlist of run real3 has 1,040 in all.
 
 The ``clk`` tree comes in from the west edge. The macro clock pins hang on
 their own subtree about 50 ps ahead of the registers. The early clock
@@ -626,46 +670,76 @@ covers the macros' 50 ps hold time on their inputs without hold buffers and
 gives that time to stage T. Its offset is checked at every corner, because
 an early clock that turns late would break stage T.
 
+The subtree has one buffer pair at the mouth of each pin channel, driving a
+leaf beside the macro pins. Each pair is fed from the net of the register
+tree whose arrival comes nearest the 50 ps lead, and never from a net behind
+a clock gate. This replaced a single root in the middle band, whose ten
+long wires to pins at the die edges fell well short of the lead (commit
+428b92a). In run B2 (HALT_BITS 5), after repair behind the tree, the
+macros lead the registers by 59.2 ps at SS, 43.6 ps at TT and 35.0 ps at FF
+on placement parasitics. These are estimates until the offsets are read on
+the routed parasitics.
+
 Timing budgets
 ==============
 
 The budgets below are estimates from the SS Liberty and the typical macro
 model, to be replaced by placed and routed timing.
 
+The whole design has been timed after the clock tree and global routing
+only in run B2 (commit 0dc3bb4, HALT_BITS 5), at SS with OCV and
+uncertainty. After the clock tree and its repair the setup WNS was +8.6 ps
+and the hold WNS +5.3 ps at SS and FF. On the global route's parasitics the
+setup WNS fell to -49.7 ps, and repair brought it to +1.2 ps, with a hold
+WNS of +6.7 ps and 4,652 hold buffers in all. Timing on the detailed
+route's extracted parasitics has not been reported. Every timing figure of
+the design rests on the typical macro model and is an estimate.
+
 Stage A
 -------
+
+The path starts at the request queue's operand flops and ends at the way
+enables of the 20 macro flop sets. Inside a bank the row decode, the 32-to-1
+read and the halt compare run in series, and the 8-to-1 bank select follows
+outside. The bank select decode runs beside the bank and is not on the path.
+The figures below scale the first estimates of the single 256-set array by
+the depth of each tree (a 256-to-1 read of 199 ps has eight levels of two
+inputs, the 32-to-1 read five and the bank select three) and are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - stage A at SS, ps
+   * - stage A at SS, ps (estimate)
      - LVT
      - SLVT on decode, read and compare
    * - clock to output (scan flop)
      - 71
      - 71
-   * - sum-addressed row decode
-     - 238
+   * - sum-addressed row decode of set bits [4:0]
+     - 200
      -
-   * - select fan-out
-     - 58
+   * - row select fan-out in the bank
+     - 60
      -
-   * - 256-to-1 AND-OR read
-     - 199
+   * - 32-to-1 AND-OR read in the bank
+     - 125
      -
-   * - wire across the array
-     - 40
-     - 40
-   * - halt compare, valid and mask
+   * - halt compare and valid
      - 105
      -
-   * - enable combine with arbitration
+   * - wire from the bank to the select
+     - 40
+     - 40
+   * - 8-to-1 bank select
+     - 75
+     -
+   * - enable combine with mask and arbitration
      - 83
      -
    * - logic above in SLVT
      -
-     - about 495
+     - about 470
    * - setup
      - 29
      - 29
@@ -673,26 +747,61 @@ Stage A
      - 75
      - 65
    * - total
-     - 898
-     - about 700
+     - 863
+     - about 675
    * - margin in 952
-     - 54
-     - about 250
+     - 89
+     - about 275
 
-In LVT the margin is 54 ps, under 6% of the period and too little for
-placed wire. Stage A closes only with SLVT on its decode, read trees and
-compare. That is about 11,000 cells, 13% of 84,000, within the 32% SLVT
+In LVT the margin is about 89 ps, under 10% of the period and too little
+for placed wire, which took 120 to 200 ps on this path in the first
+placements. Stage A closes only with SLVT on its decode, read trees and
+compare. That is about 11,000 cells, 14% of 81,000, within the 32% SLVT
 allowance.
 
-The synthesized netlists, timed at SS with ideal clocks and no wires, give
-the first measured figures. In run synth-hb6 (commit 703b120) the lookup
-path from the queue's operands through the add, the sum decode, the halt
-read and the compare arrives at the tag enables at 755 ps, 151 ps of slack.
-In the earlier netlist of af0d660 the path from the queue's quarter and the
-victim engine's set through the arbitration to the data enables arrived at
-805 ps, 110 ps of slack, the tighter of the two. Synthesis chose SLVT for
-only 8.6% of the cells. Wires and clock skew come on top of these
-figures.
+The figures measured so far are below. The synthesized netlists are timed
+at SS with ideal clocks and no wires, the placed design at SS with ideal
+clocks, OCV and uncertainty on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - netlist
+     - HALT_BITS
+     - stage A arrival, ps
+     - stage A slack, ps
+   * - run synth-hb6, single array (commit 703b120)
+     - 6
+     - 755
+     - +151
+   * - synthesis of commit fc9d145, banks kept
+     - 5
+     - 755
+     - +151
+   * - synthesis of commit dea8794
+     - 5
+     -
+     - +145
+   * - synthesis of commit dea8794
+     - 8
+     -
+     - +181
+   * - run real3, placed (commit 323a30e)
+     - 5
+     - 836
+     - +45
+
+The synthesis of fc9d145 is compared with that of the single array on
+commit 7a1ae1c, which arrived at 785 ps (+118 ps). The banks shorten the
+logic by about 30 ps, but their main gain is in placement. With the single
+array the placed path missed by up to 47 ps in run real_b and passed with 9
+ps in run real2. In run real3 it passes with 45 ps, and the worst placed
+end is a request queue path, not stage A. Synthesis
+chose SLVT for 7.3% to 9.8% of the cells at 4 to 8 bits (commit dea8794).
+After setup repair 19.3% of the instances of run real3 are SLVT. The
+figures at 8 bits have not yet been placed, and the clock tree and routed
+wires are not in any of them.
 
 Stage T
 -------
@@ -752,25 +861,33 @@ The core ports have 380 ps of input and output delay, which leaves 952 -
 71 - 30 = 471 ps from a register to an output pin. The request queue's
 insert must therefore use the port's valid only as a final write enable.
 In the synthesized netlist of af0d660 the valid passed about 620 ps of
-insert logic and missed by 144 ps. The reworked queue of run synth-hb6
-still misses by 48 ps, its worst path, because the valid still decides the
-write position. The L2 ports have 475
+insert logic and missed by 144 ps, and in run synth-hb6 it still missed by
+48 ps because the valid decided the write position. The queue now writes
+port 0's payload into the tail entry and port 1's into the next whenever
+ready is high, and the valid only marks the entry. In run real3 the paths
+from the ports pass at placement, and the worst placed end (+36.5 ps) is
+the queue's state update from its head pointer. The L2 ports have 475
 ps, which leaves 418 ps and 376 ps. Every input is captured by a flop and
 every output driven by one. These paths are pin wires and buffers.
 
 Cell budget
 ===========
 
+The halt array holds 256 x 4 x (``HALT_BITS`` + 1) flops, 3,072 at 2 bits,
+5,120 at 4 and 9,216 at 8, and 1,024 entry clock gates at every size. Each
+halt bit adds 1,024 flops, one column to each bank's two 32-to-1 reads and
+one bit to each compare. The other units do not depend on the size.
+
 .. list-table::
    :header-rows: 1
    :widths: 64 18 18
 
    * - unit
-     - cells at 6 bits (estimate)
+     - cells at 8 bits (estimate)
      - flops (estimate)
-   * - halt-tag array, read trees, decoders, write gating
-     - 19,000
-     - 7,168
+   * - halt-tag array, eight banks with row decodes, reads, compares and entry clock gates, bank select
+     - 25,000
+     - 9,216
    * - store buffer, 16 quarters with addresses
      - 12,000
      - 2,900
@@ -787,81 +904,101 @@ Cell budget
      - 7,000
      - 300
    * - total
-     - 69,000
-     - 16,700
+     - 75,000
+     - 18,700
 
-The halt array holds 256 x 4 x (``HALT_BITS`` + 1) flops: 3,072 at 2
-bits, 7,168 at 6 and 9,216 at 8. Its read trees cost about 0.67 cells a bit
-and port, and the array is about 2.5 cells a bit. The structure gives about
-69,000 cells at 6 bits, 75,000 at 8 and 60,000 at 2 (9,000 for the array),
-a cut of about 14% at 2 bits rather than a third. The requirements plan
-about 84,000 cells. The cells are counted at 2, 6 and 8 bits,
-``HALT_BITS`` is then set within 2 to 8 nearest 84,000, and if the count is
-still off, the planned size is corrected here. No logic is added to reach a
-size.
+The halt array's figure comes from a bank of about 2,450 cells (768 flops,
+128 clock gates, decodes, reads and compares), measured at 5 bits in the
+synthesis of commit fc9d145 with the banks kept, so about 19,600 cells for
+the array, and from the 1,730 cells a bit measured below. The other rows are
+estimates from structure. Their split has not been measured.
 
-Synthesis at five sizes counted more than the structure gave. The table
-gives runs synth-hb2 to synth-hb8 of the runs table, on the RTL of commit
-703b120, beside the earlier synthesis of commit af0d660.
+The requirements plan about 84,000 cells and a cut of about a third at 2
+bits. ``HALT_BITS`` is set within 2 to 8 to the size whose count comes
+nearest 84,000, and if the count is still off, the planned size is
+corrected here. No logic is added to reach a size. The counts below come
+from the synthesis of commit dea8794 and will be entered in the runs table.
+The row for 2 bits is extrapolated, and the last column gives the runs
+synth-hb2 to synth-hb8 of the runs table, which synthesized the single
+array of commit 703b120.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 14 18 18
+   :widths: 12 18 14 14 12 14 16
 
    * - HALT_BITS
-     - standard cells, 703b120
+     - standard cells, dea8794
      - against 84,000
      - flops
-     - SLVT share, 703b120
-     - standard cells, af0d660
+     - SLVT share
+     - cell area, um\ :sup:`2`
+     - standard cells, single array
    * - 2
+     - about 70,600 to 71,800 (extrapolated)
+     - -14.5% to -15.9%
+     - 14,000 (extrapolated)
+     -
+     -
      - 72,542
-     - -13.6%
-     - 13,802
-     - 9.6%
-     - 73,739
    * - 4
+     - 74,092
+     - -11.8%
+     - 16,050
+     - 7.7%
+     - 11,179
      - 82,358
-     - -2.0%
-     - 15,852
-     - 12.2%
-     - 81,378
    * - 5
+     - 75,823
+     - -9.7%
+     - 17,075
+     - 9.8%
+     - 11,646
      - 86,803
-     - +3.3%
-     - 16,877
-     - 10.1%
-     - 85,250
    * - 6
+     - 76,976
+     - -8.4%
+     - 18,100
+     - 9.1%
+     - 12,125
      - 90,002
-     - +7.1%
-     - 17,902
-     - 8.6%
-     - 90,769
+   * - 7
+     - 78,121
+     - -7.0%
+     - 19,125
+     - 7.3%
+     - 12,485
+     -
    * - 8
+     - 81,012
+     - -3.6%
+     - 20,150
+     - 7.8%
+     - 12,980
      - 100,099
-     - +19.2%
-     - 19,952
-     - 10.5%
-     - 100,846
 
-Each synthesis also has 272 clock gates and the 20 macros. At 6 bits the
-structure gave 69,000 cells, so the count was 30% above the estimate, while
-the cell area of af0d660 at 6 bits (12,988 um\ :sup:`2`) came within 0.1%
-of the 13,000 um\ :sup:`2` estimate. Each halt bit adds about 4,600 cells
-on average from 2 to 8 bits (1,024 flops and both read trees), not the
-2,600 of the estimate. The cut
-from 6 to 2 bits is 19% and from 8 to 2 bits 27%, short of the third that
-the requirements expect at 2 bits, while throughput does not change. The
-SLVT share is far inside the 32% allowance at every size.
+Cell areas are before the scan swap, and the counts exclude the 20 macros.
+With the banks a halt bit costs 1,145 to 2,891 cells, 1,730 on average from
+4 to 8 bits, instead of about 4,400 with the single array, mainly because
+the per-entry clock gates removed the hold multiplexer in front of every
+halt flop.
 
-``HALT_BITS`` is set to 5, the size nearest 84,000 on the counts of
-af0d660. On the counts of 703b120, 4 bits comes nearer (2.0% under against
-3.3% over), so the choice is made again on the count at RTL freeze, and
-84,000 stays the planned size.
+``HALT_BITS`` is 8, the only size within 2 to 8 that comes within 5% of
+84,000. Its count is 3.6% under, so the planned size is corrected to about
+81,000 standard cells. The structure above gives 75,000, so the count is 8%
+above the estimate.
 
-With 16,877 flops at 5 bits the 8 scan chains hold about 2,110 flops each,
-and one scan load takes about 21 us at 10 ns.
+The cut at 2 bits is much less than a third. Extrapolating from 4 bits with
+the smallest and the average slope measured gives about 71,800 and 70,600
+cells at 2 bits, a cut of 11% to 13% from 8 bits, while throughput does not
+change. The single array cut 27% from 8 to 2 bits (runs synth-hb2 and
+synth-hb8). The SLVT share is far inside the 32% allowance at every size.
+Since commit 8385445 synthesis also builds buffer trees on nets that load
+16 or more register data pins, such as the fill bus. On the RTL of commit
+fc9d145 at 5 bits this added about 140 cells, so the counts above will rise
+by about that much.
+
+With 20,150 flops at 8 bits the 8 scan chains will hold about 2,520 flops
+each, and one scan load takes about 25 us at 10 ns (estimate).
 
 Floorplan
 =========
@@ -876,30 +1013,31 @@ um\ :sup:`2`. Taps of two sites (0.029 um\ :sup:`2`) stand every 25 um
 of row. The die adds a margin of 2.16 um (40 sites, 8 rows) on each side
 and keeps 1.25 to 1, and the core is a whole number of rows.
 
-The plan's estimate of 13,000 um\ :sup:`2` of cells gave a die of 270.0 by
-216.0 um. The first synthesis at 6 bits measured 14,295 um\ :sup:`2` of
-cells with scan flops, and its floorplan counted about 300 um\ :sup:`2` of
-taps:
+The placement of run real3 (commit 323a30e, HALT_BITS 5) had 12,836
+um\ :sup:`2` of cells with scan flops and about 310 um\ :sup:`2` of taps:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - outline, first synthesis at HALT_BITS 6
+   * - outline, run real3 at HALT_BITS 5
      - width, um
      - height, um
    * - die
-     - 275.40
-     - 220.32
-   * - core, 800 rows
-     - 271.08
+     - 270.00
      - 216.00
+   * - core, 784 rows
+     - 265.68
+     - 211.68
 
-The core area is 58,553 um\ :sup:`2`, and (14,295 + 299 + 23,972) / 58,553
-gives 65.9% utilization. Each 1,000 um\ :sup:`2` of cells changes the
-die width by about 3.6 um, so the netlist at 5 bits, with about 740
-um\ :sup:`2` less before scan insertion, will narrow it by about 3 um. The
-outline is fixed at RTL freeze from the frozen netlist.
+The core area is 56,239 um\ :sup:`2`, and (12,836 + 310 + 23,972) / 56,239
+gives 66.0% utilization before placement, 67.9% once placed. Each 1,000
+um\ :sup:`2` of cells changes the die width by about 3.6 um. At 8 bits the
+synthesis of commit dea8794 has 1,334 um\ :sup:`2` more cells than at 5
+bits before the scan swap, about 1,470 um\ :sup:`2` after it, so the die
+will be about 275 by 220 um, 2% larger in each direction (estimate). No
+placement at 8 bits has been recorded yet. The outline is fixed at RTL
+freeze from the frozen netlist.
 
 Arrangement
 -----------
@@ -919,7 +1057,7 @@ Arrangement
 The floorplan follows the data flow from the core on the west to the L2 on
 the east.
 
-West strip, 56 um
+West strip, 52 um
    Request queue, both address units, the halt array with the macro
    enable flops at its east side, the load return registers and
    alignment. The halt array is the centre of stage A and sits between
@@ -939,7 +1077,7 @@ Middle band
    four 128-bit quarter buses to the load pipes, the refill and the
    write-back buses.
 
-East strip, 26 um
+East strip, 25 um
    Miss entries, write-back and refill buffers, pseudo-LRU and the L2
    channel registers.
 
@@ -955,8 +1093,9 @@ the core width, 68% to the west and 32% to the east, because the west strip
 holds the densest logic. The pin channels start at 8 um and shrink in steps
 of 0.5 um only if the strips would fall below 20 um each. Macro rows sit on
 a 2.16 um grid, the common multiple of the row height and the M4 track pitch
-that reaches the macro pins. The figures below are those of the first
-synthesis at 6 bits.
+that reaches the macro pins. The figures below are those of run real3. At 8
+bits the core will be about 5 um wider, which goes to the strips, and about
+4 um higher, which goes to the middle band (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -974,28 +1113,75 @@ synthesis at 6 bits.
      - 6.00
    * - macro field
      - 188.69
-   * - strips, from the core width of 271.08
-     - 82.39
+   * - strips, from the core width of 265.68
+     - 76.99
    * - west strip
-     - 56.03
+     - 52.35
    * - east strip
-     - 26.36
+     - 24.64
    * - two macro rows
      - 168.00
-   * - middle band, from the core height of 216.00
-     - 47.76
+   * - middle band, from the core height of 211.68
+     - 43.68
 
-The unit budget, scaled to the measured cell area, puts about 6,600
-um\ :sup:`2` in the west strip (12,100 um\ :sup:`2`, 55%), 3,700 um\ :sup:`2`
-in the middle band (9,000 um\ :sup:`2`, 41%) and 2,200 um\ :sup:`2` in the
-east strip (5,700 um\ :sup:`2`, 39%). These shares are estimates until the
-placed design reports the regions.
+The unit budget, scaled to the cell area of run real3, puts about 5,900
+um\ :sup:`2` in the west strip (11,100 um\ :sup:`2`, 53%), 3,300
+um\ :sup:`2` in the middle band (8,200 um\ :sup:`2`, 40%) and 2,000
+um\ :sup:`2` in the east strip (5,200 um\ :sup:`2`, 38%). These shares are
+estimates until the placed design reports the regions.
 
-The macros block M1 to M4. The middle band offers about 990 horizontal M4
-tracks and, after the straps, about 520 M6 tracks to the roughly 900 wires
+The macros block M1 to M4. The middle band offers about 910 horizontal M4
+tracks and, after the straps, about 480 M6 tracks to the roughly 900 wires
 of the west-east buses. Over the macro rows, where M6 carries no straps,
 each row offers about 1,300 M6 tracks. Vertical routes leave the pin
 channels on M5 and M7 over the macros.
+
+Placement
+---------
+
+Stage A, that is the address units, the halt array, the macro enable and
+address flops and the logic between them, is held in a region over the west
+strip. The enable flops would otherwise follow their macros across the die
+and stretch the one-cycle lookup. The quarter write-data registers are left
+out, because they belong under their quarter groups.
+
+With a single 256-set halt array the placed design could not be routed. In
+run real2 (HALT_BITS 5) a trial global route overflowed by 553k, with 72%,
+76% and 76% average use of M2, M4 and M6 and its worst area in the west
+strip at the height of the middle band. Of the 7,350 nets that crossed x =
+40 um between y = 80 and 140 um, 6,100 belonged to the halt array, because
+synthesis built each 256-to-1 read from gates that paired arbitrary sets.
+The eight banks keep those wires inside each bank. The record Banked halt
+array: placement congestion gives the cause and the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - trial global route, HALT_BITS 5
+     - single array, run real2
+     - eight banks, run real3
+   * - overflow
+     - 553k
+     - 6,905
+   * - average use of M2, M4 and M6
+     - 72%, 76%, 76%
+     - 37%, 50%, 47%
+   * - placed WNS, ps
+     - -2.6
+     - +36.5
+
+The first runs through the clock tree and routing are not yet in the runs
+table. Run B1 took the placement of run real2 through the clock tree, and
+its global route left 22% of the die over capacity, so it stopped there.
+Run B2 took the banked RTL (commit 0dc3bb4, HALT_BITS 5) through detailed
+routing. Its global route left 1.1% of the die over capacity, at worst 108%
+at (82.1, 93.5) um, and the gcell edges over their adjusted capacity all
+still had free tracks.
+Detailed routing ended after 7 iterations with the signal nets clean except
+for two M4 spacing markers at the pins of tag macros 1 and 2, and with
+markers on the supply nets that the power grid must remove (section Power
+grid and IR drop).
 
 Pins
 ----
@@ -1019,8 +1205,8 @@ Pins
 
 Side pins are on M4 and south pins on M5, each on a track. The 410 west
 pins need one in every 0.53 um of the 216 um edge, against about 4,500 M4
-tracks. The 93 south pins under the west strip have about 1,160 M5 tracks
-in its 56 um.
+tracks. The 93 south pins under the west strip have about 1,090 M5 tracks
+in its 52 um.
 
 Power grid and IR drop
 ======================
@@ -1056,10 +1242,28 @@ M6 cannot be wider, because it runs along the rails and would cover the
 other net's rail vias. Over the macros the macros' own M4 supply bars, 0.096
 um wide at 0.768 um a rail, take the place of M6.
 
+The project's strap-share check counts a track as taken when a wire of the
+least width on it would come closer to a strap than the spacing for the
+strap's width, and reports the most crowded position along each layer. On
+the grid of run real3 it reads 29.7% of the M6 tracks (VDD 15.2%, VSS
+14.5%) and 29.2% of the M7 tracks, under the 30% limit. The M6 rails
+differ because 2.16 um is not a whole number of tracks, so a strap's
+offset from the track grid changes from one strap to the next. The VDD
+straps therefore take slightly more than the 15% a rail planned, and the
+limit holds with 0.3% of the tracks to spare.
+
+Detailed routing in run B2 reported 41,040 V6 cut spacing markers on the
+supply nets (18,624 on VDD and 22,416 on VSS). The via arrays from M6 to M7
+place two cut rows 0.080 um apart on the 0.16 um M6 strap, so cuts stand
+0.032 um apart. One cut row a strap, or a wider cut pitch, is needed. The
+same run reported 237 M6 markers on VSS in the south pair channel of ways 0
+and 1 (x = 79.1 um). Both are open.
+
 Each rail is fed on its M7 straps at points 50 um apart in both directions,
 starting at the die edges. They model the chip's bumps over the block and
-are sign-off's power sources. Over the 275.4 by 220.3 um die this gives six
-columns and five rows, 30 points a rail. The drop limit is 3% of the supply
+are sign-off's power sources. Over the 270.0 by 216.0 um die of run real3
+this gives six columns and five rows, 30 points a rail, and the die of about
+275 by 220 um expected at 8 bits has the same count. The drop limit is 3% of the supply
 a rail, 18.9 mV at 0.63 V and 21 mV at 0.7 V. It is this level's share,
 and the chip's grid above the feed points has its own.
 
@@ -1077,32 +1281,33 @@ and the chip's grid above the feed points has its own.
      - 4 mW
      - 4 mW
    * - cells at 1.05 GHz
-     - 26 mW
-     - 32 mW
+     - 28 mW
+     - 34 mW
    * - total
-     - 70 mW
-     - 76 mW
+     - 72 mW
+     - 78 mW
    * - current a rail
+     - 114 mA
      - 111 mA
-     - 109 mA
 
-The cell figure assumes about 8,600 of the 17,902 flops clocked in every
-cycle (the halt array is gated), the clock tree, and 10% activity on the
-logic. Sign-off
+The cell figure is for 8 halt bits. It assumes about 8,800 of the 20,150
+flops clocked in every cycle (the halt array and the store-buffer and miss
+entries are gated), the 1,040 clock gates, the clock tree, and 10% activity
+on the logic. Sign-off
 charges every macro as enabled in every cycle, which makes the drop it
 reports an upper bound, and takes the cell power from the workload run's
 activity.
 
-An interior feed point serves a 50 by 50 um square and about 4.7 mA, a
-current density J of 1.9 uA/um\ :sup:`2` over the 58,553 um\ :sup:`2`
-core. With the kit's resistance of
+An interior feed point serves a 50 by 50 um square and about 4.9 mA, a
+current density J of 1.95 uA/um\ :sup:`2` over the core of about 58,500
+um\ :sup:`2` expected at 8 bits. With the kit's resistance of
 about 0.4 ohm a square on M6 and M7 and 0.5 ohm on M4, the grid's sheet
 resistance is about 3.5 ohm vertically (M7) and 3.8 ohm horizontally (M6
 with the rails, or the macros' M4 bars), about 3.6 ohm a square together.
 Taking each square as a disk of radius a = 28 um fed at its centre through
 r\ :sub:`0` = 0.5 um, the drop to its edge is J R\ :sub:`s` / 2 x
-(a\ :sup:`2` ln(a/r\ :sub:`0`) - a\ :sup:`2` / 2) = 1.9
-uA/um\ :sup:`2` x 3.6 / 2 x 2,800 um\ :sup:`2` = 9.6 mV. Over the data
+(a\ :sup:`2` ln(a/r\ :sub:`0`) - a\ :sup:`2` / 2) = 1.95
+uA/um\ :sup:`2` x 3.6 / 2 x 2,800 um\ :sup:`2` = 9.8 mV. Over the data
 macros the current density is 1.35 times the average, which gives about 13
 mV, and the via stacks and rails add about 1 mV.
 
@@ -1127,18 +1332,27 @@ mV, and the via stacks and rails add about 1 mV.
      - 7 mV
 
 Current crowding at the feed points is not modelled and must fit in those
-margins. Sign-off's IR check on the routed
-layout gives the figure.
+margins. Sign-off's IR check on the routed layout gives the figure, and it
+has not been run yet.
 
 Verification
 ============
 
 The testbench is written from the interface document and a reference
 model, and checks every return against the model. Its runs are listed with
-the findings they cover in the design review. In the simulator every run
-passes, eight of them on commit 844a148 and the ``apb`` and ``preset`` runs
-on commit 0e70620. The sign-off bench check, coverage and mutants have not
-yet been recorded.
+the findings they cover in the design review. All twelve runs (``workload``,
+``random`` with seeds 1 to 3, ``evict``, ``order``, ``full``, ``tagerr``,
+``mask``, ``reset``, ``preset`` and ``apb``) pass in two simulators with the
+RTL of commit fc9d145 and the testbench of commit 0dc3bb4. The later
+testbench changes of commits ef28b9f and 429928a have no recorded result
+yet. The workload run gives 2.000 accesses a cycle, 1.001 stores a cycle for
+the new-quarter store stream and a largest load latency of 5 cycles.
+
+Sign-off's design and bench checks pass (16 of 16 bench runs) on the RTL of
+commit bbc431a with the testbench of commit c524391. Its mutant check passed
+on the testbench of commit fbd9cf5 exactly at its bars, 26 of 30 mutants
+killed in all and 14 of 20 in the control logic, and has not been repeated
+on the later testbench. Coverage has not been run.
 
 Two Murphi models check the order and replay rules at the smallest size at
 which requests collide: one set of two ways and two miss entries. The
