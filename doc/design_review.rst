@@ -9,18 +9,22 @@ and the plan was changed as the fix column says. A later reading of the
 corrected plan found six more cases (DR-15 to DR-20), and writing the
 interface specification found one more (DR-21). The protocol models found
 that the L2 partner must meet a progress rule (DR-22). All of them held for
-the plan and are fixed in the specification.
+the plan and are fixed in the specification. Placement, timing, the
+project's own checks and the first routing found four more (DR-23 to
+DR-26), and the fix of DR-23 changed the halt array's structure.
 
-The last column names the testbench runs and model runs that cover each
-finding. In the simulator the testbench runs ``workload``, ``random``,
-``evict``, ``order``, ``full``, ``tagerr``, ``mask`` and ``reset`` pass on
-commit 844a148, and ``apb`` and ``preset`` on commit 0e70620. The sign-off
-bench check has not yet recorded a pass. A model run
-is named by the rule switch of the Protocol models document. With every
-rule in place the model passes, and with the named rule switched off it
-ends on the counterexample of the finding (Protocol models, section
-Results). Figures from synthesis name their run, and a check marked
-planned has not been run yet.
+The last column names the testbench runs, model runs and flow runs that
+cover each finding. All twelve testbench runs (``workload``, ``random``
+with seeds 1 to 3, ``evict``, ``order``, ``full``, ``tagerr``, ``mask``,
+``reset``, ``preset`` and ``apb``) pass in the simulator with the RTL of
+commit fc9d145 and the testbench of commit 0dc3bb4, and sign-off's bench
+check passes all 16 of its runs on the RTL of commit bbc431a. A model entry
+names the constant that switches the rule off (Protocol models, section
+Rule switches). With every rule in place the models pass, and with the
+named constant set the other way the model ends on the counterexample of
+the finding (Protocol models, section Results). Flow runs are those of the
+runs table, except runs B1 and B2 and the synthesis of named commits, which
+are not yet in it. A check marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -35,22 +39,22 @@ planned has not been run yet.
      - high
      - A victim stayed valid until its refill. A store that hit it after it was read for write-back drained into the way and was then overwritten by the refill, so the store was lost.
      - The victim is invalidated when chosen, read only after every older access has left W and its stores have drained, and its dirty state is taken after that drain.
-     - testbench ``evict``; pipeline model, victim_invalidate
+     - testbench ``evict``; pipeline model, ``FIX_VICTIM_INVALIDATE``
    * - DR-02
      - high
      - Matches in M missed entries allocated in W one or two cycles before. Three loads of one absent line took three miss entries, and two stores to one quarter opened two entries whose drains overwrote each other.
      - The final match is made in W against the tables as they stand and against the other pipe's W request, and a merged quarter takes the bytes of older stores still in T and W.
-     - testbench ``order``; pipeline model, final_match
+     - testbench ``order``; pipeline model, ``FIX_FINAL_MATCH_IN_W``
    * - DR-03
      - high
      - Forwarding ignored age. A load that missed, replayed after the refill and took the value of a younger store to its address.
      - One in-order request queue that nothing younger passes, later requests to a missing line join its miss entry in order, and forwarding comes only from older stores.
-     - testbench ``order``; pipeline model, in_order_issue
+     - testbench ``order``; pipeline model, ``ISSUE_CHOICES``
    * - DR-04
      - high
      - Two new-quarter stores per cycle filled the store buffer in 16 cycles against a drain of one per cycle, and stores already accepted found it full in W and were lost.
      - A store-buffer entry is reserved when the store enters A. Two accesses per cycle are sustained by loads, merging stores and mixes that open at most one entry per cycle, and a new-quarter store stream runs at one per cycle.
-     - testbench ``workload`` (``ops_per_cycle``, ``store_stream_per_cycle``) and ``full``
+     - testbench ``workload`` (``ops_per_cycle`` 2.000, ``store_stream_per_cycle`` 1.001) and ``full``
    * - DR-05
      - high
      - A hot way kept its tag macro busy in every cycle, so the dirty-bit write of a store never issued. Stores replayed without end, or a line was evicted as clean and its stores lost.
@@ -79,53 +83,53 @@ planned has not been run yet.
    * - DR-10
      - high
      - The cut at HALT_BITS 2 is about 14%, not a third, and the halt array had no valid bits.
-     - The array holds a reset valid bit per entry, the cell budget is taken from structure, and HALT_BITS is set from the first synthesis nearest 84,000 cells without padding.
-     - runs synth-hb2 to synth-hb8: 72,542 to 100,099 cells, cut of 19% from 6 to 2 bits, choice made again at RTL freeze
+     - The array holds a reset valid bit per entry, the cell budget is taken from structure, HALT_BITS is set from synthesis nearest 84,000 cells without padding, and the planned size is corrected to the count.
+     - runs synth-hb2 to synth-hb8, single array: 72,542 to 100,099 cells, cut of 27% from 8 to 2 bits; synthesis of commit dea8794, banked array: 74,092 to 81,012 cells at 4 to 8 bits, HALT_BITS 8 at 3.6% under 84,000, planned size corrected to about 81,000, cut from 8 to 2 bits about 11% to 13% (extrapolated)
    * - DR-11
      - medium
      - Static IR met 3% only with the straps near their allowed share, and the feed points were not placed.
      - Straps take 15% of tracks a rail on M6 and M7, and M7 feed points lie 50 um apart from the die edges.
-     - sign-off IR check on the first routed layout, strap-share check (planned)
+     - strap-share check on the grid of run real3: M6 29.7%, M7 29.2% (DR-25); sign-off IR check on the routed layout (planned)
    * - DR-12
      - medium
      - The stage A budget held about 60 ps of margin in LVT, not 272 ps.
      - The budget uses SS Liberty figures, and the decode, read trees and compare are SLVT.
-     - run synth-hb6, SS, ideal clocks: stage A +151 ps; placed timing (planned)
+     - run synth-hb6, SS, ideal clocks: stage A +151 ps; run real3, placed: stage A +45.0 ps; routed timing (planned)
    * - DR-13
      - medium
      - Stage T closed only with the 50 ps early macro clock.
      - The compare and hit broadcast are SLVT, and the macro clock pins get their own subtree whose offset is checked at every corner.
-     - run synth-hb6, SS, ideal clocks: stage T +194 ps; paths after clock tree synthesis and the offset at every corner (planned)
+     - run synth-hb6, SS, ideal clocks: stage T +194 ps; run B2, placement parasitics: macro clock lead 59.2, 43.6 and 35.0 ps at SS, TT and FF; stage T paths and the offsets on routed parasitics (planned)
    * - DR-14
      - low
      - The macro rows filled the core height, leaving no room for the APB and scan logic, and the width left out the tag channel and halos.
      - APB, synchronizer and scan logic sit at the south ends of the strips, and the row width includes the tag channel and halos.
-     - floorplan check and first placement (planned)
+     - floorplan and scan check, passed in runs real2 and real3
    * - DR-15
      - high
      - A load to line X entered A just after X was chosen as victim, missed, and sent its read before X's write command. The L2 returned the old X, and the core read stale data.
      - The victim's tag is read before invalidation. A new miss that matches any entry's victim holds its read until the victim's write command has been sent or the victim is found to hold no store.
-     - testbench ``evict``; message model, victim_read_hold
+     - testbench ``evict``; message model, ``FIX_VICTIM_READ_HOLD``
    * - DR-16
      - high
      - A store-buffer entry drained between a load's macro read in M and its match in W. The load found no entry and returned old data, and a store in its place merged into the old quarter and erased the earlier store.
      - A drained entry stays matchable until every access that entered A up to its drain cycle has left W, and a store merging into it meanwhile makes it drain again.
-     - testbench ``order``; pipeline model, drain_hold
+     - testbench ``order``; pipeline model, ``FIX_DRAIN_HOLD``
    * - DR-17
      - high
      - A clean line was chosen as victim while a store in T was about to hit it. The store's dirty-bit write was still queued when the victim's dirty state was taken, so the line was dropped without a write-back.
      - Once earlier lookups have left W, a queued dirty-bit write for the victim is folded into its dirty state and cancelled before the write-back decision.
-     - testbench ``evict``; pipeline model, dirty_fold
+     - testbench ``evict``; pipeline model, ``FIX_DIRTY_FOLD``
    * - DR-18
      - high
      - Tag dirty bits survive ``rst_n`` because the macros have no reset. The first miss after the reset wrote an old or random line back to the L2.
      - A victim or swept line counts as dirty only if its halt valid bit was set when it was invalidated.
-     - testbench ``reset``; message and pipeline models, victim_halt_valid
+     - testbench ``reset``; message and pipeline models, ``FIX_VICTIM_HALT_VALID``
    * - DR-19
      - high
      - A store hit a way being turned off after the sweep had drained that line's stores. The sweep wrote back the line without it, and the store drained into an invalid line and was lost.
      - The sweep takes each line through the victim sequence: invalidate, wait for earlier lookups to leave W, drain its stores, resolve its dirty state, write back.
-     - testbench ``mask``; pipeline model, sweep_sequence
+     - testbench ``mask``; pipeline model, ``FIX_SWEEP_SEQUENCE``
    * - DR-20
      - high
      - A reset of one domain while a crossing was in flight left the other side waiting for an edge that never came. The error log stopped, or mask changes never crossed again.
@@ -140,4 +144,24 @@ planned has not been run yet.
      - high
      - Two misses evicted two dirty lines with one write-back line free. The L2 held reads ahead of the write command and took write data only for the command at its head, while the line buffer held a refill whose victim waited for the write-back line. Nothing could move.
      - The interface requires the L2 to take the write data of every accepted write command while earlier reads wait for their refill beats, and the cache to send write data without waiting for refills.
-     - message model, early_write_data; the testbench's L2 model takes write data early
+     - message model, ``FIX_EARLY_WRITE_DATA``; the testbench's L2 model takes write data early
+   * - DR-23
+     - high
+     - With a single 256-set halt array a trial global route of the placed design (run real2, HALT_BITS 5) overflowed by 553k, at 72% to 76% average use of M2, M4 and M6. Of the 7,350 nets that crossed x = 40 um between y = 80 and 140 um, 6,100 belonged to the array, because each 256-to-1 read paired arbitrary sets. Flops placed in tiles by set and bit made it worse.
+     - The array is eight banks of 32 sets, each with its own row decode, 32-to-1 reads, compares, fill and invalidate decode and one clock gate per entry, kept as a hierarchy in synthesis, and an 8-to-1 select for each pipe by set bits [7:5].
+     - run real3: overflow 6,905, average use 37%, 50% and 47%; run B2: 1.1% of the die over capacity after global routing, signal nets clean after detailed routing except two M4 markers at tag macro pins
+   * - DR-24
+     - medium
+     - Bounded at the port, the assertion of ``presetn`` had 952 ps less the 5 ns output delay of ``apb_pready`` and missed by 4,171 ps, which no layout could meet. The synthesized scan_mode bypass of the reset synchronizer took a consensus term, so holding scan_mode at 0 left the raw reset live in timing.
+     - The reset gates are kit AND2 cells in ``reset_gate`` and the bypass is built from kit cells. Each assertion is bounded to one ``clk`` period at its gate's output pin, and the clocked paths through the gate keep the port's budget.
+     - synthesis of commit d6b26f0: assertion at the gate outputs +695 ps (core), +723 ps (L2), +727 ps (``apb_pready``); sign-off's early run on the placed designs of runs real2 and real3: exceptions, constrained and sdc pass; testbench ``reset`` and ``preset``
+   * - DR-25
+     - low
+     - The strap-share check read 30.2% to 30.3% of the M6 tracks at the most crowded position, over the 30% limit. A track at exactly the spacing from a strap, which is legal, was counted as taken through a rounding error.
+     - The check rounds distances to 1 nm, and the grid is unchanged. Because 2.16 um is not a whole number of tracks, the VDD straps take slightly more than the planned 15% a rail.
+     - strap-share check on the grid of run real3: M6 29.7% (VDD 15.2%, VSS 14.5%), M7 29.2%
+   * - DR-26
+     - medium
+     - After detailed routing in run B2 the router reported 41,040 V6 cut spacing markers on VDD and VSS. The via arrays from M6 to M7 place two cut rows 0.080 um apart on the 0.16 um M6 strap, so cuts stand 0.032 um apart. It also reported 237 M6 markers on VSS in the south pair channel of ways 0 and 1.
+     - Open. One cut row a strap or a wider cut pitch is needed.
+     - the router's check after detailed routing (planned on the next routed run)
