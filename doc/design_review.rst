@@ -152,7 +152,7 @@ are not yet in it. A check marked planned has not been run yet.
      - run real3: overflow 6,905, average use 37%, 50% and 47%; run B2: 1.1% of the die over capacity after global routing, signal nets clean after detailed routing except two M4 markers at tag macro pins
    * - DR-24
      - medium
-     - Bounded at the port, the assertion of ``presetn`` had 952 ps less the 5 ns output delay of ``apb_pready`` and missed by 4,171 ps, which no layout could meet. The synthesized scan_mode bypass of the reset synchronizer took a consensus term, so holding scan_mode at 0 left the raw reset live in timing.
+     - Bounded at the port, the assertion of ``presetn`` had 952 ps less the 5 ns output delay of ``apb_pready`` and missed by 4,171 ps in run synth-hb6, which no layout could meet. The synthesized scan_mode bypass of the reset synchronizer took a consensus term, so holding scan_mode at 0 left the raw reset live in timing.
      - The reset gates are kit AND2 cells in ``reset_gate`` and the bypass is built from kit cells. Each assertion is bounded to one ``clk`` period at its gate's output pin, and the clocked paths through the gate keep the port's budget.
      - synthesis of commit d6b26f0: assertion at the gate outputs +695 ps (core), +723 ps (L2), +727 ps (``apb_pready``); sign-off's early run on the placed designs of runs real2 and real3: exceptions, constrained and sdc pass; testbench ``reset`` and ``preset``
    * - DR-25

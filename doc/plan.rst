@@ -610,8 +610,8 @@ clocked paths through the gate, from the output flop and from the reset's
 release, run on to the port and keep its budget. In the synthesis of commit
 d6b26f0 (HALT_BITS 5, SS, ideal clocks, no wires) the assertion reached the
 gate outputs with 695 ps of slack on the core ports, 723 ps on the L2 ports
-and 727 ps on ``apb_pready``. Bounded at the port instead, ``apb_pready``
-missed by 4,171 ps.
+and 727 ps on ``apb_pready``. Bounded at the port, as in run synth-hb6,
+``apb_pready`` missed by 4,171 ps.
 
 Reset of one domain
 -------------------
@@ -692,8 +692,8 @@ uncertainty. After the clock tree and its repair the setup WNS was +8.6 ps
 and the hold WNS +5.3 ps at SS and FF. On the global route's parasitics the
 setup WNS fell to -49.7 ps, and repair brought it to +1.2 ps, with a hold
 WNS of +6.7 ps and 4,652 hold buffers in all. Timing on the detailed
-route's extracted parasitics has not been reported. Every timing figure of
-the design rests on the typical macro model and is an estimate.
+route's extracted parasitics has not been reported. A figure that
+includes macro paths rests on the typical macro model and is an estimate.
 
 Stage A
 -------
