@@ -876,7 +876,7 @@ Cell budget
 The halt array holds 256 x 4 x (``HALT_BITS`` + 1) flops, 3,072 at 2 bits,
 5,120 at 4 and 9,216 at 8, and 1,024 entry clock gates at every size. Each
 halt bit adds 1,024 flops, one column to each bank's two 32-to-1 reads and
-one bit to each compare. The other units do not depend on the size.
+one bit to each compare. The rest of the design hardly depends on the size.
 
 .. list-table::
    :header-rows: 1
@@ -936,7 +936,7 @@ array of commit 703b120.
    * - 2
      - about 70,600 to 71,800 (extrapolated)
      - -14.5% to -15.9%
-     - 14,000 (extrapolated)
+     - 13,950 (extrapolated)
      -
      -
      - 72,542
@@ -977,7 +977,8 @@ array of commit 703b120.
      - 100,099
 
 Cell areas are before the scan swap, and the counts exclude the 20 macros.
-With the banks a halt bit costs 1,145 to 2,891 cells, 1,730 on average from
+The flop count rises by 1,025 a bit, of which 1,024 are halt flops. With the
+banks a halt bit costs 1,145 to 2,891 cells, 1,730 on average from
 4 to 8 bits, instead of about 4,400 with the single array, mainly because
 the per-entry clock gates removed the hold multiplexer in front of every
 halt flop.
