@@ -73,16 +73,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload",
+      "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=evict +seed=3",
-      "+test=order +seed=4",
-      "+test=full +seed=5",
-      "+test=tagerr +seed=6",
-      "+test=mask +seed=7",
-      "+test=reset +seed=8",
-      "+test=preset +seed=9",
-      "+test=apb +seed=10"
+      "+test=random +seed=3",
+      "+test=evict",
+      "+test=order",
+      "+test=full",
+      "+test=tagerr",
+      "+test=mask",
+      "+test=reset",
+      "+test=preset",
+      "+test=apb"
     ]
   },
   "spec": "doc/plan.rst",

@@ -40,9 +40,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# data macros: the kit's model, whose ORed writes sign-off corrects
+# data macros: the bench's model, which counts enables by way for the mask run
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/tb_inject_pkg.sv", "tb/models/fakeram_256x128_model.sv"]
 
 # tag macros: the bench's model, which injects tag errors
 [[macro]]
@@ -56,6 +57,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# activity of the measured window of the workload run
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
