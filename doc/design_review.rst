@@ -16,15 +16,15 @@ DR-26), and the fix of DR-23 changed the halt array's structure.
 The last column names the testbench runs, model runs and flow runs that
 cover each finding. All twelve testbench runs (``workload``, ``random``
 with seeds 1 to 3, ``evict``, ``order``, ``full``, ``tagerr``, ``mask``,
-``reset``, ``preset`` and ``apb``) pass in the simulator with the RTL of
-commit fc9d145 and the testbench of commit 0dc3bb4, and sign-off's bench
-check passes all 16 of its runs on the RTL of commit bbc431a. A model entry
+``reset``, ``preset`` and ``apb``) pass in the simulator on commit 5b66ddd
+(``HALT_BITS`` 8), and on that commit sign-off's bench check passes all 16
+of its runs and its mutant check passes its bars. A model entry
 names the constant that switches the rule off (Protocol models, section
 Rule switches). With every rule in place the models pass, and with the
 named constant set the other way the model ends on the counterexample of
 the finding (Protocol models, section Results). Flow runs are those of the
-runs table, except runs B1 and B2 and the synthesis of named commits, which
-are not yet in it. A check marked planned has not been run yet.
+runs table, except run B2 and the synthesis of a named commit, which are not
+in it. A check marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ are not yet in it. A check marked planned has not been run yet.
      - high
      - The cut at HALT_BITS 2 is about 14%, not a third, and the halt array had no valid bits.
      - The array holds a reset valid bit per entry, the cell budget is taken from structure, HALT_BITS is set from synthesis nearest 84,000 cells without padding, and the planned size is corrected to the count.
-     - runs synth-hb2 to synth-hb8, single array: 72,542 to 100,099 cells, cut of 27% from 8 to 2 bits; synthesis of commit dea8794, banked array: 74,092 to 81,012 cells at 4 to 8 bits, HALT_BITS 8 at 3.6% under 84,000, planned size corrected to about 81,000, cut from 8 to 2 bits about 11% to 13% (extrapolated)
+     - runs synth-hb2 to synth-hb8, single array: 72,542 to 100,099 cells, cut of 27% from 8 to 2 bits; runs synth-banked-hb2 to synth-banked-hb8: 69,082 to 81,044 cells, cut of 14.8% from 8 to 2 bits, HALT_BITS 8 at 3.5% under 84,000, planned size corrected to about 81,000
    * - DR-11
      - medium
      - Static IR met 3% only with the straps near their allowed share, and the feed points were not placed.

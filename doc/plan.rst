@@ -694,6 +694,9 @@ setup WNS fell to -49.7 ps, and repair brought it to +1.2 ps, with a hold
 WNS of +6.7 ps and 4,652 hold buffers in all. Timing on the detailed
 route's extracted parasitics has not been reported. A figure that
 includes macro paths rests on the typical macro model and is an estimate.
+At 8 bits only the synthesized netlist has been timed. Run synth-banked-hb8
+misses by 6.7 ps with ideal clocks and no wires, on request queue and
+store-buffer logic, not on stage A.
 
 Stage A
 -------
@@ -798,7 +801,8 @@ logic by about 30 ps, but their main gain is in placement. With the single
 array the placed path missed by up to 47 ps in run real_b and passed with 9
 ps in run real2. In run real3 it passes with 45 ps, and the worst placed
 end is a request queue path, not stage A. Synthesis
-chose SLVT for 7.3% to 9.8% of the cells at 4 to 8 bits (commit dea8794).
+chose SLVT for 7.6% to 10.4% of the cells at 2 to 8 bits (runs
+synth-banked-hb2 to synth-banked-hb8).
 After setup repair 19.3% of the instances of run real3 are SLVT. The
 figures at 8 bits have not yet been placed, and the clock tree and routed
 wires are not in any of them.
@@ -910,93 +914,92 @@ one bit to each compare. The rest of the design hardly depends on the size.
 The halt array's figure comes from a bank of about 2,450 cells (768 flops,
 128 clock gates, decodes, reads and compares), measured at 5 bits in the
 synthesis of commit fc9d145 with the banks kept, so about 19,600 cells for
-the array, and from the 1,730 cells a bit measured below. The other rows are
-estimates from structure. Their split has not been measured.
+the array, and from the cost of a halt bit measured below. The other rows
+are estimates from structure. Their split has not been measured.
 
 The requirements plan about 84,000 cells and a cut of about a third at 2
 bits. ``HALT_BITS`` is set within 2 to 8 to the size whose count comes
 nearest 84,000, and if the count is still off, the planned size is
-corrected here. No logic is added to reach a size. The counts below come
-from the synthesis of commit dea8794 and will be entered in the runs table.
-The row for 2 bits is extrapolated, and the last column gives the runs
-synth-hb2 to synth-hb8 of the runs table, which synthesized the single
-array of commit 703b120.
+corrected here. No logic is added to reach a size. The table gives runs
+synth-banked-hb2 to synth-banked-hb8 of the runs table (commit f98a954),
+and in the last column runs synth-hb2 to synth-hb8, which synthesized the
+single array of commit 703b120.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 14 14 12 14 16
+   :widths: 12 16 14 14 12 16 16
 
    * - HALT_BITS
-     - standard cells, dea8794
+     - standard cells
      - against 84,000
      - flops
      - SLVT share
      - cell area, um\ :sup:`2`
      - standard cells, single array
    * - 2
-     - about 70,600 to 71,800 (extrapolated)
-     - -14.5% to -15.9%
-     - 13,950 (extrapolated)
-     -
-     -
+     - 69,082
+     - -17.8%
+     - 14,000
+     - 9.7%
+     - 10,225
      - 72,542
    * - 4
-     - 74,092
+     - 74,085
      - -11.8%
      - 16,050
      - 7.7%
-     - 11,179
+     - 11,186
      - 82,358
    * - 5
-     - 75,823
-     - -9.7%
+     - 76,054
+     - -9.5%
      - 17,075
-     - 9.8%
-     - 11,646
+     - 10.4%
+     - 11,663
      - 86,803
    * - 6
-     - 76,976
+     - 76,952
      - -8.4%
      - 18,100
-     - 9.1%
-     - 12,125
+     - 9.4%
+     - 12,122
      - 90,002
    * - 7
-     - 78,121
-     - -7.0%
+     - 78,241
+     - -6.9%
      - 19,125
-     - 7.3%
-     - 12,485
+     - 7.6%
+     - 12,498
      -
    * - 8
-     - 81,012
-     - -3.6%
+     - 81,044
+     - -3.5%
      - 20,150
-     - 7.8%
+     - 7.7%
      - 12,980
      - 100,099
 
 Cell areas are before the scan swap, and the counts exclude the 20 macros.
-The flop count rises by 1,025 a bit, of which 1,024 are halt flops. With the
-banks a halt bit costs 1,145 to 2,891 cells, 1,730 on average from
-4 to 8 bits, instead of about 4,400 with the single array, mainly because
-the per-entry clock gates removed the hold multiplexer in front of every
-halt flop.
+Each size has 1,040 clock gates. The flop count rises by 1,025 a bit, of
+which 1,024 are halt flops. With the banks a halt bit costs 900 to 2,800
+cells, about 2,000 on average from 2 to 8 bits, instead of about 4,400 with
+the single array, mainly because the per-entry clock gates removed the hold
+multiplexer in front of every halt flop. Synthesis now also builds buffer
+trees on nets that load 16 or more register data pins, such as the fill
+bus, which adds about 140 cells.
 
 ``HALT_BITS`` is 8, the only size within 2 to 8 that comes within 5% of
-84,000. Its count is 3.6% under, so the planned size is corrected to about
-81,000 standard cells. The structure above gives 75,000, so the count is 8%
-above the estimate.
+84,000. It was chosen on the synthesis of commit dea8794, which gave 74,092,
+75,823, 76,976, 78,121 and 81,012 cells at 4 to 8 bits, within 231 cells of
+the runs above. The count at 8 bits is 3.5% under 84,000, so the planned
+size is corrected to about 81,000 standard cells. The structure above gives
+75,000, so the count is 8% above the estimate.
 
-The cut at 2 bits is much less than a third. Extrapolating from 4 bits with
-the smallest and the average slope measured gives about 71,800 and 70,600
-cells at 2 bits, a cut of 11% to 13% from 8 bits, while throughput does not
+The cut at 2 bits is much less than a third. From 8 to 2 bits the count
+falls by 14.8% and from 6 to 2 bits by 10.2%, while throughput does not
 change. The single array cut 27% from 8 to 2 bits (runs synth-hb2 and
-synth-hb8). The SLVT share is far inside the 32% allowance at every size.
-Since commit 8385445 synthesis also builds buffer trees on nets that load
-16 or more register data pins, such as the fill bus. On the RTL of commit
-fc9d145 at 5 bits this added about 140 cells, so the counts above will rise
-by about that much.
+synth-hb8), because its halt bits cost more. The SLVT share is far inside
+the 32% allowance at every size.
 
 With 20,150 flops at 8 bits the 8 scan chains will hold about 2,520 flops
 each, and one scan load takes about 25 us at 10 ns (estimate).
@@ -1033,9 +1036,10 @@ um\ :sup:`2` of cells with scan flops and about 310 um\ :sup:`2` of taps:
 
 The core area is 56,239 um\ :sup:`2`, and (12,836 + 310 + 23,972) / 56,239
 gives 66.0% utilization before placement, 67.9% once placed. Each 1,000
-um\ :sup:`2` of cells changes the die width by about 3.6 um. At 8 bits the
-synthesis of commit dea8794 has 1,334 um\ :sup:`2` more cells than at 5
-bits before the scan swap, about 1,470 um\ :sup:`2` after it, so the die
+um\ :sup:`2` of cells changes the die width by about 3.6 um. At 8 bits run
+synth-banked-hb8 has 1,317 um\ :sup:`2` more cells than run
+synth-banked-hb5 before the scan swap, about 1,450 um\ :sup:`2` after it,
+so the die
 will be about 275 by 220 um, 2% larger in each direction (estimate). No
 placement at 8 bits has been recorded yet. The outline is fixed at RTL
 freeze from the frozen netlist.
@@ -1344,16 +1348,15 @@ model, and checks every return against the model. Its runs are listed with
 the findings they cover in the design review. All twelve runs (``workload``,
 ``random`` with seeds 1 to 3, ``evict``, ``order``, ``full``, ``tagerr``,
 ``mask``, ``reset``, ``preset`` and ``apb``) pass in two simulators with the
-RTL of commit fc9d145 and the testbench of commit 0dc3bb4. The later
-testbench changes of commits ef28b9f and 429928a have no recorded result
-yet. The workload run gives 2.000 accesses a cycle, 1.001 stores a cycle for
-the new-quarter store stream and a largest load latency of 5 cycles.
+RTL of commit 266a2c8 (``HALT_BITS`` 8) and the testbench of commit 5b66ddd.
+The workload run gives 2.000 accesses a cycle, 1.001 stores a cycle for the
+new-quarter store stream and a largest load latency of 5 cycles.
 
-Sign-off's design and bench checks pass (16 of 16 bench runs) on the RTL of
-commit bbc431a with the testbench of commit c524391. Its mutant check passed
-on the testbench of commit fbd9cf5 exactly at its bars, 26 of 30 mutants
-killed in all and 14 of 20 in the control logic, and has not been repeated
-on the later testbench. Coverage has not been run.
+On the same testbench sign-off's design, bench and mutant checks pass: 16
+of 16 bench runs, 27 of 30 mutants killed in all and 15 of 20 in the
+control logic, against bars of 26 and 14. Of the eight surviving mutants,
+two change the pseudo-LRU victim choice, which the interface leaves free.
+Coverage has not been run.
 
 Two Murphi models check the order and replay rules at the smallest size at
 which requests collide: one set of two ways and two miss entries. The
