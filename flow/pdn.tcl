@@ -76,6 +76,11 @@ set m6_pitch 2.16
 set m6_spacing [expr {3 * 0.27 - $m6_width}]
 set m6_offset [expr {4 * 0.27}]
 
+# The deck wants 45 nm between V6 cuts, and the stacks' default arrays put
+# them 34 nm apart.  A cut pitch of 78 nm gives 46 nm, on every cut layer of
+# the stack, because the pitch cannot be set for one layer alone.
+set stack_cut_pitch 0.078
+
 # rails and M7 straps, with stacked vias from M7 down to the rails
 define_pdn_grid -name core -pins {M7}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -83,7 +88,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing $m7_spacing -offset 1.0 -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $stack_cut_pitch
 
 # M6 straps in a grid of their own, built after the rail stacks: the channel
 # repair wants the first layer above the rails to cross them
@@ -95,9 +100,90 @@ add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # macros: stacked vias from the M7 straps down to their M4 supply pins
 define_pdn_grid -macro -name macros -cells {fakeram_256x128 fakeram7_256x34} -halo {1 1 1 1}
-add_pdn_connect -grid macros -layers {M4 M7}
+add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch $stack_cut_pitch
 
 pdngen -failed_via_report $layout_dir/pdn_failed_vias.rpt
+
+# Where an M6 strap lies on a rail, the rail's stacked via already joins it
+# to each M7 strap it crosses, and the strap's own via array beside it would
+# break the V6 cut spacing: drop that array.  A strap that ends at its last
+# via leaves the stack's M6 pad sticking out of its end, so it is stretched
+# over that pad to stay a rectangle.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set strap_width [expr {round($m6_width * [$block getDbUnitsPerMicron])}]
+set dropped 0
+set stretched 0
+foreach net_name {VDD VSS} {
+  set straps {}
+  set mesh_vias {}
+  set stack_vias {}
+  set pads {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set y [$box yCenter]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        if {$bottom eq "M6" && [$box getDY] >= $strap_width} {
+          dict lappend mesh_vias $y $box
+        } elseif {$bottom eq "M6"} {
+          dict lappend stack_vias $y $box
+          dict lappend pads $y $box
+        } elseif {$top eq "M6"} {
+          dict lappend pads $y $box
+        }
+      } elseif {[$box getTechLayer] eq $m6} {
+        if {[$box getWireShapeType] eq "STRIPE" && [$box getDY] == $strap_width} {
+          lappend straps $box
+        } else {
+          dict lappend pads $y $box
+        }
+      }
+    }
+  }
+  dict for {y boxes} $mesh_vias {
+    if {![dict exists $stack_vias $y]} {
+      continue
+    }
+    foreach box $boxes {
+      foreach stack [dict get $stack_vias $y] {
+        if {[$stack xMin] < [$box xMax] && [$stack xMax] > [$box xMin]} {
+          odb::dbSBox_destroy $box
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+  foreach strap $straps {
+    set y [$strap yCenter]
+    if {![dict exists $pads $y]} {
+      continue
+    }
+    set x_min [$strap xMin]
+    set x_max [$strap xMax]
+    foreach pad [dict get $pads $y] {
+      if {[$pad xMin] <= $x_max && [$pad xMax] >= $x_min} {
+        set x_min [expr {min($x_min, [$pad xMin])}]
+        set x_max [expr {max($x_max, [$pad xMax])}]
+      }
+    }
+    if {$x_min != [$strap xMin] || $x_max != [$strap xMax]} {
+      set swire [$strap getSWire]
+      set y_min [$strap yMin]
+      set y_max [$strap yMax]
+      odb::dbSBox_destroy $strap
+      odb::dbSBox_create $swire $m6 $x_min $y_min $x_max $y_max STRIPE
+      incr stretched
+    }
+  }
+}
+puts "pdn: $dropped M6 strap vias dropped beside rail stacks, $stretched strap ends stretched"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
