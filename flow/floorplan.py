@@ -186,13 +186,18 @@ def place_macros(facts, core, grid):
         found = re.search(r"u_tag_w(\d)", macro["name"])
         way = int(found.group(1))
         height = macro["height"]
-        if way < 2:
-            y = north_y + (data_height - height if way == 0 else 0.0)
-            orient = "R0"
+        # the inner macro of each pair stands a gap off the outer one, because
+        # abutting tag macros put supply pins of both nets 0 um apart on M4
+        if way == 0:
+            y = snap_up(north_y + data_height - height, m4_pitch)
+        elif way == 1:
+            y = snap_down(north_y - BACK_TO_BACK, m4_pitch)
+        elif way == 2:
+            y = snap_up(south_y + height + BACK_TO_BACK, m4_pitch)
         else:
-            y = south_y + (0.0 if way == 3 else height)
-            orient = "MX"
-        placements.append((macro["name"], snap_down(tag_x, site_width), snap_up(y, m4_pitch), orient))
+            y = snap_up(south_y, m4_pitch)
+        orient = "R0" if way < 2 else "MX"
+        placements.append((macro["name"], snap_down(tag_x, site_width), y, orient))
     return placements
 
 
