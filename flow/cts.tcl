@@ -26,6 +26,10 @@ if {[llength [info commands layout_hook]]} {
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# a buffer at every port that switches
+buffer_ports -inputs -outputs
+detailed_placement
+
 # The tree builder would put the SRAMs on a macro tree of their own and
 # clock them far from the registers, so their clock pins are taken off clk
 # here and hung on the finished register tree below.
@@ -208,7 +212,7 @@ write_db $layout_dir/6_1_tree.odb
 if {[llength [info commands layout_hook]]} {
   layout_hook cts_repair
 }
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -39,8 +39,8 @@ report_tns
 
 # repair on the global routes, then the routes of what moved
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental {*}$congestion -congestion_report_file $layout_dir/7_congestion_repaired.rpt
