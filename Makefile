@@ -13,6 +13,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth synth-timing equiv versions FORCE slack-check test-slack-check \
+    route-drc-check test-route-drc-check \
     ci ci-function ci-layout ci-early ci-layout-check ci-equiv ci-slack
 all: synth
 
@@ -105,6 +106,20 @@ test-slack-check:
 	    || { echo "the check failed slack that a pending row covers"; exit 1; }
 	@echo "negative slack rejected as expected"
 
+# violations left by the detailed router; they pass only with a pending row
+ROUTE_DRC_REPORT ?= $(LAYOUT_DIR)/7_route_drc.rpt
+
+route-drc-check:
+	@$(PYTHON) scripts/check_route_drc.py $(ROUTE_DRC_REPORT) --pending signoff/pending
+
+# the check must fail on violations that no pending row covers
+test-route-drc-check:
+	@$(PYTHON) scripts/check_route_drc.py tests/cases/route_drc_bad/7_route_drc.rpt --pending tests/cases/route_drc_bad/pending; \
+	    if [ $$? -ne 1 ]; then echo "the check passed router violations"; exit 1; fi
+	@$(PYTHON) scripts/check_route_drc.py tests/cases/route_drc_bad/7_route_drc.rpt --pending tests/cases/route_drc_bad/pending_listed \
+	    || { echo "the check failed violations that a pending row covers"; exit 1; }
+	@echo "router violations rejected as expected"
+
 # continuous integration
 # The steps run in order and the first failure ends the run. The summary comes either way,
 # with the count of steps on its last line.
@@ -124,8 +139,12 @@ ci-layout-check: layout-check
 
 ci-equiv: equiv
 
-ci-slack: route
-	@$(PYTHON) scripts/check_slack.py $(LAYOUT_SLACK_REPORT) --pending signoff/pending
+# both checks run and report before the step fails
+ci-slack: route test-slack-check test-route-drc-check
+	@status=0; \
+	$(PYTHON) scripts/check_slack.py $(LAYOUT_SLACK_REPORT) --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_route_drc.py $(ROUTE_DRC_REPORT) --pending signoff/pending || status=1; \
+	exit $$status
 
 ci:
 	@passed=0; failed=0; summary=; \
