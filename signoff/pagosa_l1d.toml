@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/pagosa_l1d.v"
-def = "build/layout/5_resize.def"
+def = "build/layout/7_route.def"
+gds = "build/layout/8_final.gds"
 
 [platform]
 lef = [
