@@ -58,6 +58,82 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# register port bits that the registers leave unread or constant
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and the byte address bits [1:0] are ignored (PAGOSA-L1D interface, section APB register port)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+  "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+  "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+  "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+  "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "only WAY_ENABLE[3:0] stores write data, fields not listed ignore writes, and a write to ERR_LOG clears it with any data (PAGOSA-L1D interface, section Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pslverr"]
+reason = "the register port never signals an error, so pslverr is always 0 (PAGOSA-L1D interface, section APB register port)"
+
+# scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the pclk flops sit at the head of one chain behind a lockup latch, which holds their data for the clk flop that follows (PAGOSA-L1D specification, section Scan and clock gating)"
+
+# mask handshake, pclk to clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mask_crossing.request_toggle_q", "u_mask_crossing.acknowledge_toggle_q"]
+gated_by = ["u_link_reset.clk_idle", "u_link_reset.pclk_idle"]
+reason = "the request and acknowledge toggles of the way-enable mask each pass a two-flop synchronizer, which the link reset holds while either side is idle (PAGOSA-L1D specification, section Clock-domain crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mask_crossing.sent_mask_q"]
+to = ["u_mask_crossing.request_mask"]
+reason = "the mask stays stable in pclk from its request toggle until the acknowledge, and clk loads it only when the synchronized toggle differs from its own acknowledge (PAGOSA-L1D specification, section Clock-domain crossings)"
+
+# error events, clk to pclk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_crossing.request_toggle_q", "u_event_crossing.acknowledge_toggle_q"]
+gated_by = ["u_link_reset.clk_idle", "u_link_reset.pclk_idle"]
+reason = "the request and acknowledge toggles of the error-event handshake each pass a two-flop synchronizer, which the link reset holds while either side is idle (PAGOSA-L1D specification, section Clock-domain crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_crossing.send_valid_q", "u_event_crossing.send_info_q", "u_event_crossing.send_missed_q"]
+to = ["u_event_crossing.deliver_valid", "u_event_crossing.deliver_info", "u_event_crossing.deliver_missed"]
+reason = "the held event and its missed count stay stable in clk from the request toggle until the acknowledge returns, and pclk loads them only when the synchronized toggle differs from its own acknowledge (PAGOSA-L1D specification, section Clock-domain crossings)"
+
+# link reset, each side's release seen by the other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_reset.u_clk_reset.second_q", "u_link_reset.u_pclk_reset.second_q"]
+gated_by = ["u_link_reset.u_clk_reset.second_q", "u_link_reset.u_pclk_reset.second_q"]
+reason = "a side leaves idle only once it has seen through a two-flop synchronizer that the other side's link reset has ended, so both handshakes are clear before either starts a transfer (PAGOSA-L1D interface, section Crossings after either reset)"
+
+# resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer of their own domain, and their AND clears the link reset synchronizers of both domains (PAGOSA-L1D specification, section Clocks, resets and crossings)"
+
+# resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test scan_mode bypasses the reset synchronizers, so the reset ports reach the logic directly and the tester drives them (PAGOSA-L1D specification, section Clocks, resets and crossings)"
+
 # activity of the measured window of the workload run
 [power]
 mode = "func"
