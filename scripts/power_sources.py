@@ -58,17 +58,21 @@ def main():
     for net in args.nets:
         if net not in straps:
             sys.exit(f"{args.design}: no {LAYER} straps on {net}")
-        points = []
+        columns = []
         x = die[0]
         while x <= die[2] + 1e-6:
+            points = []
             y = die[1]
             while y <= die[3] + 1e-6:
                 column, low, high = min(straps[net], key=lambda s: abs(s[0] - x))
                 points.append((column, min(max(y, low), high)))
                 y += PITCH
+            columns.append(", ".join(f'["{LAYER}", {px:.3f}, {py:.3f}]' for px, py in points))
             x += PITCH
-        listed = ", ".join(f'["{LAYER}", {px:.3f}, {py:.3f}]' for px, py in points)
-        print(f"sources.{net} = [{listed}]")
+        print(f"sources.{net} = [")
+        for points in columns:
+            print(f"  {points},")
+        print("]")
 
 
 if __name__ == "__main__":

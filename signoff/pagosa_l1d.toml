@@ -140,3 +140,22 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# feed points on the M7 straps, 50 um apart from the die edges, as printed by
+# make power-sources from the grid of the 275.40 x 220.32 um die
+sources.VDD = [
+  ["M7", 5.520, 2.151], ["M7", 5.520, 50.000], ["M7", 5.520, 100.000], ["M7", 5.520, 150.000], ["M7", 5.520, 200.000],
+  ["M7", 48.144, 2.151], ["M7", 48.144, 50.000], ["M7", 48.144, 100.000], ["M7", 48.144, 150.000], ["M7", 48.144, 200.000],
+  ["M7", 100.240, 2.151], ["M7", 100.240, 50.000], ["M7", 100.240, 100.000], ["M7", 100.240, 150.000], ["M7", 100.240, 200.000],
+  ["M7", 152.336, 2.151], ["M7", 152.336, 50.000], ["M7", 152.336, 100.000], ["M7", 152.336, 150.000], ["M7", 152.336, 200.000],
+  ["M7", 199.696, 2.151], ["M7", 199.696, 50.000], ["M7", 199.696, 100.000], ["M7", 199.696, 150.000], ["M7", 199.696, 200.000],
+  ["M7", 251.792, 2.151], ["M7", 251.792, 50.000], ["M7", 251.792, 100.000], ["M7", 251.792, 150.000], ["M7", 251.792, 200.000],
+]
+sources.VSS = [
+  ["M7", 3.152, 2.133], ["M7", 3.152, 50.000], ["M7", 3.152, 100.000], ["M7", 3.152, 150.000], ["M7", 3.152, 200.000],
+  ["M7", 50.512, 2.133], ["M7", 50.512, 50.000], ["M7", 50.512, 100.000], ["M7", 50.512, 150.000], ["M7", 50.512, 200.000],
+  ["M7", 97.872, 2.151], ["M7", 97.872, 50.000], ["M7", 97.872, 100.000], ["M7", 97.872, 150.000], ["M7", 97.872, 200.000],
+  ["M7", 149.968, 2.133], ["M7", 149.968, 50.000], ["M7", 149.968, 100.000], ["M7", 149.968, 150.000], ["M7", 149.968, 200.000],
+  ["M7", 202.064, 2.151], ["M7", 202.064, 50.000], ["M7", 202.064, 100.000], ["M7", 202.064, 150.000], ["M7", 202.064, 200.000],
+  ["M7", 249.424, 2.133], ["M7", 249.424, 50.000], ["M7", 249.424, 100.000], ["M7", 249.424, 150.000], ["M7", 249.424, 200.000],
+]
