@@ -128,7 +128,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 CI_STEPS := function layout early layout-check equiv slack
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_function
 
 ci-layout: route
 
