@@ -14,7 +14,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all kit synth synth-timing equiv versions FORCE slack-check test-slack-check \
     route-drc-check test-route-drc-check \
-    ci ci-function ci-layout ci-early ci-layout-check ci-equiv ci-slack
+    ci ci-function ci-layout ci-early ci-layout-check ci-equiv ci-slack ci-checks signoff
 all: synth
 
 # content_stamp: the stamp $@ is rewritten only when the hash of the files $(1)
@@ -125,7 +125,7 @@ test-route-drc-check:
 # with the count of steps on its last line.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_DIR := $(BUILD)/signoff
-CI_STEPS := function layout early layout-check equiv slack
+CI_STEPS := function layout early layout-check equiv slack checks
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_function
@@ -146,6 +146,13 @@ ci-slack: route test-slack-check test-route-drc-check
 	$(PYTHON) scripts/check_route_drc.py $(ROUTE_DRC_REPORT) --pending signoff/pending || status=1; \
 	exit $$status
 
+# own checks of the routed design, each with its bad input
+ci-checks: route gds
+	$(MAKE) --no-print-directory scan-shift reset-sim reset-sim-layout gds-layers strap-share \
+	    SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v
+	$(MAKE) --no-print-directory test-scan-shift test-reset-sim test-gds-layers test-strap-share test-floorplan-check \
+	    SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v
+
 ci:
 	@passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \
@@ -161,3 +168,18 @@ ci:
 	printf '%s\n' "$$summary" | tr '|' '\n' | sed '/^$$/d'; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# full rebuild to GDS and views, the whole sign-off and the project's own checks;
+# every step runs, and the target fails if any did
+FULL_SIGNOFF_DIR := $(SIGNOFF_DIR)/full
+
+signoff:
+	@failed=; \
+	$(MAKE) --no-print-directory backend || failed="$$failed backend"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(FULL_SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory layout-check || failed="$$failed layout-check"; \
+	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	$(MAKE) --no-print-directory slack-check route-drc-check || failed="$$failed route"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
