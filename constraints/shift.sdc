@@ -13,6 +13,13 @@ set_case_analysis 1 [get_ports scan_en]
 # synchronizers bypassed, so that the tester drives the resets directly
 set_case_analysis 1 [get_ports scan_mode]
 
+# functional inputs of the scan flops
+# With scan_en held at 1 a scan flop's next state is its SI pin (SDFH: SE ? SI : D), so
+# nothing that arrives at its D pin is captured in this mode. The kit's setup and hold
+# checks on D carry no condition on SE, so they are cut here. The synchronizer and reset
+# flops without scan keep their checks.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+
 source [file join $constraints_dir environment.sdc]
 
 # interfaces
