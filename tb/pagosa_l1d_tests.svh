@@ -661,8 +661,14 @@
 
     phase("both pipes find one error: one event, and err on both for a double error");
     inject(line[4], random_bits(1), index);
-    push(1'b1, load_op(with_quarter(line[4], 0)), 1'b1, load_op(with_quarter(line[4], 3)));
+    reads_before = l2_reads;
+    mark = new_mark();
+    mark1 = new_mark();
+    push(1'b1, load_op(with_quarter(line[4], 0), 2'd3, 1'b0, mark), 1'b1, load_op(with_quarter(line[4], 3), 2'd3, 1'b0, mark1));
     wait_quiet();
+    if (l2_reads != reads_before || result(mark).returned_at - result(mark).accepted > 5 ||
+        result(mark1).returned_at - result(mark1).accepted > 5)
+      fail("a single-bit tag error found by both pipes caused a line read or a delay");
     expect_rewrite(index, "both pipes");
     expect_log(set_of(line[4]), way_bit(index), 1'b0, 1'b0, 0, "single-bit error found by both pipes");
     clear_log();
@@ -676,6 +682,7 @@
     clear_log();
     retire_faults();
 
+    // a request alone enters pipe 0, so pipe 1 sees the error only as the younger half of a pair
     phase("single-bit errors in each way, found by each pipe");
     for (int k = 0; k < 4; k++) begin
       bit [39:0] way_line;
@@ -690,15 +697,40 @@
       inject(way_line, random_bits(1), index);
       reads_before = l2_reads;
       mark = new_mark();
-      if (k < 4) push(1'b1, load_op(with_quarter(way_line, 1), 2'd3, 1'b0, mark));
-      else push(1'b0, '0, 1'b1, load_op(with_quarter(way_line, 2), 2'd3, 1'b0, mark));
+      mark1 = new_mark();
+      if (k < 4) begin
+        push(1'b1, load_op(with_quarter(way_line, 1), 2'd3, 1'b0, mark), 1'b1,
+             load_op(with_quarter(line_address({upper_tag[(k + 1) % 4], 2'((k + 1) % 4)}, 8'h70), 3), 2'd3, 1'b0, mark1));
+      end else begin
+        push(1'b1, load_op(with_quarter(line_address({upper_tag[(k + 1) % 4], 2'((k + 1) % 4)}, 8'h70), 0), 2'd3, 1'b0, mark1),
+             1'b1, load_op(with_quarter(way_line, 2), 2'd3, 1'b0, mark));
+      end
       wait_quiet();
-      if (l2_reads != reads_before || result(mark).returned_at - result(mark).accepted > 5)
+      if (l2_reads != reads_before || result(mark).returned_at - result(mark).accepted > 5 ||
+          result(mark1).returned_at - result(mark1).accepted > 5)
         fail($sformatf("a single-bit tag error in way %0d on pipe %0d caused a line read or a delay",
                        tb_inject_pkg::fault_way[index], k / 4));
       expect_rewrite(index, "single-bit error by way and pipe");
       expect_log(8'h70, way_bit(index), 1'b0, 1'b0, 0, $sformatf("single-bit error in way %0d on pipe %0d",
                  tb_inject_pkg::fault_way[index], k / 4));
+      clear_log();
+    end
+
+    // loads of the line keep its tag macro busy, so the store's dirty-bit write is still queued
+    // when they find the error, and the correction must keep the dirty bit
+    phase("a single-bit error found while the line's dirty-bit write is queued");
+    for (int k = 0; k < 4; k++) begin
+      bit [39:0] held;
+      held = line_address({24'(random64()), 2'(k)}, 8'h58 + 8'(k));
+      touch(held);
+      mark = new_mark();
+      push(1'b1, store_op(with_quarter(held, 1), 2'd3, random64(), mark));
+      for (int n = 0; n < 24; n++) push(1'b1, load_op(with_quarter(held, 2 * (n % 2))), 1'b1, load_op(with_quarter(held, 3)));
+      while (!mark_seq.exists(mark) || !accesses[mark_seq[mark]].returned) @(posedge clk);
+      repeat (k) @(posedge clk);
+      inject(held, random_bits(1), index);
+      wait_quiet();
+      expect_log(set_of(held), way_bit(index), 1'b0, 1'b0, -1, "single-bit error with a dirty-bit write queued");
       clear_log();
     end
 
