@@ -489,6 +489,29 @@
     wait_quiet();
     read_back();
 
+    // three stores in two slots keep the buffer full, so every entry is written and drained in
+    // turn, and a load of one of the last six quarters stored often meets its entry as it drains
+    phase("loads of quarters held in a full store buffer, at every distance from their stores");
+    begin
+      bit [39:0] stored [$];
+      for (int n = 0; n < 960; n++) begin
+        bit [39:0] line_now;
+        bit [39:0] first;
+        bit [39:0] second;
+        line_now = pool[(n / 2) % pool.size()];
+        first = with_quarter(line_now, 2 * (n % 2), n % 3 == 0);
+        second = with_quarter(line_now, 2 * (n % 2) + 1, n % 3 == 1);
+        if (n % 2 == 1 && stored.size() >= 6) begin
+          push(1'b1, store_op(first, 2'd3, random64()), 1'b1, load_op(stored[stored.size() - 1 - random_below(6)]));
+        end else begin
+          push(1'b1, store_op(first, 2'd3, random64()), 1'b1, store_op(second, 2'd3, random64()));
+          stored.push_back(second);
+        end
+        stored.push_back(first);
+      end
+    end
+    wait_quiet();
+
     phase("every buffer full: the l2 takes no command and no beat while both pipes present");
     l2_hold_req = 1'b1;
     l2_hold_wb = 1'b1;
