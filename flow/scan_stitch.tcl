@@ -86,12 +86,13 @@ foreach domain [dict keys $flops] {
   }
 }
 
-# first stages of synchronizers: fed from a flop of the other clock through
-# at most a reset gate or two
+# First stages of synchronizers: fed from a flop of the other clock through
+# at most a few gates.  The link reset's synchronizers see the other side
+# behind its scan_mode bypass and reset gates, four gates back.
 set first_stage {}
 foreach inst [concat $capture_flops $test_flops] {
   set here [clock_source [[$inst findITerm CLK] getNet]]
-  foreach from [source_registers [$inst findITerm D] 3] {
+  foreach from [source_registers [$inst findITerm D] 5] {
     if {[clock_source [[$from findITerm CLK] getNet]] ne $here} {
       dict set first_stage $inst 1
       break
@@ -189,26 +190,32 @@ proc output_net {inst} {
   return $net
 }
 
-set report [open $::env(LAYOUT_DIR)/scan_chains.rpt w]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [snake [lindex $slices $chain]]
-  if {$chain == 0 && [llength $test_flops]} {
-    set head [nearest_order $test_flops [port_location "scan_in\[0\]"]]
-  } else {
-    set head {}
-  }
-
-  # never end a chain on a synchronizer's first stage
+# A synchronizer's first stage must drive nothing but its second stage, so
+# neither a chain nor the pclk head before its lockup latch ends on one: the
+# last flop that is not a first stage moves to the end.
+proc end_off_first_stage {order} {
+  global first_stage
   set last [expr {[llength $order] - 1}]
   set keep $last
   while {$keep > 0 && [dict exists $first_stage [lindex $order $keep]]} {
     incr keep -1
   }
-  if {$keep != $last} {
-    set moved [lindex $order $keep]
-    set order [lreplace $order $keep $keep]
-    lappend order $moved
+  if {$keep == $last} {
+    return $order
   }
+  set moved [lindex $order $keep]
+  return [concat [lreplace $order $keep $keep] [list $moved]]
+}
+
+set report [open $::env(LAYOUT_DIR)/scan_chains.rpt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [snake [lindex $slices $chain]]
+  if {$chain == 0 && [llength $test_flops]} {
+    set head [end_off_first_stage [nearest_order $test_flops [port_location "scan_in\[0\]"]]]
+  } else {
+    set head {}
+  }
+  set order [end_off_first_stage $order]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -242,20 +249,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [output_net $inst]
   }
 
-  # the scan output is tied low in the netlist: drive it from the last flop
+  # The scan output is tied low in the netlist, through a buffer or more:
+  # drive it from the last flop, and remove the tie and the buffers that
+  # served only the port, whose dangling net would keep the port's name.
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set driver [$tied getFirstOutput]
+    if {[llength [$tied getITerms]] > ($driver ne "NULL")} {
+      break
+    }
+    set source NULL
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+        break
       }
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set source [$input getNet]
+      }
+      odb::dbInst_destroy $inst
     }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    odb::dbNet_destroy $tied
+    set tied $source
   }
 
   set length [expr {[llength $head] + [llength $order]}]
