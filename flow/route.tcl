@@ -4,19 +4,16 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
 
-define_corners ss ff
 foreach lef [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $kit_slow_libs $kit_macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $kit_fast_libs $kit_macro_libs] {
-  read_liberty -corner ff $lib
+foreach lib [concat $kit_slow_libs $kit_fast_libs $kit_macro_libs] {
+  read_liberty $lib
 }
 read_db $layout_dir/6_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+source [file join [file dirname [info script]] scenes.tcl]
 source $kit_set_rc
 set_dont_use $::env(DONT_USE_CELLS)
 if {[llength [info commands layout_hook]]} {
