@@ -47,12 +47,19 @@ $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.sha256
 
 cts: $(LAYOUT_DIR)/6_cts.odb
 
-# global route, repair, detailed route, filler
-$(LAYOUT_DIR)/7_route.sha256: $(LAYOUT_DIR)/6_cts.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/6_cts.sha256 flow/route.tcl $(BACKEND_HOOKS),$(ROUTE_SETTINGS))
+# global route, repair, detailed route
+$(LAYOUT_DIR)/7_2_droute.sha256: $(LAYOUT_DIR)/6_cts.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/6_cts.sha256 flow/route.tcl flow/scenes.tcl $(BACKEND_HOOKS),$(ROUTE_SETTINGS))
+
+$(LAYOUT_DIR)/7_2_droute.odb: $(LAYOUT_DIR)/7_2_droute.sha256
+	$(call run_backend_stage,flow/route.tcl,7_2_droute)
+
+# repair on the extracted routes, the routes of what it changed, filler
+$(LAYOUT_DIR)/7_route.sha256: $(LAYOUT_DIR)/7_2_droute.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/7_2_droute.sha256 flow/eco.tcl flow/scenes.tcl)
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sha256
-	$(call run_backend_stage,flow/route.tcl,7_route)
+	$(call run_backend_stage,flow/eco.tcl,7_route)
 
 $(LAYOUT_DIR)/7_route.def $(LAYOUT_DIR)/7_route.v $(LAYOUT_DIR)/7_route.spef: $(LAYOUT_DIR)/7_route.odb
 

@@ -54,7 +54,7 @@ if {[llength [info commands layout_hook]]} {
   layout_hook detailed_route
 }
 detailed_route \
-  -output_drc $layout_dir/7_route_drc.rpt \
+  -output_drc $layout_dir/7_2_droute_drc.rpt \
   -bottom_routing_layer $min_layer \
   -top_routing_layer $max_layer \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
@@ -63,41 +63,17 @@ detailed_route \
 # The technology LEF of the kit has no antenna rules, so this check finds
 # nothing and no diodes are inserted.
 check_antennas -report_file $layout_dir/7_antennas.rpt
-
-# filler and decap in every gap of the rows
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 if {[llength [info commands layout_hook]]} {
   layout_hook routed
 }
-write_db $layout_dir/7_route.odb
-write_def $layout_dir/7_route.def
-set fill_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend fill_masters [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $fill_masters $layout_dir/7_route.v
+write_db $layout_dir/7_2_droute.odb
 
-# timing on extracted wires at both corners
+# timing on extracted wires, for the repair that follows
 extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $layout_dir/7_route.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $layout_dir/7_route.spef
-}
+write_spef $layout_dir/7_2_droute.spef
+read_spef $layout_dir/7_2_droute.spef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $layout_dir/7_route_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $layout_dir/7_route_hold.rpt
-sta::redirect_file_begin $layout_dir/7_route_slack.rpt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-sta::redirect_file_end
