@@ -159,3 +159,53 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - 12,980
      - `synthesis counts <synth-counts.rst>`_
+   * - hb8-place
+     - a933d51
+     - trial global route
+     - +13.6
+     - 0
+     - -5.2 (ideal clocks)
+     - 4,116
+     - 44,521 on the grid alone
+     - 16,459 (with taps)
+     - `supply grid <grid-vias.rst>`_
+   * - hb8-route
+     - 80770ba
+     - detailed route
+     - +27.1
+     - 0
+     - +0.9
+     - 4,387
+     - 0
+     - 16,882
+     - `first routes at eight halt bits <route-hb8.rst>`_
+   * - hb8-route2
+     - 80770ba, with the shift scenes of 0914aa4
+     - detailed route
+     - +14.5
+     - 0
+     - +1.0
+     - n/a
+     - 0
+     - n/a
+     - `first routes at eight halt bits <route-hb8.rst>`_
+   * - hb8-route3
+     - f48b364, with 0914aa4
+     - detailed route
+     - +39.4
+     - 0
+     - -2.2
+     - 4,642
+     - 0
+     - n/a
+     - `first routes at eight halt bits <route-hb8.rst>`_
+   * - hb8-route4
+     - eaba1a8
+     - ECO after detailed route
+     - +39.4
+     - 0
+     - +4.8
+     - 4,642
+     - 0
+     - 17,162
+     - `first routes at eight halt bits <route-hb8.rst>`_
