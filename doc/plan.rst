@@ -1074,7 +1074,8 @@ Macro field
    face-to-face pairs that share one pin channel. North-row macros are R0
    and MY, south-row macros MX and R180, so that the read-data pins in the
    lower 37 um of an R0 macro face the middle band. Two tag macros stand
-   one above the other between the quarter groups of each row.
+   one above the other between the quarter groups of each row, 2 um apart,
+   so that their M4 supply pins of the two nets do not meet.
 
 Middle band
    Tag compare at the centre, the way select and write-data registers
@@ -1257,12 +1258,14 @@ offset from the track grid changes from one strap to the next. The VDD
 straps therefore take slightly more than the 15% a rail planned, and the
 limit holds with 0.3% of the tracks to spare.
 
-Detailed routing in run B2 reported 41,040 V6 cut spacing markers on the
-supply nets (18,624 on VDD and 22,416 on VSS). The via arrays from M6 to M7
-place two cut rows 0.080 um apart on the 0.16 um M6 strap, so cuts stand
-0.032 um apart. One cut row a strap, or a wider cut pitch, is needed. The
-same run reported 237 M6 markers on VSS in the south pair channel of ways 0
-and 1 (x = 79.1 um). Both are open.
+The stacked vias use a cut pitch of 0.078 um, which leaves 46 nm between
+cuts where the deck wants 45 nm on V6. Where an M6 strap lies on a rail, the
+rail's stack joins it to each M7 strap that it crosses, and the strap carries
+no via array of its own there, because the two sets of cuts would stand 8 nm
+apart. A strap that ends at the edge of a pair channel is stretched over the
+stacked via pads that it touches, so that its M6 stays a rectangle. The
+record Supply grid: V6 cut spacing and tag macro pins gives the markers
+before and after.
 
 Each rail is fed on its M7 straps at points 50 um apart in both directions,
 starting at the die edges. They model the chip's bumps over the block and
