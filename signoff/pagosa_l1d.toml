@@ -58,6 +58,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# write-back line addresses, named apart by synthesis and the RTL reader
+[[retimed]]
+registers = ["u_writeback.line_q*"]
+reason = "line_q is an unpacked array of [39:6] words. Synthesis names its bits by the declared index and the RTL reader counts from 0, so registers paired by name lie six bits apart. The equivalence run proves the netlist equal to the RTL without pairing registers by name."
+
 # register port bits that the registers leave unread or constant
 [[allow]]
 what = "unread_input"
