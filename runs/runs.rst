@@ -99,6 +99,16 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - 12,836
      - `banked halt array <place-banked.rst>`_
+   * - B2
+     - 0dc3bb4
+     - detailed route
+     - +1.2 (global route)
+     - n/a
+     - +5.3 (clock tree)
+     - 1.1% of the die over capacity
+     - 41,040 V6, 237 M6, 2 M4, all on the supplies
+     - n/a
+     - `first route: supply via spacing <route-b2.rst>`_
    * - synth-banked-hb2
      - f98a954
      - synthesis
