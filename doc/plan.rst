@@ -352,7 +352,13 @@ unless a queued or recent write for that line already sets it. Entries for
 one line merge. A queued write issues when neither pipe enables its tag
 macro and no slot uses it, and after 8 cycles of waiting it takes a forced
 maintenance slot. A line with a queued dirty-bit write is never chosen as a
-victim. A store that finds the queue full is replayed.
+victim. A store that finds the queue full is replayed. The queue counts its
+room from registered state, as the free entries less the requests still
+waiting to be placed. Single-bit corrections (Tag errors) are queued
+without asking for room, so the waiting requests can outnumber the free
+entries for a cycle. The room then reads zero, and stores rank ahead of
+corrections for the free entries, so a request that finds no entry is
+always a correction.
 
 Misses, refill and write-back
 =============================

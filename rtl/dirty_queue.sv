@@ -100,7 +100,12 @@ module dirty_queue (
   end
 
   // room for new entries, from registered state alone
-  assign room = free_slots - 3'($countones(pend_enqueue));
+  // Corrections are queued without asking for room, so the pending requests can
+  // outnumber the free slots. The room then reads zero instead of wrapping.
+  logic [2:0] pending_count;
+
+  assign pending_count = 3'($countones(pend_enqueue));
+  assign room = (pending_count > free_slots) ? 3'd0 : free_slots - pending_count;
 
   // offer: lowest slot not blocked, none in the cycle after an issue
   logic [1:0] offer_slot;
