@@ -593,6 +593,166 @@
                      tb_inject_pkg::fault_original[index]));
   endtask
 
+  // dirty-bit queue case
+  typedef struct packed {
+    bit [39:0] first;
+    bit        first_store;
+    bit [39:0] second;
+    bit        second_store;
+    bit        first_pipe;
+    bit [2:0]  role;
+  } room_slot_t;
+
+  room_slot_t room_plan [$];
+  bit [7:0]   room_sets [$];
+  bit [39:0]  room_lines [$];
+  int         room_role [line_t];
+
+  // role 0 queued before the correction, 1 stored with it, n stored n - 1 cycles after it
+  function automatic string room_role_text(line_t line);
+    if (!room_role.exists(line)) return "not stored to";
+    if (room_role[line] == 0) return "queued before the correction";
+    if (room_role[line] == 1) return "stored with the correction";
+    if (room_role[line] == 2) return "stored in the cycle after the correction";
+    return $sformatf("stored %0d cycles after the correction", room_role[line] - 1);
+  endfunction
+
+  // both lines of a set in one cycle, in different quarters
+  function automatic void room_step(bit [39:0] first, bit first_store, bit [39:0] second, bit second_store,
+                                    bit first_pipe, int role);
+    room_slot_t slot;
+    slot.first = first;
+    slot.first_store = first_store;
+    slot.second = second;
+    slot.second_store = second_store;
+    slot.first_pipe = first_pipe;
+    slot.role = 3'(role);
+    room_plan.push_back(slot);
+  endfunction
+
+  function automatic op_t room_op(bit [39:0] line, int quarter, bit store);
+    bit [1:0] size;
+    size = 2'(random_below(4));
+    if (store) return store_op(random_in_quarter(line, quarter, size), size, random64());
+    return load_op(random_in_quarter(line, quarter, size), size, chance(50));
+  endfunction
+
+  // fill 0 queues three writes (two of them from one set), fill 1 three from three sets and
+  // fill 2 four, so that its correction comes without a store; after 0 sends pairs of stores,
+  // after 1 one store a cycle, and after 2 stores to the corrected line and its neighbour first
+  task automatic room_case(int fill, bit correction_pipe, int gap, int after);
+    bit [39:0] first [7];
+    bit [39:0] second [7];
+    bit [39:0] faulty;
+    bit [39:0] neighbour;
+    int fill_sets;
+    int index;
+    int next;
+    phase($sformatf("dirty-bit queue case: fill %0d, correction on pipe %0d, gap %0d, after %0d",
+                    fill, correction_pipe, gap, after));
+
+    // two clean lines in each of seven sets
+    for (int k = 0; k < 7; k++) begin
+      bit [7:0] set_index;
+      set_index = room_sets.pop_front();
+      first[k] = line_address({24'(random64()), 2'd0}, set_index);
+      second[k] = line_address({24'(random64()), 2'd1}, set_index);
+      room_lines.push_back(first[k]);
+      room_lines.push_back(second[k]);
+      push(1'b1, load_op(with_quarter(first[k], 0)));
+      push(1'b1, load_op(with_quarter(second[k], 1)));
+    end
+    wait_quiet(20);
+
+    fill_sets = fill == 1 ? 3 : 2;
+    if (chance(50)) begin
+      faulty = first[fill_sets];
+      neighbour = second[fill_sets];
+    end else begin
+      faulty = second[fill_sets];
+      neighbour = first[fill_sets];
+    end
+
+    // first stores to clean lines fill the queue
+    room_plan.delete();
+    for (int k = 0; k < fill_sets; k++)
+      room_step(first[k], 1'b1, second[k], fill == 2 || (fill == 0 && k == 0), 1'(random_below(2)), 0);
+    for (int g = 0; g < gap; g++) begin
+      int k;
+      k = random_below(fill_sets);
+      room_step(first[k], 1'b0, second[k], 1'b0, 1'(random_below(2)), 0);
+    end
+
+    // the load that finds the error, beside a first store unless the queue is full
+    room_step(faulty, 1'b0, neighbour, fill != 2, correction_pipe, 1);
+
+    // first stores in the cycles after
+    next = fill_sets + 1;
+    for (int n = 1; n <= 3; n++) begin
+      if (after == 2 && n == 1) begin
+        room_step(faulty, 1'b1, neighbour, 1'b1, 1'(random_below(2)), 2);
+      end else begin
+        room_step(first[next], 1'b1, second[next], after != 1, 1'(random_below(2)), n + 1);
+        next++;
+      end
+    end
+
+    // loads of both lines of a set keep tag macros 0 and 1 busy until the forced slots
+    for (int n = 0; n < 10; n++) begin
+      int k;
+      k = random_below(7);
+      room_step(first[k], 1'b0, second[k], 1'b0, 1'(random_below(2)), 0);
+    end
+
+    inject(faulty, random_bits(1), index);
+    foreach (room_plan[i]) begin
+      int quarter;
+      op_t first_op;
+      op_t second_op;
+      quarter = random_below(4);
+      first_op = room_op(room_plan[i].first, quarter, room_plan[i].first_store);
+      second_op = room_op(room_plan[i].second, (quarter + 1 + random_below(3)) % 4, room_plan[i].second_store);
+      if (room_plan[i].first_store && !room_role.exists(line_of(room_plan[i].first)))
+        room_role[line_of(room_plan[i].first)] = int'(room_plan[i].role);
+      if (room_plan[i].second_store && !room_role.exists(line_of(room_plan[i].second)))
+        room_role[line_of(room_plan[i].second)] = int'(room_plan[i].role);
+      if (room_plan[i].first_pipe == 1'b0) push(1'b1, first_op, 1'b1, second_op);
+      else push(1'b1, second_op, 1'b1, first_op);
+    end
+    wait_quiet();
+  endtask
+
+  // after the sweep every line of the case must hold its stores in the l2 and read them back
+  task automatic room_check();
+    int lost;
+    lost = 0;
+    foreach (room_lines[i]) begin
+      line_t line;
+      bit [511:0] value;
+      line = line_of(room_lines[i]);
+      value = l2_read(line);
+      for (int d = 0; d < 8; d++) begin
+        if (golden_dword({line, 3'(d)}) != value[64*d +: 64]) begin
+          lost++;
+          if (lost <= 6)
+            fail($sformatf("dirty-bit queue case: line %h (%s) was swept without its stores, l2 doubleword %0d holds %h, expected %h",
+                           room_lines[i], room_role_text(line), d, value[64*d +: 64], golden_dword({line, 3'(d)})));
+          // the l2 copy is taken from here on, so that a lost line is reported once
+          golden_lose_line(line);
+          break;
+        end
+      end
+    end
+    if (lost > 6) fail($sformatf("dirty-bit queue case: %0d of %0d lines lost their stores", lost, room_lines.size()));
+    foreach (room_lines[i]) begin
+      for (int d = 0; d < 4; d++) begin
+        push_paced(1'b1, load_op({room_lines[i][39:6], 3'(4 * (d / 2) + d % 2), 3'd0}), 1'b1,
+                   load_op({room_lines[i][39:6], 3'(4 * (d / 2) + d % 2 + 2), 3'd0}));
+      end
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_tagerr();
     longint reads_before;
     bit [23:0] upper_tag [4];
@@ -812,6 +972,29 @@
     push(1'b1, load_op(with_quarter(line[14], 1)));
     wait_quiet();
     set_mask(32'hF);
+
+    // a single-bit correction and a first store in one cycle with one queue entry free, or a
+    // correction with the queue full, then first stores in the next cycles; with ways 0 and 1
+    // alone on, the two lines of each set of the case fill exactly those ways
+    phase("first stores around a tag correction that meets the last free dirty-bit queue entry");
+    set_mask(32'h3);
+    room_sets.delete();
+    for (int s = 8'h80; s < 256; s++) if (s != 8'hC8) room_sets.push_back(8'(s));
+    for (int i = room_sets.size() - 1; i > 0; i--) begin
+      int j;
+      bit [7:0] held;
+      j = random_below(i + 1);
+      held = room_sets[i];
+      room_sets[i] = room_sets[j];
+      room_sets[j] = held;
+    end
+    for (int v = 0; v < 6; v++) room_case(v / 2, 1'(v), v % 3, (v / 2 + v % 2) % 3);
+    set_mask(32'h1);
+    set_mask(32'hE);
+    set_mask(32'hF);
+    room_check();
+    retire_faults();
+    clear_log();
 
     evidence_blocked = 1'b0;
     forget_all_lines();
