@@ -156,4 +156,4 @@ the 50 ps aimed at the slow corner at the faster ones.
 
 Not checked in runs hb8-route2 to hb8-route4: sign-off's slack and
 electrical checks on their own. The whole sign-off of run hb8-route4 is in
-its own record.
+the record Whole sign-off of run hb8-route4.
