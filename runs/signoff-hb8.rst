@@ -24,7 +24,8 @@ layout.
      - checks
    * - passed
      - lock, design, size, placement, grid, macros, LVS, equivalence (41
-       min), bench (16 of 16), coverage
+       min), bench (16 of 16), coverage, RTL, routing (no router marker, open
+       or short)
    * - not applicable
      - rebuilt, frozen, antenna (the kit has no antenna rules)
    * - failed on a stale pending row only
@@ -34,6 +35,9 @@ layout.
    * - could not run (constraints changed during the run)
      - parasitics, slack, clocks, electrical, sdc, exceptions, constrained,
        corners, power, IR drop
+   * - could not run (the testbench changed during the run)
+     - mutants: the new test tagerr failed on the RTL with no mutant on
+       (cycle 18264, dirty-bit queue case)
 
 The timing sessions that did finish read the old constraints throughout and
 give these worst slacks. The slew reports of those four sessions have no
@@ -60,5 +64,5 @@ violation, so the scan_en tree now meets the limit.
 
 The DRC windows that had finished reported about 3,000 markers each, mostly
 of the via width rules (V2.M3.AUX.2 to V6.M7.AUX.2) on the stacked supply
-vias, and M4.S.5, M5.S.5 and M5.W.2. The verdicts of the DRC, routing,
-mutants, gate simulation, RTL and goals checks are not in this record.
+vias, and M4.S.5, M5.S.5 and M5.W.2. The verdicts of the DRC, gate
+simulation and goals checks are not in this record.
