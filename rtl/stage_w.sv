@@ -181,7 +181,6 @@ module stage_w (
 
   assign dirty_ok0 = dirty_room != 3'd0;
   assign dirty_ok01 = dirty_room >= (3'd1 + {2'd0, needs_dirty[0]});
-  assign dirty_store_ways = store_ways[0] | store_ways[1];
   assign dirty_request_set = set;
 
   // decision
@@ -292,6 +291,10 @@ module stage_w (
   assign clean_ways = w_double;
 
   // single-bit corrections and dirty-bit writes
+  // Only stores that complete rank as stores in the queue, because a blocked store's
+  // line can also queue a correction, which must not take a completed store's entry.
+  assign dirty_store_ways = ({4{complete[0]}} & store_ways[0]) | ({4{complete[1]}} & store_ways[1]);
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       dirty_words[w] = {w_word[w][33] | (complete[0] & store_ways[0][w]) | (complete[1] & store_ways[1][w]), w_word[w][32:0]};
