@@ -11,7 +11,11 @@ interface specification found one more (DR-21). The protocol models found
 that the L2 partner must meet a progress rule (DR-22). All of them held for
 the plan and are fixed in the specification. Placement, timing, the
 project's own checks and the first routing found four more (DR-23 to
-DR-26), and the fix of DR-23 changed the halt array's structure.
+DR-26), and the fix of DR-23 changed the halt array's structure. Sign-off's
+checks of the routed design found four faults of the scan stitch, the shift
+constraints and the enable tree (DR-27 to DR-30). Reading the dirty-bit
+queue while strengthening the testbench against surviving mutants found
+DR-31.
 
 The last column names the testbench runs, model runs and flow runs that
 cover each finding. All twelve testbench runs (``workload``, ``random``
@@ -23,8 +27,7 @@ names the constant that switches the rule off (Protocol models, section
 Rule switches). With every rule in place the models pass, and with the
 named constant set the other way the model ends on the counterexample of
 the finding (Protocol models, section Results). Flow runs are those of the
-runs table, except run B2 and the synthesis of a named commit, which are not
-in it. A check marked planned has not been run yet.
+runs table, except the synthesis of a named commit, which is not in it. A check marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +165,31 @@ in it. A check marked planned has not been run yet.
      - strap-share check on the grid of run real3: M6 29.7% (VDD 15.2%, VSS 14.5%), M7 29.2%
    * - DR-26
      - medium
-     - After detailed routing in run B2 the router reported 41,040 V6 cut spacing markers on VDD and VSS. The via arrays from M6 to M7 place two cut rows 0.080 um apart on the 0.16 um M6 strap, so cuts stand 0.032 um apart. It also reported 237 M6 markers on VSS in the south pair channel of ways 0 and 1.
-     - Open. One cut row a strap or a wider cut pitch is needed.
-     - the router's check after detailed routing (planned on the next routed run)
+     - After detailed routing in run B2 the router reported 41,040 V6 cut spacing markers on VDD and VSS, 237 M6 markers of the rectangle-only rule on VSS and 2 M4 spacing markers at tag macro supply pins. The rail stacks from M2 to M7 and the M6 to M7 via arrays both cut V6 at each strap crossing over a rail, 8 nm apart. Stack pads stuck out past the ends of M6 straps, and the two tag macros of a pair abutted with pins of the two nets at the shared edge.
+     - The stacks use a 78 nm cut pitch, a strap via is left out where a rail stack already cuts, strap ends are stretched over the stack pads, and the inner tag macro of each pair stands 2 um off the outer one.
+     - router's checker on the grid alone and after detailed routing in runs hb8-route to hb8-route4: no marker
+   * - DR-27
+     - medium
+     - The scan stitch moved each ``scan_out`` port to the last flop of its chain but left the buffer that drove it from the low tie, on a dangling net with the port's name. The routed netlist had two drivers on every scan output, and sign-off's structure check failed on them.
+     - The stitch removes the tie buffers with their nets.
+     - sign-off structure check on run hb8-route (fail, 8 nets) and on the whole sign-off of run hb8-route4 (pass)
+   * - DR-28
+     - medium
+     - The pclk flops at the head of scan chain 0 ended on the first stage of the link reset's synchronizer, whose output then also fed the lockup latch. Sign-off's crossing check failed on it. The stitch's search for first stages looked three gates back and missed both link synchronizers.
+     - The stitch keeps first stages off the end of each chain and off the end of the pclk head, and looks five gates back.
+     - sign-off crossing check on run hb8-route (fail) and on the whole sign-off of run hb8-route4 (pass)
+   * - DR-29
+     - medium
+     - In shift mode the D pins of the scan flops are still checked, because the kit's checks carry no condition on SE. The crossing flops missed hold by 127 ps and a reset path missed its 952 ps bound by 35 ps, on paths that shift never captures. A full false path to those pins then left the crossings without a bound, which the early sign-off's constrained check failed.
+     - Shift mode cuts only hold at the scan flops' D pins, and the resets are bounded by the mode's clock period (952 ps in the functional mode, 10 ns in shift).
+     - sign-off slack check on run hb8-route (fail); early sign-off of the clean-clone CI run (fail with the full false path); slack and early checks on the final layout (planned)
+   * - DR-30
+     - medium
+     - Both modes hold ``scan_en`` by case analysis, and the layout's timer gives such a net no slew, so repair never built its tree. Sign-off found 153 SE pins over the 320 ps slew limit (worst 369 ps).
+     - Repair at global route also runs in shift mode with ``scan_en`` left free and keeps 30% of the slew and load limits in hand.
+     - sign-off electrical check on run hb8-route (fail) and on the whole sign-off of run hb8-route4
+   * - DR-31
+     - high
+     - Single-bit tag corrections enter the dirty-bit queue without asking for room. With one free entry, a correction and a store's dirty-bit write pending together made the queue's room wrap to 7, so stores of the next cycles were admitted with no entry left for their dirty-bit write. The write was dropped and the store lost at eviction. A store blocked for room also marked its way as a store, so a correction that its lookup queued could take the free entry ahead of a completed store.
+     - The room reads zero while the pending requests outnumber the free entries, and only completed stores rank as stores. Stores rank ahead of corrections for the free entries, so a request that finds no entry is always a correction, which the next lookup finds again.
+     - testbench ``tagerr``, dirty-bit queue case: fails on the RTL before the fixes (29 of 84 lines lost their stores) and with the room fix alone (one line), passes with both
