@@ -1023,32 +1023,29 @@ um\ :sup:`2`. Taps of two sites (0.029 um\ :sup:`2`) stand every 25 um
 of row. The die adds a margin of 2.16 um (40 sites, 8 rows) on each side
 and keeps 1.25 to 1, and the core is a whole number of rows.
 
-The placement of run real3 (commit 323a30e, HALT_BITS 5) had 12,836
-um\ :sup:`2` of cells with scan flops and about 310 um\ :sup:`2` of taps:
+The frozen netlist (run hb8-final, RTL commit ed12c23, HALT_BITS 8) has
+14,599 um\ :sup:`2` of cells once the flops are swapped for scan flops,
+and 10,724 tap and end cells take 313 um\ :sup:`2`:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - outline, run real3 at HALT_BITS 5
+   * - outline, run hb8-final at HALT_BITS 8
      - width, um
      - height, um
    * - die
-     - 270.00
-     - 216.00
-   * - core, 784 rows
-     - 265.68
-     - 211.68
+     - 276.075
+     - 220.860
+   * - core, 802 rows
+     - 271.728
+     - 216.540
 
-The core area is 56,239 um\ :sup:`2`, and (12,836 + 310 + 23,972) / 56,239
-gives 66.0% utilization before placement, 67.9% once placed. Each 1,000
-um\ :sup:`2` of cells changes the die width by about 3.6 um. At 8 bits run
-synth-banked-hb8 has 1,317 um\ :sup:`2` more cells than run
-synth-banked-hb5 before the scan swap, about 1,450 um\ :sup:`2` after it,
-so the die
-will be about 275 by 220 um, 2% larger in each direction (estimate). No
-placement at 8 bits has been recorded yet. The outline is fixed at RTL
-freeze from the frozen netlist.
+The core area is 58,840 um\ :sup:`2`, and (14,599 + 313 + 23,972) / 58,840
+gives 66.08% utilization before timing repair, 68.08% once placed and 71.1%
+after routing. Each 1,000 um\ :sup:`2` of cells changes the die width by
+about 3.6 um. The outline is fixed at RTL freeze from this netlist, as the
+floorplan and scan check measured it on the placed design.
 
 Arrangement
 -----------
@@ -1275,9 +1272,8 @@ before and after.
 
 Each rail is fed on its M7 straps at points 50 um apart in both directions,
 starting at the die edges. They model the chip's bumps over the block and
-are sign-off's power sources. Over the 270.0 by 216.0 um die of run real3
-this gives six columns and five rows, 30 points a rail, and the die of about
-275 by 220 um expected at 8 bits has the same count. The drop limit is 3% of the supply
+are sign-off's power sources. Over the 276.075 by 220.860 um die this gives
+six columns and five rows, 30 points a rail. The drop limit is 3% of the supply
 a rail, 18.9 mV at 0.63 V and 21 mV at 0.7 V. It is this level's share,
 and the chip's grid above the feed points has its own.
 
