@@ -219,3 +219,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,162
      - `first routes at eight halt bits <route-hb8.rst>`_
+   * - hb8-final
+     - ed12c23
+     - ECO after detailed route
+     - +39.5
+     - 0
+     - +5.0
+     - 5,579
+     - 0
+     - n/a
+     - `final route at RTL freeze <route-final.rst>`_
