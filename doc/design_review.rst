@@ -13,7 +13,7 @@ the plan and are fixed in the specification. Placement, timing, the
 project's own checks and the first routing found four more (DR-23 to
 DR-26), and the fix of DR-23 changed the halt array's structure. Sign-off's
 checks of the routed design found four faults of the scan stitch, the shift
-constraints and the enable tree (DR-27 to DR-30). Reading the dirty-bit
+mode's timing and the enable tree (DR-27 to DR-30). Reading the dirty-bit
 queue while strengthening the testbench against surviving mutants found
 DR-31.
 
@@ -180,9 +180,9 @@ runs table, except the synthesis of a named commit, which is not in it. A check 
      - sign-off crossing check on run hb8-route (fail) and on the whole sign-off of run hb8-route4 (pass)
    * - DR-29
      - medium
-     - In shift mode the D pins of the scan flops are still checked, because the kit's checks carry no condition on SE. The crossing flops missed hold by 127 ps and a reset path missed its 952 ps bound by 35 ps, on paths that shift never captures. A full false path to those pins then left the crossings without a bound, which the early sign-off's constrained check failed.
-     - Shift mode cuts only hold at the scan flops' D pins, and the resets are bounded by the mode's clock period (952 ps in the functional mode, 10 ns in shift).
-     - sign-off slack check on run hb8-route (fail); early sign-off of the clean-clone CI run (fail with the full false path); slack and early checks on the final layout (planned)
+     - In shift mode the D pins of the scan flops are checked, because the kit's checks carry no condition on SE. On the first route the crossing flops missed hold by 127 ps there and a reset path missed its 952 ps bound by 35 ps, because the layout's repair did not yet time the shift mode. Cutting the checks at those pins was tried and rejected by the early sign-off: a full cut left the crossings without a bound, and a hold cut left 409 ports without a hold check, as did a 10 ns reset bound over the 952 ps limit on every bound.
+     - The constraints keep every D-pin check and the 952 ps reset bound in shift mode, and the layout's repair at global route and in the ECO stage times the shift mode with scan_en free, so that these paths are repaired there.
+     - sign-off slack check on run hb8-route (fail); early sign-off of the clean-clone CI runs with the cut constraints (fail, constrained and sdc); the route and early sign-off of run hb8-final2
    * - DR-30
      - medium
      - Both modes hold ``scan_en`` by case analysis, and the layout's timer gives such a net no slew, so repair never built its tree. Sign-off found 153 SE pins over the 320 ps slew limit (worst 369 ps).
