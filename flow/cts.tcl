@@ -30,6 +30,23 @@ set micron [$block getDbUnitsPerMicron]
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Repair rebuilds logic and can move a gate onto a port's net, which leaves the
+# port without its buffer, so each net between a port and its lone buffer is
+# kept as it is from here on.
+set kept_port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr kept_port_nets
+  }
+}
+puts "cts: $kept_port_nets port nets kept"
+
 # The tree builder would put the SRAMs on a macro tree of their own and
 # clock them far from the registers, so their clock pins are taken off clk
 # here and hung on the finished register tree below.
