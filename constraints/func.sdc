@@ -35,5 +35,4 @@ set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-set reset_bound 952
 source [file join $constraints_dir resets.sdc]
