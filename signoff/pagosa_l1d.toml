@@ -147,7 +147,7 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # feed points on the M7 straps, 50 um apart from the die edges, as printed by
-# make power-sources from the grid of the 275.40 x 220.32 um die
+# make power-sources from the grid of the 276.075 x 220.860 um die
 sources.VDD = [
   ["M7", 5.520, 2.151], ["M7", 5.520, 50.000], ["M7", 5.520, 100.000], ["M7", 5.520, 150.000], ["M7", 5.520, 200.000],
   ["M7", 48.144, 2.151], ["M7", 48.144, 50.000], ["M7", 48.144, 100.000], ["M7", 48.144, 150.000], ["M7", 48.144, 200.000],
