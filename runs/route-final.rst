@@ -58,3 +58,50 @@ the GDS layer check pass on this layout.
 
 The whole sign-off of this layout is recorded in
 `whole sign-off of run hb8-final <signoff-final.rst>`_.
+
+Committed flow: run hb8-final2
+------------------------------
+
+The early sign-off of the clean-clone CI run rejected the shift constraints
+of run hb8-final (DR-29), and the whole sign-off found ``core_req1_valid``
+without its port buffer. Run hb8-final2 restores the shift constraints
+without cuts (commit 3b11f1d) and keeps the nets between the ports and their
+buffers from the clock tree stage on (commit 7c6c21f). It is the layout
+that CI builds; two clean-clone builds gave the same routed DEF byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run hb8-final
+     - run hb8-final2
+   * - clock tree, setup / hold WNS, ps
+     - +20.6 / +5.5
+     - +6.0 / +5.1
+   * - detailed route, setup / hold WNS, ps
+     - +31.5 / -6.7
+     - +28.7 / -3.6
+   * - after the ECO, setup / hold WNS, ps
+     - +39.5 / +5.0
+     - +28.4 / -2.1
+   * - global route overflow
+     - 5,579
+     - 5,432
+   * - router violations
+     - 0
+     - 0
+   * - utilization, routed
+     - 71.1%
+     - 71.3%
+   * - sign-off slack
+     - 42 of 42 (with the cut constraints)
+     - 40 of 42, hold -3.8 ps at FF in both modes on 13 scan hops
+   * - sign-off electrical
+     - port buffer missing on ``core_req1_valid``
+     - 13 of 13
+
+The setup WNS of run hb8-final2 is 11 ps lower, and its worst paths were
+not compared with those of run hb8-final. The hold misses are scan hops between halt
+flops, which the ECO stage's repair does not reach. They stand in
+signoff/pending.

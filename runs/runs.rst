@@ -229,3 +229,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `final route at RTL freeze <route-final.rst>`_
+   * - hb8-final2
+     - ca243b5
+     - ECO after detailed route
+     - +28.4
+     - 0
+     - -2.1
+     - 5,432
+     - 0
+     - n/a
+     - `final route at RTL freeze <route-final.rst>`_
