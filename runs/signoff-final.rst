@@ -61,7 +61,9 @@ this run failed on those constraints (a 10 ns bound over the 952 ps limit,
 early sign-off of the committed constraints passes all three in CI.
 
 Sign-off's slack and electrical checks of run hb8-final2 (``--only
-slack,electrical,clocks``) pass electrical, 13 of 13, and miss hold:
+slack,electrical,clocks``) pass electrical, 13 of 13, and miss hold. Its
+clocks check was stopped unfinished after an hour, when the session's runs
+ended.
 
 .. code-block:: text
 
