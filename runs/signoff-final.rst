@@ -62,8 +62,7 @@ early sign-off of the committed constraints passes all three in CI.
 
 Sign-off's slack and electrical checks of run hb8-final2 (``--only
 slack,electrical,clocks``) pass electrical, 13 of 13, and miss hold. Its
-clocks check was stopped unfinished after an hour, when the session's runs
-ended.
+clocks check was stopped unfinished after an hour and gave no verdict.
 
 .. code-block:: text
 
