@@ -72,3 +72,8 @@ min = 1.98
 [[goal]]
 figure = "bench_max_load_latency"
 max = 5
+
+# outline fixed at RTL freeze: 276.075 by 220.860 um, 1.25 to 1, from 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 60974
