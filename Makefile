@@ -172,11 +172,12 @@ ci:
 # full rebuild to GDS and views, the whole sign-off and the project's own checks;
 # every step runs, and the target fails if any did
 FULL_SIGNOFF_DIR := $(SIGNOFF_DIR)/full
+SIGNOFF_ARGS ?= --record -j 6
 
 signoff:
 	@failed=; \
 	$(MAKE) --no-print-directory backend || failed="$$failed backend"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(FULL_SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(FULL_SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory layout-check || failed="$$failed layout-check"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
