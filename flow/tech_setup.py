@@ -23,6 +23,22 @@ GDS_NUMBERS = {
 DROPPED_GDS_NUMBERS = (75, 80, 85, 90, 95)
 
 
+def stop(message):
+    sys.exit(f"tech_setup: {message}")
+
+
+def kit_file(kit, *parts):
+    path = os.path.join(kit, *parts)
+    if not os.path.exists(path):
+        stop(f"the kit at {kit} has no {os.path.join(*parts)}")
+    return path
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
 def split_blocks(text):
     """Yield (kind, name, text) for every top-level statement of a LEF file."""
     lines = text.splitlines(keepends=True)
@@ -62,9 +78,15 @@ def trim_tech_lef(tech_text, site_block):
             kept.append(site_block + "\n")
         kept.append(block)
     text = "".join(kept)
+    absent = [layer for layer in DROPPED_LAYERS if f"LAYER {layer}" not in dropped]
+    if absent:
+        stop(f"the technology LEF has no layer {', '.join(absent)}, so it is not the nine-metal stack that this script trims")
+    absent = [layer for layer in KEPT_METALS if not re.search(rf"^LAYER\s+{layer}\s*$", text, re.MULTILINE)]
+    if absent:
+        stop(f"the technology LEF has no layer {', '.join(absent)}")
     for layer in DROPPED_LAYERS:
         if re.search(rf"^\s*LAYER\s+{layer}\s*;", text, re.MULTILINE) or re.search(rf"^LAYER\s+{layer}\b", text, re.MULTILINE):
-            sys.exit(f"tech_setup: {layer} is still named in the trimmed technology LEF")
+            stop(f"{layer} is still named in the trimmed technology LEF")
     return text, dropped
 
 
@@ -91,7 +113,7 @@ def liberty_files(lib_dir, vt, corner):
         pattern = re.compile(rf"^asap7sc7p5t_{group}_{vt}VT_{corner}_nldm_\d+\.lib(\.gz)?$")
         found = sorted(name for name in os.listdir(lib_dir) if pattern.match(name))
         if len(found) != 1:
-            sys.exit(f"tech_setup: expected one {group} {vt}VT {corner} Liberty file, found {found}")
+            stop(f"expected one {group} {vt}VT {corner} Liberty file in {lib_dir}, found {found}")
         names.append(os.path.join(lib_dir, found[0]))
     return names
 
@@ -106,6 +128,16 @@ def unpack_liberty(source, out_dir):
 
 
 def klayout_tech(lyt_text, lef_files, layer_map):
+    match = re.search(r"<lefdef>.*?<layer-map>layer_map\((.*?)\)</layer-map>", lyt_text, flags=re.DOTALL)
+    if not match:
+        stop("the KLayout technology has no LEF/DEF layer map")
+    kit_map = [entry.strip("'") for entry in match.group(1).split(";")]
+    for entry in layer_map:
+        if entry not in kit_map:
+            stop(f"the KLayout layer map has no '{entry}', so the GDS numbers here do not match the kit")
+    for number in DROPPED_GDS_NUMBERS:
+        if not any(entry.endswith(f": {number}/0") for entry in kit_map):
+            stop(f"the KLayout layer map has no layer {number}/0 to leave out")
     text = re.sub(r"<base-path>.*?</base-path>", "<base-path></base-path>", lyt_text)
     text = re.sub(r"<original-base-path>.*?</original-base-path>\n?", "", text)
     text = text.replace("<name>ASAP 7</name>", "<name>asap7_m7</name>")
@@ -116,21 +148,28 @@ def klayout_tech(lyt_text, lef_files, layer_map):
                   lambda m: f"{m.group(1)}layer_map({entries}){m.group(2)}", text, flags=re.DOTALL)
     lef_lines = "".join(f"   <lef-files>{path}</lef-files>\n" for path in lef_files)
     text = re.sub(r"   <lef-files>.*?</lef-files>\n", lambda m: lef_lines, text)
-    text = re.sub(r"  <connection>(M7,V7,M8|M8,V8,M9|M9,V9,Pad)</connection>\n", "", text)
-    text = re.sub(r"  <symbols>(V7|M8|V8|M9|V9)='\d+/0'</symbols>\n", "", text)
+    text, connections = re.subn(r"  <connection>(M7,V7,M8|M8,V8,M9|M9,V9,Pad)</connection>\n", "", text)
+    text, symbols = re.subn(r"  <symbols>(V7|M8|V8|M9|V9)='\d+/0'</symbols>\n", "", text)
+    if connections != 3 or symbols != 5:
+        stop(f"the KLayout technology joins {connections} of 3 layer pairs above M7 and names {symbols} of 5 layers there")
     for word in ("M8", "M9", "V7", "V8", "V9"):
         if re.search(rf"\b{word}\b", text):
-            sys.exit(f"tech_setup: {word} is still named in the KLayout technology")
+            stop(f"{word} is still named in the KLayout technology")
     return text
 
 
 def klayout_properties(lyp_text):
     kept = []
+    dropped = set()
     for block in re.split(r"(?=^ <properties>)", lyp_text, flags=re.MULTILINE):
         match = re.search(r"<source>(\d+)/\d+@\d+</source>", block)
         if block.startswith(" <properties>") and match and int(match.group(1)) in DROPPED_GDS_NUMBERS:
+            dropped.add(int(match.group(1)))
             continue
         kept.append(block)
+    for number in DROPPED_GDS_NUMBERS:
+        if number not in dropped:
+            stop(f"the KLayout layer properties have no layer {number} to leave out")
     return "".join(kept)
 
 
@@ -142,53 +181,77 @@ def main():
 
     kit = os.path.abspath(args.kit)
     out = os.path.realpath(args.out)
-    lef_dir = os.path.join(kit, "lef")
-    lib_dir = os.path.join(kit, "lib", "NLDM")
+    if not os.path.isdir(kit):
+        stop(f"there is no kit at {kit}")
+
+    # kit inputs, all found before anything is written
+    cell_sources = [kit_file(kit, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in VTS]
+    macro_sources = [kit_file(kit, "lef", f"{macro}.lef") for macro in MACROS]
+    tech_source = kit_file(kit, "lef", "asap7_tech_1x_201209.lef")
+    tracks_source = kit_file(kit, "openRoad", "make_tracks.tcl")
+    rc_source = kit_file(kit, "setRC.tcl")
+    rcx_rules = kit_file(kit, "rcx_patterns.rules")
+    lyt_source = kit_file(kit, "KLayout", "asap7.lyt")
+    lyp_source = kit_file(kit, "KLayout", "asap7.lyp")
+    lib_dir = kit_file(kit, "lib", "NLDM")
+    liberty_sources = {corner: [source for vt in VTS for source in liberty_files(lib_dir, vt, tag)]
+                       for corner, tag in CORNERS.items()}
+    macro_lib_sources = [kit_file(kit, "lib", "NLDM", f"{macro}.lib") for macro in MACROS]
+    cell_gds = [kit_file(kit, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in VTS]
     os.makedirs(out, exist_ok=True)
 
     # cell and macro LEFs
     cell_lefs = []
     site_block = None
-    for vt in VTS:
-        name = f"asap7sc7p5t_28_{vt}_1x_220121a.lef"
-        with open(os.path.join(lef_dir, name)) as handle:
-            text, site = cell_lef_without_site(handle.read())
+    for source in cell_sources:
+        text, site = cell_lef_without_site(read(source))
         site_block = site_block or site
-        target = os.path.join(out, "lef", name)
+        target = os.path.join(out, "lef", os.path.basename(source))
         write(target, text)
         cell_lefs.append(target)
     if site_block is None:
-        sys.exit("tech_setup: no SITE found in the cell LEFs")
+        stop("no SITE found in the cell LEFs")
 
     macro_lefs = []
-    for macro in MACROS:
-        with open(os.path.join(lef_dir, f"{macro}.lef")) as handle:
-            text = handle.read()
+    for macro, source in zip(MACROS, macro_sources):
+        text = read(source)
         if names_dropped_layer(text):
-            sys.exit(f"tech_setup: {macro} has shapes above M7")
+            stop(f"{macro} has shapes above M7")
         target = os.path.join(out, "lef", f"{macro}.lef")
         write(target, text)
         macro_lefs.append(target)
 
     # technology LEF, M1 to M7
-    with open(os.path.join(lef_dir, "asap7_tech_1x_201209.lef")) as handle:
-        tech_text, dropped = trim_tech_lef(handle.read(), site_block)
+    tech_text, dropped = trim_tech_lef(read(tech_source), site_block)
     tech_lef = os.path.join(out, "lef", "asap7_tech_m7.lef")
     write(tech_lef, tech_text)
 
     # routing tracks
-    with open(os.path.join(kit, "openRoad", "make_tracks.tcl")) as handle:
-        tracks = [line for line in handle if not re.match(r"^make_tracks\s+(M8|M9|Pad)\b", line)]
+    tracks = []
+    tracks_dropped = set()
+    for line in read(tracks_source).splitlines(keepends=True):
+        match = re.match(r"^make_tracks\s+(\S+)", line)
+        if match and match.group(1) in ("M8", "M9", "Pad"):
+            tracks_dropped.add(match.group(1))
+            continue
+        tracks.append(line)
+    if not {"M8", "M9"} <= tracks_dropped:
+        stop(f"{tracks_source} has no tracks on M8 and M9 to leave out")
+    for layer in KEPT_METALS:
+        if not any(re.match(rf"^make_tracks\s+{layer}\s", line) for line in tracks):
+            stop(f"{tracks_source} has no tracks on {layer}")
     write(os.path.join(out, "make_tracks.tcl"), "".join(tracks))
 
     # rc estimates and extraction rules
-    with open(os.path.join(kit, "setRC.tcl")) as handle:
-        rc = [line for line in handle
-              if not re.search(r"-(layer|via)\s+(M8|M9|V7|V8)\b", line) and not line.startswith("#")]
+    rc = [line for line in read(rc_source).splitlines(keepends=True)
+          if not re.search(r"-(layer|via)\s+(M8|M9|V7|V8)\b", line) and not line.startswith("#")]
+    for layer in KEPT_METALS:
+        if not any(re.search(rf"-layer\s+{layer}\s", line) for line in rc):
+            stop(f"{rc_source} gives no resistance and capacitance for {layer}")
     rc_text = "".join(rc).rstrip() + "\n\n"
     rc_text += "# clock nets are estimated on M5, since the kit's average clock value is for a longer, thinner wire\n"
     rc_text += "set_wire_rc -clock -layer M5\n\n"
-    rc_text += f"set rcx_rules {os.path.join(kit, 'rcx_patterns.rules')}\n"
+    rc_text += f"set rcx_rules {rcx_rules}\n"
     write(os.path.join(out, "set_rc.tcl"), rc_text)
 
     # gds layer map, M1 to M7
@@ -200,28 +263,20 @@ def main():
         layer_map.append(f"{via} : {GDS_NUMBERS[via]}/0")
     write(os.path.join(out, "klayout", "asap7_m7.map"), "\n".join(layer_map) + "\n")
 
-    with open(os.path.join(kit, "KLayout", "asap7.lyt")) as handle:
-        lyt = klayout_tech(handle.read(), [tech_lef] + cell_lefs + macro_lefs, layer_map)
+    lyt = klayout_tech(read(lyt_source), [tech_lef] + cell_lefs + macro_lefs, layer_map)
     write(os.path.join(out, "klayout", "asap7_m7.lyt"), lyt)
-    with open(os.path.join(kit, "KLayout", "asap7.lyp")) as handle:
-        write(os.path.join(out, "klayout", "asap7_m7.lyp"), klayout_properties(handle.read()))
+    write(os.path.join(out, "klayout", "asap7_m7.lyp"), klayout_properties(read(lyp_source)))
 
     # liberty by corner
     lib_out = os.path.join(out, "lib")
     os.makedirs(lib_out, exist_ok=True)
-    libs = {}
-    for corner, tag in CORNERS.items():
-        libs[corner] = []
-        for vt in VTS:
-            for source in liberty_files(lib_dir, vt, tag):
-                libs[corner].append(unpack_liberty(source, lib_out))
+    libs = {corner: [unpack_liberty(source, lib_out) for source in sources]
+            for corner, sources in liberty_sources.items()}
     macro_libs = []
-    for macro in MACROS:
+    for macro, source in zip(MACROS, macro_lib_sources):
         target = os.path.join(lib_out, f"{macro}.lib")
-        shutil.copyfile(os.path.join(lib_dir, f"{macro}.lib"), target)
+        shutil.copyfile(source, target)
         macro_libs.append(target)
-
-    cell_gds = [os.path.join(kit, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in VTS]
 
     # variables for make and for tcl
     settings = {
@@ -238,7 +293,7 @@ def main():
         "KIT_LYP": [os.path.join(out, "klayout", "asap7_m7.lyp")],
         "KIT_LAYER_MAP": [os.path.join(out, "klayout", "asap7_m7.map")],
         "KIT_SET_RC": [os.path.join(out, "set_rc.tcl")],
-        "KIT_RCX_RULES": [os.path.join(kit, "rcx_patterns.rules")],
+        "KIT_RCX_RULES": [rcx_rules],
         "KIT_TRACKS": [os.path.join(out, "make_tracks.tcl")],
         "KIT_SITE": ["asap7sc7p5t"],
         "KIT_DROPPED_GDS_LAYERS": [str(number) for number in DROPPED_GDS_NUMBERS],
