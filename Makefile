@@ -12,7 +12,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth synth-timing equiv versions FORCE slack-check test-slack-check \
+.PHONY: all kit synth synth-timing equiv versions FORCE strap-picture slack-check test-slack-check \
     route-drc-check test-route-drc-check \
     ci ci-function ci-layout ci-early ci-layout-check ci-equiv ci-slack ci-checks signoff
 all: synth
@@ -91,6 +91,13 @@ endif
 ifneq ($(wildcard tests/checks.mk),)
 include tests/checks.mk
 endif
+
+# pictures of the routed GDS with its supply straps: the whole die, and a corner
+# of the macro field at strap scale
+strap-picture: $(LAYOUT_DIR)/8_final.gds
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/layout_render.py $< $(LAYOUT_DIR)/straps.png
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/layout_render.py $< $(LAYOUT_DIR)/straps_detail.png \
+	    --width 1000 --window 50 0 110 48
 
 # slack at the end of the layout; a negative one passes only with its row in signoff/pending
 LAYOUT_SLACK_REPORT ?= $(LAYOUT_DIR)/7_route_slack.rpt
