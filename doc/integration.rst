@@ -1,0 +1,451 @@
+==============================
+PAGOSA-L1D integration notes
+==============================
+
+PAGOSA-L1D is delivered as one hard block of 276.075 by 220.860 um on
+ASAP7, built flat and routed on M1 to M7. It holds 82,268 standard cells
+and 20 SRAM macros, runs ``clk`` at 0.952 ns and ``pclk`` at 10 ns, and
+has two modes, functional (``func``) and scan shift (``shift``). The
+behaviour at its ports is specified in the PAGOSA-L1D interface document,
+and its structure in the PAGOSA-L1D specification. This document gives
+what the chip must provide at the block's boundary: pins, clocks, resets,
+budgets, scan, supply and the constraints to carry up.
+
+The block is not signed off. The items that are still open are listed at
+the end. Figures name the run that gave them, and the final run replaces
+them.
+
+Views
+=====
+
+``make views`` writes every hand-off file into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``pagosa_l1d.gds``
+     - layout, M1 to M7, with the SRAMs as the kit's abstracts
+   * - ``pagosa_l1d.lef``
+     - abstract: pins, supply straps and obstructions
+   * - ``pagosa_l1d_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at SS, TT and FF, one written a session
+   * - ``pagosa_l1d.v``, ``pagosa_l1d_physical.v``
+     - routed netlist, without and with the physical-only cells
+   * - ``pagosa_l1d.spef``
+     - extracted parasitics of the routed netlist
+   * - ``pagosa_l1d_func.sdc``, ``pagosa_l1d_shift.sdc``
+     - constraints of each mode as sign-off reads them (section Constraints)
+   * - ``pagosa_l1d.sdc``
+     - the functional constraints as the layout tool writes them from the routed design, port by port, with the register clock pins that the port delays count from
+   * - ``pagosa_l1d_scan.txt``
+     - scan chains in shift order (section Scan)
+
+Pins
+====
+
+Signal pins lie on the die edge, each 0.024 by 0.084 um on a routing
+track: on M4 at the west and east edges and on M5 at the south edge. No
+pin is on the north edge. Positions are measured from the south-west
+corner of the die, along the edge, in run hb8-final2. The LEF abstract
+gives every pin exactly. In the table *p* is the pipe, 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 10 10 34
+
+   * - ports
+     - dir
+     - edge
+     - layer
+     - pins
+     - position, um
+   * - ``core_req{p}_wdata``
+     - in
+     - west
+     - M4
+     - 128
+     - y 166.6 to 218.5
+   * - ``core_req{p}_base``
+     - in
+     - west
+     - M4
+     - 80
+     - y 133.9 to 166.2
+   * - ``core_req{p}_offset``
+     - in
+     - west
+     - M4
+     - 24
+     - y 124.1 to 133.5
+   * - ``core_req{p}_id``, ``_signed``, ``_size``, ``_op``, ``_valid``
+     - in
+     - west
+     - M4
+     - 26
+     - y 112.6 to 123.7
+   * - ``core_req{p}_ready``
+     - out
+     - west
+     - M4
+     - 2
+     - y 113.4 to 113.9
+   * - ``rst_n``, ``clk``
+     - in
+     - west
+     - M4
+     - 2
+     - y 111.4 and 109.5
+   * - ``core_ret{p}_valid``, ``_err``, ``_id``
+     - out
+     - west
+     - M4
+     - 20
+     - y 94.4 to 108.1
+   * - ``core_ret{p}_data``
+     - out
+     - west
+     - M4
+     - 128
+     - y 2.5 to 93.7
+   * - ``l2_rfl_data``
+     - in
+     - east
+     - M4
+     - 128
+     - y 127.6 to 218.4
+   * - ``l2_rfl_valid``, ``l2_rfl_id``, ``l2_rfl_ready``
+     - in, out
+     - east
+     - M4
+     - 5
+     - y 124.0 to 126.9
+   * - ``l2_req_*``
+     - out, in
+     - east
+     - M4
+     - 40
+     - y 95.4 to 123.3
+   * - ``l2_wb_data``, ``l2_wb_valid``, ``l2_wb_ready``
+     - out, in
+     - east
+     - M4
+     - 130
+     - y 2.5 to 94.7
+   * - ``pclk``, ``presetn``
+     - in
+     - south
+     - M5
+     - 2
+     - x 2.5 and 3.1
+   * - ``apb_*``
+     - in, out
+     - south
+     - M5
+     - 81
+     - x 3.7 to 52.2
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - south
+     - M5
+     - 2
+     - x 52.9 and 53.5
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - south
+     - M5
+     - 8
+     - x 54.1 to 58.3
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - in, out
+     - south
+     - M5
+     - 8
+     - x 249.0 to 272.2
+
+The supply pins are the M7 straps of ``VDD`` and ``VSS`` (section Supply).
+The abstract obstructs M1 to M7 over the whole block, so chip wiring must
+not cross it on any layer.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - clock
+     - period
+     - pin
+     - note
+   * - ``clk``
+     - 0.952 ns
+     - west, M4, y 109.5
+     - cache clock of the core and L2 ports
+   * - ``pclk``
+     - 10 ns
+     - south, M5, x 2.5
+     - APB clock, asynchronous to ``clk``
+
+In ``shift`` both clocks run at 10 ns from the tester, in phase, because
+chain 0 passes from ``pclk`` flops to ``clk`` flops through a lockup
+latch. Each clock has its own tree inside the block. The port budgets count
+from the mean clock arrival at the block's port registers, which lies this
+far behind the clock pin (whole sign-off of run hb8-final):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mean arrival at the port registers, ps
+     - SS
+     - TT
+     - FF
+   * - ``clk``, 3,104 registers
+     - 325
+     - 241
+     - 195
+   * - ``pclk``, 70 registers
+     - 138
+     - 100
+     - 79
+
+The port registers of ``clk`` lie within 29 ps of their mean. The chip's
+tree must therefore clock the core's and the L2's port registers at the
+arrival of ``clk`` at the block's pin plus the latency above, or charge the
+difference to its side of the budgets. The Liberty models hold the same
+latency in their arcs.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - reset
+     - domain
+     - behaviour
+   * - ``rst_n``
+     - ``clk``
+     - Active low, asserted asynchronously, released through a two-flop synchronizer on ``clk``. It clears the cache, the store buffer, the miss entries and the L2 channel state.
+   * - ``presetn``
+     - ``pclk``
+     - Active low, asserted asynchronously, released through a two-flop synchronizer on ``pclk``. It returns the registers to their reset values.
+
+Each domain can be reset alone, and the other keeps running (PAGOSA-L1D
+interface, section Resets). The ready and valid outputs of a domain fall as
+soon as its reset is asserted, through one AND gate each. Every other flop
+has a synchronous reset, so a domain's logic is cleared only at edges of
+its own clock while its synchronized reset is low. Its clock must therefore
+run during the reset. The testbench holds ``rst_n`` low for two ``clk``
+cycles in its shortest case and ``presetn`` for three ``pclk`` cycles, and
+no shorter reset has been simulated.
+
+The release order is free. A domain's release takes effect at the second
+or third edge of its clock after the pin rises, and its ready outputs rise
+in the next cycle. The crossings between the domains stay idle until both
+resets have been released, each side seeing the other's release through a
+synchronizer, so a release of either domain first loses no mask change and
+no error event. At power-up the testbench asserts both with both clocks
+running, releases ``presetn`` first and ``rst_n`` four ``clk`` cycles
+later.
+
+``rst_n`` must reach the core's request side and the L2's channel state at
+the same time as the block, because neither side can finish a transfer that
+the other has forgotten (PAGOSA-L1D interface, section Reset of the clk
+domain). ``scan_mode`` and ``scan_en`` must be held at 0 in functional
+operation. In test, ``scan_mode`` at 1 bypasses both synchronizers, and
+the tester drives the reset pins straight into the logic.
+
+Budgets
+=======
+
+The input and output delays of every port are given in the PAGOSA-L1D
+interface, section Port timing and electrical conditions, together with
+the driver (``BUFx2_ASAP7_75t_L``) and the 4 fF load that sign-off
+uses. Both count from the mean clock arrival of the section
+Clocks. For the chip they mean:
+
+- A path from a chip flop to a block input, clock to output included, may
+  take at most the input delay (380 ps on ``core_*``, 475 ps on ``l2_*``,
+  5 ns on ``apb_*``). It needs no minimum, because the block meets hold on
+  its inputs with a minimum input delay of 0.
+- A path from a block output to a chip flop may take at most the output
+  delay, setup included. The block was timed against a minimum output
+  delay of 0, so the chip's path from the pin to its flop must be at least
+  as long as that flop's hold time.
+- A heavier load than 4 fF on an output, or a weaker driver than
+  ``BUFx2_ASAP7_75t_L`` on an input, moves the block's side of the budget,
+  and the Liberty models then give the real figure.
+
+Every port is registered inside the block, and no input reaches an output
+through logic, so no path crosses the block combinationally. The only
+exception is the assertion of a reset, which reaches the ready and valid
+outputs through the reset gates within one ``clk`` period of the reset
+pin. It is asynchronous to ``clk``, and the core is being reset at the
+same time.
+
+Constraints
+===========
+
+``pagosa_l1d_func.sdc`` and ``pagosa_l1d_shift.sdc`` are the block's own
+constraints of each mode, written by ``scripts/handoff_sdc.py`` from
+``constraints/func.sdc`` and ``constraints/shift.sdc`` with the files they
+source inlined. Times are in ps and loads in fF, as in the kit's Liberty.
+The sign-off counts each port delay from the mean clock arrival at the port
+registers through a ``-reference_pin`` that its own helper adds after the
+clock tree. The hand-off files give the plain ``-clock`` form instead, so
+that any timer reads them, and their port delays count from the clock edge
+at the pin.
+
+Each file was read into the layout tool's timer on the routed database of
+run hb8-final2 and written out again (``write_sdc``), beside the block's own
+files of the same mode. Before the clock tree the two outputs are the same
+byte for byte in both modes. With the clock tree flag set they differ only
+in the ``-reference_pin`` of the port delays.
+
+Lines that end in ``;# block only`` constrain the block when it is timed
+alone. The rest apply at the chip level too, when the chip is timed flat
+with the block's netlist and parasitics. Inner pins are leaf pins of the
+flat netlist (``u_core_req0_ready_gate.u_cell/Y``), which the chip must
+prefix with the block's instance path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - lines
+     - scope
+     - at the chip level
+   * - clocks, uncertainty, propagated clocks
+     - block only
+     - The chip creates its own clocks at their sources. The block was timed with 30 ps of setup and 8 ps of hold uncertainty.
+   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
+     - chip
+     - Held on the chip nets that drive the two pins, 0 in ``func`` and 1 in ``shift``.
+   * - timing derates
+     - chip
+     - 5% on cells and nets, and 10% on the SRAM macros, whose views are typical only (section SRAM timing views).
+   * - drivers, loads, input and output delays
+     - block only
+     - Replaced by the chip's own paths (section Budgets).
+   * - ``clk`` and ``pclk`` crossings, 952 ps ``set_max_delay`` and hold cut
+     - chip
+     - Written with the chip's names of the two clocks and limited to the block's instance, so that no other path between those clocks is cut.
+   * - reset pins, 952 ps ``set_max_delay`` and hold cut
+     - chip
+     - Written with the block's ``rst_n`` and ``presetn`` pins as ``-through`` points of the chip's reset paths.
+   * - reset gates, 952 ps ``set_max_delay -probe`` to the gate outputs
+     - chip
+     - With the instance path. ``-probe`` is the OpenROAD timer's option that keeps the clocked paths through those pins timed to the ports, and another timer needs its own equivalent.
+   * - reset to the ready and valid ports, ``set_false_path -setup``
+     - block only
+     - The chip's own reset constraints cover the assertion beyond the block's pins.
+
+The reasons of every exception stand beside it in the files. The
+endpoints that each exception covers are recorded in Timing exceptions of
+the committed constraints.
+
+Only the two modes are constrained. Scan capture (``scan_mode``
+1, ``scan_en`` 0) has not been timed.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - port
+     - use
+   * - ``scan_mode``
+     - 1 in test. It bypasses both reset synchronizers.
+   * - ``scan_en``
+     - 1 during shift. It also drives the test enable of every clock gate, so all clocks run during shift.
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - serial input and output of chain *i*, 0 to 7. ``scan_out`` carries no function outside test.
+
+The eight chains hold 2,517 or 2,518 flops each, stitched by location
+after global placement (run hb8-final2). Chain 0 begins with the 120
+``pclk`` flops and one lockup latch, and every other flop of every chain is
+on ``clk``. The scan flops (``SDFH``) have an inverting output only, so
+the data inverts at each hop, and chains 2 and 6, which hold an odd number
+of flops, invert from ``scan_in`` to ``scan_out``. ``pagosa_l1d_scan.txt``
+lists each chain in shift order with the inversion of every hop. The
+project's scan shift simulation shifted every chain of the committed
+flow's routed netlist for 5,100 cycles without an error (CI). The scan
+ports keep the 380 ps budget of the core ports in both modes.
+
+Supply
+======
+
+``VDD`` and ``VSS`` are pins on the block's vertical M7 straps, 0.544 um
+wide and 4.736 um apart for each net, which run the height of the core (y
+2.151 to 218.709 um). The straps take 15% of the M7 tracks for each net.
+There is no supply pin on another layer.
+
+The static IR drop of sign-off feeds each rail at 30 points on its M7
+straps, 50 um apart in both directions starting at the die edges (six
+columns and five rows), which model the chip's bumps over the block. The
+positions stand in ``signoff/pagosa_l1d.toml`` as ``power.sources``. The
+chip must feed each rail at those points or more densely, or the block's
+drop no longer holds. The die has no metal above M7, so those feeds are
+the chip's bump connections, and their design belongs to the chip. The 3%
+limit is this level's share, and the drop of the chip's own network up to
+those points comes on top of it.
+
+The power check of the whole sign-off of run hb8-final gives 152.1 mW at
+the typical corner (0.7 V, workload run, ``func`` mode), which is about
+217 mA on each rail. Of this 104.7 mW is charged to the macros, each
+taken as enabled in every cycle (2.5 mW a data macro and 1.0 mW a tag
+macro, estimates), so the figure is an upper bound and an estimate. The
+final run replaces these figures.
+
+SRAM timing views
+=================
+
+The data and tag macros (``fakeram_256x128``, ``fakeram7_256x34``) have
+one typical Liberty view, with 218 ps from clock to output and 50 ps of
+setup and hold. The same view is used at SS, TT and FF, derated by 10% on
+both edges instead of the 5% of the other cells. Every figure on a path
+into or out of a macro is therefore an estimate: stage M into the macros,
+stage T out of them, the macros' clock lead of about 50 ps over the
+registers, and the macro power. Hold into the macros at FF and setup out
+of them at SS rest on the derate rather than on a view of that corner.
+No port path passes through a macro, so the port arcs of the Liberty
+models do not depend on the macro view. The worst setup path at SS in
+the whole sign-off of run hb8-final (24.5 ps of slack, ``func``) runs from
+``core_req1_offset[3]`` into the request queue and passes no macro.
+
+Open items
+==========
+
+``signoff/pending`` holds every open item with its figure. At this writing
+it lists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - item
+     - figure
+     - run
+   * - hold at FF, both modes
+     - -3.8 ps on 13 scan hops between halt flops
+     - sign-off slack check of hb8-final2
+   * - hold after the ECO stage
+     - -2.1 ps at FF on the same hops (the layout's timer)
+     - hb8-final2
+   * - static IR drop
+     - VDD 15.4%, VSS 21.8%, against 3%
+     - whole sign-off of hb8-final
+   * - DRC rule M5.W.3
+     - 144 markers near x = 249.5 um, which stock blocks do not have
+     - whole sign-off of hb8-final
+
+Beyond that list, scan capture is not timed (section Constraints), every
+macro figure is an estimate (section SRAM timing views), and the whole
+sign-off has not been run on the committed flow's layout.
