@@ -299,7 +299,9 @@ The sign-off counts each port delay from the mean clock arrival at the port
 registers through a ``-reference_pin`` that its own helper adds after the
 clock tree. The hand-off files give the plain ``-clock`` form instead, so
 that any timer reads them, and their port delays count from the clock edge
-at the pin.
+at the pin. The clocks are propagated only when the Tcl variable
+``::clock_tree_built`` is 1, as in the flow, so a timing run of the routed
+block alone sets it before reading the file.
 
 Each file was read into the layout tool's timer on the routed database of
 run hb8-final2 and written out again (``write_sdc``), beside the block's own
