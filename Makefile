@@ -65,6 +65,7 @@ synth-timing: $(SYNTH_DIR)/timing.rpt
 # layout stages set LAST_NETLIST to the netlist of their last stage
 -include flow/layout.mk
 -include flow/backend.mk
+include flow/handoff.mk
 LAST_NETLIST ?= $(SYNTH_NETLIST)
 
 # equivalence of the last netlist with the RTL
