@@ -34,7 +34,6 @@ define run_backend_stage
 endef
 
 KLAYOUT_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
-VIEWS_DIR := $(BUILD)/views
 
 .PHONY: cts route gds views clock-offsets backend route-picture
 
@@ -92,29 +91,6 @@ $(LAYOUT_DIR)/clock_offsets.rpt: $(LAYOUT_DIR)/7_route.odb flow/clock_offset.tcl
 	cat $@
 
 clock-offsets: $(LAYOUT_DIR)/clock_offsets.rpt
-
-# hand-off views
-VIEWS_ENV = KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) SDC=$(FUNC_SDC)
-
-$(VIEWS_DIR)/inputs.sha256: $(LAYOUT_DIR)/7_route.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/7_route.sha256 flow/views.tcl $(CONSTRAINTS))
-
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.sha256
-	$(VIEWS_ENV) VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
-
-$(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).lef
-
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
-	$(VIEWS_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
-
-$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/8_final.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_tt.lib \
-    $(VIEWS_DIR)/$(TOP)_ff.lib
 
 backend: route gds views clock-offsets
 
