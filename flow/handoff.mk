@@ -34,7 +34,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/8_final.gds
 # scan chains in shift order, for the tester
 $(VIEWS_DIR)/$(TOP)_scan.txt: $(VIEWS_DIR)/$(TOP).v $(SHIFT_SDC) scripts/scan_description.py scripts/scan_chains.py
 	$(PYTHON) scripts/scan_description.py $(VIEWS_DIR)/$(TOP).v --shift-sdc $(SHIFT_SDC) \
-	    --hold rst_n=1 --hold presetn=1 --out $@
+	    --hold rst_n=1 --hold presetn=1 --capture scan_en=0 --capture scan_mode=1 --out $@
 
 views: $(VIEW_FILES)
 

@@ -2,6 +2,7 @@
 """Write the scan chains of a routed netlist in shift order, for the tester."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -63,6 +64,8 @@ def main():
     parser.add_argument("--shift-sdc", required=True, help="constraints of the shift mode")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
                         help="a port held at a value during shift")
+    parser.add_argument("--capture", action="append", default=[], metavar="PORT=VALUE",
+                        help="a port held at a value during capture")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -80,10 +83,12 @@ def main():
             sys.exit(f"scan_description: chain {chain} is broken: {fault}")
 
     lines = [
-        f"# scan chains of {args.top}, written by scripts/scan_description.py from {args.netlist}",
+        f"# scan chains of {args.top}, written by scripts/scan_description.py from {os.path.basename(args.netlist)}",
         "# Stages are listed in shift order from scan_in. load is 1 where the stage holds the inverse of the",
         "# bit shifted in at scan_in, and unload is 1 where scan_out shows the inverse of the stage's value.",
-        "# Every scan flop shifts out through QN, so each one inverts.",
+        "# Every scan flop shifts out through QN, so each one inverts. A lockup stage is a latch that is",
+        "# transparent while its clock is low, so the flop after it takes the bit of the edge before.",
+        "# Both shift clocks come from one tester clock, in phase.",
         f"design {args.top}",
         f"chains {args.chains}",
     ]
@@ -94,6 +99,9 @@ def main():
         lines.append(f"shift_hold {port} {value}")
     for clock, period in periods.items():
         lines.append(f"shift_clock {clock} period_ps {period} edge rising")
+    for capture in args.capture:
+        port, value = capture.split("=")
+        lines.append(f"capture_constant {port} {value}")
 
     for chain, stages in enumerate(chains):
         flops = [stage for stage in stages if stage[0] == "flop"]
