@@ -5,7 +5,7 @@ VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner)_clocks.txt) \
     $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc \
-    $(VIEWS_DIR)/$(TOP)_scan.txt
+    $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_scan.txt
 
 .PHONY: views handoff views-check test-views-check lef-readback liberty-readback
 
@@ -30,6 +30,11 @@ $(VIEWS_DIR)/$(TOP)_%_clocks.txt: $(VIEWS_DIR)/$(TOP)_%.lib
 $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/8_final.gds
 	mkdir -p $(@D)
 	cp $< $@
+
+# constraints of each mode in one file, for the integrator
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(CONSTRAINTS) scripts/handoff_sdc.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_sdc.py $< --top $(TOP) > $@
 
 # scan chains in shift order, for the tester
 $(VIEWS_DIR)/$(TOP)_scan.txt: $(VIEWS_DIR)/$(TOP).v $(SHIFT_SDC) scripts/scan_description.py scripts/scan_chains.py
