@@ -32,6 +32,8 @@ Views
      - abstract: pins, supply straps and obstructions
    * - ``pagosa_l1d_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models at SS, TT and FF, one written a session
+   * - ``pagosa_l1d_ss_clocks.txt``, ``_tt_clocks.txt``, ``_ff_clocks.txt``
+     - early and late arrival of the register that the port budgets count from, beside each model
    * - ``pagosa_l1d.v``, ``pagosa_l1d_physical.v``
      - routed netlist, without and with the physical-only cells
    * - ``pagosa_l1d.spef``
@@ -215,8 +217,22 @@ far behind the clock pin (whole sign-off of run hb8-final):
 The port registers of ``clk`` lie within 29 ps of their mean. The chip's
 tree must therefore clock the core's and the L2's port registers at the
 arrival of ``clk`` at the block's pin plus the latency above, or charge the
-difference to its side of the budgets. The Liberty models hold the same
-latency in their arcs.
+difference to its side of the budgets. The arcs of the timing models start
+at the block's clock pins and so include this latency.
+
+Timing models
+=============
+
+The delay arcs of the timing models carry no on-chip variation, while
+their checks do, so the chip applies its own derates to them. With 5% on
+cells and nets, a model in a top reads the block's input setup within 4 ps
+and its outputs 5 to 26 ps below the block's own timing in run views-1
+(Liberty abstract read-back, section Timing in a top). ``scan_in[0]``
+feeds the first
+``pclk`` flop of chain 0, so in ``func`` its path is a crossing from
+``clk``, which the block bounds to 952 ps. The models leave that bound out
+and read up to 398 ps too optimistic there, so a chip that times its scan
+input from the models must bound that path itself.
 
 Resets
 ======
