@@ -388,14 +388,16 @@ Scan
 
 The eight chains hold 2,517 or 2,518 flops each, stitched by location
 after global placement (run hb8-final2). Chain 0 begins with the 120
-``pclk`` flops and one lockup latch, and every other flop of every chain is
+``pclk`` flops, followed by one lockup latch, and every other flop is
 on ``clk``. The scan flops (``SDFH``) have an inverting output only, so
 the data inverts at each hop, and chains 2 and 6, which hold an odd number
 of flops, invert from ``scan_in`` to ``scan_out``. ``pagosa_l1d_scan.txt``
 lists each chain in shift order with the inversion of every hop. The
 project's scan shift simulation shifted every chain of the committed
 flow's routed netlist for 5,100 cycles without an error (CI). The scan
-ports keep the 380 ps budget of the core ports in both modes.
+ports keep the 380 ps budget of the core ports in both modes. During
+shift the tester holds ``rst_n`` and ``presetn`` at 1, because
+``scan_mode`` joins them straight to the logic.
 
 Supply
 ======
