@@ -7,7 +7,8 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) \
     $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc \
     $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_scan.txt
 
-.PHONY: views handoff views-check test-views-check lef-readback liberty-readback
+.PHONY: views handoff views-check test-views-check lef-readback liberty-readback \
+    views-gds views-lef views-liberty views-netlist views-sdc views-scan
 
 $(VIEWS_DIR)/inputs.sha256: $(LAYOUT_DIR)/7_route.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/7_route.sha256 flow/views.tcl $(CONSTRAINTS))
@@ -42,6 +43,13 @@ $(VIEWS_DIR)/$(TOP)_scan.txt: $(VIEWS_DIR)/$(TOP).v $(SHIFT_SDC) scripts/scan_de
 	    --hold rst_n=1 --hold presetn=1 --capture scan_en=0 --capture scan_mode=1 --out $@
 
 views: $(VIEW_FILES)
+
+views-gds: $(VIEWS_DIR)/$(TOP).gds
+views-lef: $(VIEWS_DIR)/$(TOP).lef
+views-liberty: $(VIEW_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner)_clocks.txt)
+views-netlist: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP).spef
+views-sdc: $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+views-scan: $(VIEWS_DIR)/$(TOP)_scan.txt
 
 # pins, supplies and obstructions of the abstract, and the arcs of every timing model
 views-check: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP)_scan.txt
