@@ -404,7 +404,8 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on the block's vertical M7 straps, 0.544 um
 wide and 4.736 um apart for each net, which run the height of the core (y
-2.151 to 218.709 um). The straps take 15% of the M7 tracks for each net.
+2.151 to 218.709 um). The straps take about 15% of the M7 tracks for each
+net.
 There is no supply pin on another layer.
 
 The static IR drop of sign-off feeds each rail at 30 points on its M7
@@ -419,10 +420,11 @@ those points comes on top of it.
 
 The power check of the whole sign-off of run hb8-final gives 152.1 mW at
 the typical corner (0.7 V, workload run, ``func`` mode), which is about
-217 mA on each rail. Of this 104.7 mW is charged to the macros, each
-taken as enabled in every cycle (2.5 mW a data macro and 1.0 mW a tag
-macro, estimates), so the figure is an upper bound and an estimate. The
-final run replaces these figures.
+217 mA on each rail. Of this, 104.7 mW is the macros' power. It rests on
+their typical Liberty view and on the 2.5 mW a data macro and 1.0 mW a
+tag macro that sign-off adds to each as if it were enabled in every cycle,
+so the figure is an estimate and an upper bound. The final run replaces
+these figures.
 
 SRAM timing views
 =================
