@@ -7,7 +7,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) \
     $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc \
     $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_scan.txt
 
-.PHONY: views handoff views-check test-views-check lef-readback liberty-readback \
+.PHONY: views handoff views-check scan-load-check scan-load-check-flipped test-views-check lef-readback liberty-readback \
     views-gds views-lef views-liberty views-netlist views-sdc views-scan
 
 $(VIEWS_DIR)/inputs.sha256: $(LAYOUT_DIR)/7_route.odb FORCE
@@ -57,12 +57,27 @@ views-check: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_LIBS) $(VIEWS_
 	$(PYTHON) scripts/check_liberty_arcs.py $(VIEW_LIBS) --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) \
 	    --allow $(SIGNOFF_CONFIG) --sdc $(FUNC_SDC) --scan $(VIEWS_DIR)/$(TOP)_scan.txt
 
-handoff: views views-check
+# Every chain is loaded with a random pattern in the simulator, and each flop
+# must then hold the bit and polarity that the scan description gives it.
+define scan_load
+	@mkdir -p $(2)
+	$(PYTHON) scripts/scan_load_bench.py $(1) $(VIEWS_DIR)/$(TOP).v $(2)/scan_load_tb.sv --top $(TOP)
+	@printf '%s\n' $(BUILD)/checks/cells.v $(MACRO_MODELS) $(VIEWS_DIR)/$(TOP).v $(2)/scan_load_tb.sv > $(2)/files.f
+	@$(call sim_netlist,$(2)/files.f,scan_load_tb,$(2)/sim.log); status=$$?; \
+	    grep -E '^(PASS|FAIL|checked)' $(2)/sim.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS' $(2)/sim.log; then echo "simulation failed, see $(2)/sim.log"; exit 1; fi
+endef
+
+scan-load-check: $(VIEWS_DIR)/$(TOP)_scan.txt $(VIEWS_DIR)/$(TOP).v $(BUILD)/checks/cells.v scripts/scan_load_bench.py
+	$(call scan_load,$(VIEWS_DIR)/$(TOP)_scan.txt,$(VIEWS_DIR)/scan_load)
+
+handoff: views views-check scan-load-check
 
 # each check must reject its bad input
 BAD_VIEWS_DIR := $(VIEWS_DIR)/bad
 
-test-views-check: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_tt.lib $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_scan.txt
+test-views-check: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_tt.lib $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_scan.txt \
+    $(BUILD)/checks/cells.v
 	@mkdir -p $(BAD_VIEWS_DIR)
 	$(PYTHON) tests/cases/lef_pin_moved/move_pin.py $(VIEWS_DIR)/$(TOP).lef $(BAD_VIEWS_DIR)/moved.lef
 	@$(PYTHON) scripts/check_lef_pins.py $(BAD_VIEWS_DIR)/moved.lef --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) \
@@ -79,6 +94,16 @@ test-views-check: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_tt.lib $(VIEWS_DIR
 	    grep -q 'FAIL .*: core_ret0_valid: no arc from the rising edge of clk' $(BAD_VIEWS_DIR)/liberty_arcs.txt \
 	        || { echo "the arc check missed the missing arc"; exit 1; }; \
 	    echo "missing arc rejected as expected"
+	$(PYTHON) tests/cases/scan_load_flipped/flip_load.py $(VIEWS_DIR)/$(TOP)_scan.txt $(BAD_VIEWS_DIR)/flipped_scan.txt
+	@$(MAKE) --no-print-directory scan-load-check-flipped > $(BAD_VIEWS_DIR)/scan_load.txt 2>&1; status=$$?; \
+	    cat $(BAD_VIEWS_DIR)/scan_load.txt; \
+	    if [ $$status -eq 0 ]; then echo "the scan load check passed a turned-over flop"; exit 1; fi; \
+	    grep -q '^checked [0-9]* flops, 1 wrong' $(BAD_VIEWS_DIR)/scan_load.txt \
+	        || { echo "the scan load check missed the turned-over flop"; exit 1; }; \
+	    echo "turned-over flop rejected as expected"
+
+scan-load-check-flipped: $(BUILD)/checks/cells.v
+	$(call scan_load,$(BAD_VIEWS_DIR)/flipped_scan.txt,$(BAD_VIEWS_DIR)/scan_load)
 
 # read-backs into the layout tool, in a top that instantiates the block
 READBACK_DIR := $(VIEWS_DIR)/readback
