@@ -3,7 +3,8 @@ LEF abstract read-back
 
 Run views-1 built the hand-off views of run hb8-final2 with ``make handoff
 test-views-check lef-readback liberty-readback`` at commit 35657d6 (5 min
-38 s, each layout session on 8 threads). The abstract is written by
+38 s, each layout session on 8 threads). The same command from an empty
+views folder at commit 92af1e9 gave the same figures in 6 min 10 s. The abstract is written by
 ``write_abstract_lef -bloat_occupied_layers`` from the routed database, so
 every layer that the block uses is blocked over the whole outline and only
 the pins and the supply straps stay open.
