@@ -30,59 +30,130 @@ are clocked as the block's reference register, early and late, from the
 file beside the model. The port budgets are the interface's, from
 ``constraints/*_ports.sdc``, with a ``BUFx2_ASAP7_75t_L`` on every data
 input, 4 fF on every output, and the crossing and reset bounds of the
-block. The table compares each port group's worst slack with the block's
-own timing in the session that wrote the model (drivers back on the data
-inputs) and with the sign-off slack and electrical checks of run
-hb8-final2 at the same corner, in ps.
+block. The tables compare each port group's worst slack, setup / hold in ps,
+with the block's own timing in the session that wrote the model (drivers
+back on the data inputs) and with the sign-off slack and electrical
+checks of run hb8-final2 at the same corner.
 
 .. list-table::
    :header-rows: 1
 
    * - SS, ports
-     - check
-     - block
+     - block, setup / hold
      - model in the top
      - sign-off
    * - core inputs
-     - setup / hold
      - 29.5 / 55.0
      - 28.7 / 64.6
      - 41.8 / 48.1
    * - core outputs
-     - setup / hold
      - 92.4 / 156.1
      - 84.6 / 148.0
      - 145.9 / 178.3
    * - L2 inputs
-     - setup / hold
      - 11.2 / 108.9
      - 11.1 / 109.1
      - 12.2 / 92.9
    * - L2 outputs
-     - setup / hold
      - 81.9 / 77.0
      - 73.1 / 57.6
      - 127.8 / 102.6
    * - APB inputs
-     - setup / hold
      - 3,766.7 / 56.0
      - 3,763.5 / 57.0
      - 3,778.5 / 48.7
    * - APB outputs
-     - setup / hold
      - 4,643.4 / 109.2
      - 4,634.5 / 100.2
      - 4,674.2 / 111.7
    * - ``scan_in``
-     - setup / hold
      - 200.0 / 98.9
      - 598.4 / 99.5
      - 169.5 / 90.7
    * - ``scan_out``
-     - setup / hold
      - 154.1 / 90.7
      - 145.5 / 64.6
      - 204.4 / 110.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - TT, ports
+     - block, setup / hold
+     - model in the top
+     - sign-off
+   * - core inputs
+     - 165.7 / 37.5
+     - 164.3 / 43.7
+     - 174.6 / 33.8
+   * - core outputs
+     - 204.7 / 103.2
+     - 198.6 / 97.1
+     - 258.2 / 127.6
+   * - L2 inputs
+     - 120.9 / 74.1
+     - 120.8 / 74.2
+     - 123.2 / 63.8
+   * - L2 outputs
+     - 187.0 / 39.2
+     - 170.3 / 33.0
+     - 218.4 / 74.1
+   * - APB inputs
+     - 4,124.7 / 37.0
+     - 4,120.7 / 38.0
+     - 4,131.5 / 32.6
+   * - APB outputs
+     - 4,748.2 / 75.9
+     - 4,741.6 / 69.1
+     - 4,769.1 / 77.8
+   * - ``scan_in``
+     - 290.2 / 57.9
+     - 597.3 / 58.6
+     - 272.4 / 53.6
+   * - ``scan_out``
+     - 272.4 / 45.4
+     - 265.9 / 39.4
+     - 315.1 / 80.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - FF, ports
+     - block, setup / hold
+     - model in the top
+     - sign-off
+   * - core inputs
+     - 243.2 / 32.6
+     - 239.6 / 36.2
+     - 248.7 / 29.0
+   * - core outputs
+     - 259.1 / 70.2
+     - 253.9 / 65.2
+     - 306.1 / 93.7
+   * - L2 inputs
+     - 179.9 / 56.7
+     - 179.8 / 56.8
+     - 181.4 / 48.8
+   * - L2 outputs
+     - 236.0 / 24.3
+     - 228.3 / 19.3
+     - 269.9 / 55.5
+   * - APB inputs
+     - 4,323.8 / 22.7
+     - 4,320.0 / 23.9
+     - 4,326.7 / 19.9
+   * - APB outputs
+     - 4,808.6 / 55.7
+     - 4,803.0 / 50.3
+     - 4,823.1 / 58.0
+   * - ``scan_in``
+     - 340.8 / 35.7
+     - 595.0 / 36.3
+     - 328.9 / 32.2
+   * - ``scan_out``
+     - 339.4 / 31.4
+     - 334.0 / 26.5
+     - 375.7 / 63.0
 
 .. list-table::
    :header-rows: 1
