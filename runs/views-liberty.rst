@@ -25,15 +25,15 @@ Timing in a top
 
 ``make liberty-readback`` times each model in a top around the block
 (``flow/readback_liberty.tcl``). The clocks reach the block's pins with no
-driver and are propagated through the model, and the outside registers
-are clocked as the block's reference register, early and late, from the
-file beside the model. The port budgets are the interface's, from
+driver and are propagated through the model, and the outside registers are
+clocked as the block's reference register, early and late, from the file
+beside the model. The port budgets are the interface's, from
 ``constraints/*_ports.sdc``, with a ``BUFx2_ASAP7_75t_L`` on every data
 input, 4 fF on every output, and the crossing and reset bounds of the
-block. The tables compare each port group's worst slack, setup / hold in ps,
-with the block's own timing in the session that wrote the model (drivers
-back on the data inputs) and with the sign-off slack and electrical
-checks of run hb8-final2 at the same corner.
+block. The tables compare each port group's worst slack, setup / hold in
+ps, with the block's own timing in the session that wrote the model
+(drivers back on the data inputs) and with the sign-off slack and
+electrical checks of run hb8-final2 at the same corner.
 
 .. list-table::
    :header-rows: 1
@@ -235,19 +235,19 @@ register's clock. The model writer leaves out exceptions given with
 that pin, counted from the pin and net of ``pclk``'s insertion. The top
 then bounds the path from the outside clock's edge with the clock latency
 ignored, so neither the reference register's arrival nor the insertion
-counts. The
-functional mode never shifts, and the shift mode is not modelled, so no
-transfer depends on this check, but a chip that times its scan input to
-the block from these models must bound it itself.
+counts. The functional mode never shifts, and the shift mode is not
+modelled, so no transfer depends on this check, but a chip that times its
+scan input to the block from these models must bound it itself.
 
 Against sign-off the block's own timing reads 1 to 12 ps less at the
 inputs' setup (12 to 31 ps more at ``scan_in``), 3 to 16 ps more at their
-hold, and 2 to 54 ps less at the outputs in both checks. The largest gap is at the reset release through
-the ready and valid gates (``u_clk_reset.second_q`` to ``core_ret1_valid``,
-92.4 ps in the block and 145.9 ps in sign-off). Sign-off extracts its own
-parasitics, reads the kit's RVT cells beside LVT and SLVT, and counts the
-clock driver into every arrival. The cause of the gap at the outputs was
-not traced, so the models read up to 61 ps less than sign-off there.
+hold, and 2 to 54 ps less at the outputs in both checks. The largest gap is
+at the reset release through the ready and valid gates
+(``u_clk_reset.second_q`` to ``core_ret1_valid``, 92.4 ps in the block and
+145.9 ps in sign-off). Sign-off extracts its own parasitics, reads the
+kit's RVT cells beside LVT and SLVT, and counts the clock driver into every
+arrival. The cause of the gap at the outputs was not traced, so the models
+read up to 61 ps less than sign-off there.
 
 The reference register of each corner, early and late arrival in ps:
 
