@@ -102,8 +102,8 @@ marker, and on a supply pin that does not join a power or ground net.
 The 814 block nets take 7,034 um of M4 and M5, which is 814 straight
 wires across the 8.64 um margin. With the abstract as written the two
 crossing nets go round the east end of the block, 514 um each on a die
-238.1 um high. With the M3 to M5 obstructions removed by hand, both went
-straight over the block on M5 and the check failed:
+238.1 um high. With the M3 to M5 obstructions removed by hand, both took
+the shortest path over the block and the check failed:
 
 .. code-block:: text
 
