@@ -118,7 +118,7 @@ lef-readback: $(VIEWS_DIR)/$(TOP).lef $(READBACK_DIR)/wrapper.v
 	    $(LAYOUT) flow/readback_lef.tcl > $(READBACK_DIR)/lef.log 2>&1 || { tail -20 $(READBACK_DIR)/lef.log; exit 1; }
 	cat $(READBACK_DIR)/lef/readback.txt
 
-# worst slack of each port group on the timing models, with the interface's budgets
+# worst slack of each port group on the timing models, with the port budgets
 liberty-readback: $(VIEW_LIBS) $(READBACK_DIR)/wrapper.v
 	rm -f $(READBACK_DIR)/liberty.txt
 	for corner in $(VIEW_CORNERS); do \

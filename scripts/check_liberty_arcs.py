@@ -8,7 +8,7 @@ import tomllib
 
 from check_lef_pins import read_ports
 
-# clock of each port group, from the interface's port timing
+# clock of each port group
 PORT_CLOCKS = [
     (r"apb_.*", "pclk"),
     (r"core_.*|l2_.*|scan_in|scan_out", "clk"),
