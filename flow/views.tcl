@@ -27,6 +27,11 @@ if {$view eq "abstract"} {
 
   # constraints, abstract and parasitics
   write_sdc $views_dir/$top.sdc
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      [[ord::get_db_block] findBTerm [get_full_name $source]] setSigType CLOCK
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
   file copy -force $layout_dir/7_route.spef $views_dir/$top.spef
 
