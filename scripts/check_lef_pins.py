@@ -9,6 +9,7 @@ from collections import defaultdict
 from check_floorplan import PORT_SIDES
 
 SIDE_LAYERS = {"west": "M4", "east": "M4", "south": "M5", "north": "M5"}
+CLOCK_PORTS = {"clk", "pclk"}
 SUPPLY_LAYER = "M7"
 BLOCKED_LAYERS = [f"M{index}" for index in range(1, 8)]
 TOLERANCE = 0.001
@@ -126,6 +127,9 @@ def main():
             continue
         if pin["direction"] != direction:
             faults.append(f"{name}: direction {pin['direction']}, the netlist has {direction}")
+        use = "CLOCK" if name in CLOCK_PORTS else "SIGNAL"
+        if pin["use"] != use:
+            faults.append(f"{name}: use {pin['use']}, not {use}")
         if len(pin["shapes"]) != 1:
             faults.append(f"{name}: {len(pin['shapes'])} shapes")
         if not pin["shapes"]:
@@ -180,7 +184,7 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         sys.exit(1)
-    print("PASS every port has one pin on the side and layer of the floorplan, supplies on the straps, "
+    print("PASS every port has one pin of its use on the side and layer of the floorplan, supplies on the straps, "
           "obstructions on " + ",".join(BLOCKED_LAYERS))
 
 
