@@ -4,20 +4,21 @@ LEF abstract read-back
 Run views-1 built the hand-off views of run hb8-final2 with ``make handoff
 test-views-check lef-readback liberty-readback`` at commit 35657d6 (5 min
 38 s, each layout session on 8 threads). The same command from an empty
-views folder at commit 92af1e9 gave the same figures in 6 min 10 s. The abstract is written by
-``write_abstract_lef -bloat_occupied_layers`` from the routed database, so
-every layer that the block uses is blocked over the whole outline and only
-the pins and the supply straps stay open.
+views folder at commit 92af1e9 (6 min 10 s), and again at commit b59a2b8
+with the clock pins below (5 min 41 s), gave the same figures. The
+abstract is written by ``write_abstract_lef -bloat_occupied_layers`` from
+the routed database, so every layer that the block uses is blocked over the
+whole outline and only the pins and the supply straps stay open.
 
 Pins and obstructions
 ---------------------
 
 ``scripts/check_lef_pins.py`` lists every pin of the abstract with its
-direction, edge and layer and holds it to the ports of the routed netlist,
-to the pin sides of the floorplan (PAGOSA-L1D specification, section Pins)
-and to the layers of those sides. It also asks for the supplies on the M7
-straps and for an obstruction over the outline on every layer from M1 to
-M7.
+direction, use, edge and layer and holds it to the ports of the routed
+netlist, to the pin sides of the floorplan (PAGOSA-L1D specification,
+section Pins) and to the layers of those sides. It also asks for the
+supplies on the M7 straps and for an obstruction over the outline on every
+layer from M1 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,7 @@ M7.
    supply VSS (ground): 58 straps on M7
    outline 276.075 x 220.860 um, obstructions on M1,M2,M3,M4,M5,M6,M7
    ports 814, pins 814; on the right side and layer: east M4 303, south M5 101, west M4 410
-   PASS every port has one pin on the side and layer of the floorplan, supplies on the straps, obstructions on M1,M2,M3,M4,M5,M6,M7
+   PASS every port has one pin of its use on the side and layer of the floorplan, supplies on the straps, obstructions on M1,M2,M3,M4,M5,M6,M7
 
 On the bad input of ``make test-views-check``, a copy of the abstract with
 ``l2_req_ready`` mirrored to the west edge, the check fails on that pin
@@ -59,6 +60,17 @@ alone:
 
    ports 814, pins 814; on the right side and layer: east M4 302, south M5 101, west M4 410
    FAIL l2_req_ready: on the west edge, the interface puts it on the east
+
+The routed database marks every port as a signal, so the abstract of
+commit 35657d6 gave ``clk`` and ``pclk`` as signal pins. Since commit
+f533d44 the views mark the ports of both clocks as clock pins before they
+write the abstract, and the check holds them to it. The earlier abstract
+fails:
+
+.. code-block:: text
+
+   FAIL clk: use SIGNAL, not CLOCK
+   FAIL pclk: use SIGNAL, not CLOCK
 
 Read-back in a top
 ------------------
