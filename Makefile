@@ -129,19 +129,23 @@ test-route-drc-check:
 	@echo "router violations rejected as expected"
 
 # continuous integration
-# The steps run in order and the first failure ends the run. The summary comes either way,
-# with the count of steps on its last line.
+# Each step is a make of its own, with its output in $(CI_DIR)/STEP.log. The steps go side by side as
+# soon as their inputs are built, and a step whose inputs failed is skipped. The logs of failed steps
+# come before the summary, which ends with the count of steps.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_DIR := $(BUILD)/signoff
+CI_DIR := $(BUILD)/ci
 CI_STEPS := function layout early layout-check equiv slack checks
+CI_SIGNOFF_JOBS ?= 4
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_function \
+	    -j $(CI_SIGNOFF_JOBS)
 
 ci-layout: route
 
 ci-early: layout
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_resize.def --out $(SIGNOFF_DIR)/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_resize.def --out $(SIGNOFF_DIR)/ci_early -j $(CI_SIGNOFF_JOBS)
 
 ci-layout-check: layout-check
 
@@ -155,22 +159,57 @@ ci-slack: route test-slack-check test-route-drc-check
 	exit $$status
 
 # own checks of the routed design, each with its bad input
-ci-checks: route gds
-	$(MAKE) --no-print-directory scan-shift reset-sim reset-sim-layout gds-layers strap-share \
-	    SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v
-	$(MAKE) --no-print-directory test-scan-shift test-reset-sim test-gds-layers test-strap-share test-floorplan-check \
-	    SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v
+ci-checks: route
+	$(MAKE) --no-print-directory --output-sync=target scan-shift reset-sim reset-sim-layout gds-layers strap-share \
+	    test-scan-shift test-reset-sim test-gds-layers test-strap-share test-floorplan-check \
+	    SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v $(CI_ROUTED)
+
+# Only the layout step's make rewrites the content stamps, because two makes that rewrite one stamp at
+# once can tear it and start the flow again. The other steps hold the stages it built with -o.
+CI_PLACED = -o $(KIT)/kit.tcl -o $(SYNTH_NETLIST) -o $(LAYOUT_DIR)/3_pdn.odb -o $(LAYOUT_DIR)/5_resize.odb
+CI_ROUTED = $(CI_PLACED) -o $(LAYOUT_DIR)/7_route.odb
+CI_HOLD_early = $(CI_PLACED)
+CI_HOLD_layout-check = $(CI_PLACED)
+CI_HOLD_equiv = $(CI_ROUTED)
+CI_HOLD_slack = $(CI_ROUTED)
+CI_HOLD_checks = $(CI_ROUTED)
+
+# ci_step: make target $(2) for step $(1), its output added to the step's log
+define ci_step
+	@test -f $(CI_DIR)/$(1).start || date +%s > $(CI_DIR)/$(1).start
+	@echo "=== ci: $(2) started at $$(date +%T)"
+	@$(MAKE) --no-print-directory --stop --output-sync=target $(2) $(CI_HOLD_$(1)) >> $(CI_DIR)/$(1).log 2>&1; status=$$?; \
+	    echo $$(( $$(date +%s) - $$(cat $(CI_DIR)/$(1).start) )) > $(CI_DIR)/$(1).seconds; \
+	    if [ $$status -eq 0 ]; then result=passed; else result=FAILED; fi; \
+	    echo "=== ci: $(2) $$result at $$(date +%T)"; exit $$status
+endef
+
+# the layout step places first, so that the early sign-off and the floorplan check can start
+$(CI_DIR)/placed.passed:
+	$(call ci_step,layout,layout)
+	@touch $@
+
+$(CI_DIR)/layout.passed $(CI_DIR)/early.passed $(CI_DIR)/layout-check.passed: $(CI_DIR)/placed.passed
+$(CI_DIR)/equiv.passed $(CI_DIR)/slack.passed $(CI_DIR)/checks.passed: $(CI_DIR)/layout.passed
+
+$(CI_DIR)/%.passed:
+	$(call ci_step,$*,ci-$*)
+	@touch $@
 
 ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory --keep-going -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_DIR)/%.passed) || true
 	@passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \
-	    if [ $$failed -ne 0 ]; then summary="$$summary|skipped $$step"; continue; fi; \
-	    echo "=== ci: $$step"; \
-	    if $(MAKE) --no-print-directory ci-$$step; then \
-	        passed=$$((passed + 1)); summary="$$summary|passed  $$step"; \
+	    if [ -f $(CI_DIR)/$$step.passed ]; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    elif [ -f $(CI_DIR)/$$step.log ]; then \
+	        failed=$$((failed + 1)); result=FAILED; \
+	        echo "=== ci: $$step log"; cat $(CI_DIR)/$$step.log; \
 	    else \
-	        failed=$$((failed + 1)); summary="$$summary|FAILED  $$step"; \
+	        summary="$$summary|skipped $$step"; continue; \
 	    fi; \
+	    summary="$$summary|$$(printf '%-8s%-14s%6s s' $$result $$step "$$(cat $(CI_DIR)/$$step.seconds 2> /dev/null)")"; \
 	done; \
 	echo "=== ci summary"; \
 	printf '%s\n' "$$summary" | tr '|' '\n' | sed '/^$$/d'; \
