@@ -27,41 +27,57 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# repair on the extracted wires
+# The router moves clock wires beside the new cells after repair has timed
+# them, which made capture clocks up to 15 ps later on run hb8-final2, so
+# repair, routing and extraction run in rounds until the routed hold
+# reaches the target.  Sign-off read hold up to 3.2 ps worse than this
+# timer at FF on the ends of that run under 8 ps, hence 4 ps.
+set hold_target 4
 remove_fillers
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+for {set round 1} {$round <= 4} {incr round} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Only the new and resized cells are legalized: every other placed cell is
-# locked, so that the routes of the untouched nets stay as they are.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Only the new and resized cells are legalized: every other placed cell
+  # is locked, so that the routes of the untouched nets stay as they are.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $layout_dir/7_3_eco_congestion.rpt
+
+  detailed_route \
+    -output_drc $layout_dir/7_route_drc.rpt \
+    -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -verbose 1
+
+  extract_parasitics -ext_model_file $kit_rcx_rules
+  write_spef $layout_dir/7_route.spef
+  read_spef $layout_dir/7_route.spef
+  set hold_slack [worst_slack -min]
+  puts [format "eco: round %d, hold %.2f, setup %.2f on the extracted routes" $round $hold_slack [worst_slack -max]]
+  if {$hold_slack >= $hold_target} {
+    break
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $layout_dir/7_3_eco_congestion.rpt
-
-detailed_route \
-  -output_drc $layout_dir/7_route_drc.rpt \
-  -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-  -verbose 1
 
 # filler and decap in every gap of the rows
 filler_placement $::env(FILL_CELLS)
