@@ -1,0 +1,131 @@
+Hold at FF after the ECO stage
+==============================
+
+Run hb8-final2 ended the ECO stage at -2.1 ps hold at FF in the layout's
+timer, and sign-off read -3.8 ps on 13 scan hops between halt flops in both
+modes. The ECO's own repair had reached every one of these ends, and its
+table ended at +5.0 ps, the flow's hold margin.
+
+Cause
+-----
+
+The misses were made after the repair, by the ECO's detailed route. The
+clock wires were compared after each step of the stage. Repair and the
+incremental global route left every clock net as it was, and the detailed
+route then moved 30 clock leaf nets whose pins had not changed, to make way
+for the new hold buffers beside them. The worst end lies at the far end of
+``clknet_leaf_114_clk``, which grew from 60.3 to 63.5 um. The wire delay
+from its leaf buffer to the clock gate of ``g_bank[1]`` row 12 way 0 rose
+from 35.2 to 49.5 ps at FF, so the capture clock came 14.8 ps later and the
+end went from +12.7 ps before the stage to -2.1 ps after it. The leaf nets of
+the next two sign-off misses (``clknet_leaf_100_clk`` and
+``clknet_leaf_78_clk``) grew by 6.9 and 6.8 um.
+
+.. code-block:: text
+
+   before the ECO   clkbuf_leaf_114_clk/Y   53.68 fF  26.91 ps slew
+                    .../g_row[12].g_way[0].u_gate.u_cell/CLK   108.36 ps slew  35.22 ps wire  191.39 ps
+                    slack 12.71 (MET)
+   after the ECO    clkbuf_leaf_114_clk/Y   57.21 fF  17.96 ps slew
+                    .../g_row[12].g_way[0].u_gate.u_cell/CLK   150.52 ps slew  49.47 ps wire  205.57 ps
+                    slack -2.10 (VIOLATED)
+
+The other suspects were ruled out. Repair sees the SS and FF scenes of both
+modes, and it had met these ends at FF in its own view. Sign-off extracts once with the
+kit's single set of rules, and its SS, TT and FF parasitics are the same
+file, so one SPEF for every corner is what sign-off reads too. The SI nets
+took hold buffers in the same repair, so they are neither fixed nor excluded,
+and setup repair found nothing to do. Naming every clock net to the router
+as a net to route first and give way last moved the same 30 nets.
+
+Measured against sign-off on the same layout, the layout's timer read hold
+at FF better by at most 3.2 ps (1.1 ps on average) on the 355 ends under
+8 ps, and by 1.7 ps on the worst end. On the layout of run hold-eco1 below
+the figures were 3.2 ps and 1.0 ps on 237 ends.
+
+Fix
+---
+
+The ECO stage now repairs, routes and extracts in rounds, at most four,
+until hold on the extracted routes reaches 4 ps, which covers that 3.2 ps.
+Each round repairs to the flow's hold margin of 5 ps. Each later round adds
+few cells, so the router moves few wires and the loss shrinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells added
+     - hold after routing, ps
+   * - 1
+     - 884
+     - -2.1
+   * - 2
+     - 133
+     - +3.3
+   * - 3
+     - 5
+     - +5.0
+
+Run hold-eco1 is the ECO stage of this script (commit 2cff7fa) on the
+detailed route of run hb8-final2. It took 2 min 33 s on 8 threads and left
+the router with no violation, and a second run wrote the same routed DEF.
+Sign-off's slack, electrical and routing checks read that DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run hb8-final2
+     - run hold-eco1
+   * - layout's timer, setup / hold WNS, ps
+     - +28.4 / -2.1
+     - +28.3 / +5.1
+   * - hold buffers of the ECO
+     - 884
+     - 1,022
+   * - sign-off setup, func SS / TT / FF, ps
+     - +12.2 / +123.2 / +181.4
+     - +13.0 / +126.6 / +187.3
+   * - sign-off setup, shift SS / TT / FF, ps
+     - +223.2 / +425.3 / +539.4
+     - +222.8 / +425.0 / +539.2
+   * - sign-off hold, func SS / TT / FF, ps
+     - +9.4 / +9.8 / -3.8
+     - +9.1 / +9.8 / +2.9
+   * - sign-off hold, shift SS / TT / FF, ps
+     - +9.4 / +9.8 / -3.8
+     - +9.1 / +9.8 / +2.9
+   * - router violations
+     - 0
+     - 0
+
+The slack check now fails only on the two pending rows of hold at FF, which
+are taken off the list.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        42 of 44 items passed
+         fail pending/hold/func/FF: nothing fails under the pending row pagosa_l1d:slack:hold/func/FF: remove the row
+         fail pending/hold/shift/FF: nothing fails under the pending row pagosa_l1d:slack:hold/shift/FF: remove the row
+   figures: wire_length_um=1.317e+06 period_ns=0.952 setup_slack_ns=0.012959 hold_slack_ns=0.002861
+
+The worst hold end in sign-off is now ``g_bank[3]`` row 11 way 1 at SI,
++2.9 ps, which the layout's timer reads at +5.4 ps. Sign-off's worst setup
+end is the same in both runs, a port path from ``l2_rfl_valid`` to
+``u_refill.line_data[68]``, which the layout's timer reads 18 ps better.
+The +24.5 ps of run hb8-final was measured on a layout with other shift
+constraints and port buffers, and its paths were not compared with these.
+
+Not checked
+-----------
+
+Sign-off ran its slack, electrical and routing checks only. The layout's
+timer has no TT scene, so its TT figures are missing. The leaf net to the
+clock gate of ``g_bank[1]`` row 12 way 0 gives that pin 108 to 150 ps of
+slew at FF, and the clocks check, which judges clock slew, was not run on
+either layout. The run was not
+repeated on a layout with another supply grid, where the router moves other
+wires and the number of rounds can differ.
