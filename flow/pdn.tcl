@@ -98,20 +98,117 @@ add_pdn_stripe -grid mesh -layer M6 -width $m6_width -pitch $m6_pitch \
 # the default via arrays between M6 and M7 break the cut spacing rule
 add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# macros: stacked vias from the M7 straps down to their M4 supply pins
-define_pdn_grid -macro -name macros -cells {fakeram_256x128 fakeram7_256x34} -halo {1 1 1 1}
-add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch $stack_cut_pitch
+# macros: stacked vias from the M7 straps down to their M4 supply pins, and
+# M6 straps over them.  The core grid leaves out the macros and their halos,
+# so each macro row gets a grid of its own whose M6 offset, counted from the
+# macro's lower edge, puts the straps on the rows of the core's straps.
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set macro_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_rows [[$inst getBBox] yMin] "^[string map {. \\.} [$inst getName]]\$"
+  }
+}
+set row 0
+dict for {bottom names} $macro_rows {
+  set offset [expr {fmod($core_bottom + $m6_offset - $bottom / double($dbu), $m6_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $m6_pitch}]
+  }
+  define_pdn_grid -macro -name macros_$row -instances $names -halo {1 1 1 1}
+  add_pdn_stripe -grid macros_$row -layer M6 -width $m6_width -pitch $m6_pitch \
+    -spacing $m6_spacing -offset [format %.3f $offset]
+  add_pdn_connect -grid macros_$row -layers {M4 M7} -cut_pitch $stack_cut_pitch
+  add_pdn_connect -grid macros_$row -layers {M6 M7} -cut_pitch {0.34 0.08}
+  incr row
+}
 
 pdngen -failed_via_report $layout_dir/pdn_failed_vias.rpt
+
+# Join the pieces of each M6 strap across the macro halos and channels.  A
+# gap stays open where a shape of the other net, or a stack pad of the same
+# net that the strap would not cover, lies in it: pdngen ends a strap short
+# of such a pad, and filling the gap breaks the spacing rule.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set strap_width [expr {round($m6_width * $dbu)}]
+set clearance [expr {round(0.1 * $dbu)}]
+set bridged 0
+set blocked 0
+foreach net_name {VDD VSS} {
+  set others {}
+  set pads {}
+  set rows {}
+  foreach owner {VDD VSS} {
+    foreach swire [[$block findNet $owner] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL" || ([[$via getBottomLayer] getName] ne "M6" && [[$via getTopLayer] getName] ne "M6")} {
+            continue
+          }
+        } elseif {[$box getTechLayer] ne $m6} {
+          continue
+        } elseif {$owner eq $net_name && [$box getWireShapeType] eq "STRIPE" && [$box getDY] == $strap_width} {
+          dict lappend rows [$box yMin] $box
+          continue
+        }
+        if {$owner eq $net_name} {
+          dict lappend pads [expr {[$box yCenter] / $dbu}] $box
+        } else {
+          dict lappend others [expr {[$box yCenter] / $dbu}] $box
+        }
+      }
+    }
+  }
+  dict for {y_min pieces} $rows {
+    set y_max [expr {$y_min + $strap_width}]
+    set pieces [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $pieces]
+    set current [lindex $pieces 0]
+    foreach next [lrange $pieces 1 end] {
+      set x_min [$current xMax]
+      set x_max [$next xMin]
+      set free 1
+      if {$x_max > $x_min} {
+        set band [expr {$y_min / $dbu}]
+        foreach shapes [list $others $pads] same_net {0 1} {
+          foreach key [list [expr {$band - 1}] $band [expr {$band + 1}]] {
+            if {![dict exists $shapes $key]} {
+              continue
+            }
+            foreach box [dict get $shapes $key] {
+              if {[$box xMin] < $x_max + $clearance && [$box xMax] > $x_min - $clearance
+                  && [$box yMin] < $y_max + $clearance && [$box yMax] > $y_min - $clearance
+                  && (!$same_net || [$box yMin] < $y_min || [$box yMax] > $y_max)} {
+                set free 0
+              }
+            }
+          }
+        }
+      }
+      if {!$free} {
+        incr blocked
+        set current $next
+        continue
+      }
+      set swire [$current getSWire]
+      set left [expr {min([$current xMin], [$next xMin])}]
+      set right [expr {max([$current xMax], [$next xMax])}]
+      odb::dbSBox_destroy $current
+      odb::dbSBox_destroy $next
+      set current [odb::dbSBox_create $swire $m6 $left $y_min $right $y_max STRIPE]
+      incr bridged
+    }
+  }
+}
+puts "pdn: $bridged M6 strap gaps joined, $blocked left open"
 
 # Where an M6 strap lies on a rail, the rail's stacked via already joins it
 # to each M7 strap it crosses, and the strap's own via array beside it would
 # break the V6 cut spacing: drop that array.  A strap that ends at its last
 # via leaves the stack's M6 pad sticking out of its end, so it is stretched
 # over that pad to stay a rectangle.
-set block [ord::get_db_block]
-set m6 [[ord::get_db_tech] findLayer M6]
-set strap_width [expr {round($m6_width * [$block getDbUnitsPerMicron])}]
 set dropped 0
 set stretched 0
 foreach net_name {VDD VSS} {
@@ -184,6 +281,33 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn: $dropped M6 strap vias dropped beside rail stacks, $stretched strap ends stretched"
+
+# A rail stack beside a macro halo is cut down to the part of the M7 strap
+# outside the halo, and its M5 patch can come out an even multiple of the
+# 24 nm minimum width, which the deck forbids on M5: widen such a patch by
+# half the minimum width.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_min_width [expr {round(0.024 * $dbu)}]
+set widened 0
+foreach net_name {VDD VSS} {
+  set patches {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDX] % (2 * $m5_min_width) == 0} {
+        lappend patches $box
+      }
+    }
+  }
+  foreach box $patches {
+    set swire [$box getSWire]
+    set type [$box getWireShapeType]
+    set coords [list [expr {[$box xMin] - $m5_min_width / 4}] [$box yMin] [expr {[$box xMax] + $m5_min_width / 4}] [$box yMax]]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $m5 {*}$coords $type
+    incr widened
+  }
+}
+puts "pdn: $widened M5 patches widened off an even multiple of the minimum width"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
