@@ -127,6 +127,34 @@ def unpack_liberty(source, out_dir):
     return target
 
 
+def liberty_without_power(text, name):
+    """The macro's own power groups are left out, and its leakage set to zero."""
+    out = []
+    index = 0
+    removed = 0
+    for match in re.finditer(r"internal_power\s*\(\s*\)\s*\{", text):
+        if match.start() < index:
+            continue
+        depth = 0
+        end = match.end() - 1
+        while end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+            if depth == 0:
+                break
+        if depth != 0:
+            stop(f"unbalanced internal_power group in the Liberty of {name}")
+        line_start = text.rfind("\n", 0, match.start()) + 1
+        out.append(text[index:line_start])
+        index = end + 1 if text[end:end + 1] == "\n" else end
+        removed += 1
+    out.append(text[index:])
+    text, leakage = re.subn(r"(\bcell_leakage_power\s*:\s*)[0-9.eE+-]+", r"\g<1>0", "".join(out))
+    if removed == 0 or leakage != 1:
+        stop(f"the Liberty of {name} has {removed} internal_power groups and {leakage} cell leakage values")
+    return text
+
+
 def klayout_tech(lyt_text, lef_files, layer_map):
     match = re.search(r"<lefdef>.*?<layer-map>layer_map\((.*?)\)</layer-map>", lyt_text, flags=re.DOTALL)
     if not match:
@@ -273,9 +301,13 @@ def main():
     libs = {corner: [unpack_liberty(source, lib_out) for source in sources]
             for corner, sources in liberty_sources.items()}
     macro_libs = []
+    # The fakeram views' power is a placeholder of their generator. The
+    # specification fixes each macro's draw for power and IR analysis (2.5 mW a
+    # data macro, 1.0 mW a tag macro), which sign-off adds as power.macro_mw, so
+    # the copies carry none of their own and the macro power is not counted twice.
     for macro, source in zip(MACROS, macro_lib_sources):
         target = os.path.join(lib_out, f"{macro}.lib")
-        shutil.copyfile(source, target)
+        write(target, liberty_without_power(read(source), macro))
         macro_libs.append(target)
 
     # variables for make and for tcl

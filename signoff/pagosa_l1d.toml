@@ -41,14 +41,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# data macros: the bench's model, which counts enables by way for the mask run
+# Data macros: the bench's model, which counts enables by way for the mask run.
+# The kit's one typical view serves every corner; the flow's copy carries no
+# power of its own, since the limits add each macro's draw as power.macro_mw.
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/kit/lib/fakeram_256x128.lib", typical = "build/kit/lib/fakeram_256x128.lib", fast = "build/kit/lib/fakeram_256x128.lib" }
 model = ["tb/tb_inject_pkg.sv", "tb/models/fakeram_256x128_model.sv"]
 
 # tag macros: the bench's model, which injects tag errors
 [[macro]]
 name = "fakeram7_256x34"
+lib = { slow = "build/kit/lib/fakeram7_256x34.lib", typical = "build/kit/lib/fakeram7_256x34.lib", fast = "build/kit/lib/fakeram7_256x34.lib" }
 model = ["tb/tb_inject_pkg.sv", "tb/models/fakeram7_256x34_model.sv"]
 
 # scan ports and chains are added by the layout
