@@ -1,0 +1,102 @@
+CI steps side by side
+=====================
+
+CI aims at 30 minutes. Run ci5, a clean clone of the project with an empty
+home folder, passed in 38 min 41 s with the seven steps run one after the
+other. Its file times show where the time went. No stage was built twice, and
+no check ran on two netlists. The time was in steps that waited for others
+whose output they do not read:
+
+* the function step reads only the RTL and the testbench, and took 8 min 44 s
+  before the layout started;
+* the early sign-off and the floorplan check read the placed design, which
+  the layout wrote 3.5 minutes in, but ran after the route (9 min 53 s);
+* the GDS (96 s) is read only by the GDS layer check, and the other own checks
+  and their bad inputs waited for it.
+
+Fix
+---
+
+``make ci`` now runs every step as a make of its own, with its output in
+``build/ci/STEP.log``, and starts a step as soon as the steps it reads from
+have passed (commit 53c498b). The function step and the layout start
+together. The layout step makes the placed design first, then the early
+sign-off and the floorplan check start while it routes. Equivalence, slack and
+the own checks start once the route is done, and the own checks build the GDS
+beside their simulations. The log of a failed step is printed before the
+summary, a step whose input failed is listed as skipped, and any failure still
+fails the run.
+
+Only the layout step's make rewrites the content stamps. The other steps hold
+the stages that it built (``make -o``), because two makes that rewrite one
+stamp at once can tear it and start the flow again. The two sign-off runs take
+four cores each (``CI_SIGNOFF_JOBS``), and the layout tool keeps its eight
+threads.
+
+Results
+-------
+
+Run ci6 (commit 8c3c372) passed on a clean clone with an empty home folder.
+Other layouts and sign-off runs shared the machine with it, at a load average
+of 11 to 18 on 15 cores, and every stage of the layout took about twice as
+long as in run ci5.
+
+.. code-block:: text
+
+   passed  function        1415 s
+   passed  layout          2115 s
+   passed  early           1180 s
+   passed  layout-check      20 s
+   passed  equiv            126 s
+   passed  slack              3 s
+   passed  checks           171 s
+   7 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run ci5, start and time
+     - run ci6, start and time
+   * - function
+     - 0:00, 8 min 44 s
+     - 0:00, 23 min 35 s
+   * - layout
+     - 8:44, 15 min 49 s
+     - 0:00, 35 min 15 s
+   * - early
+     - 24:35, 9 min 53 s
+     - 6:31, 19 min 40 s
+   * - layout-check
+     - 34:28, 13 s
+     - 6:31, 20 s
+   * - equiv
+     - 34:41, 71 s
+     - 35:15, 126 s
+   * - slack
+     - 35:52, 2 s
+     - 35:15, 3 s
+   * - checks
+     - 35:54, 2 min 47 s
+     - 35:15, 2 min 51 s
+   * - whole run
+     - 38 min 41 s
+     - 38 min 07 s
+
+The steps of run ci6 add up to 83.8 minutes, of which 38.1 were spent. Its
+time is the layout and the own checks after it. The function step and the
+early sign-off ended 11 and 9 minutes before the route did. With the stage
+times of run ci5, the same order gives about 18 minutes, the 15 min 49 s of the
+layout and about 2 minutes of GDS and its check.
+
+Not checked
+-----------
+
+No run was made on an idle machine, so the time of about 18 minutes is an
+estimate from run ci5's stages. It assumes that the function step at four
+cores (18 min 46 s alone on the busy machine, 54 CPU minutes) and the early
+sign-off still end before the route, and that the layout is not slowed by the
+two sign-off runs beside it on 15 cores. A failing layout was tried only with
+an empty build folder and a failing kit script (layout failed, early and equiv
+skipped, exit 1), and a failing slack step only on a layout from a changed
+grid script.
