@@ -91,7 +91,7 @@ Paths are relative to the output folder.
    * - ``klayout/asap7_m7.lyp``
      - The layer properties without GDS layers 75, 80, 85, 90 and 95.
    * - ``lib/*.lib``
-     - The 30 cell Liberty files unpacked, and the two macro views.
+     - The 30 cell Liberty files unpacked, and the two macro views without their power. The generator's internal power and leakage in those views are placeholders, and the specification fixes each macro's draw for power and IR analysis (2.5 mW a data macro, 1.0 mW a tag macro), which the sign-off configuration adds as ``power.macro_mw``. Timing is unchanged.
    * - ``kit.mk``, ``kit.tcl``
      - The same variables for make and for Tcl (``KIT_TECH_LEF``, ``KIT_SLOW_LIBS`` and so on, and ``KIT_DROPPED_GDS_LAYERS``).
 
@@ -140,7 +140,9 @@ status 1, before ``kit.tcl`` is written, when:
   pairs above M7, or its layer properties lack one of the removed layers,
 - a Liberty group has more or fewer than one file for a Vt and corner,
 - a macro LEF has a shape above M7, or a removed layer is still named
-  after trimming.
+  after trimming,
+- a macro's Liberty has no internal power group or not exactly one cell
+  leakage value to remove.
 
 Each case below was run by hand on commit 0901c55, on a copy of the
 installed kit (``cp -as``) with one change, and exited with status 1.
@@ -161,8 +163,12 @@ installed kit (``cp -as``) with one change, and exited with status 1.
      - ``the KLayout layer map has no 'M7 : 70/0', so the GDS numbers here do not match the kit``
    * - ``--kit`` naming no folder
      - ``there is no kit at /tmp/nokit``
+   * - ``internal_power`` renamed in ``lib/NLDM/fakeram_256x128.lib`` (on commit faf7792)
+     - ``the Liberty of fakeram_256x128 has 0 internal_power groups and 1 cell leakage values``
 
-The checks were added in commit 0901c55. On the installed kit its 44
+The checks were added in commit 0901c55. Commit faf7792 changed the two
+macro views only: the other 42 files stayed the same, apart from the folder path in
+``kit.mk``, ``kit.tcl`` and the KLayout technology. Before it, on the installed kit the 44
 output files equal those of the commit before byte for byte (both written
 to one folder and compared with ``diff -r``), and they equal the kit folder
 of the build of run hb8-final2 once the folder path in ``kit.mk``,
