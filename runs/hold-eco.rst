@@ -119,6 +119,38 @@ end is the same in both runs, a port path from ``l2_rfl_valid`` to
 The +24.5 ps of run hb8-final was measured on a layout with other shift
 constraints and port buffers, and its paths were not compared with these.
 
+Rebuild with the new supply grid
+--------------------------------
+
+Run hold-eco2 rebuilt the layout from the floorplan at commit bfb9c6c, with
+the supply grid of run grid-2 and this ECO script. The routing stage's own
+session ended at +45.4 ps setup and -3.1 ps hold, but the ECO stage, which
+reads the routed database afresh, started at +21.5 and -16.9 ps. Its worst
+ends were input port paths from ``l2_rfl_data`` to ``u_refill.line_data``.
+Their budget counts from a register near the mean clock arrival, and the
+constraints choose that register when they are read, before the extracted
+wires. That is the likely reason for the 13.8 ps between the two sessions,
+and the registers that each chose were not compared. One round added 1,675
+hold buffers and reached the target.
+
+.. code-block:: text
+
+   worst slack max 21.49
+   worst slack min -16.87
+   [INFO RSZ-0046] Found 516 endpoints with hold violations.
+   eco: round 1, 1675 cells added
+   eco: round 1, hold 5.00, setup 21.00 on the extracted routes
+   worst slack max 18.95
+   worst slack min 5.00
+
+Reading the extracted wires ahead of the constraints as well, as sign-off
+does, was tried on the layout of run hb8-final2. It brought the layout's
+timer within 7.5 ps of sign-off on the ``l2_rfl_valid`` path, against
+18.5 ps, but read other ends up to 69 ps worse than sign-off, and the setup
+WNS fell from +28.7 to +5.5 ps. One session with four scenes chooses one
+register for all of them, where sign-off chooses one a corner, so the order
+was left as it was.
+
 Not checked
 -----------
 
@@ -126,6 +158,5 @@ Sign-off ran its slack, electrical and routing checks only. The layout's
 timer has no TT scene, so its TT figures are missing. The leaf net to the
 clock gate of ``g_bank[1]`` row 12 way 0 gives that pin 108 to 150 ps of
 slew at FF, and the clocks check, which judges clock slew, was not run on
-either layout. The run was not
-repeated on a layout with another supply grid, where the router moves other
-wires and the number of rounds can differ.
+either layout. Sign-off's check of run hold-eco2 was not finished when this
+record was written.
