@@ -239,3 +239,83 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `final route at RTL freeze <route-final.rst>`_
+   * - grid-1
+     - ed12c23 (grid of bfb9c6c before its last fix)
+     - ECO after detailed route
+     - +45.5
+     - 0
+     - +5.0
+     - 6,448
+     - 2 (M6 spacing of the grid)
+     - 42,080 (design area)
+     - `supply grid <grid-ir.rst>`_
+   * - grid-2
+     - ed12c23 (grid of bfb9c6c)
+     - ECO after detailed route
+     - +19.0
+     - 0
+     - +5.0
+     - 5,121
+     - 0
+     - 41,780 (design area)
+     - `supply grid <grid-ir.rst>`_
+   * - hold-eco1
+     - ed12c23 (ECO of 2cff7fa on the route of hb8-final2)
+     - ECO after detailed route, in rounds
+     - +28.3
+     - 0
+     - +5.1
+     - 5,432
+     - 0
+     - n/a
+     - `hold at FF after the ECO stage <hold-eco.rst>`_
+   * - hold-eco2
+     - ed12c23 (grid of bfb9c6c, ECO of 2cff7fa)
+     - ECO after detailed route, in rounds
+     - +19.0
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - n/a
+     - `hold at FF after the ECO stage <hold-eco.rst>`_
+   * - ci6
+     - ed12c23 (flow of 8c3c372)
+     - CI on a clean clone, steps side by side, 38 min 07 s on a shared machine
+     - +28.3
+     - 0
+     - +5.1
+     - n/a
+     - 0
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`_
+   * - early-sdc1
+     - ed12c23 (constraints of 3b11f1d, placed DEF of hb8-final2)
+     - early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `timing exceptions <constraints-exceptions.rst>`_
+   * - views-0
+     - ed12c23 (layout of hb8-final2)
+     - hand-off views, Liberty read-back without derates
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Liberty abstract read-back <views-liberty.rst>`_
+   * - views-1
+     - ed12c23 (layout of hb8-final2, flow 35657d6)
+     - hand-off views and read-backs
+     - +15.9 (views session)
+     - 0
+     - -2.1 (FF)
+     - n/a
+     - 0 (top read-back)
+     - n/a
+     - `LEF abstract read-back <views-lef.rst>`_, `Liberty abstract read-back <views-liberty.rst>`_
