@@ -68,7 +68,7 @@ across (one M6 pitch, below which the current stays on the fed strap) drops
 7.2 mA x 4.2 / (2 pi) x (ln 14 - 0.5) = 10 mV. The feed points over the
 macro rows carry more than the mean, because the macros draw 105 of the
 152 mW, so 15 to 20 mV is expected on the full mesh. The ir check of
-grid-1 measured 28.7 mV. The sheet estimate leaves out the fed M7 strap
+grid-1 measured 28.7 mV, and that of grid-2 29.4 mV. The sheet estimate leaves out the fed M7 strap
 itself, which carries a feed point's current alone for the first few um
 (0.74 ohm/um), and that the macros' current gathers in the middle band
 between the macro rows.
@@ -132,29 +132,36 @@ are gone, which sign-off's DRC has still to confirm.
    * - figure
      - hb8-final
      - grid-1
+     - grid-2
    * - static drop on VDD, sign-off ir check
      - 108 mV (15.4%) at ``clkbuf_leaf_7_clk`` (78.1, 10.0 um)
      - 28.7 mV (4.10%) at ``macro_clock_leaf_7`` (151.0, 25.1 um)
+     - 29.4 mV (4.21%) at ``clkbuf_leaf_70_clk`` (78.0, 189.3 um)
    * - static drop on VSS, sign-off ir check
      - 153 mV (21.8%) at ``u_tag_w0.u_macro`` (157.0, 196.7 um)
      - 28.3 mV (4.05%) at ``u_tag_w3.u_macro`` (157.0, 23.4 um)
+     - 28.8 mV (4.12%) at ``clkbuf_5_29_0_clk`` (146.1, 74.0 um)
    * - power at the workload
      - 152 mW
      - 153 mW
+     - 152 mW
    * - supply M5 shapes of an even multiple of 24 nm in x
      - 317 (144 DRC markers)
-     - 0 (grid-2 too)
+     - 0
+     - 0
    * - router violations after the ECO stage
      - 0
-     - 2 (grid-2: 0)
+     - 2
+     - 0
    * - setup / hold after the ECO stage, layout's timer, ps
      - +39.5 / +5.0 (hb8-final2)
-     - +45.5 / +5.0 (grid-2: +19.0 / +5.0)
+     - +45.5 / +5.0
+     - +19.0 / +5.0
 
 .. code-block:: text
 
-   fail drop/VDD: 4.1044 % (at most 3), 28.7 mV at macro_clock_leaf_7 (151.038, 25.11)
-   fail drop/VSS: 4.0454 % (at most 3), 28.3 mV at u_tag_w3.u_macro (156.961, 23.4)
+   fail drop/VDD: 4.2061 % (at most 3), 29.4 mV at clkbuf_leaf_70_clk (77.976, 189.27)
+   fail drop/VSS: 4.121 % (at most 3), 28.8 mV at clkbuf_5_29_0_clk (146.124, 73.98)
 
 The remaining drop lies over the macro rows and in the middle band between
 them, where the macros draw most of the current, and the strips west and
@@ -194,11 +201,11 @@ share allows, or a denser feed array.
 
 Not checked: the whole sign-off's DRC on grid-2 (the M5 shapes were checked
 on the routed database by a short odb script, and the router's checker
-passed), timing at sign-off, and the ir check on grid-2, whose grid
-differs from grid-1 in one joined gap of a VSS strap.
+passed) and timing at sign-off. Grid-2 was placed anew, so its worst points
+moved, while its drop stayed within 1 mV of grid-1's.
 
 .. image:: ../doc/ir_map.png
 
-The map (``scripts/ir_map.py`` on the voltage files of grid-1's ir check)
+The map (``scripts/ir_map.py`` on the voltage files of grid-2's ir check)
 shows the worst drop in each 1 um square, blue for none to red at 21 mV,
 magenta above it, and grey where no pin lies. VDD is on the left.
