@@ -122,7 +122,7 @@ from 12.8% to 28.8% of its track length.
 Results
 -------
 
-The drop fell to about a fifth on both rails. It is still above the 3%
+The drop fell to a quarter on VDD and a fifth on VSS. It is still above the 3%
 limit, so the IR drop stays open. The M5 patches behind the M5.W.3 markers
 are gone, which sign-off's DRC has still to confirm.
 
