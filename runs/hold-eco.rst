@@ -143,6 +143,45 @@ hold buffers and reached the target.
    worst slack max 18.95
    worst slack min 5.00
 
+Sign-off's slack and electrical checks of run hold-eco2 pass, 42 of 42 and
+13 of 13. The layout's timer read hold at FF better than sign-off by at most
+2.4 ps (1.0 ps on average) on the 259 ends under 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, run hold-eco2, ps
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +9.7
+     - +132.1
+     - +192.5
+   * - setup, shift
+     - +244.7
+     - +453.9
+     - +563.1
+   * - hold, func
+     - +16.3
+     - +10.7
+     - +3.7
+   * - hold, shift
+     - +16.3
+     - +10.7
+     - +3.7
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   figures: period_ns=0.952 setup_slack_ns=0.009721 hold_slack_ns=0.003706
+
+Setup at SS in sign-off is 3.3 ps lower than in run hold-eco1, on the same
+port paths from ``l2_rfl_valid`` to ``u_refill.line_data``, which the
+layout's timer reads at +30.2 ps. Whether the hold buffers of the port input
+paths cost that setup was not traced.
+
 Reading the extracted wires ahead of the constraints as well, as sign-off
 does, was tried on the layout of run hb8-final2. It brought the layout's
 timer within 7.5 ps of sign-off on the ``l2_rfl_valid`` path, against
@@ -158,5 +197,5 @@ Sign-off ran its slack, electrical and routing checks only. The layout's
 timer has no TT scene, so its TT figures are missing. The leaf net to the
 clock gate of ``g_bank[1]`` row 12 way 0 gives that pin 108 to 150 ps of
 slew at FF, and the clocks check, which judges clock slew, was not run on
-either layout. Sign-off's check of run hold-eco2 was not finished when this
-record was written.
+either layout. Run hold-eco2 got no routing check in sign-off, and its
+router reported no violation.
