@@ -216,7 +216,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# full rebuild to GDS and views, the whole sign-off and the project's own checks;
+# full rebuild to GDS and views, the whole sign-off, the project's own checks and those of the views;
 # every step runs, and the target fails if any did
 FULL_SIGNOFF_DIR := $(SIGNOFF_DIR)/full
 SIGNOFF_ARGS ?= --record -j 6
@@ -229,5 +229,6 @@ signoff:
 	$(MAKE) --no-print-directory layout-check || failed="$$failed layout-check"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory slack-check route-drc-check || failed="$$failed route"; \
+	$(MAKE) --no-print-directory handoff test-views-check || failed="$$failed hand-off"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
