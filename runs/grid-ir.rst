@@ -199,6 +199,55 @@ pieces over the macros come within 0.1 um of the other net's stack pads at
 array with 105 of the 152 mW in the macros needs more M6 and M7 than the 30%
 share allows, or a denser feed array.
 
+Macro power
+-----------
+
+Of the 152 mW in these ir checks the 20 macros drew 104.8 mW, 5.56 mW a data
+macro. That is the power in the kit's fakeram views (internal power of
+1.345 pJ an edge on the clock pin, the other pins and 129 uW of leakage,
+about 3 mW at the workload's activity) plus the 2.5 or 1.0 mW that the
+locked limits add to each instance as ``power.macro_mw``. The requirements
+fix a macro's draw for IR analysis at those 2.5 and 1.0 mW, so the views'
+placeholder power counted the macros twice. Commit faf7792 gives sign-off
+the flow's copies of the two views, which drop their power groups and
+leakage (timing unchanged), and the macros then draw the limits' 44 mW.
+Run pw-1 is the power and ir checks of that configuration on the layout of
+grid-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grid-2, the views' power added
+     - pw-1, the specification's macro power
+   * - power at the workload
+     - 152 mW
+     - 93.2 mW
+   * - static drop on VDD
+     - 29.4 mV (4.21%)
+     - 22.5 mV (3.22%) at ``clkbuf_leaf_70_clk`` (78.0, 189.3 um)
+   * - static drop on VSS
+     - 28.8 mV (4.12%)
+     - under 3% (the check asked to remove the pending row)
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1867 s
+   FAIL  ir           1 of 3 items passed, 2419 s
+           fail drop/VDD: 3.2184 % (at most 3), 22.5 mV at clkbuf_leaf_70_clk (77.976, 189.27)
+
+Only seven VDD pins read more than 20 mV, and every one is at the west end
+of a row in the channel between the first and second macro columns, at
+x = 77.4 to 78.0 um (y = 189.3 and 27.3 um). Everywhere else the drop is at
+most 17.5 mV and mostly 12 to 15 mV. The rows of that channel run from
+x = 77.382 to 83.268 um. The VDD strap at 76.56 um lies over the halo of the
+macro west of them, so the only VDD rail stack of those rows is at 81.296 um,
+and the two clock buffers at the row end draw their current along 3.5 um of
+the 18 nm M1 and M2 rails. VSS has a stack at 78.928 um in the same rows. The
+next fix is local to such row ends, for example a short strap piece and
+stack at each row end beside a halo, or channel rows that start under the
+strap. It was not tried.
+
 Not checked: the whole sign-off's DRC on grid-2 (the M5 shapes were checked
 on the routed database by a short odb script, and the router's checker
 passed) and timing at sign-off. Grid-2 was placed anew, so its worst points
