@@ -418,13 +418,15 @@ the chip's bump connections, and their design belongs to the chip. The 3%
 limit is this level's share, and the drop of the chip's own network up to
 those points comes on top of it.
 
-The power check of the whole sign-off of run hb8-final gives 152.1 mW at
+The power check of the whole sign-off of run final-1 gives 92.9 mW at
 the typical corner (0.7 V, workload run, ``func`` mode), which is about
-217 mA on each rail. Of this, 104.7 mW is the macros' power. It rests on
-their typical Liberty view and on the 2.5 mW a data macro and 1.0 mW a
-tag macro that sign-off adds to each as if it were enabled in every cycle,
-so the figure is an estimate and an upper bound. The final run replaces
-these figures.
+133 mA on each rail. Of this, 45.5 mW is the macros' power: the 2.5 mW of a
+data macro and 1.0 mW of a tag macro that the specification gives for IR
+analysis, which sign-off adds to each as if it were enabled in every cycle,
+and their output switching. The flow's copies of the macro views carry no
+power of their own. The figure is therefore an estimate and, for the
+macros, an upper bound. The static drop in the same run is 18.4 mV (2.63%)
+on VDD and 18.3 mV (2.61%) on VSS.
 
 SRAM timing views
 =================
@@ -438,36 +440,19 @@ stage T out of them, the macros' clock lead of about 50 ps over the
 registers, and the macro power. Hold into the macros at FF and setup out
 of them at SS rest on the derate rather than on a view of that corner.
 No port path passes through a macro, so the port arcs of the Liberty
-models do not depend on the macro view. The worst setup path at SS in
-the whole sign-off of run hb8-final (24.5 ps of slack, ``func``) runs from
-``core_req1_offset[3]`` into the request queue and passes no macro.
+models do not depend on the macro view. The worst setup slack at SS in
+the whole sign-off of run final-1 is 26.8 ps (``func``).
 
 Open items
 ==========
 
-``signoff/pending`` holds every open item with its figure. At this writing
-it lists:
+``signoff/pending`` is empty. The whole sign-off of run final-1 passed 26
+checks and failed only on the pending row of the VDD drop, which it found
+met and asked to remove, so the block is not signed off until a whole run
+on an empty list. The margins that an integrator should know are small:
+hold at FF is +0.8 ps in sign-off, and the static drop on VDD is 2.6 mV
+under its limit, with a weak spot at the row ends of the narrow channels
+between macro columns (supply grid record, section Macro power).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 44 26
-
-   * - item
-     - figure
-     - run
-   * - hold at FF, both modes
-     - -3.8 ps on 13 scan hops between halt flops
-     - sign-off slack check of hb8-final2
-   * - hold after the ECO stage
-     - -2.1 ps at FF on the same hops (the layout's timer)
-     - hb8-final2
-   * - static IR drop
-     - VDD 15.4%, VSS 21.8%, against 3%
-     - whole sign-off of hb8-final
-   * - DRC rule M5.W.3
-     - 144 markers near x = 249.5 um, which stock blocks do not have
-     - whole sign-off of hb8-final
-
-Beyond that list, scan capture is not timed (section Constraints), every
-macro figure is an estimate (section SRAM timing views), and the whole
-sign-off has not been run on the committed flow's layout.
+Beyond that, scan capture is not timed (section Constraints), and every
+macro figure is an estimate (section SRAM timing views).

@@ -28,7 +28,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - see record
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-hb4
      - 703b120
      - synthesis
@@ -38,7 +38,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - see record
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-hb5
      - 703b120
      - synthesis
@@ -48,7 +48,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - see record
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-hb6
      - 703b120
      - synthesis
@@ -58,7 +58,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - see record
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-hb8
      - 703b120
      - synthesis
@@ -68,7 +68,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - see record
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - real_b
      - af0d660
      - placement
@@ -78,7 +78,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - n/a
-     - `first placements <place-floorplan.rst>`_
+     - `first placements <place-floorplan.rst>`__
    * - real2
      - 43dec6a
      - trial global route
@@ -88,7 +88,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 553k
      - n/a
      - 13,557
-     - `first placements <place-floorplan.rst>`_
+     - `first placements <place-floorplan.rst>`__
    * - real3
      - 323a30e
      - trial global route
@@ -98,7 +98,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 6,905
      - n/a
      - 12,836
-     - `banked halt array <place-banked.rst>`_
+     - `banked halt array <place-banked.rst>`__
    * - B2
      - 0dc3bb4
      - detailed route
@@ -108,7 +108,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 1.1% of the die over capacity
      - 41,040 V6, 237 M6, 2 M4, all on the supplies
      - n/a
-     - `first route: supply via spacing <route-b2.rst>`_
+     - `first route: supply via spacing <route-b2.rst>`__
    * - synth-banked-hb2
      - f98a954
      - synthesis
@@ -118,7 +118,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 10,225
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-banked-hb4
      - f98a954
      - synthesis
@@ -128,7 +128,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 11,186
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-banked-hb5
      - f98a954
      - synthesis
@@ -138,7 +138,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 11,663
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-banked-hb6
      - f98a954
      - synthesis
@@ -148,7 +148,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 12,122
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-banked-hb7
      - f98a954
      - synthesis
@@ -158,7 +158,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 12,498
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - synth-banked-hb8
      - f98a954
      - synthesis
@@ -168,7 +168,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 12,980
-     - `synthesis counts <synth-counts.rst>`_
+     - `synthesis counts <synth-counts.rst>`__
    * - hb8-place
      - a933d51
      - trial global route
@@ -178,7 +178,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 4,116
      - 44,521 on the grid alone
      - 16,459 (with taps)
-     - `supply grid <grid-vias.rst>`_
+     - `supply grid <grid-vias.rst>`__
    * - hb8-route
      - 80770ba
      - detailed route
@@ -188,7 +188,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 4,387
      - 0
      - 16,882
-     - `first routes at eight halt bits <route-hb8.rst>`_
+     - `first routes at eight halt bits <route-hb8.rst>`__
    * - hb8-route2
      - 80770ba, with the shift scenes of 0914aa4
      - detailed route
@@ -198,7 +198,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - 0
      - n/a
-     - `first routes at eight halt bits <route-hb8.rst>`_
+     - `first routes at eight halt bits <route-hb8.rst>`__
    * - hb8-route3
      - f48b364, with 0914aa4
      - detailed route
@@ -208,7 +208,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 4,642
      - 0
      - n/a
-     - `first routes at eight halt bits <route-hb8.rst>`_
+     - `first routes at eight halt bits <route-hb8.rst>`__
    * - hb8-route4
      - eaba1a8
      - ECO after detailed route
@@ -218,7 +218,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 4,642
      - 0
      - 17,162
-     - `first routes at eight halt bits <route-hb8.rst>`_
+     - `first routes at eight halt bits <route-hb8.rst>`__
    * - hb8-final
      - ed12c23
      - ECO after detailed route
@@ -228,7 +228,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 5,579
      - 0
      - n/a
-     - `final route at RTL freeze <route-final.rst>`_
+     - `final route at RTL freeze <route-final.rst>`__
    * - hb8-final2
      - ca243b5
      - ECO after detailed route
@@ -238,7 +238,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 5,432
      - 0
      - n/a
-     - `final route at RTL freeze <route-final.rst>`_
+     - `final route at RTL freeze <route-final.rst>`__
    * - grid-1
      - ed12c23 (grid of bfb9c6c before its last fix)
      - ECO after detailed route
@@ -248,7 +248,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 6,448
      - 2 (M6 spacing of the grid)
      - 42,080 (design area)
-     - `supply grid <grid-ir.rst>`_
+     - `supply grid <grid-ir.rst>`__
    * - grid-2
      - ed12c23 (grid of bfb9c6c)
      - ECO after detailed route
@@ -258,7 +258,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 5,121
      - 0
      - 41,780 (design area)
-     - `supply grid <grid-ir.rst>`_
+     - `supply grid <grid-ir.rst>`__
    * - hold-eco1
      - ed12c23 (ECO of 2cff7fa on the route of hb8-final2)
      - ECO after detailed route, in rounds
@@ -268,7 +268,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 5,432
      - 0
      - n/a
-     - `hold at FF after the ECO stage <hold-eco.rst>`_
+     - `hold at FF after the ECO stage <hold-eco.rst>`__
    * - hold-eco2
      - ed12c23 (grid of bfb9c6c, ECO of 2cff7fa)
      - ECO after detailed route, in rounds
@@ -278,7 +278,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - 0
      - n/a
-     - `hold at FF after the ECO stage <hold-eco.rst>`_
+     - `hold at FF after the ECO stage <hold-eco.rst>`__
    * - ci6
      - ed12c23 (flow of 8c3c372)
      - CI on a clean clone, steps side by side, 38 min 07 s on a shared machine
@@ -288,7 +288,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - 0
      - n/a
-     - `CI steps side by side <ci-parallel.rst>`_
+     - `CI steps side by side <ci-parallel.rst>`__
    * - early-sdc1
      - ed12c23 (constraints of 3b11f1d, placed DEF of hb8-final2)
      - early sign-off
@@ -298,7 +298,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - n/a
-     - `timing exceptions <constraints-exceptions.rst>`_
+     - `timing exceptions <constraints-exceptions.rst>`__
    * - views-0
      - ed12c23 (layout of hb8-final2)
      - hand-off views, Liberty read-back without derates
@@ -308,7 +308,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - n/a
-     - `Liberty abstract read-back <views-liberty.rst>`_
+     - `Liberty abstract read-back <views-liberty.rst>`__
    * - views-1
      - ed12c23 (layout of hb8-final2, flow 35657d6)
      - hand-off views and read-backs
@@ -318,4 +318,24 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - 0 (top read-back)
      - n/a
-     - `LEF abstract read-back <views-lef.rst>`_, `Liberty abstract read-back <views-liberty.rst>`_
+     - `LEF abstract read-back <views-lef.rst>`__, `Liberty abstract read-back <views-liberty.rst>`__
+   * - pw-1
+     - ed12c23 (layout of grid-2, sign-off configuration of faf7792)
+     - power and ir checks with the specification's macro power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `supply grid <grid-ir.rst>`__
+   * - final-1
+     - ed12c23 (clean checkout of ac89c26)
+     - whole sign-off: FAIL on the stale VDD pending row alone, 26 checks passed
+     - +26.8 (sign-off)
+     - 0
+     - +0.8 at FF (sign-off)
+     - n/a
+     - 0
+     - 17,475
+     - `whole sign-off of run final-1 <signoff-closure.rst>`__

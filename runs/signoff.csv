@@ -4,16 +4,16 @@ pagosa_l1d,bench_ops_per_cycle,2
 pagosa_l1d,bench_store_stream_per_cycle,1.001
 pagosa_l1d,bench_workload_end_ns,5613.5
 pagosa_l1d,bench_workload_start_ns,2756.5
-pagosa_l1d,cell_area_um2,17449.9
+pagosa_l1d,cell_area_um2,17475.5
 pagosa_l1d,core_area_um2,58840
 pagosa_l1d,die_area_um2,60973.9
-pagosa_l1d,excepted_endpoints,28096
-pagosa_l1d,exceptions,15
-pagosa_l1d,hold_slack_ns,0.003136
-pagosa_l1d,max_delays_ns,10.952
+pagosa_l1d,excepted_endpoints,7954
+pagosa_l1d,exceptions,14
+pagosa_l1d,hold_slack_ns,0.000814
+pagosa_l1d,max_delays_ns,0.952
 pagosa_l1d,period_ns,0.952
-pagosa_l1d,power_mw,152.146
-pagosa_l1d,setup_slack_ns,0.024543
+pagosa_l1d,power_mw,92.8689
+pagosa_l1d,setup_slack_ns,0.026806
 pagosa_l1d,synth_cells,82268
 pagosa_l1d,timed_endpoints,88174
-pagosa_l1d,wire_length_um,1.30458e+06
+pagosa_l1d,wire_length_um,1.35708e+06

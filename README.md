@@ -10,63 +10,72 @@ on M2 to M7, for 1.05 GHz at SS (0.63 V, 100 C).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the cell placement of the routed design of run hb8-final: the request queue, address
-units and halt banks in the west strip, the four quarter groups of data macros
-in the north and south rows with the tag macros between them, the way select
-and store buffer in the middle band, and the miss and L2 channel logic in the
-east strip.
+The picture shows the cell placement of the routed design of run final-1:
+the request queue, address units and halt banks in the west strip, the four
+quarter groups of data macros in the north and south rows with the tag
+macros between them, the way select and store buffer in the middle band,
+and the miss and L2 channel logic in the east strip. The supply straps of
+the same GDS, M6 in blue and green and M7 in red and orange by rail, are in
+doc/layout_straps.png (with a detail of the first macro channel in
+doc/layout_straps_detail.png), and the static IR drop of both rails in
+doc/ir_map.png.
 
 ## Targets and measured results
 
-The block is **not signed off**. Each figure names the run that gave it (see
-runs/runs.rst) and the commit it was run on. Figures on paths through the
-SRAMs are estimates, because the macros have typical timing views only.
+Every figure below comes from run final-1: `make signoff` on a clean
+checkout of commit ac89c26, which rebuilt the design from the RTL and ran
+the whole sign-off (`signoff run signoff/pagosa_l1d.toml --record -j 6`) and
+the project's own checks. Figures on paths through the SRAMs are estimates,
+because the macros have typical timing views only.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clock | 952 ps at SS with OCV and uncertainty | routed and extracted, the layout's timer: setup WNS +28.4 ps, TNS 0, both modes | hb8-final2, ca243b5 |
-| hold | met at every corner | -2.1 ps at FF on scan hops between halt flops (open, listed) | hb8-final2, ca243b5 |
-| sign-off timing | setup and hold in both modes at SS, TT and FF | setup met in both modes at every corner; hold -3.8 ps at FF on 13 scan hops (open, listed) | sign-off slack check of hb8-final2 |
-| stage A in one cycle | add, halt read and compare end at the enable flops | within the setup WNS above | hb8-final2 |
-| accesses a cycle | at least 1.98 | 2.000 | bench workload, ca243b5 |
-| load latency | at most 5 cycles | 5 | bench workload, ca243b5 |
-| store stream | one new quarter a cycle | 1.001 | bench workload, ca243b5 |
-| size | about 84,000 cells, HALT_BITS 2 to 8 | 82,268 standard cells synthesized at HALT_BITS 8 | hb8-final2, RTL ed12c23 |
-| SLVT share | at most 32% of instances | 9.5% synthesized, 13.3% placed | hb8-final |
-| utilization | 66% at the start | 66.08% before repair, 68.3% placed, 71.3% routed | hb8-final2 |
-| outline | 1.25 to 1 | die 276.075 x 220.860 um | hb8-final2 |
-| scan | 8 chains within 10% | 8 chains of 2,517 to 2,518 flops | hb8-final |
-| SRAM clock lead | about 50 ps | 52.3 ps SS, 39.5 ps TT, 33.0 ps FF | hb8-final |
-| strap share | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.3% | hb8-final |
-| router violations | none | 0 | hb8-final2 |
-| GDS | no M8, M9 or their vias | none | hb8-final |
-| static IR drop | at most 3% a rail | VDD 15.4%, VSS 21.8% (open, listed) | whole sign-off of hb8-final |
-| coverage | 90% of lines and branches | lines 99.49%, branches 98.91% | whole sign-off of hb8-final |
-| mutants | the locked bars | 28 of 30 and 17 of 20 caught | mut2, 0cbdba8 |
-
-Run hb8-final2 is the committed flow, which CI rebuilds. Run hb8-final is
-the layout of the frozen RTL with the shift constraints of commit 334fbd3
-and the whole sign-off; the two differ in the shift constraints and in the
-port buffers (runs/route-final.rst).
+| target | specification | measured in run final-1 |
+|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, and ir failed only on its pending row, which the run found met and asked to remove (removed since, see Status) |
+| clock | 952 ps at SS with OCV and uncertainty | setup +26.8 ps (func) and +240.2 ps (shift) at SS; +154.1 and +207.6 ps at TT and FF (func) |
+| hold | met at every corner | +13.1, +9.9 and +0.8 ps at SS, TT and FF, both modes |
+| stage A in one cycle | add, halt read and compare end at the enable flops | within the setup slack above |
+| accesses a cycle | at least 1.98 | 2.000 |
+| load latency | at most 5 cycles | 5 |
+| store stream | one new quarter a cycle | 1.001 |
+| size | about 84,000 cells, HALT_BITS 2 to 8 | 82,268 standard cells synthesized at HALT_BITS 8 |
+| SLVT share | at most 32% of instances | 9.5% synthesized, 14.2% placed |
+| utilization | 66% at the start | 66.08% before repair, 68.05% placed, 71.0% routed |
+| outline | 1.25 to 1, the frozen die | 276.075 x 220.860 um (60,974 um2) |
+| scan | 8 chains within 10% | 8 chains of 2,517 to 2,518 flops, shifted through in simulation |
+| SRAM clock lead | about 50 ps | 53.3 ps SS, 40.7 ps TT, 34.3 ps FF (the layout's timer) |
+| strap share | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.3% |
+| static IR drop | at most 3% a rail | VDD 2.63% (18.4 mV), VSS 2.61% (18.3 mV), at 92.9 mW |
+| DRC | no class of error beyond a stock block's | 0 markers outside the stock rules |
+| router violations | none | 0 |
+| GDS | no M8, M9 or their vias | none |
+| coverage | 90% of lines and branches | lines 99.66%, branches 99.13% |
+| mutants | the locked bars | 93.3% and 85.0% caught |
 
 ## Status
+
+The block is **not signed off**. The whole sign-off of run final-1
+(runs/signoff-closure.rst, figures in runs/signoff.csv) passed 26 checks and
+failed one item: the pending row of the VDD drop, written from an earlier
+placement where two clock buffers at a channel's row end read 3.22%, while
+this build reads 2.63%. That row is removed (commit 30858ba), so
+signoff/pending is empty, but no whole run has been made since, and only
+such a run can sign the block off. The static drop, the M5.W.3 markers and
+hold at FF, which earlier runs missed, are met in run final-1
+(runs/grid-ir.rst, runs/hold-eco.rst).
 
 Closed: the specification and interface (doc/), the RTL at full size, the
 testbench with its reference model (all twelve runs pass in the sign-off's
 bench check, on the RTL and on the synthesized and routed netlists), the
-two protocol models (`make model`), the constraints of both modes,
-synthesis, and the flow through placement, clock trees, routing, an ECO
-stage on the routed database, the GDS and the hand-off views (GDS, LEF,
-Liberty at SS, TT and FF, netlist, SPEF, SDC). The router is clean, setup
-is met in both modes at every corner, and CI passes on a clean clone in
-about 39 minutes.
+two protocol models (`make model`), the constraints of both modes (their
+exceptions counted in runs/constraints-exceptions.rst), synthesis, and the
+flow through placement, clock trees, routing, the ECO stage on the routed
+database, the GDS and the hand-off views. CI passes on a clean clone.
 
-Open, each in signoff/pending with its figure: hold at FF on 13 scan hops
-between halt flops (-3.8 ps in sign-off, -2.1 ps in the layout's timer),
-static IR drop on both rails (15.4% and 21.8% against 3%), and 144 markers
-of one DRC rule (M5.W.3) that stock blocks do not break. The records are
-runs/route-final.rst and runs/signoff-final.rst. The sign-off's timing uses
-typical-only SRAM views, so every path through a macro is an estimate.
+Weak points of run final-1: hold at FF is +0.8 ps in sign-off against
++5.0 ps in the layout's timer, the IR margin on VDD is 2.6 mV with a known
+weak spot at the row ends of the narrow macro channels, and every path
+through a macro rests on the SRAMs' typical-only timing views.
+Release 1.0 waits for a passing whole run.
 
 ## RTL freeze
 
@@ -76,26 +85,53 @@ before timing repair, as the floorplan and scan check (`make layout-check`)
 measured it in run hb8-final. After freeze an RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
 
+## Hand-off
+
+`make views` builds every hand-off file into build/views from the routed
+design, and `make handoff` adds their checks. Nothing of it is committed.
+doc/integration.rst is the integrator's guide to them, and
+doc/technology.rst describes the trimmed technology that the flow writes.
+
+| file | content | target |
+|---|---|---|
+| pagosa_l1d.gds | routed layout on M1 to M7, the SRAMs as the kit's abstracts | views-gds |
+| pagosa_l1d.lef | abstract: 814 pins on the interface's edges (west and east on M4, south on M5), clk and pclk as clock pins, VDD and VSS on the M7 straps, obstructions over the block on M1 to M7 | views-lef |
+| pagosa_l1d_ss.lib, _tt.lib, _ff.lib | timing models of the functional mode, one corner a session | views-liberty |
+| pagosa_l1d_ss_clocks.txt, _tt_, _ff_ | early and late arrival of the register that the port budgets count from | views-liberty |
+| pagosa_l1d.v, pagosa_l1d_physical.v | routed netlist as signed off, without and with the decap, filler and tap cells | views-netlist |
+| pagosa_l1d.spef | extracted parasitics | views-netlist |
+| pagosa_l1d_func.sdc, pagosa_l1d_shift.sdc | constraints of each mode, self-contained, with the block-only lines marked | views-sdc |
+| pagosa_l1d.sdc | functional constraints as the layout tool writes them from the routed block | views-sdc |
+| pagosa_l1d_scan.txt | the eight scan chains in shift order, the lockup latch, the polarity of every stage, and the shift and capture settings | views-scan |
+| technology set-up | M1 to M7 technology LEF, tracks, RC set-up, GDS layer map and KLayout technology (flow/tech_setup.py) | kit |
+
+The read-back of the LEF and Liberty abstracts in a wrapper top and the
+load of the scan description in the simulator are recorded in
+runs/views-lef.rst, runs/views-liberty.rst and runs/views-scan.rst (run
+views-1, on the layout of run hb8-final2).
+
 ## Building and testing
 
 The test command is
 
     make ci
 
-which `.ci/run` calls. It runs, in order and up to the first failure: the
-sign-off command's lock, design, bench, mutant and coverage checks; the
-layout flow through detailed routing and the ECO stage; the early sign-off
-of the placed design; the floorplan and scan check; the equivalence of the
-routed netlist with the RTL; the routed slack and the router's violations
-against signoff/pending; and the project's own checks of the routed design
-(scan shift through every chain, four-state reset, GDS layers, strap share)
-each with the bad input that it must reject. It ends with a line
-`N passed, N failed`.
+which `.ci/run` calls. Its steps are the sign-off command's lock, design,
+bench, mutant and coverage checks; the layout flow through detailed routing
+and the ECO stage; the early sign-off of the placed design; the floorplan and
+scan check; the equivalence of the routed netlist with the RTL; the routed
+slack and the router's violations against signoff/pending; and the project's
+own checks of the routed design (scan shift through every chain, four-state
+reset, GDS layers, strap share), each with the bad input that it must reject.
+The steps run side by side as soon as their inputs are built, each with its
+log in build/ci/, and a step whose inputs failed is skipped. The logs of the
+failed steps are printed, and the run ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds from a clean checkout to GDS and the hand-off views,
-runs the whole sign-off (`signoff run signoff/pagosa_l1d.toml`, about
-106 minutes on 6 cores and 36 GB) and every own check. It runs outside CI. `make model`
-runs the two Murphi models (about 3 minutes) and also stays outside CI.
+runs the whole sign-off (`signoff run signoff/pagosa_l1d.toml --record -j 6`,
+about 110 minutes and 36 GB), every own check and the checks of the views. It
+runs outside CI. `make model` runs the two Murphi models (about 3 minutes) and
+also stays outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the four tools named in tools/README.rst (synthesis, place and route,
@@ -116,5 +152,5 @@ elsewhere.
 | tools/ | everything that names the team's four tools |
 | scripts/, tests/ | the project's own checks and their bad inputs |
 | signoff/ | sign-off configuration, locked limits, pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, technology set-up, integration notes |
 | runs/ | runs table and run records |
