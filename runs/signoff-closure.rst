@@ -85,8 +85,10 @@ The own checks of the run pass: scan shift through all eight chains (5,100
 cycles), four-state reset on the synthesized and routed netlists, no shape
 on V7 to V9, straps at 29.7% of M6 and 29.3% of M7, the floorplan and scan
 check (66.08% before repair, SLVT 14.2%, chains of 2,517 to 2,518), the
-routed slack (+12.3 ps setup and +5.0 ps hold in the layout's timer) and 0
-router violations.
+routed slack (+12.3 ps setup and +5.0 ps hold in the layout's timer), 0
+router violations, and the equivalence of the routed netlist with the RTL.
+``make signoff`` took 141 min 28 s and ended with ``make signoff: failed:
+sign-off``, its sign-off step alone.
 
 Causes and fixes
 ----------------
