@@ -92,7 +92,7 @@ runs table, except the synthesis of a named commit, which is not in it. A check 
      - medium
      - Static IR met 3% only with the straps near their allowed share, and the feed points were not placed.
      - Straps take 15% of tracks a rail on M6 and M7, and M7 feed points lie 50 um apart from the die edges.
-     - strap-share check on the grid of run real3: M6 29.7%, M7 29.2% (DR-25); sign-off IR check of run hb8-final: 15.4% on VDD and 21.8% on VSS, over the 3% limit and open
+     - strap-share check on the grid of run real3: M6 29.7%, M7 29.2% (DR-25); sign-off IR check of run hb8-final: 15.4% on VDD and 21.8% on VSS, over the 3% limit; with the M6 mesh joined over the macro rows and the macros at the specification's power, whole sign-off of run final-1: 2.63% and 2.61%
    * - DR-12
      - medium
      - The stage A budget held about 60 ps of margin in LVT, not 272 ps.
@@ -182,7 +182,7 @@ runs table, except the synthesis of a named commit, which is not in it. A check 
      - medium
      - In shift mode the D pins of the scan flops are checked, because the kit's checks carry no condition on SE. On the first route the crossing flops missed hold by 127 ps there and a reset path missed its 952 ps bound by 35 ps, because the layout's repair did not yet time the shift mode. Cutting the checks at those pins was tried and rejected by the early sign-off: a full cut left the crossings without a bound, and a hold cut left 409 ports without a hold check, as did a 10 ns reset bound over the 952 ps limit on every bound.
      - The constraints keep every D-pin check and the 952 ps reset bound in shift mode, and the layout's repair at global route and in the ECO stage times the shift mode with scan_en free, so that these paths are repaired there.
-     - sign-off slack check on run hb8-route (fail); early sign-off of the clean-clone CI runs with the cut constraints (fail, constrained and sdc); the route of run hb8-final2 (shift setup met in sign-off, hold -3.8 ps at FF on scan hops, open) and its early sign-off in CI (pass)
+     - sign-off slack check on run hb8-route (fail); early sign-off of the clean-clone CI runs with the cut constraints (fail, constrained and sdc); the route of run hb8-final2 (shift setup met in sign-off, hold -3.8 ps at FF on scan hops) and its early sign-off in CI (pass); whole sign-off of run final-1 (slack 42 of 42, hold +0.8 ps at FF, constrained, sdc and exceptions pass)
    * - DR-30
      - medium
      - Both modes hold ``scan_en`` by case analysis, and the layout's timer gives such a net no slew, so repair never built its tree. Sign-off found 153 SE pins over the 320 ps slew limit (worst 369 ps).

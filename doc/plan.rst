@@ -1221,9 +1221,12 @@ in its 52 um.
 Power grid and IR drop
 ======================
 
-M1 and M2 carry the follow-pin rails. M7 carries vertical straps over the
-whole core and M6 horizontal straps outside the macros, with stacked vias
-from the straps to the rails and from M7 to the macros' M4 supply pins.
+M1 and M2 carry the follow-pin rails. M7 carries vertical straps and M6
+horizontal straps over the whole core, the macros included, with stacked
+vias from the straps to the rails and from M7 to the macros' M4 supply
+pins. The macros block only M1 to M4, and an M6 strap is continuous across
+each macro row, its halos and its channels, because M7 straps joined only
+outside the macro rows carry a macro's current over tens of um alone.
 Supply pins are on M7. The straps take 30% of each layer's tracks, 15% a
 rail, which is the most the requirements allow, because a lighter grid does
 not meet 3%.
@@ -1249,8 +1252,7 @@ not meet 3%.
      - 7.4%
 
 M6 cannot be wider, because it runs along the rails and would cover the
-other net's rail vias. Over the macros the macros' own M4 supply bars, 0.096
-um wide at 0.768 um a rail, take the place of M6.
+other net's rail vias.
 
 The project's strap-share check counts a track as taken when a wire of the
 least width on it would come closer to a strap than the spacing for the
@@ -1341,6 +1343,11 @@ mV, and the via stacks and rails add about 1 mV.
    * - margin
      - 4.9 mV
      - 7 mV
+
+The whole sign-off of run final-1 measured 18.4 mV (2.63%) on VDD and
+18.3 mV (2.61%) on VSS at 92.9 mW, of which 45.5 mW is the macros'. The
+record Supply grid: static IR drop and the M5.W.3 markers compares the
+figures with this estimate.
 
 Current crowding at the feed points is not modelled and must fit in those
 margins. Sign-off's IR check on the routed layout gives the figure, and it
