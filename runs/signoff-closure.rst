@@ -88,7 +88,13 @@ check (66.08% before repair, SLVT 14.2%, chains of 2,517 to 2,518), the
 routed slack (+12.3 ps setup and +5.0 ps hold in the layout's timer), 0
 router violations, and the equivalence of the routed netlist with the RTL.
 ``make signoff`` took 141 min 28 s and ended with ``make signoff: failed:
-sign-off``, its sign-off step alone.
+sign-off``, its sign-off step alone. The checks of the hand-off views were
+run after it on the same build (``make handoff test-views-check``, not yet
+part of ``make signoff`` at ac89c26): all 814 ports have their pin on the
+right side and layer, the models of SS, TT and FF have an arc at all 360
+outputs and a setup and hold check at all 417 used inputs, all 20,142 scan
+flops load as the scan description says, and each of the three bad inputs
+is rejected.
 
 Causes and fixes
 ----------------
