@@ -89,14 +89,27 @@ early sign-off ended 11 and 9 minutes before the route did. With the stage
 times of run ci5, the same order gives about 18 minutes, the 15 min 49 s of the
 layout and about 2 minutes of GDS and its check.
 
+Run ci7 is a clean clone of commit a1bb716 with an empty home folder, run
+by ``.ci/run`` on a machine with no other job. It passed all seven steps in
+17 min 28 s. The function step (955 s) set the time, with the layout (927 s)
+and the early sign-off (755 s, from the placed design on) beside it, so the
+estimate of about 18 minutes held.
+
+.. code-block:: text
+
+   passed  function         955 s
+   passed  layout           927 s
+   passed  early            755 s
+   passed  layout-check      10 s
+   passed  equiv             90 s
+   passed  slack              1 s
+   passed  checks           121 s
+   7 passed, 0 failed
+
 Not checked
 -----------
 
-No run was made on an idle machine, so the time of about 18 minutes is an
-estimate from run ci5's stages. It assumes that the function step at four
-cores (18 min 46 s alone on the busy machine, 54 CPU minutes) and the early
-sign-off still end before the route, and that the layout is not slowed by the
-two sign-off runs beside it on 15 cores. A failing layout was tried only with
+The time on the CI host itself was not measured here. A failing layout was tried only with
 an empty build folder and a failing kit script (layout failed, early and equiv
 skipped, exit 1), and a failing slack step only on a layout from a changed
 grid script.

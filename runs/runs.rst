@@ -339,3 +339,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,475
      - `whole sign-off of run final-1 <signoff-closure.rst>`__
+   * - ci7
+     - ed12c23 (clean clone of a1bb716)
+     - CI, steps side by side on an idle machine, 17 min 28 s, 7 of 7 passed
+     - +12.3 (layout's timer)
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`__

@@ -69,7 +69,8 @@ bench check, on the RTL and on the synthesized and routed netlists), the
 two protocol models (`make model`), the constraints of both modes (their
 exceptions counted in runs/constraints-exceptions.rst), synthesis, and the
 flow through placement, clock trees, routing, the ECO stage on the routed
-database, the GDS and the hand-off views. CI passes on a clean clone.
+database, the GDS and the hand-off views. CI passes on a clean clone in
+17 min 28 s (run ci7).
 
 Weak points of run final-1: hold at FF is +0.8 ps in sign-off against
 +5.0 ps in the layout's timer, the IR margin on VDD is 2.6 mV with a known
