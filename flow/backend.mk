@@ -35,7 +35,7 @@ endef
 
 KLAYOUT_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
-.PHONY: cts route gds views clock-offsets backend route-picture
+.PHONY: cts route gds views clock-offsets backend route-picture timing-gap
 
 # clock trees and timing repair behind them
 $(LAYOUT_DIR)/6_cts.sha256: $(LAYOUT_DIR)/5_resize.odb FORCE
@@ -93,6 +93,18 @@ $(LAYOUT_DIR)/clock_offsets.rpt: $(LAYOUT_DIR)/7_route.odb flow/clock_offset.tcl
 clock-offsets: $(LAYOUT_DIR)/clock_offsets.rpt
 
 backend: route gds views clock-offsets
+
+# diagnosis only, built by no other target and run after make signoff: the
+# layout's timer with the ECO's reading, with sign-off's extraction, and with
+# the constraints read after that extraction
+$(LAYOUT_DIR)/timing_gap.log: $(LAYOUT_DIR)/7_route.odb flow/timing_gap.tcl flow/scenes.tcl
+	KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    SIGNOFF_SPEF=$(FULL_SIGNOFF_DIR)/parasitics/SS.spef $(LAYOUT) flow/timing_gap.tcl > $@.new 2>&1 \
+	    || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	grep '^timing_gap:' $@
+
+timing-gap: $(LAYOUT_DIR)/timing_gap.log
 
 # picture of the routed placement
 route-picture: $(LAYOUT_DIR)/7_route.def

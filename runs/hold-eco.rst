@@ -190,6 +190,75 @@ WNS fell from +28.7 to +5.5 ps. One session with four scenes chooses one
 register for all of them, where sign-off chooses one a corner, so the order
 was left as it was.
 
+Where the gap comes from (run gap-1)
+------------------------------------
+
+Run final-1 ended the ECO at +5.0 ps of hold at FF in the layout's timer,
+and sign-off read +0.8 ps, a gap of 4.2 ps, more than the 3.2 ps that the
+hold target above allows for. Run gap-1 timed the routed database of run
+final-1 four ways in one session of the layout tool (``make timing-gap``,
+script ``flow/timing_gap.tcl``, after ``make signoff``; 2 min 35 s on 4
+threads), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics and constraints
+     - hold SS
+     - hold FF
+     - setup SS
+     - setup FF
+   * - the ECO's extraction, read once for all scenes (``own``)
+     - +10.73
+     - +5.04
+     - +12.34
+     - +184.71
+   * - the same file read once a scene (``per_scene``)
+     - +10.73
+     - +5.04
+     - +12.34
+     - +184.71
+   * - sign-off's extraction of the layout (``signoff``)
+     - +13.12
+     - +2.81
+     - +23.03
+     - +190.45
+   * - that extraction, constraints read after it (``sdc_after``)
+     - +13.12
+     - +2.56
+     - +26.60
+     - +184.69
+   * - sign-off, run final-1
+     - +13.1
+     - +0.8
+     - +26.8
+     - +207.6
+
+Shift mode reads the same hold figures in each row. Three findings:
+
+- Reading the parasitics once for every scene, as the ECO does, gives the
+  same figures as reading them once a scene, so a single read is not the
+  cause here.
+- Sign-off's extraction of the same database accounts for 2.2 of the
+  4.2 ps at FF and for 10.7 ps of the setup gap at SS. The two extractions
+  differ net by net: on ``l2_rfl_data[42]`` the ECO's file gives 0.246 fF to
+  ground and sign-off's 0.216 fF, of which 0.004 fF to other nets, with the
+  same resistance to within 0.5 ohm (129.0 against 129.5 ohm, 17.2 ohm in the
+  via). Which setting of the two extraction runs makes the difference was not
+  found.
+- The rest, 2.0 ps at FF, is on the L2 refill data inputs. The port budgets
+  count from a register pin near the mean clock arrival, and sign-off, which
+  times one corner a session, picks that pin at FF; the layout's timer picks
+  one pin for all four scenes. Its external delay at FF is 184.5 ps on
+  ``l2_rfl_data[15]``, and sign-off's 179.9 ps on ``l2_rfl_data[42]``.
+  Reading the constraints after the parasitics (``sdc_after``) brings setup
+  at SS within 0.2 ps of sign-off, but not hold at FF.
+
+What would close the gap: a hold target that allows for 4.2 ps at FF, or
+hold repair of the port inputs at FF with the port references picked at FF.
+Neither was run, since it changes the layout and needs a whole sign-off
+run; the hold margin at FF stays a listed weak margin.
+
 Not checked
 -----------
 

@@ -349,3 +349,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `CI steps side by side <ci-parallel.rst>`__
+   * - gap-1
+     - ed12c23 (routed database of run final-1)
+     - timing only: the layout's timer against sign-off's extraction, 2 min 35 s
+     - +12.3 (own extraction), +23.0 (sign-off's)
+     - n/a
+     - +5.0 at FF (own), +2.8 (sign-off's extraction)
+     - n/a
+     - n/a
+     - n/a
+     - `hold at FF after the ECO stage <hold-eco.rst>`__
