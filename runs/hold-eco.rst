@@ -254,10 +254,48 @@ Shift mode reads the same hold figures in each row. Three findings:
   Reading the constraints after the parasitics (``sdc_after``) brings setup
   at SS within 0.2 ps of sign-off, but not hold at FF.
 
-What would close the gap: a hold target that allows for 4.2 ps at FF, or
-hold repair of the port inputs at FF with the port references picked at FF.
-Neither was run, since it changes the layout and needs a whole sign-off
-run; the hold margin at FF stays a listed weak margin.
+A higher target does not close it (run eco-hold8)
+--------------------------------------------------
+
+Run eco-hold8 repeated the ECO stage of run final-1 from its routed
+database (``7_2_droute.odb``) with the ECO's hold target raised from 4 to
+7.5 ps and the repair margin from 5 to 8 ps, an edit made in a scratch copy
+and not committed, and then ran sign-off's slack and electrical checks on
+the result (``signoff run ... --only slack,electrical -j 4``, 34 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final-1 (target 4 ps, margin 5 ps)
+     - eco-hold8 (target 7.5 ps, margin 8 ps)
+   * - cells added, rounds 1 and 2
+     - 1,113 and 67
+     - 2,078 and 157
+   * - layout's timer after the last round, hold FF / setup SS
+     - +5.02 / +12.83
+     - +7.97 / +12.83
+   * - sign-off, hold at SS, TT, FF
+     - +13.1, +9.9, +0.8
+     - +13.1, +12.5, +0.2
+   * - sign-off, setup func at SS, TT, FF
+     - +26.8, +154.1, +207.6
+     - +26.9, +154.0, +207.1
+   * - router violations, electrical
+     - 0, 13 of 13
+     - 0, 13 of 13
+
+Twice the hold buffers raised hold at TT and left hold at FF lower, at
++0.2 ps. The five worst ends at FF in sign-off are all L2 refill data
+inputs (``l2_rfl_data[42]``, ``[0]``, ``[73]`` ...), at +0.2 to +1.5 ps,
+and the next ones sit at +12.9 ps. The layout's timer does not see these
+port paths as short, since its reference register for the port budgets,
+chosen once for all scenes, reaches FF about 4.6 ps later than the one that
+sign-off picks at FF. What would close the gap is hold repair of the input
+ports against a reference picked at FF, for instance by timing the ports of
+the FF scene with constraints read in a session of that corner alone. It
+was not built or run, since it changes the layout and needs a whole
+sign-off run; the hold margin at FF stays a listed weak margin.
 
 Not checked
 -----------

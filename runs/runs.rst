@@ -359,3 +359,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - `hold at FF after the ECO stage <hold-eco.rst>`__
+   * - eco-hold8
+     - ed12c23 (ECO stage of run final-1 again, hold target 7.5 ps, margin 8 ps, not committed)
+     - ECO, then sign-off's slack and electrical checks
+     - +12.8 (layout's timer), +26.9 (sign-off)
+     - n/a
+     - +8.0 at FF (layout's timer), +0.2 (sign-off)
+     - n/a
+     - 0
+     - 41,858 (design area)
+     - `hold at FF after the ECO stage <hold-eco.rst>`__
