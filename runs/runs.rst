@@ -367,5 +367,5 @@ Each record named in the last column gives the cause, the fix and the figures.
      - +8.0 at FF (layout's timer), +0.2 (sign-off)
      - n/a
      - 0
-     - 41,858 (design area)
+     - n/a (the layout tool's design area, macros included: 41,858 against 41,760 in final-1)
      - `hold at FF after the ECO stage <hold-eco.rst>`__
