@@ -11,9 +11,11 @@ and its structure in the PAGOSA-L1D specification. This document gives
 what the chip must provide at the block's boundary: pins, clocks, resets,
 budgets, scan, supply and the constraints to carry up.
 
-The block is not signed off. The items that are still open are listed at
-the end. Figures name the run that gave them, and the final run replaces
-them.
+The block is signed off: the whole sign-off of run final-2 (``make
+signoff`` on a clean checkout of commit c995d94) ends in SIGNOFF PASS with
+an empty pending list. Its layout is the one of run final-1, byte for byte,
+so the figures of either run hold for it. The margins and open items that
+an integrator should know are listed at the end.
 
 Views
 =====
@@ -446,13 +448,15 @@ the whole sign-off of run final-1 is 26.8 ps (``func``).
 Open items
 ==========
 
-``signoff/pending`` is empty. The whole sign-off of run final-1 passed 26
-checks and failed only on the pending row of the VDD drop, which it found
-met and asked to remove, so the block is not signed off until a whole run
-on an empty list. The margins that an integrator should know are small:
-hold at FF is +0.8 ps in sign-off, and the static drop on VDD is 2.6 mV
-under its limit, with a weak spot at the row ends of the narrow channels
-between macro columns (supply grid record, section Macro power).
+``signoff/pending`` is empty, and the whole sign-off of run final-2 ends
+in SIGNOFF PASS. The margins that an integrator should know are small:
+hold at FF is +0.8 ps in sign-off, on the L2 refill data inputs, and the
+static drop on VDD is 2.6 mV under its limit, with a weak spot at the row
+ends of the narrow channels between macro columns (supply grid record,
+section Macro power). The L2 refill data inputs are therefore the ports
+whose hold at FF depends most on how the chip drives them: the Liberty
+models give their hold checks, and the chip should keep its budget at
+these inputs as the constraints state it.
 
 Beyond that, scan capture is not timed (section Constraints), and every
 macro figure is an estimate (section SRAM timing views).

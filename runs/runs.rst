@@ -369,3 +369,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a (the layout tool's design area, macros included: 41,858 against 41,760 in final-1)
      - `hold at FF after the ECO stage <hold-eco.rst>`__
+   * - final-2
+     - ed12c23 (clean checkout of c995d94)
+     - whole sign-off: SIGNOFF PASS, 27 checks passed, pending list empty; routed DEF equal to final-1's
+     - +26.8 (sign-off)
+     - 0
+     - +0.8 at FF (sign-off)
+     - n/a
+     - 0
+     - 17,475
+     - `whole sign-off of run final-2 <signoff-pass.rst>`__

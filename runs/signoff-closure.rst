@@ -1,6 +1,9 @@
 Whole sign-off of run final-1
 =============================
 
+The next whole run on the emptied pending list, final-2, ends in SIGNOFF
+PASS on the same layout; it is recorded in runs/signoff-pass.rst.
+
 Run final-1 is ``make signoff`` on a clean clone of commit ac89c26, with its
 build folder empty. It rebuilt the design from the frozen RTL (ed12c23)
 through synthesis, the grid of commit bfb9c6c, placement, clock trees,

@@ -10,7 +10,8 @@ on M2 to M7, for 1.05 GHz at SS (0.63 V, 100 C).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the cell placement of the routed design of run final-1:
+The picture shows the cell placement of the routed design of run final-1,
+whose routed DEF run final-2 rebuilt byte for byte:
 the request queue, address units and halt banks in the west strip, the four
 quarter groups of data macros in the north and south rows with the tag
 macros between them, the way select and store buffer in the middle band,
@@ -22,15 +23,17 @@ doc/ir_map.png.
 
 ## Targets and measured results
 
-Every figure below comes from run final-1: `make signoff` on a clean
-checkout of commit ac89c26, which rebuilt the design from the RTL and ran
-the whole sign-off (`signoff run signoff/pagosa_l1d.toml --record -j 6`) and
-the project's own checks. Figures on paths through the SRAMs are estimates,
-because the macros have typical timing views only.
+Every figure below comes from run final-2: `make signoff` on a clean
+checkout of commit c995d94, which rebuilt the design from the RTL and ran
+the whole sign-off (`signoff run signoff/pagosa_l1d.toml --record -j 6`),
+the project's own checks and those of the hand-off views
+(runs/signoff-pass.rst). Run final-1 (commit ac89c26) built the same layout
+and gave the same figures. Figures on paths through the SRAMs are
+estimates, because the macros have typical timing views only.
 
-| target | specification | measured in run final-1 |
+| target | specification | measured in run final-2 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, and ir failed only on its pending row, which the run found met and asked to remove (removed since, see Status) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, 7 not applicable (lock, frozen, antenna, rebuilt, levels, faults, record), pending list empty |
 | clock | 952 ps at SS with OCV and uncertainty | setup +26.8 ps (func) and +240.2 ps (shift) at SS; +154.1 and +207.6 ps at TT and FF (func) |
 | hold | met at every corner | +13.1, +9.9 and +0.8 ps at SS, TT and FF, both modes |
 | stage A in one cycle | add, halt read and compare end at the enable flops | within the setup slack above |
@@ -53,15 +56,12 @@ because the macros have typical timing views only.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off of run final-1
-(runs/signoff-closure.rst, figures in runs/signoff.csv) passed 26 checks and
-failed one item: the pending row of the VDD drop, written from an earlier
-placement where two clock buffers at a channel's row end read 3.22%, while
-this build reads 2.63%. That row is removed (commit 30858ba), so
-signoff/pending is empty, but no whole run has been made since, and only
-such a run can sign the block off. The static drop, the M5.W.3 markers and
-hold at FF, which earlier runs missed, are met in run final-1
-(runs/grid-ir.rst, runs/hold-eco.rst).
+The block is **signed off**: the whole sign-off of run final-2, a clean
+checkout of commit c995d94 with an empty pending list, ends in SIGNOFF PASS
+(runs/signoff-pass.rst, figures in runs/signoff.csv), and every own check
+and view check of `make signoff` passed. The static drop, the M5.W.3
+markers and hold at FF, which earlier runs missed, were fixed at their
+causes (runs/signoff-closure.rst, runs/grid-ir.rst, runs/hold-eco.rst).
 
 Closed: the specification and interface (doc/), the RTL at full size, the
 testbench with its reference model (all twelve runs pass in the sign-off's
@@ -72,11 +72,13 @@ flow through placement, clock trees, routing, the ECO stage on the routed
 database, the GDS and the hand-off views. CI passes on a clean clone in
 17 min 28 s (run ci7).
 
-Weak points of run final-1: hold at FF is +0.8 ps in sign-off against
-+5.0 ps in the layout's timer, the IR margin on VDD is 2.6 mV with a known
-weak spot at the row ends of the narrow macro channels, and every path
+Weak points of run final-2: hold at FF is +0.8 ps in sign-off against
++5.0 ps in the layout's timer, on L2 refill data inputs whose port budget
+reference the layout's timer picks for all corners at once (runs gap-1 and
+eco-hold8 in runs/hold-eco.rst); the IR margin on VDD is 2.6 mV with a known
+weak spot at the row ends of the narrow macro channels; and every path
 through a macro rests on the SRAMs' typical-only timing views.
-Release 1.0 waits for a passing whole run.
+Release 1.0 is not made yet: it needs the release run on this build.
 
 ## RTL freeze
 
@@ -109,7 +111,10 @@ doc/technology.rst describes the trimmed technology that the flow writes.
 The read-back of the LEF and Liberty abstracts in a wrapper top and the
 load of the scan description in the simulator are recorded in
 runs/views-lef.rst, runs/views-liberty.rst and runs/views-scan.rst (run
-views-1, on the layout of run hb8-final2).
+views-1, on the layout of run hb8-final2). The checks of the views (pin
+sides and layers, arcs and checks at every used port, the scan load), each
+with its bad input, passed on the views of run final-2 within `make
+signoff`.
 
 ## Building and testing
 
