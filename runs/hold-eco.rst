@@ -254,6 +254,24 @@ Shift mode reads the same hold figures in each row. Three findings:
   Reading the constraints after the parasitics (``sdc_after``) brings setup
   at SS within 0.2 ps of sign-off, but not hold at FF.
 
+One corner a session (run gap-1, second part)
+---------------------------------------------
+
+``make timing-gap`` also times the block at FF alone (script
+``flow/timing_gap_ff.tcl``: fast libraries only, sign-off's FF extraction,
+then the functional constraints), since sign-off times one corner a
+session. On the layout of run final-1 it reads hold -1.30 ps, on
+``l2_rfl_data[15]`` to ``u_refill.line_data[143]``, with the port reference
+at 180.62 ps; sign-off reads that same path at +5.24 ps and its worst end,
+``l2_rfl_data[42]``, at +0.8 ps with the reference at 179.9 ps. The
+layout's timer gives the port itself 5.5 ps and its input buffer 21.6 ps on
+this path, where sign-off's report of the neighbouring ``l2_rfl_data[42]``
+gives 1.0 and 13.5 ps. The difference was not traced further. It is listed
+as a weakness: a timer that times the corner as sign-off does, but with the
+layout tool's libraries and delay calculation, puts one L2 refill data
+input 1.3 ps short of hold at FF, where sign-off, which governs, finds
+every path met.
+
 A higher target does not close it (run eco-hold8)
 --------------------------------------------------
 

@@ -70,6 +70,8 @@ Weak margins
 ------------
 
 The same as in run final-1: hold at FF +0.8 ps (its cause is traced in
-runs/hold-eco.rst, runs gap-1 and eco-hold8), 2.6 mV of IR margin on VDD
+runs/hold-eco.rst, runs gap-1 and eco-hold8; a session of the layout's
+timer at FF alone reads ``l2_rfl_data[15]`` at -1.3 ps where sign-off reads
++5.2 ps, not traced further), 2.6 mV of IR margin on VDD
 with the known weak spot at the row ends of the narrow macro channels, and
 every macro path on typical-only views.

@@ -75,7 +75,9 @@ database, the GDS and the hand-off views. CI passes on a clean clone in
 Weak points of run final-2: hold at FF is +0.8 ps in sign-off against
 +5.0 ps in the layout's timer, on L2 refill data inputs whose port budget
 reference the layout's timer picks for all corners at once (runs gap-1 and
-eco-hold8 in runs/hold-eco.rst); the IR margin on VDD is 2.6 mV with a known
+eco-hold8 in runs/hold-eco.rst), and a session of the layout's timer at FF
+alone reads one of them, `l2_rfl_data[15]`, 1.3 ps short of hold, where
+sign-off reads it at +5.2 ps (not traced further); the IR margin on VDD is 2.6 mV with a known
 weak spot at the row ends of the narrow macro channels; and every path
 through a macro rests on the SRAMs' typical-only timing views.
 Release 1.0 is not made yet: it needs the release run on this build.
