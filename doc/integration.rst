@@ -456,7 +456,10 @@ ends of the narrow channels between macro columns (supply grid record,
 section Macro power). The L2 refill data inputs are therefore the ports
 whose hold at FF depends most on how the chip drives them: the Liberty
 models give their hold checks, and the chip should keep its budget at
-these inputs as the constraints state it.
+these inputs as the constraints state it. A session of the layout tool's
+timer at FF alone, with sign-off's extraction, reads one of them,
+``l2_rfl_data[15]``, at -1.3 ps, where sign-off reads +5.2 ps; the
+difference was not traced (hold record, run gap-1).
 
 Beyond that, scan capture is not timed (section Constraints), and every
 macro figure is an estimate (section SRAM timing views).
