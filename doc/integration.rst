@@ -11,9 +11,10 @@ and its structure in the PAGOSA-L1D specification. This document gives
 what the chip must provide at the block's boundary: pins, clocks, resets,
 budgets, scan, supply and the constraints to carry up.
 
-The block is signed off: the whole sign-off of run final-2 (``make
-signoff`` on a clean checkout of commit c995d94) ends in SIGNOFF PASS with
-an empty pending list. Its layout is the one of run final-1, byte for byte,
+The block is signed off and released as 1.0 (commit c995d94): the whole
+sign-off of run final-2 (``make signoff`` on a clean checkout of that
+commit) ends in SIGNOFF PASS with an empty pending list, and so does the
+release run release-1 on the same build. Its layout is the one of run final-1, byte for byte,
 so the figures of either run hold for it. The margins and open items that
 an integrator should know are listed at the end.
 

@@ -379,3 +379,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,475
      - `whole sign-off of run final-2 <signoff-pass.rst>`__
+   * - release-1
+     - ed12c23 (clone and build of run final-2, commit c995d94)
+     - release sign-off (--release): SIGNOFF PASS, 29 checks passed, lock and record compared
+     - +26.8 (sign-off)
+     - 0
+     - +0.8 at FF (sign-off)
+     - n/a
+     - 0
+     - 17,475
+     - `release run release-1 <signoff-pass.rst>`__

@@ -75,3 +75,55 @@ timer at FF alone reads ``l2_rfl_data[15]`` at -1.3 ps where sign-off reads
 +5.2 ps, not traced further), 2.6 mV of IR margin on VDD
 with the known weak spot at the row ends of the narrow macro channels, and
 every macro path on typical-only views.
+
+Release run release-1
+=====================
+
+Run release-1 is ``signoff run signoff/pagosa_l1d.toml --release -j 6
+--out build/signoff/release``, made on the clone and build of run final-2
+right after its ``make signoff``; two timing probes of 3 minutes on 4
+threads (runs/hold-eco.rst) shared the machine in its first 20 minutes. The
+clone was moved beside the locked limits for this run, so that lock is
+compared. It took 112 min 8 s.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   ...
+   PASS  mutants      2 of 2 items passed, 5550 s
+   PASS  exceptions   3 of 3 items passed, 6688 s
+   PASS  constrained  19 of 19 items passed, 6690 s
+   PASS  clocks       16 of 16 items passed, 6690 s
+   PASS  sdc          23 of 23 items passed, 6692 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pagosa_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow no open item; the pending list is empty. Every
+figure of its report equals run final-2's, apart from the simulator's run
+time (17.9 s against 24.2 s), and its record check found all 20 figures
+of runs/signoff.csv within their bounds.
+
+Figures compared with the README
+--------------------------------
+
+Each figure of the README's table was compared with the release run's
+report or, for the figures that sign-off does not give, with the output
+of ``make signoff`` in run final-2, on the same build:
+
+* from the release report: setup and hold at SS, TT and FF in both modes,
+  accesses a cycle (2.000), load latency (5), store stream (1.001),
+  synthesized cells (82,268), die (276.075 by 220.860 um, 60,974 um2),
+  routed utilization (71.0%), static drop (VDD 2.63%, 18.4 mV; VSS 2.61%,
+  18.3 mV) at 92.9 mW, DRC markers outside the stock rules (0), router
+  violations (0), coverage (99.66% and 99.13%), mutants (93.3% and
+  85.0%);
+* from ``make signoff``: SLVT share (9.5% synthesized, in
+  ``build/synth/cells.txt``; 14.2% placed), utilization before repair and
+  placed (66.08%, 68.05%), scan chains (8 of 2,517 to 2,518 flops, shifted
+  through), SRAM clock lead (53.3, 40.7 and 34.3 ps), strap share (M6
+  29.7%, M7 29.3%), GDS layers (no shape on V7 to V9).
+
+None differs, so no figure of the README was changed.

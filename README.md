@@ -80,7 +80,14 @@ alone reads one of them, `l2_rfl_data[15]`, 1.3 ps short of hold, where
 sign-off reads it at +5.2 ps (not traced further); the IR margin on VDD is 2.6 mV with a known
 weak spot at the row ends of the narrow macro channels; and every path
 through a macro rests on the SRAMs' typical-only timing views.
-Release 1.0 is not made yet: it needs the release run on this build.
+**Release 1.0** is commit c995d94: signed off by run final-2 (`make
+signoff` on its clean checkout) and released by run release-1 on the same
+build (`signoff run signoff/pagosa_l1d.toml --release`, SIGNOFF PASS, 29
+checks passed, lock and record compared, nothing open). Every figure in
+the table above was compared with that run's report and with the output
+of `make signoff`, and none differs (runs/signoff-pass.rst). The commits
+after c995d94 add records, documents and a diagnosis target
+(`make timing-gap`) that no build or sign-off step reads.
 
 ## RTL freeze
 
