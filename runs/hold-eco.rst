@@ -196,9 +196,11 @@ Where the gap comes from (run gap-1)
 Run final-1 ended the ECO at +5.0 ps of hold at FF in the layout's timer,
 and sign-off read +0.8 ps, a gap of 4.2 ps, more than the 3.2 ps that the
 hold target above allows for. Run gap-1 timed the routed database of run
-final-1 four ways in one session of the layout tool (``make timing-gap``,
-script ``flow/timing_gap.tcl``, after ``make signoff``; 2 min 35 s on 4
-threads), in ps:
+final-1 four ways in one session of the layout tool (script
+``flow/timing_gap.tcl``, run by hand on 4 threads with the environment
+that ``make timing-gap`` now gives it, on copies of ``7_route.odb`` and
+``7_route.spef`` and sign-off's SS extraction of run final-1; 2 min 35 s),
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +259,10 @@ Shift mode reads the same hold figures in each row. Three findings:
 One corner a session (run gap-1, second part)
 ---------------------------------------------
 
-``make timing-gap`` also times the block at FF alone (script
-``flow/timing_gap_ff.tcl``: fast libraries only, sign-off's FF extraction,
-then the functional constraints), since sign-off times one corner a
+``make timing-gap`` also times the block at FF alone (script, run by hand in
+run gap-1 as above, with sign-off's FF extraction:
+``flow/timing_gap_ff.tcl``; fast libraries only, the extraction, then the
+functional constraints), since sign-off times one corner a
 session. On the layout of run final-1 it reads hold -1.30 ps, on
 ``l2_rfl_data[15]`` to ``u_refill.line_data[143]``, with the port reference
 at 180.62 ps; sign-off reads that same path at +5.24 ps and its worst end,
