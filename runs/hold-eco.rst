@@ -259,11 +259,10 @@ Shift mode reads the same hold figures in each row. Three findings:
 One corner a session (run gap-1, second part)
 ---------------------------------------------
 
-``make timing-gap`` also times the block at FF alone (script, run by hand in
-run gap-1 as above, with sign-off's FF extraction:
-``flow/timing_gap_ff.tcl``; fast libraries only, the extraction, then the
-functional constraints), since sign-off times one corner a
-session. On the layout of run final-1 it reads hold -1.30 ps, on
+``make timing-gap`` also times the block at FF alone
+(``flow/timing_gap_ff.tcl``: fast libraries only, sign-off's FF
+extraction, then the functional constraints), since sign-off times one
+corner a session; run gap-1 ran it by hand as above. On the layout of run final-1 it reads hold -1.30 ps, on
 ``l2_rfl_data[15]`` to ``u_refill.line_data[143]``, with the port reference
 at 180.62 ps; sign-off reads that same path at +5.24 ps and its worst end,
 ``l2_rfl_data[42]``, at +0.8 ps with the reference at 179.9 ps. The
