@@ -143,8 +143,9 @@ log in build/ci/, and a step whose inputs failed is skipped. The logs of the
 failed steps are printed, and the run ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds from a clean checkout to GDS and the hand-off views,
-runs the whole sign-off (`signoff run signoff/pagosa_l1d.toml --record -j 6`,
-about 110 minutes and 36 GB), every own check and the checks of the views. It
+runs the whole sign-off (`signoff run signoff/pagosa_l1d.toml --record -j 6`),
+every own check and the checks of the views: 119 minutes in run final-2, of
+them 94 in the sign-off, with 11 GB left in the build folder. It
 runs outside CI. `make model` runs the two Murphi models (about 3 minutes) and
 also stays outside CI.
 
