@@ -389,3 +389,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,475
      - `release run release-1 <signoff-pass.rst>`__
+   * - ci8
+     - ed12c23 (clean clone of eb810e5)
+     - CI, steps side by side on an idle machine, 19 min 43 s, 7 of 7 passed
+     - +12.3 (layout's timer)
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`__

@@ -70,7 +70,7 @@ two protocol models (`make model`), the constraints of both modes (their
 exceptions counted in runs/constraints-exceptions.rst), synthesis, and the
 flow through placement, clock trees, routing, the ECO stage on the routed
 database, the GDS and the hand-off views. CI passes on a clean clone in
-17 min 28 s (run ci7).
+17 min 28 s (run ci7) and 19 min 43 s (run ci8, of commit eb810e5).
 
 Weak points of run final-2: hold at FF is +0.8 ps in sign-off against
 +5.0 ps in the layout's timer, on L2 refill data inputs whose port budget
