@@ -66,6 +66,7 @@ synth-timing: $(SYNTH_DIR)/timing.rpt
 -include flow/layout.mk
 -include flow/backend.mk
 include flow/handoff.mk
+include flow/eco1.mk
 LAST_NETLIST ?= $(SYNTH_NETLIST)
 
 # equivalence of the last netlist with the RTL
