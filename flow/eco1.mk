@@ -44,3 +44,120 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha256
 	cat $(ECO1_SYNTH_DIR)/cells.txt
 
 eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+# the functional patch on the routed, hold-repaired database of 1.0
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_ENV = $(BACKEND_ENV) LAYOUT_DIR=$(ECO1_LAYOUT)
+ECO1_REGISTERS := (log_valid_q|log_info_q|missed_q)\b
+
+define run_eco1_stage
+	$(ECO1_ENV) $(1) $(LAYOUT) $(2) > $(ECO1_LAYOUT)/$(3).log 2>&1 \
+	    || { tail -20 $(ECO1_LAYOUT)/$(3).log; exit 1; }
+endef
+
+.PHONY: eco1-edits eco1-patch eco1
+
+$(ECO1_LAYOUT)/edits.sha256: $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(LAYOUT_DIR)/7_route.v FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(LAYOUT_DIR)/7_route.v flow/eco1_patch.py,$(ECO1_REGISTERS))
+
+$(ECO1_LAYOUT)/eco1_edits.tcl: $(ECO1_LAYOUT)/edits.sha256
+	$(PYTHON) flow/eco1_patch.py --old $(SYNTH_NETLIST) --new $(ECO1_SYNTH_NETLIST) --routed $(LAYOUT_DIR)/7_route.v \
+	    --liberty $(KIT)/lib/asap7sc7p5t_*_SS_*.lib --module u_apb. --registers '$(ECO1_REGISTERS)' --out $@ \
+	    > $(ECO1_LAYOUT)/eco1_edits.log || { cat $(ECO1_LAYOUT)/eco1_edits.log; exit 1; }
+	grep -v '^eco1_patch: changed' $(ECO1_LAYOUT)/eco1_edits.log
+
+eco1-edits: $(ECO1_LAYOUT)/eco1_edits.tcl
+
+$(ECO1_LAYOUT)/7_1_patch.sha256: $(ECO1_LAYOUT)/eco1_edits.tcl $(LAYOUT_DIR)/7_route.odb FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/eco1_edits.tcl $(LAYOUT_DIR)/7_route.sha256 flow/eco1.tcl flow/eco_place.tcl,$(ROUTE_SETTINGS))
+
+$(ECO1_LAYOUT)/7_1_patch.odb: $(ECO1_LAYOUT)/7_1_patch.sha256
+	$(call run_eco1_stage,START_DB=$(LAYOUT_DIR)/7_route.odb ECO_EDITS=$(ECO1_LAYOUT)/eco1_edits.tcl,flow/eco1.tcl,7_1_patch)
+
+eco1-patch: $(ECO1_LAYOUT)/7_1_patch.odb
+
+# Hold repair at FF alone, functional mode and then shift mode.  The target
+# is the ECO's goal of 4 ps plus 3 ps, the most by which this timer read an end
+# better than sign-off at FF on release 1.0 (2.92 ps), among the ends that it
+# read under 10 ps with sign-off's port references (make eco1-gap).
+ECO1_HOLD_TARGET := 7
+
+$(ECO1_LAYOUT)/7_2_hold.sha256: $(ECO1_LAYOUT)/7_1_patch.odb $(ECO1_LAYOUT)/func_reference.sdc $(ECO1_LAYOUT)/shift_reference.sdc FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/7_1_patch.sha256 flow/eco1_hold.tcl flow/eco_place.tcl flow/eco1_reference.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS) $(ECO1_HOLD_TARGET) $(ECO1_PORT_REFERENCES))
+
+$(ECO1_LAYOUT)/7_2_hold.odb: $(ECO1_LAYOUT)/7_2_hold.sha256
+	$(call run_eco1_stage,STAGE=7_2_hold START_DB=$(ECO1_LAYOUT)/7_1_patch.odb MODE_SDC=$(ECO1_LAYOUT)/func_reference.sdc PORT_REFERENCES='$(ECO1_PORT_REFERENCES)' HOLD_TARGET=$(ECO1_HOLD_TARGET),flow/eco1_hold.tcl,7_2_hold)
+	grep '^eco:' $(ECO1_LAYOUT)/7_2_hold.log
+
+$(ECO1_LAYOUT)/7_3_hold.sha256: $(ECO1_LAYOUT)/7_2_hold.odb FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/7_2_hold.sha256)
+
+$(ECO1_LAYOUT)/7_3_hold.odb: $(ECO1_LAYOUT)/7_3_hold.sha256
+	$(call run_eco1_stage,STAGE=7_3_hold START_DB=$(ECO1_LAYOUT)/7_2_hold.odb MODE_SDC=$(ECO1_LAYOUT)/shift_reference.sdc PORT_REFERENCES='$(ECO1_PORT_REFERENCES)' FREE_PORTS=scan_en HOLD_TARGET=$(ECO1_HOLD_TARGET),flow/eco1_hold.tcl,7_3_hold)
+	grep '^eco:' $(ECO1_LAYOUT)/7_3_hold.log
+
+# the routed ECO database, its netlist and parasitics, and each corner alone
+$(ECO1_LAYOUT)/7_route.sha256: $(ECO1_LAYOUT)/7_3_hold.odb FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/7_3_hold.sha256 flow/eco1_final.tcl flow/eco1_corner.tcl flow/scenes.tcl)
+
+$(ECO1_LAYOUT)/7_route.odb: $(ECO1_LAYOUT)/7_route.sha256
+	$(call run_eco1_stage,START_DB=$(ECO1_LAYOUT)/7_3_hold.odb,flow/eco1_final.tcl,7_route)
+	rm -f $(ECO1_LAYOUT)/7_route_corners.rpt
+	for corner in ss ff; do for mode in func shift; do \
+	    $(ECO1_ENV) CORNER=$$corner MODE=$$mode MODE_SDC=constraints/$$mode.sdc REPORT=$(ECO1_LAYOUT)/7_route_corners.rpt \
+	    $(LAYOUT) flow/eco1_corner.tcl > $(ECO1_LAYOUT)/7_route_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO1_LAYOUT)/7_route_$${corner}_$$mode.log; exit 1; }; \
+	done; done
+	cat $(ECO1_LAYOUT)/7_1_patch_drc.rpt $(wildcard $(ECO1_LAYOUT)/7_2_hold_drc.rpt $(ECO1_LAYOUT)/7_3_hold_drc.rpt) \
+	    > $(ECO1_LAYOUT)/7_route_drc.rpt
+	cat $(ECO1_LAYOUT)/7_route_slack.rpt $(ECO1_LAYOUT)/7_route_corners.rpt
+
+$(ECO1_LAYOUT)/7_route.def $(ECO1_LAYOUT)/7_route.v $(ECO1_LAYOUT)/7_route.spef: $(ECO1_LAYOUT)/7_route.odb
+
+eco1: $(ECO1_LAYOUT)/7_route.odb
+
+# constraints of the hold repair, with sign-off's port references
+ECO1_PORT_REFERENCES := clk {u_stage_a.u_halt.g_bank[4].u_bank.g_row[31].g_way[3].valid_q$$_SDFF_PP0_/CLK} \
+    pclk {u_apb.log_info_q[2]$$_SDFFE_PP0P_/CLK}
+
+$(ECO1_LAYOUT)/%_reference.sdc: constraints/%.sdc flow/eco1_reference.tcl
+	@mkdir -p $(@D)
+	sed -e 's|^set constraints_dir .*|set constraints_dir $(CURDIR)/constraints|' \
+	    -e '/environment.sdc\]$$/a source $(CURDIR)/flow/eco1_reference.tcl' $< > $@
+	grep -q 'eco1_reference.tcl' $@
+
+# GDS, views and the project's own checks on the ECO layout: the 1.0 targets
+# with the ECO's layout, netlist, RTL and configuration in place of 1.0's
+ECO1_VIEWS_DIR := $(ECO1)/views
+ECO1_CHECKS_DIR := $(ECO1)/checks
+ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_LAYOUT)/7_route.odb \
+    LAYOUT_DIR=$(ECO1_LAYOUT) VIEWS_DIR=$(ECO1_VIEWS_DIR) SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml
+
+.PHONY: eco1-backend eco1-checks
+
+# the 1.0 rule serves when a sub-make takes the ECO's layout folder
+ifneq ($(LAYOUT_DIR),$(ECO1_LAYOUT))
+$(ECO1_LAYOUT)/8_final.sha256: $(ECO1_LAYOUT)/7_route.odb FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/7_route.sha256 flow/gds.py)
+
+$(ECO1_LAYOUT)/8_final.gds: $(ECO1_LAYOUT)/8_final.sha256
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO1_LAYOUT)/7_route.def --lyt $(KIT)/klayout/asap7_m7.lyt \
+	    $(foreach gds,$(shell sed -n 's/^KIT_CELL_GDS := //p' $(KIT)/kit.mk),--gds $(gds)) \
+	    --top $(TOP) $@ > $(ECO1_LAYOUT)/8_final.log 2>&1 || { tail -20 $(ECO1_LAYOUT)/8_final.log; exit 1; }
+endif
+
+eco1-backend: $(ECO1_LAYOUT)/8_final.gds
+	$(ECO1_MAKE) views clock-offsets
+
+eco1-checks: eco1-backend $(ECO1_SRC)/applied
+	@failed=; \
+	$(ECO1_MAKE) checks CHECKS_DIR=$(ECO1_CHECKS_DIR) SCAN_NETLIST=$(ECO1_LAYOUT)/7_route.v \
+	    SCAN_REPORT=$(LAYOUT_DIR)/scan_chains.rpt RESET_NETLIST=$(ECO1_SYNTH_NETLIST) \
+	    STRAP_DEF=$(ECO1_LAYOUT)/7_route.def CHECK_GDS=$(ECO1_LAYOUT)/8_final.gds -o $(LAYOUT_DIR)/3_pdn.odb \
+	    || failed="$$failed checks"; \
+	$(ECO1_MAKE) equiv LAST_NETLIST=$(ECO1_LAYOUT)/7_route.v RTL="$(ECO1_RTL)" SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+	    EQUIV_DIR=$(ECO1)/equiv || failed="$$failed equiv"; \
+	$(ECO1_MAKE) slack-check route-drc-check || failed="$$failed route"; \
+	$(ECO1_MAKE) handoff test-views-check CHECKS_DIR=$(ECO1_CHECKS_DIR) || failed="$$failed hand-off"; \
+	if [ -n "$$failed" ]; then echo "eco1-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco1-checks: every step passed"
