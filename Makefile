@@ -136,12 +136,20 @@ test-route-drc-check:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_DIR := $(BUILD)/signoff
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function layout early layout-check equiv slack checks
+CI_STEPS := function eco1-function layout early layout-check equiv slack checks eco1
 CI_SIGNOFF_JOBS ?= 4
 
+# Mutants and coverage run on the ECO's RTL and bench. The 1.0 step leaves them
+# out while rtl/ and tb/ stand as released in 1.0, whose runs they passed.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_function \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function -j $(CI_SIGNOFF_JOBS)
+
+ci-eco1-function:
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_eco1_function \
 	    -j $(CI_SIGNOFF_JOBS)
+
+# the ECO stage on the routed 1.0 database, its equivalence with the patched RTL, its slack and router violations
+ci-eco1: eco1 eco1-equiv eco1-route-check
 
 ci-layout: route
 
@@ -174,6 +182,8 @@ CI_HOLD_layout-check = $(CI_PLACED)
 CI_HOLD_equiv = $(CI_ROUTED)
 CI_HOLD_slack = $(CI_ROUTED)
 CI_HOLD_checks = $(CI_ROUTED)
+CI_HOLD_eco1 = $(CI_ROUTED) -o $(ECO1_SRC)/applied
+CI_HOLD_eco1-function = -o $(ECO1_SRC)/applied
 
 # ci_step: make target $(2) for step $(1), its output added to the step's log
 define ci_step
@@ -191,14 +201,16 @@ $(CI_DIR)/placed.passed:
 	@touch $@
 
 $(CI_DIR)/layout.passed $(CI_DIR)/early.passed $(CI_DIR)/layout-check.passed: $(CI_DIR)/placed.passed
-$(CI_DIR)/equiv.passed $(CI_DIR)/slack.passed $(CI_DIR)/checks.passed: $(CI_DIR)/layout.passed
+$(CI_DIR)/equiv.passed $(CI_DIR)/slack.passed $(CI_DIR)/checks.passed $(CI_DIR)/eco1.passed: $(CI_DIR)/layout.passed
 
 $(CI_DIR)/%.passed:
 	$(call ci_step,$*,ci-$*)
 	@touch $@
 
+# the patched sources are written once, ahead of the steps that read them side by side
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco1-src > $(CI_DIR)/eco1-src.log 2>&1 || { cat $(CI_DIR)/eco1-src.log; exit 1; }
 	@$(MAKE) --no-print-directory --keep-going -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_DIR)/%.passed) || true
 	@passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \

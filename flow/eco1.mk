@@ -72,47 +72,62 @@ $(ECO1_LAYOUT)/7_1_patch.sha256: $(ECO1_LAYOUT)/eco1_edits.tcl $(LAYOUT_DIR)/7_r
 	$(call content_stamp,$(ECO1_LAYOUT)/eco1_edits.tcl $(LAYOUT_DIR)/7_route.sha256 flow/eco1.tcl flow/eco_place.tcl,$(ROUTE_SETTINGS))
 
 $(ECO1_LAYOUT)/7_1_patch.odb: $(ECO1_LAYOUT)/7_1_patch.sha256
-	$(call run_eco1_stage,START_DB=$(LAYOUT_DIR)/7_route.odb ECO_EDITS=$(ECO1_LAYOUT)/eco1_edits.tcl,flow/eco1.tcl,7_1_patch)
+	$(call run_eco1_stage,SDC=$(FUNC_SDC) START_DB=$(LAYOUT_DIR)/7_route.odb ECO_EDITS=$(ECO1_LAYOUT)/eco1_edits.tcl,flow/eco1.tcl,7_1_patch)
 
 eco1-patch: $(ECO1_LAYOUT)/7_1_patch.odb
 
-# Hold repair at FF alone, functional mode and then shift mode.  The target
-# is the ECO's goal of 4 ps plus 3 ps, the most by which this timer read an end
+# Repair on the routed patch, each corner alone: slews and loads at SS, with
+# 10% in hand for the difference between this extraction and sign-off's, then
+# hold at FF in the functional mode and in the shift mode.  The hold target is
+# the ECO's goal of 4 ps plus 3 ps, the most by which this timer read an end
 # better than sign-off at FF on release 1.0 (2.92 ps), among the ends that it
 # read under 10 ps with sign-off's port references (make eco1-gap).
+ECO1_SLEW_MARGIN := 10
 ECO1_HOLD_TARGET := 7
+ECO1_REPAIR_SETTINGS = $(ROUTE_SETTINGS) $(ECO1_SLEW_MARGIN) $(ECO1_HOLD_TARGET) $(ECO1_PORT_REFERENCES)
 
-$(ECO1_LAYOUT)/7_2_hold.sha256: $(ECO1_LAYOUT)/7_1_patch.odb $(ECO1_LAYOUT)/func_reference.sdc $(ECO1_LAYOUT)/shift_reference.sdc FORCE
-	$(call content_stamp,$(ECO1_LAYOUT)/7_1_patch.sha256 flow/eco1_hold.tcl flow/eco_place.tcl flow/eco1_reference.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS) $(ECO1_HOLD_TARGET) $(ECO1_PORT_REFERENCES))
+$(ECO1_LAYOUT)/7_2_design.sha256: $(ECO1_LAYOUT)/7_1_patch.odb $(ECO1_LAYOUT)/func_reference.sdc $(ECO1_LAYOUT)/shift_reference.sdc FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/7_1_patch.sha256 flow/eco1_repair.tcl flow/eco_place.tcl flow/eco1_reference.tcl $(CONSTRAINTS),$(ECO1_REPAIR_SETTINGS))
 
-$(ECO1_LAYOUT)/7_2_hold.odb: $(ECO1_LAYOUT)/7_2_hold.sha256
-	$(call run_eco1_stage,STAGE=7_2_hold START_DB=$(ECO1_LAYOUT)/7_1_patch.odb MODE_SDC=$(ECO1_LAYOUT)/func_reference.sdc PORT_REFERENCES='$(ECO1_PORT_REFERENCES)' HOLD_TARGET=$(ECO1_HOLD_TARGET),flow/eco1_hold.tcl,7_2_hold)
-	grep '^eco:' $(ECO1_LAYOUT)/7_2_hold.log
+$(ECO1_LAYOUT)/7_2_design.odb: $(ECO1_LAYOUT)/7_2_design.sha256
+	$(call run_eco1_stage,STAGE=7_2_design REPAIR=design START_DB=$(ECO1_LAYOUT)/7_1_patch.odb MODE_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO1_SLEW_MARGIN),flow/eco1_repair.tcl,7_2_design)
+	grep '^eco:' $(ECO1_LAYOUT)/7_2_design.log
 
-$(ECO1_LAYOUT)/7_3_hold.sha256: $(ECO1_LAYOUT)/7_2_hold.odb FORCE
-	$(call content_stamp,$(ECO1_LAYOUT)/7_2_hold.sha256)
+$(ECO1_LAYOUT)/7_3_hold.sha256: $(ECO1_LAYOUT)/7_2_design.odb FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/7_2_design.sha256)
 
 $(ECO1_LAYOUT)/7_3_hold.odb: $(ECO1_LAYOUT)/7_3_hold.sha256
-	$(call run_eco1_stage,STAGE=7_3_hold START_DB=$(ECO1_LAYOUT)/7_2_hold.odb MODE_SDC=$(ECO1_LAYOUT)/shift_reference.sdc PORT_REFERENCES='$(ECO1_PORT_REFERENCES)' FREE_PORTS=scan_en HOLD_TARGET=$(ECO1_HOLD_TARGET),flow/eco1_hold.tcl,7_3_hold)
+	$(call run_eco1_stage,STAGE=7_3_hold REPAIR=hold START_DB=$(ECO1_LAYOUT)/7_2_design.odb MODE_SDC=$(ECO1_LAYOUT)/func_reference.sdc PORT_REFERENCES='$(ECO1_PORT_REFERENCES)' HOLD_TARGET=$(ECO1_HOLD_TARGET),flow/eco1_repair.tcl,7_3_hold)
 	grep '^eco:' $(ECO1_LAYOUT)/7_3_hold.log
 
-# the routed ECO database, its netlist and parasitics, and each corner alone
-$(ECO1_LAYOUT)/7_route.sha256: $(ECO1_LAYOUT)/7_3_hold.odb FORCE
-	$(call content_stamp,$(ECO1_LAYOUT)/7_3_hold.sha256 flow/eco1_final.tcl flow/eco1_corner.tcl flow/scenes.tcl)
+$(ECO1_LAYOUT)/7_4_hold.sha256: $(ECO1_LAYOUT)/7_3_hold.odb FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/7_3_hold.sha256)
+
+$(ECO1_LAYOUT)/7_4_hold.odb: $(ECO1_LAYOUT)/7_4_hold.sha256
+	$(call run_eco1_stage,STAGE=7_4_hold REPAIR=hold START_DB=$(ECO1_LAYOUT)/7_3_hold.odb MODE_SDC=$(ECO1_LAYOUT)/shift_reference.sdc PORT_REFERENCES='$(ECO1_PORT_REFERENCES)' FREE_PORTS=scan_en HOLD_TARGET=$(ECO1_HOLD_TARGET),flow/eco1_repair.tcl,7_4_hold)
+	grep '^eco:' $(ECO1_LAYOUT)/7_4_hold.log
+
+# The routed ECO database, its netlist and parasitics, and each corner alone.
+# A sub-make that takes the ECO's layout folder as its own uses the 1.0 rules
+# for what follows from the routed database, so these stand only outside it.
+ifneq ($(LAYOUT_DIR),$(ECO1_LAYOUT))
+$(ECO1_LAYOUT)/7_route.sha256: $(ECO1_LAYOUT)/7_4_hold.odb FORCE
+	$(call content_stamp,$(ECO1_LAYOUT)/7_4_hold.sha256 flow/eco1_final.tcl flow/eco1_corner.tcl flow/scenes.tcl)
 
 $(ECO1_LAYOUT)/7_route.odb: $(ECO1_LAYOUT)/7_route.sha256
-	$(call run_eco1_stage,START_DB=$(ECO1_LAYOUT)/7_3_hold.odb,flow/eco1_final.tcl,7_route)
+	$(call run_eco1_stage,START_DB=$(ECO1_LAYOUT)/7_4_hold.odb,flow/eco1_final.tcl,7_route)
 	rm -f $(ECO1_LAYOUT)/7_route_corners.rpt
 	for corner in ss ff; do for mode in func shift; do \
 	    $(ECO1_ENV) CORNER=$$corner MODE=$$mode MODE_SDC=constraints/$$mode.sdc REPORT=$(ECO1_LAYOUT)/7_route_corners.rpt \
 	    $(LAYOUT) flow/eco1_corner.tcl > $(ECO1_LAYOUT)/7_route_$${corner}_$$mode.log 2>&1 \
 	    || { tail -20 $(ECO1_LAYOUT)/7_route_$${corner}_$$mode.log; exit 1; }; \
 	done; done
-	cat $(ECO1_LAYOUT)/7_1_patch_drc.rpt $(wildcard $(ECO1_LAYOUT)/7_2_hold_drc.rpt $(ECO1_LAYOUT)/7_3_hold_drc.rpt) \
+	cat $(ECO1_LAYOUT)/7_1_patch_drc.rpt $(wildcard $(ECO1_LAYOUT)/7_2_design_drc.rpt $(ECO1_LAYOUT)/7_3_hold_drc.rpt $(ECO1_LAYOUT)/7_4_hold_drc.rpt) \
 	    > $(ECO1_LAYOUT)/7_route_drc.rpt
 	cat $(ECO1_LAYOUT)/7_route_slack.rpt $(ECO1_LAYOUT)/7_route_corners.rpt
 
 $(ECO1_LAYOUT)/7_route.def $(ECO1_LAYOUT)/7_route.v $(ECO1_LAYOUT)/7_route.spef: $(ECO1_LAYOUT)/7_route.odb
+endif
 
 eco1: $(ECO1_LAYOUT)/7_route.odb
 
@@ -133,9 +148,8 @@ ECO1_CHECKS_DIR := $(ECO1)/checks
 ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_LAYOUT)/7_route.odb \
     LAYOUT_DIR=$(ECO1_LAYOUT) VIEWS_DIR=$(ECO1_VIEWS_DIR) SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml
 
-.PHONY: eco1-backend eco1-checks
+.PHONY: eco1-backend eco1-checks eco1-equiv eco1-route-check eco1-views-check test-eco1-views-check
 
-# the 1.0 rule serves when a sub-make takes the ECO's layout folder
 ifneq ($(LAYOUT_DIR),$(ECO1_LAYOUT))
 $(ECO1_LAYOUT)/8_final.sha256: $(ECO1_LAYOUT)/7_route.odb FORCE
 	$(call content_stamp,$(ECO1_LAYOUT)/7_route.sha256 flow/gds.py)
@@ -149,15 +163,64 @@ endif
 eco1-backend: $(ECO1_LAYOUT)/8_final.gds
 	$(ECO1_MAKE) views clock-offsets
 
+# equivalence of the ECO netlist with the patched RTL
+eco1-equiv: $(ECO1_LAYOUT)/7_route.odb $(ECO1_SRC)/applied
+	$(ECO1_MAKE) equiv LAST_NETLIST=$(ECO1_LAYOUT)/7_route.v RTL="$(ECO1_RTL)" SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+	    EQUIV_DIR=$(ECO1)/equiv
+
+# slack and router violations of the ECO layout, against signoff/pending
+eco1-route-check: $(ECO1_LAYOUT)/7_route.odb
+	@status=0; \
+	$(PYTHON) scripts/check_slack.py $(ECO1_LAYOUT)/7_route_slack.rpt --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_route_drc.py $(ECO1_LAYOUT)/7_route_drc.rpt --pending signoff/pending || status=1; \
+	exit $$status
+
+# the ECO's abstract keeps the released footprint and pins; its timing models
+# list the arcs that the ECO changed
+eco1-views-check: eco1-backend views
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/$(TOP).lef $(ECO1_VIEWS_DIR)/$(TOP).lef
+	for corner in $(VIEW_CORNERS); do \
+	    $(PYTHON) scripts/compare_liberty.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(ECO1_VIEWS_DIR)/$(TOP)_$$corner.lib \
+	    || exit 1; \
+	done > $(ECO1_VIEWS_DIR)/changed_arcs.txt
+	grep 'tables,' $(ECO1_VIEWS_DIR)/changed_arcs.txt
+
+# the comparison must fail on a pin moved by one track
+test-eco1-views-check: $(ECO1_VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(ECO1_VIEWS_DIR)/bad
+	@sed '/PIN l2_req_ready/,/END l2_req_ready/s/RECT  275.991 96.816 276.075 96.84/RECT  275.991 96.864 276.075 96.888/' \
+	    $< > $(ECO1_VIEWS_DIR)/bad/moved_pin.lef
+	@! cmp -s $< $(ECO1_VIEWS_DIR)/bad/moved_pin.lef || { echo "the bad abstract was not made"; exit 1; }
+	@$(PYTHON) scripts/compare_lef.py $< $(ECO1_VIEWS_DIR)/bad/moved_pin.lef; \
+	    if [ $$? -ne 1 ]; then echo "the comparison passed a moved pin"; exit 1; fi
+	@echo "moved pin rejected as expected"
+
 eco1-checks: eco1-backend $(ECO1_SRC)/applied
 	@failed=; \
 	$(ECO1_MAKE) checks CHECKS_DIR=$(ECO1_CHECKS_DIR) SCAN_NETLIST=$(ECO1_LAYOUT)/7_route.v \
 	    SCAN_REPORT=$(LAYOUT_DIR)/scan_chains.rpt RESET_NETLIST=$(ECO1_SYNTH_NETLIST) \
 	    STRAP_DEF=$(ECO1_LAYOUT)/7_route.def CHECK_GDS=$(ECO1_LAYOUT)/8_final.gds -o $(LAYOUT_DIR)/3_pdn.odb \
 	    || failed="$$failed checks"; \
-	$(ECO1_MAKE) equiv LAST_NETLIST=$(ECO1_LAYOUT)/7_route.v RTL="$(ECO1_RTL)" SYNTH_DIR=$(ECO1_SYNTH_DIR) \
-	    EQUIV_DIR=$(ECO1)/equiv || failed="$$failed equiv"; \
-	$(ECO1_MAKE) slack-check route-drc-check || failed="$$failed route"; \
-	$(ECO1_MAKE) handoff test-views-check CHECKS_DIR=$(ECO1_CHECKS_DIR) || failed="$$failed hand-off"; \
+	$(MAKE) --no-print-directory eco1-equiv || failed="$$failed equiv"; \
+	$(MAKE) --no-print-directory eco1-route-check || failed="$$failed route"; \
+	$(ECO1_MAKE) handoff test-views-check || failed="$$failed hand-off"; \
+	$(MAKE) --no-print-directory eco1-views-check test-eco1-views-check || failed="$$failed views-compare"; \
 	if [ -n "$$failed" ]; then echo "eco1-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco1-checks: every step passed"
+
+# Diagnosis, built by no other target: the hold gap at FF between the ECO's
+# repair session and sign-off on the routed 1.0 layout, after a sign-off of
+# 1.0 (make signoff, or signoff run --only slack with --out in GAP_SIGNOFF).
+GAP_SIGNOFF ?= $(FULL_SIGNOFF_DIR)
+
+.PHONY: eco1-gap
+
+eco1-gap: $(LAYOUT_DIR)/7_route.odb $(ECO1_LAYOUT)/func_reference.sdc
+	@mkdir -p $(ECO1)/gap
+	for setting in own:$(FUNC_SDC) reference:$(ECO1_LAYOUT)/func_reference.sdc; do \
+	    KIT=$(KIT) DATABASE=$(LAYOUT_DIR)/7_route.odb MODE_SDC=$${setting#*:} PORT_REFERENCES='$(ECO1_PORT_REFERENCES)' \
+	    REPORT=$(ECO1)/gap/$${setting%%:*}.rpt $(LAYOUT) flow/eco1_ends.tcl > $(ECO1)/gap/$${setting%%:*}.log 2>&1 \
+	    || { tail -20 $(ECO1)/gap/$${setting%%:*}.log; exit 1; }; \
+	    echo "== port references: $${setting%%:*}"; \
+	    $(PYTHON) scripts/hold_gap.py $(ECO1)/gap/$${setting%%:*}.rpt $(GAP_SIGNOFF)/timing/func/FF/sta.tsv || exit 1; \
+	done

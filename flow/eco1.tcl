@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] eco_place.tcl]
 foreach lef [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs] {
   read_lef $lef
 }
+foreach lib [concat $kit_slow_libs $kit_macro_libs] {
+  read_liberty $lib
+}
 read_db $::env(START_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -173,13 +176,61 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 
-eco_room_index $block
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Slew and load repair at SS on the nets that the patch made or lengthened,
+# on placement estimates: every other net and every cell of 1.0 is held.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $kit_set_rc
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $added {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+dict for {name unused} $touched {
+  if {[$block findNet $name] ne "NULL"} {
+    unset_dont_touch [get_nets $name]
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_design -slew_margin $::env(SLEW_MARGIN)
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+    dict set added_names [$inst getName] 1
+    dict set position [$inst getName] [eco_center $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+
+# each new cell to the nearest free run of sites
+eco_room_index $block $added_names
 set fill_removed {}
+set displacement {}
 foreach inst $added {
   lassign [dict get $position [$inst getName]] x y
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set fill_removed [concat $fill_removed [eco_room_place $block $inst [expr {$x - $width / 2}] [expr {$y - $height / 2}]]]
+  lassign [eco_center $inst] placed_x placed_y
+  dict set displacement [$inst getName] [list $x $y [expr {abs($placed_x - $x) + abs($placed_y - $y)}]]
 }
 
 # only the new cells may move in legalization
@@ -230,7 +281,8 @@ puts $report "fill_removed [llength $fill_removed]"
 puts $report "nets_rerouted $rerouted"
 foreach inst $added {
   set box [$inst getBBox]
-  puts $report "added [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin]"
+  lassign [dict get $displacement [$inst getName]] x y moved
+  puts $report "added [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] target $x $y moved $moved"
 }
 foreach entry $removed {
   puts $report "removed [join $entry { }]"

@@ -7,8 +7,9 @@ proc eco_fill_master {master} {
   return [regexp {^(FILLER|DECAP)} [$master getName]]
 }
 
-# free intervals of every row, as sites not taken by a real cell
-proc eco_room_index {block} {
+# free intervals of every row, as sites not taken by a real cell; the cells
+# named in $skip are yet to be placed
+proc eco_room_index {block {skip {}}} {
   global eco_rows eco_free eco_fill eco_site_width
   set eco_rows {}
   set eco_free {}
@@ -31,7 +32,7 @@ proc eco_room_index {block} {
   set taken {}
   set fill {}
   foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
+    if {![$inst isPlaced] || [dict exists $skip [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]

@@ -9,6 +9,27 @@ synth = "build/eco1/synth/pagosa_l1d.v"
 def = "build/eco1/layout/7_route.def"
 gds = "build/eco1/layout/8_final.gds"
 
+# ECO 1 starts from the routed, hold-repaired database of release 1.0. Only
+# the gates of the old error-log and missed-count cones leave it, as make eco1
+# lists them in build/eco1/layout/7_1_patch.rpt.
+[frozen]
+start = "build/layout/7_route.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_071161_", "_071170_", "_071171_", "_071172_", "_071173_", "_071162_", "_071163_", "_071164_",
+  "_071165_", "_071166_", "_071167_", "_076561_", "_071168_", "_071169_", "_071202_", "_071178_",
+  "_071191_", "_071192_", "_071193_", "_071194_", "_071195_", "_071196_", "_071179_", "_071180_",
+  "_071181_", "_071183_", "_071184_", "_071186_", "_071187_", "_071188_", "_071189_", "_071160_",
+  "_066120_", "_065508_", "_071190_", "_065501_", "_065503_", "_065504_", "_065506_", "_065507_",
+  "_065489_", "_065491_", "_065492_", "_071182_", "_058408_", "_065494_", "_071185_", "_065496_",
+  "_065498_", "_065499_", "_071177_", "_065500_", "_071175_", "load_slew90715", "_065477_", "_065502_",
+  "load_slew90732", "_065475_", "_065505_", "_065473_", "_065487_", "_065488_", "_065490_", "_065485_",
+  "_065493_", "_065483_", "_065495_", "_065481_", "_065497_", "_065479_", "_071176_", "_065478_",
+  "_071174_", "_065476_", "_065474_", "_065486_", "_065484_", "_065482_", "_065480_", "_065472_",
+  "_065471_",
+]
+reason = "the patch moves the inputs of ERR_LOG and ERR_MISSED (u_apb.log_valid_q, log_info_q, missed_q) to the cones of the new rule; the gates of the old cones, their hold buffers included, then drive nothing and are removed"
+
 [platform]
 lef = [
   "build/kit/lef/asap7_tech_m7.lef",
@@ -170,3 +191,24 @@ sources.VSS = [
   ["M7", 202.064, 2.151], ["M7", 202.064, 50.000], ["M7", 202.064, 100.000], ["M7", 202.064, 150.000], ["M7", 202.064, 200.000],
   ["M7", 249.424, 2.133], ["M7", 249.424, 50.000], ["M7", 249.424, 100.000], ["M7", 249.424, 150.000], ["M7", 249.424, 200.000],
 ]
+
+# Goals of ECO 1, derived in the ECO record (runs/eco1.rst, section Goals)
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1200
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004

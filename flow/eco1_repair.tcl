@@ -1,9 +1,7 @@
-# Hold repair of ECO 1 at FF alone.  Sign-off times one corner a session, and
-# the port budgets count from a clock reference that the constraints pick
-# when they are read.  With the slow corner loaded too, that reference was
-# 4.6 ps later at FF than sign-off's on release 1.0, so the L2 refill inputs
-# read hold met here and +0.8 ps there.  Here the fast libraries alone are
-# read, and the constraints after the extraction, as sign-off reads them.
+# Repair of ECO 1 on the routed database, one corner alone, as sign-off times
+# a corner: slews and loads at SS (REPAIR=design), hold at FF (REPAIR=hold).
+# The libraries of that corner alone are read, and the constraints after the
+# extraction, so that the port references are picked on extracted wires.
 source $::env(KIT)/kit.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set stage $::env(STAGE)
@@ -15,7 +13,9 @@ source [file join [file dirname [info script]] eco_place.tcl]
 foreach lef [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $kit_fast_libs $kit_macro_libs] {
+set repair $::env(REPAIR)
+set libs [dict get [list design $kit_slow_libs hold $kit_fast_libs] $repair]
+foreach lib [concat $libs $kit_macro_libs] {
   read_liberty $lib
 }
 read_db $::env(START_DB)
@@ -40,22 +40,35 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 
 # Rounds of repair, routing and extraction, since the router moves clock
-# wires beside new cells after repair has timed them.  The target is the
-# ECO's hold goal plus the gap measured between this timer and sign-off.
-set hold_target $::env(HOLD_TARGET)
-set hold_slack [worst_slack -min]
-puts [format "eco: start, hold %.2f, setup %.2f at FF on the extracted routes" $hold_slack [worst_slack -max]]
+# wires beside new cells after repair has timed them.  The hold target is the
+# ECO's goal plus the gap measured between this timer and sign-off.
+proc eco_missed {} {
+  if {$::repair eq "design"} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  return [expr {[worst_slack -min] < $::env(HOLD_TARGET)}]
+}
+proc eco_state {} {
+  return [format "hold %.2f, setup %.2f, %d slew and %d load misses" [worst_slack -min] [worst_slack -max] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+puts "eco: start, [eco_state] at $repair's corner on the extracted routes"
 set added_total 0
-for {set round 1} {$round <= 5 && $hold_slack < $hold_target} {incr round} {
+for {set round 1} {$round <= 5 && [eco_missed]} {incr round} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   eco_room_index $block
   global_route -start_incremental
+
   # cells in place keep their size: repair may only add buffers
   set_dont_touch [get_cells *]
-  repair_timing -hold -hold_margin $hold_target -hold_missed_only -hold_beyond 0.5 -skip_cell_moves
+  if {$repair eq "design"} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  } else {
+    repair_timing -hold -hold_margin $::env(HOLD_TARGET) -hold_missed_only -hold_beyond 0.5 -skip_cell_moves
+  }
   unset_dont_touch [get_cells *]
 
   # new cells take the nearest free sites, resized ones must keep their width
@@ -106,11 +119,10 @@ for {set round 1} {$round <= 5 && $hold_slack < $hold_target} {incr round} {
   extract_parasitics -ext_model_file $kit_rcx_rules
   write_spef $layout_dir/$stage.spef
   read_spef $layout_dir/$stage.spef
-  set hold_slack [worst_slack -min]
-  puts [format "eco: round %d, hold %.2f, setup %.2f at FF on the extracted routes" $round $hold_slack [worst_slack -max]]
+  puts "eco: round $round, [eco_state] on the extracted routes"
 }
-if {$hold_slack < $hold_target} {
-  puts [format "eco: hold %.2f short of the target %.2f after the last round" $hold_slack $hold_target]
+if {[eco_missed]} {
+  puts "eco: short of the target after the last round"
 }
 
 filler_placement $::env(FILL_CELLS)
