@@ -229,9 +229,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# full rebuild to GDS and views, the whole sign-off, the project's own checks and those of the views;
-# every step runs, and the target fails if any did
+# Full rebuild of release 1.0 and of ECO 1 to GDS and views, the whole sign-off of both configurations
+# one after the other, the project's own checks and those of the views on both layouts; every step runs,
+# and the target fails if any did
 FULL_SIGNOFF_DIR := $(SIGNOFF_DIR)/full
+ECO1_SIGNOFF_DIR := $(SIGNOFF_DIR)/eco1
 SIGNOFF_ARGS ?= --record -j 6
 
 signoff:
@@ -243,5 +245,8 @@ signoff:
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory slack-check route-drc-check || failed="$$failed route"; \
 	$(MAKE) --no-print-directory handoff test-views-check || failed="$$failed hand-off"; \
+	$(MAKE) --no-print-directory eco1-backend || failed="$$failed eco1-backend"; \
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_DIR) || failed="$$failed eco1-sign-off"; \
+	$(MAKE) --no-print-directory eco1-checks || failed="$$failed eco1-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

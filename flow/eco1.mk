@@ -72,7 +72,7 @@ $(ECO1_LAYOUT)/7_1_patch.sha256: $(ECO1_LAYOUT)/eco1_edits.tcl $(LAYOUT_DIR)/7_r
 	$(call content_stamp,$(ECO1_LAYOUT)/eco1_edits.tcl $(LAYOUT_DIR)/7_route.sha256 flow/eco1.tcl flow/eco_place.tcl,$(ROUTE_SETTINGS))
 
 $(ECO1_LAYOUT)/7_1_patch.odb: $(ECO1_LAYOUT)/7_1_patch.sha256
-	$(call run_eco1_stage,SDC=$(FUNC_SDC) START_DB=$(LAYOUT_DIR)/7_route.odb ECO_EDITS=$(ECO1_LAYOUT)/eco1_edits.tcl,flow/eco1.tcl,7_1_patch)
+	$(call run_eco1_stage,START_DB=$(LAYOUT_DIR)/7_route.odb ECO_EDITS=$(ECO1_LAYOUT)/eco1_edits.tcl,flow/eco1.tcl,7_1_patch)
 
 eco1-patch: $(ECO1_LAYOUT)/7_1_patch.odb
 

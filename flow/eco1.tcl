@@ -8,9 +8,6 @@ source [file join [file dirname [info script]] eco_place.tcl]
 foreach lef [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $kit_slow_libs $kit_macro_libs] {
-  read_liberty $lib
-}
 read_db $::env(START_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -172,50 +169,6 @@ for {set pass 0} {$pass < 20} {incr pass} {
     }
     if {$count} {
       dict set position [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-    }
-  }
-}
-
-foreach inst $added {
-  lassign [dict get $position [$inst getName]] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-}
-
-# Slew and load repair at SS on the nets that the patch made or lengthened,
-# on placement estimates: every other net and every cell of 1.0 is held.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $kit_set_rc
-set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-foreach inst $added {
-  unset_dont_touch [get_cells [$inst getName]]
-}
-dict for {name unused} $touched {
-  if {[$block findNet $name] ne "NULL"} {
-    unset_dont_touch [get_nets $name]
-  }
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-repair_design -slew_margin $::env(SLEW_MARGIN)
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-    dict set added_names [$inst getName] 1
-    dict set position [$inst getName] [eco_center $inst]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
     }
   }
 }
