@@ -9,7 +9,8 @@ valid/ready channels. Software sets the way-enable mask and reads the error
 log through an APB3 slave on its own clock. Everything seen at these ports
 is specified here, including the outcome wherever two requests meet on one
 address or resource. The internal structure is described in the PAGOSA-L1D
-specification.
+specification. The document describes the block as of ECO 1 and says where
+release 1.0 behaves differently.
 
 Conventions
 ===========
@@ -488,12 +489,12 @@ the setup phase when there is no wait state.
      - ERR_LOG
      - RO, a write clears
      - 0x00000000
-     - [31] valid. [17] data lost. [16] uncorrectable. [11:8] ways with an error. [7:0] set.
+     - [31] valid. [17] data lost. [16] uncorrectable. [11:8] ways with an error. [7:0] set. An uncorrectable event is kept until a write to ERR_LOG or a reset of ``pclk``.
    * - 0x00C
      - ERR_MISSED
      - RO
      - 0x00000000
-     - [15:0] events not logged, saturating at 0xFFFF. Cleared by a write to ERR_LOG.
+     - [15:0] events found and not logged, saturating at 0xFFFF. Cleared by a write to ERR_LOG.
 
 Way-enable mask
 ---------------
@@ -540,12 +541,34 @@ lookup that reads it, so a single-bit error read by several accesses before
 its correction lands can give several events.
 
 The ``clk`` domain holds one event until the ``pclk`` domain acknowledges
-it. Events found meanwhile are counted, not logged. A delivered event
-replaces ERR_LOG and adds its count to ERR_MISSED. When no event is in
-flight, the events logged since the last clear plus ERR_MISSED equal the
-events found since that clear. An event in flight during a clear may be
-counted on either side of it. A write to ERR_LOG, with any data, clears
-ERR_LOG and ERR_MISSED.
+it. Events found meanwhile are counted there, and the count goes to ``pclk``
+with the next delivery. A delivery therefore carries one event, or none,
+and a count of events that were not sent.
+
+A delivered event is logged when ERR_LOG is empty or holds a correctable
+event, which it replaces. An uncorrectable event in ERR_LOG ([31] and [16]
+set) is kept until ERR_LOG is written or the ``pclk`` domain is reset.
+An event delivered while one is kept is not logged, whatever its kind,
+and is counted in ERR_MISSED. STATUS[5] is a copy of ERR_LOG[31]. Release
+1.0 logged every delivered event, so a correctable event that arrived after
+an uncorrectable one replaced it.
+
+Each delivery adds its count to ERR_MISSED, plus one when its event is not
+logged, and ERR_MISSED saturates at 0xFFFF. Below saturation, the events
+logged since the last clear or ``pclk`` reset plus ERR_MISSED therefore
+equal the events found since then, with two allowances:
+
+- An event in flight during a clear may be counted on either side of it.
+- An event held in ``clk`` when ``clk`` alone is reset is dropped and
+  counted nowhere (Reset of the ``clk`` domain).
+
+A count reaches ERR_MISSED up to about 70 ns after the last event of a
+burst, so a reader that needs the final count reads ERR_MISSED until it
+stops changing.
+
+A write to ERR_LOG, with any data, clears ERR_LOG and ERR_MISSED. In the
+cycle of a delivery the write acts first, so the delivered event is logged
+and ERR_MISSED holds only the count that it carries.
 
 Uncorrectable tag errors
 ------------------------
@@ -615,8 +638,14 @@ is still the one given under Result of loads, and only timing varies.
      - The write completes at once and is applied when the sweep ends.
    * - WAY_ENABLE write turning a way off while misses to it are outstanding
      - The sweep waits for those misses to fill and then sweeps their lines.
-   * - ERR_LOG clear while an event crosses
-     - The event is logged either before or after the clear.
+   * - uncorrectable event logged, then another event delivered (either kind)
+     - The logged event is kept. The delivered event and the count that it carries are added to ERR_MISSED.
+   * - correctable event logged, then another event delivered (either kind)
+     - The delivered event replaces it, and its count is added to ERR_MISSED.
+   * - ERR_LOG write in the cycle of a delivery
+     - The write acts first. The delivered event is logged, and ERR_MISSED holds its count.
+   * - ERR_LOG write while an event crosses
+     - The event is delivered before the write, which then clears it with the log, or after the write, and is then logged.
    * - any APB transfer against any core or L2 traffic
      - Independent. Order free.
 
@@ -635,8 +664,9 @@ While ``rst_n`` is low, ``core_req{p}_ready``, ``core_ret{p}_valid``,
 ``l2_req_valid``, ``l2_wb_valid`` and ``l2_rfl_ready`` are low. The cache
 forgets every access, miss and write-back in progress. Accesses not yet
 returned never return. Stores held in the store buffer and lines not yet
-written back are lost. The error event held for ``pclk`` is dropped. When
-the reset ends the cache is empty.
+written back are lost. The error event held for ``pclk`` is dropped and
+counted nowhere, in ERR_LOG or ERR_MISSED. When the reset ends the cache is
+empty.
 
 The core's request side and the L2's channel state must be reset with
 ``rst_n``, because neither side can finish a transfer that the other has
@@ -652,22 +682,24 @@ the reset.
 The ``clk`` domain's mask starts at 1111. The ``pclk`` domain sees the reset
 through a synchronized indication, and STATUS reads 1111 in [3:0] and 1 in
 [4] until WAY_ENABLE, sent again once the reset has ended, is acknowledged.
-The ``clk`` domain applies it as a normal change. WAY_ENABLE and ERR_LOG
-are kept.
+The ``clk`` domain applies it as a normal change. WAY_ENABLE, ERR_LOG and
+ERR_MISSED are kept, so an uncorrectable event in ERR_LOG stays kept and
+events found after the reset are counted against it.
 
 Reset of the ``pclk`` domain
 ----------------------------
 
 While ``presetn`` is low, ``apb_pready`` is low. WAY_ENABLE and STATUS
-return to 0x0000000F, and ERR_LOG and ERR_MISSED to 0. The cache goes on
-serving the core. When the reset ends, the ``pclk`` domain sends the mask
-1111 to ``clk``, which applies it as a normal change, and STATUS[4] reads 1
-until it is acknowledged. An error event that the ``clk`` domain was holding
-is sent again and logged after the reset. The synchronized reset is
-released two or three ``pclk`` edges after ``presetn`` rises. A transfer
-that starts in that interval is held by ``apb_pready`` low and completes
-normally once the release has taken effect, a read returning the register's
-value after the reset.
+return to 0x0000000F, and ERR_LOG and ERR_MISSED to 0, so an uncorrectable
+event is no longer kept. The cache goes on serving the core. When the reset
+ends, the ``pclk`` domain sends the mask 1111 to ``clk``, which applies it
+as a normal change, and STATUS[4] reads 1 until it is acknowledged. An
+error event that the ``clk`` domain was holding is sent again and logged
+after the reset, in the cleared ERR_LOG, with the count that it carries in
+ERR_MISSED. The synchronized reset is released two or three ``pclk`` edges
+after ``presetn`` rises. A transfer that starts in that interval is held by
+``apb_pready`` low and completes normally once the release has taken
+effect, a read returning the register's value after the reset.
 
 Crossings after either reset
 ----------------------------
