@@ -642,7 +642,9 @@ while a change is in flight is sent after the acknowledge.
 Error events cross the other way. ``clk`` holds one event until an
 acknowledge toggle returns from ``pclk``, and counts the events that arrive
 meanwhile. The count goes with the next delivery and is added to
-ERR_MISSED. A count left after an acknowledge is sent alone.
+ERR_MISSED. A count left after an acknowledge is sent alone. Since ECO 1 a
+delivered event that finds an uncorrectable event in ERR_LOG is counted
+too, and the logged event is kept (PAGOSA-L1D interface, section Error log).
 
 Either reset takes both sides of both handshakes to idle at once. A side
 leaves idle only when its own reset has ended and it has seen, through a
