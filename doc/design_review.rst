@@ -15,7 +15,10 @@ DR-26), and the fix of DR-23 changed the halt array's structure. Sign-off's
 checks of the routed design found four faults of the scan stitch, the shift
 mode's timing and the enable tree (DR-27 to DR-30). Reading the dirty-bit
 queue while strengthening the testbench against surviving mutants found
-DR-31.
+DR-31. Reading release 1.0 found the error-log fault DR-32, which ECO 1
+fixes, and the plan of ECO 1 was reviewed the same way against the
+requirements, the released design and the sign-off command's documentation
+(ECO-01 to ECO-05).
 
 The last column names the testbench runs, model runs and flow runs that
 cover each finding. All twelve testbench runs (``workload``, ``random``
@@ -28,6 +31,8 @@ Rule switches). With every rule in place the models pass, and with the
 named constant set the other way the model ends on the counterexample of
 the finding (Protocol models, section Results). Flow runs are those of the
 runs table, except the synthesis of a named commit, which is not in it. A check marked planned has not been run yet.
+The rows of ECO 1 name runs of the ECO 1 testbench record, made with the
+testbench and RTL patches of ECO 1 applied.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +198,28 @@ runs table, except the synthesis of a named commit, which is not in it. A check 
      - Single-bit tag corrections enter the dirty-bit queue without asking for room. With one free entry, a correction and a store's dirty-bit write pending together made the queue's room wrap to 7, so stores of the next cycles were admitted with no entry left for their dirty-bit write. The write was dropped and the store lost at eviction. A store blocked for room also marked its way as a store, so a correction that its lookup queued could take the free entry ahead of a completed store.
      - The room reads zero while the pending requests outnumber the free entries, and only completed stores rank as stores. Stores rank ahead of corrections for the free entries, so a request that finds no entry is always a correction, which the next lookup finds again.
      - testbench ``tagerr``, dirty-bit queue case: fails on the RTL before the fixes (29 of 84 lines lost their stores) and with the room fix alone (one line), passes with both
+   * - DR-32
+     - high
+     - Every delivered error event replaced ERR_LOG. An uncorrectable event with data lost, followed by a single-bit error elsewhere, was overwritten, so software that read the log later saw a correctable event and a count that did not say what had been lost.
+     - ECO 1: a logged uncorrectable event is kept until a write to ERR_LOG or a reset of ``pclk``, and every event delivered meanwhile is counted in ERR_MISSED with the count that it carries. No register is added.
+     - testbench ``tagerr``, ``reset``, ``preset`` and ``apb`` with the ECO 1 patch: pass on the patched RTL (run eco1-bench) and fail on the 1.0 RTL (run eco1-tb10)
+   * - ECO-01
+     - high
+     - The bench already had twelve runs, the most that sign-off's design check allows, so a run for each case of the new rule fails the design check. Saturating ERR_MISSED needs at least 65,535 events, some 33,000 cycles at two events a cycle, against a bench near its 40 s budget.
+     - The cases are phases of the ``tagerr``, ``reset``, ``preset`` and ``apb`` runs. Saturation is reached because the runs stay within the budget.
+     - sign-off design check, 12 runs of at most 12, and bench 16 of 16 with the runs' processor time at 19.3 s of 40 s (run eco1-bench); ERR_MISSED reaches 0xFFFF after about 80,000 cycles in ``tagerr``
+   * - ECO-02
+     - high
+     - Mutant survivors could not be answered by assertions inside the block. The bench may not reach into the design, and mutants are simulated without assertions. An equivalence run of one mutated module does not prove mutants 96 and 104 unobservable, because stage W and an invariant over several cycles mask them.
+     - A survivor gets a port-level case where the interface fixes an outcome, a cycle count included, and otherwise a written reason.
+     - run eco1-bench: the survivors are 5, 6, 91, 96 and 104 as in release 1.0, none in the APB registers, each with its reason in the ECO 1 testbench record; six hand-made mutants of the new error-log logic are each caught (run eco1-hand); a second draw fails both bars, and its one APB survivor has a written reason (run eco1-seed2)
+   * - ECO-03
+     - high
+     - The restated count rule was false at resets and at a clear. A reset of ``clk`` alone drops a held event, so the events found exceed those logged and counted by one. After a reset of ``pclk`` alone the held event is sent again and lands after the clear. An event crossing at a clear may fall on either side. ERR_MISSED settles about 70 ns after a burst, later than the bench's quiet point.
+     - The rule is stated per delivery with the two allowances of release 1.0 (PAGOSA-L1D interface, section Error log). The bench checks it only where it can predict the count, after reading ERR_MISSED until four reads agree.
+     - testbench ``reset`` (event found one cycle before ``rst_n`` accepted as counted or dropped), ``preset`` (held event logged after ``presetn`` with ERR_MISSED at 0), ``apb`` (clear at each ``pclk`` edge around a delivery) and ``tagerr`` (runs eco1-bench and eco1-tb10)
+   * - ECO-05
+     - low
+     - The ECO configuration's CI step left out mutants and coverage.
+     - The ECO configuration's CI step runs lock, design, bench, mutants and coverage. The 1.0 configuration's step may drop mutants and coverage while its RTL and testbench are unchanged.
+     - the same command run by hand on the ECO configuration, run eco1-bench: coverage 99.66% of lines and 99.35% of branches, mutants 93.3% and 85.0%, in 14 min
