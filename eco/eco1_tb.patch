@@ -1,11 +1,10 @@
 --- a/tb/l1d_ref_pkg.sv
 +++ b/tb/l1d_ref_pkg.sv
-@@ -166,4 +166,52 @@
+@@ -166,4 +166,51 @@
    int l2_reads_outstanding = 0;
    int l2_beats_owed = 0;
  
-+  // error log as software reads it: a logged uncorrectable event is kept until a
-+  // clear or presetn, and every event delivered meanwhile is only counted
++  // error log as software reads it
 +  bit          log_valid = 1'b0;
 +  bit [13:0]   log_info = '0;
 +  int unsigned log_missed = 0;
@@ -24,7 +23,7 @@
 +    log_missed = log_missed + events > 32'hFFFF ? 32'hFFFF : log_missed + events;
 +  endfunction
 +
-+  // one delivery from clk: an event, if valid, and the events found while the one before it crossed
++  // one delivery from clk, with the count of events found while the one before it crossed
 +  function automatic void log_deliver(bit valid, bit [13:0] info, int unsigned carried);
 +    if (valid && log_kept()) begin
 +      log_count(carried + 1);
@@ -37,7 +36,7 @@
 +    end
 +  endfunction
 +
-+  // events found within one crossing: the first crosses alone and the others follow as a count
++  // events found within one crossing, of which only the first crosses as an event
 +  function automatic void log_found(bit [13:0] first, int unsigned events);
 +    if (events == 0) return;
 +    log_deliver(1'b1, first, 0);
@@ -86,7 +85,7 @@
 +    if (same < 4) fail($sformatf("%s: register %h still changing after %0d reads", what, address, reads));
 +  endtask
 +
-+  // the registers against the model; ways left at 0 in the model match any ways
++  // registers against the model, where ways left at 0 match any ways
 +  task automatic expect_model(string what);
 +    bit [31:0] missed;
 +    bit [31:0] log;
@@ -124,8 +123,8 @@
      wait_quiet();
    endtask
  
-+  // the saturating stream: loads of one line on both pipes, and a new single-bit fault
-+  // in it each time the last one has been written back corrected
++  // the saturating stream keeps its state in the module, because under Verilator a loop
++  // forked with join_none does not see the forking task's automatic variables change
 +  bit [39:0] stream_line;
 +  bit stream_faults_stop = 1'b0;
 +  bit stream_loads_stop = 1'b0;
@@ -214,8 +213,8 @@
 +    expect_model("correctable event after the replacing one");
 +    clear_log();
 +
-+    // loads on both pipes keep the line's tag macro busy, so its correction waits and
-+    // most lookups find the error again; a new fault goes in once the last is corrected
++    // loads on both pipes keep the tag macro busy, so most lookups find the error again
++    // before its correction lands, and a new fault follows each correction
 +    phase("ERR_MISSED saturates at 0xFFFF while an uncorrectable event is kept");
 +    touch(kept[7]);
 +    found_by_load(kept[7], 2, index);
@@ -445,14 +444,13 @@
      l2_profile(4, 12, 90, 90, 90);
      make_pool(16, 6, 0, 8'd0);
  
-@@ -1266,6 +1570,51 @@
+@@ -1266,6 +1570,50 @@
      apb_write(12'h008, 32'h0);
      apb_expect(12'h008, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after a write of 0");
      apb_expect(12'h004, 32'hF, 32'hFFFF_FFFF, "STATUS after the log cleared");
 +
-+    // the clear acts first in the cycle of a delivery, so the delivered event is logged; placed
-+    // at each pclk edge in turn, the clears up to the delivery's edge leave the event logged and
-+    // later ones leave the log empty, and any other result fails
++    // a write in the cycle of a delivery acts first, so placed at each pclk edge in turn,
++    // writes up to the delivery's edge leave the event logged and later ones an empty log
 +    phase("ERR_LOG cleared at each pclk edge around a delivery while an uncorrectable event is kept");
 +    delivery_trial(line_address(26'(random64()), 8'hC8), pool[5], -1, data, missed, info);
 +    log_found(info, 1);
