@@ -218,6 +218,16 @@ testbench and RTL patches of ECO 1 applied.
      - The restated count rule was false at resets and at a clear. A reset of ``clk`` alone drops a held event, so the events found exceed those logged and counted by one. After a reset of ``pclk`` alone the held event is sent again and lands after the clear. An event crossing at a clear may fall on either side. ERR_MISSED settles about 70 ns after a burst, later than the bench's quiet point.
      - The rule is stated per delivery with the two allowances of release 1.0 (PAGOSA-L1D interface, section Error log). The bench checks it only where it can predict the count, after reading ERR_MISSED until four reads agree.
      - testbench ``reset`` (event found one cycle before ``rst_n`` accepted as counted or dropped), ``preset`` (held event logged after ``presetn`` with ERR_MISSED at 0), ``apb`` (clear at each ``pclk`` edge around a delivery) and ``tagerr`` (runs eco1-bench and eco1-tb10)
+   * - ECO-04
+     - high
+     - One hold repair ahead of routing cannot be shown to reach a 4 ps margin. In release 1.0 a repair to 5 ps ended at +3.3 ps after routing, and a detailed route moved clock leaf nets. In ECO 1 the patch's own route moved ``clkbuf_leaf_12_clk`` and made a scan hop 5.4 ps worse before any repair, and the layout's timer, with its own pick of the port references, read the L2 refill inputs 6 ps better than sign-off.
+     - Hold is repaired in a session of the FF corner alone, against sign-off's port references of release 1.0, in rounds of repair, incremental route and extraction, until every end reaches 7 ps on the extracted routes: the 4 ps goal plus 3 ps, the largest gap measured between that session and sign-off at FF on release 1.0 (2.92 ps, run gap-2). The repair may only add buffers.
+     - ``make eco1-gap`` against sign-off's slack run slack10 on release 1.0 (run gap-2); whole sign-off of run eco1-final: hold +4.7 ps at FF in both modes, +13.1 and +12.4 ps at SS and TT
+   * - DR-33
+     - medium
+     - The patch placed a full adder of the new missed count near its sources, 38 um from its load. Sign-off read 0.362 ns of slew at the load against the 0.32 ns limit at SS (run eco1-a). The hold session at FF cannot see it, and a repair on placement estimates in the patch stage found nothing.
+     - A session at SS alone repairs slews and loads on the extracted routes of the patch, with 10% in hand, before hold repair. It added two buffers.
+     - sign-off electrical check on run eco1-a (fail, one pin) and on runs eco1-b and eco1-final (13 of 13)
    * - ECO-05
      - low
      - The ECO configuration's CI step left out mutants and coverage.

@@ -18,6 +18,14 @@ release run release-1 on the same build. Its layout is the one of run final-1, b
 so the figures of either run hold for it. The margins and open items that
 an integrator should know are listed at the end.
 
+ECO 1 changes the error log (PAGOSA-L1D interface, section Error log) and
+raises hold at FF, as an ECO on the routed database of 1.0. Its views come
+from ``make eco1-backend`` in ``build/eco1/views``, with the same files as
+below. Its abstract has the footprint and pins of 1.0, and its timing models
+differ on the APB ports and the L2 refill inputs (section ECO 1). ECO 1 is
+signed off on the build of run eco1-final; release 1.1, which will carry
+it, is not yet made, so 1.0 stays the released view set.
+
 Views
 =====
 
@@ -459,8 +467,42 @@ whose hold at FF depends most on how the chip drives them: the Liberty
 models give their hold checks, and the chip should keep its budget at
 these inputs as the constraints state it. A session of the layout tool's
 timer at FF alone, with sign-off's extraction, reads one of them,
-``l2_rfl_data[15]``, at -1.3 ps, where sign-off reads +5.2 ps; the
-difference was not traced (hold record, run gap-1).
+``l2_rfl_data[15]``, at -1.3 ps, where sign-off reads +5.2 ps. The cause
+is the register that the port budgets count from, which each timer picks
+as the one nearest its own mean clock arrival, and which lies 6 ps apart
+at FF between the two (ECO 1 record, section Hold at FF). The chip times
+these inputs against the arrival that the ``_clocks.txt`` file beside each
+model gives.
 
 Beyond that, scan capture is not timed (section Constraints), and every
 macro figure is an estimate (section SRAM timing views).
+
+ECO 1
+=====
+
+ECO 1 keeps a logged uncorrectable error event until software clears
+ERR_LOG or resets ``pclk``, and counts the events delivered meanwhile in
+ERR_MISSED. Software that cleared ERR_LOG after each read works as before;
+software that read ERR_LOG only now and then now finds the first
+uncorrectable event rather than the last event.
+
+Its layout differs from 1.0's by 253 added and 81 removed cells and no
+moved cell (run eco1-final). Hold at FF is +4.7 ps in sign-off, against
++0.8 ps in 1.0, and setup at SS is +26.8 ps as before. The pins and
+footprint of the abstract are those of 1.0. The timing models change as
+follows at SS (the other corners in proportion):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - arcs
+     - change
+   * - setup of ``apb_paddr``, ``apb_psel``, ``apb_penable`` and ``apb_pwrite``, and the minimum period of ``pclk``
+     - up to 283 ps longer, with first table entries of at most 1.45 ns against the 5 ns that the budget leaves; the ``pclk`` period check rises from 1.14 to 1.38 ns against 10 ns
+   * - hold of ``l2_rfl_data``
+     - hold up to 29.6 ps shorter, because of the ECO's hold buffers; setup up to 46.5 ps longer, at most -83 ps against the 477 ps that the budget leaves
+   * - clock to ``core_ret1_data``
+     - up to 7.4 ps shorter
+   * - any other arc
+     - under 1 ps

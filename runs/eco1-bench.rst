@@ -4,7 +4,7 @@ ECO 1 testbench
 ECO 1 keeps a logged uncorrectable event in ERR_LOG until a write to
 ERR_LOG or a reset of ``pclk``, and counts every event delivered behind it
 in ERR_MISSED. The testbench change is the patch ``eco/eco1_tb.patch`` of
-commit 3cb4dd2, which ``make eco1-src`` applies after the RTL patch to
+commit 3948812, which ``make eco1-src`` applies after the RTL patch to
 copies under ``build/eco1/src``. It adds a model of the error log to the
 reference package and new phases to four of the twelve runs, so the bench
 still has twelve runs. Every run below was made on this machine with

@@ -399,3 +399,73 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `CI steps side by side <ci-parallel.rst>`__
+   * - slack10
+     - ed12c23 (1.0 rebuilt by make at f426b22)
+     - sign-off slack check on the rebuilt 1.0 layout, for the hold gap
+     - +26.8 (sign-off)
+     - 0
+     - +0.8 at FF (sign-off)
+     - n/a
+     - n/a
+     - 17,475
+     - `ECO 1, hold at FF <eco1.rst>`__
+   * - gap-2
+     - ed12c23
+     - make eco1-gap on the 1.0 layout against run slack10: FF hold gap 2.92 ps with sign-off's port references, 7.49 ps with the timer's own
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO 1, hold at FF <eco1.rst>`__
+   * - drc-seed2
+     - ed12c23
+     - sign-off drc check on the 1.0 GDS with --seed 2: 0 markers outside the stock rules, 230,870 stock-rule markers, 129 of 644 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - README, DRC row
+   * - eco1-a
+     - 1.0 and eco/eco1_rtl.patch
+     - first ECO layout; sign-off slack, electrical, frozen, goals: electrical failed on one slew (0.362 ns)
+     - +26.8 (sign-off)
+     - 0
+     - +4.7 at FF (sign-off)
+     - n/a
+     - 0 (router)
+     - n/a
+     - `ECO 1 <eco1.rst>`__
+   * - eco1-b
+     - 1.0 and eco/eco1_rtl.patch
+     - ECO layout with the SS repair; sign-off structure, frozen, equiv, electrical, slack, rtl all passed
+     - +26.8 (sign-off)
+     - 0
+     - +4.7 at FF (sign-off)
+     - n/a
+     - 0 (router)
+     - n/a
+     - `ECO 1 <eco1.rst>`__
+   * - eco1-bench
+     - 1.0 and eco/ patches
+     - sign-off lock, design, bench, mutants, coverage on the ECO configuration: all passed, 14 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO 1 testbench <eco1-bench.rst>`__
+   * - eco1-seed2
+     - 1.0 and eco/ patches
+     - sign-off mutants with --seed 2 on the ECO configuration: 83.3% and 65%, under both bars
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO 1 testbench <eco1-bench.rst>`__

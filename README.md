@@ -33,7 +33,7 @@ estimates, because the macros have typical timing views only.
 
 | target | specification | measured in run final-2 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, 7 not applicable (lock, frozen, antenna, rebuilt, levels, faults, record), pending list empty |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, 7 not applicable (lock, frozen, antenna, rebuilt, levels, faults, record), pending list empty; lock was not applicable because the build's clone did not stand beside the locked copy, and run release-1 compared it (2 of 2 passed) |
 | clock | 952 ps at SS with OCV and uncertainty | setup +26.8 ps (func) and +240.2 ps (shift) at SS; +154.1 and +207.6 ps at TT and FF (func) |
 | hold | met at every corner | +13.1, +9.9 and +0.8 ps at SS, TT and FF, both modes |
 | stage A in one cycle | add, halt read and compare end at the enable flops | within the setup slack above |
@@ -48,7 +48,7 @@ estimates, because the macros have typical timing views only.
 | SRAM clock lead | about 50 ps | 53.3 ps SS, 40.7 ps TT, 34.3 ps FF (the layout's timer) |
 | strap share | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.3% |
 | static IR drop | at most 3% a rail | VDD 2.63% (18.4 mV), VSS 2.61% (18.3 mV), at 92.9 mW |
-| DRC | no class of error beyond a stock block's | 0 markers outside the stock rules |
+| DRC | no class of error beyond a stock block's | 0 markers outside the stock rules, in the sample that the drc check judges (129 of 644 windows a draw; markers of the stock rules are not judged: 237,736 in this draw). A second draw (`--seed 2`, run drc-seed2) also gave 0, with 230,870 stock-rule markers |
 | router violations | none | 0 |
 | GDS | no M8, M9 or their vias | none |
 | coverage | 90% of lines and branches | lines 99.66%, branches 99.13% |
@@ -79,7 +79,14 @@ eco-hold8 in runs/hold-eco.rst), and a session of the layout's timer at FF
 alone reads one of them, `l2_rfl_data[15]`, 1.3 ps short of hold, where
 sign-off reads it at +5.2 ps (not traced further); the IR margin on VDD is 2.6 mV with a known
 weak spot at the row ends of the narrow macro channels; and every path
-through a macro rests on the SRAMs' typical-only timing views.
+through a macro rests on the SRAMs' typical-only timing views. The worst
+setup path at SS (`u_tag_lookup.w_address[46]` to `u_stage_w.ret_data[101]`,
++26.8 ps) carries three hold buffers (92 ps at SS) between its register and
+an inverter with 19 loads, and `w_address[26]` to `ret_data[58]` (+41.6 ps)
+carries five (123 ps) ahead of a similar fanout (read in sign-off's report
+of run eco1-b). Hold repair buffered the shared trunk where only a short
+branch, likely a macro pin, needed the delay. That is the first lead for a
+faster grade, and ECO 1 does not change it.
 **Release 1.0** is commit c995d94: signed off by run final-2 (`make
 signoff` on its clean checkout) and released by run release-1 on the same
 build (`signoff run signoff/pagosa_l1d.toml --release`, SIGNOFF PASS, 29
@@ -88,6 +95,48 @@ the table above was compared with that run's report and with the output
 of `make signoff`, and none differs (runs/signoff-pass.rst). The commits
 after c995d94 add records, documents and a diagnosis target
 (`make timing-gap`) that no build or sign-off step reads.
+
+## ECO 1
+
+ECO 1 is the block's first change after release 1.0. A logged uncorrectable
+error event now stays in ERR_LOG until software clears it or resets `pclk`,
+and every event delivered meanwhile is counted in ERR_MISSED (PAGOSA-L1D
+interface, section Error log); in 1.0 a later correctable event erased it.
+The same ECO raises hold at FF, which was +0.8 ps in 1.0. It is made as an
+ECO on the routed, hold-repaired database of release 1.0: rtl/ (now locked),
+constraints/ and the 1.0 flow are untouched, and make still rebuilds 1.0.
+
+- The RTL and bench changes are the patches in eco/, which `make eco1-src`
+  applies to copies under build/eco1/src.
+- `make eco1` synthesizes the patched RTL, copies the cones of the 31
+  changed registers into the routed 1.0 database (84 cells added, 81
+  removed, no cell moved), repairs slews at SS alone and hold at FF alone
+  against sign-off's port references, and routes each change incrementally.
+- `make eco1-backend` writes its GDS and views into build/eco1, and `make
+  eco1-checks` runs the project's own checks on them, with the comparison of
+  its abstract and timing models against 1.0's.
+- signoff/pagosa_l1d_eco1.toml is its sign-off configuration, with a frozen
+  table that starts from the 1.0 database and the ECO's own goals.
+
+| figure | release 1.0 (run final-2) | ECO 1 (run eco1-final) |
+|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, 4 not applicable (antenna, rebuilt, levels, faults), pending list empty |
+| setup at SS, TT, FF (func) | +26.8, +154.1, +207.6 ps | +26.8, +160.6, +207.5 ps |
+| hold at SS, TT, FF (both modes) | +13.1, +9.9, +0.8 ps | +13.1, +12.4, +4.7 ps |
+| cells added, removed, moved | | 253, 81, 0 (goals: at most 400, 100, 0) |
+| nets rerouted | | 783 (goal: at most 1,200) |
+| abstract | 814 signal pins | footprint and pins equal 1.0's |
+| coverage | lines 99.66%, branches 99.13% | lines 99.66%, branches 99.35% |
+| mutants | 93.3% and 85.0% | 93.3% and 85.0% |
+
+The record is runs/eco1.rst, with the bench's part in runs/eco1-bench.rst.
+Release 1.1, a clean-checkout `make signoff` and the release run of the ECO
+configuration, is not yet made. Weak points of ECO 1: a second draw of
+mutants (`--seed 2`, run eco1-seed2) fails both bars (83.3% and 65%), with
+eleven survivors outside the ECO's logic left for later work; the port
+references of the hold repair are sign-off's picks on the 1.0 layout, and
+sign-off picked other registers on the ECO layout (within 0.1 ps of the same
+arrival).
 
 ## RTL freeze
 
@@ -131,21 +180,31 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. Its steps are the sign-off command's lock, design,
-bench, mutant and coverage checks; the layout flow through detailed routing
-and the ECO stage; the early sign-off of the placed design; the floorplan and
-scan check; the equivalence of the routed netlist with the RTL; the routed
-slack and the router's violations against signoff/pending; and the project's
-own checks of the routed design (scan shift through every chain, four-state
-reset, GDS layers, strap share), each with the bad input that it must reject.
+which `.ci/run` calls. Its steps are the sign-off command's lock, design
+and bench checks on the 1.0 configuration, and its lock, design, bench,
+mutant and coverage checks on the ECO 1 configuration (mutants and coverage
+run on the ECO's RTL and bench only, because rtl/ and tb/ stand as released
+in 1.0, whose runs passed them); the layout flow through detailed routing
+and the ECO stage; the early sign-off of the placed design; the floorplan
+and scan check; the equivalence of the routed netlist with the RTL; the
+routed slack and the router's violations against signoff/pending; the
+project's own checks of the routed design (scan shift through every chain,
+four-state reset, GDS layers, strap share), each with the bad input that it
+must reject; and ECO 1 on the routed database, with the equivalence of its
+netlist with the patched RTL and its slack and router violations against
+signoff/pending.
 The steps run side by side as soon as their inputs are built, each with its
 log in build/ci/, and a step whose inputs failed is skipped. The logs of the
 failed steps are printed, and the run ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds from a clean checkout to GDS and the hand-off views,
-runs the whole sign-off (`signoff run signoff/pagosa_l1d.toml --record -j 6`),
-every own check and the checks of the views: 119 minutes in run final-2, of
-them 94 in the sign-off, with 11 GB left in the build folder. It
+`make signoff` rebuilds release 1.0 and ECO 1 from a clean checkout to GDS
+and the hand-off views, and runs the whole sign-off of both configurations
+one after the other (`signoff run signoff/pagosa_l1d.toml --record -j 6`,
+then `signoff/pagosa_l1d_eco1.toml`), with every own check and the checks of
+the views on both layouts. For 1.0 alone that took 119 minutes in run
+final-2, of them 94 in the sign-off, with 11 GB left in the build folder;
+the ECO's whole sign-off took 57 minutes in run eco1-final. The combined
+target has not yet run from a clean checkout; release 1.1 will run it. It
 runs outside CI. `make model` runs the two Murphi models (about 3 minutes) and
 also stays outside CI.
 
@@ -162,6 +221,7 @@ elsewhere.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | tb/ | testbench, reference model, L2 and macro models |
+| eco/ | the patches of ECO 1 to the RTL and the testbench |
 | model/ | Murphi models of the L2 messages and of the pipeline |
 | constraints/ | constraints of the functional and shift modes |
 | flow/ | technology set-up, layout stages and their make include |
