@@ -207,7 +207,7 @@ testbench and RTL patches of ECO 1 applied.
      - high
      - The bench already had twelve runs, the most that sign-off's design check allows, so a run for each case of the new rule fails the design check. Saturating ERR_MISSED needs at least 65,535 events, some 33,000 cycles at two events a cycle, against a bench near its 40 s budget.
      - The cases are phases of the ``tagerr``, ``reset``, ``preset`` and ``apb`` runs. Saturation is reached because the runs stay within the budget.
-     - sign-off design check, 12 runs of at most 12, and bench 16 of 16 with the runs' processor time at 19.3 s of 40 s (run eco1-bench); ERR_MISSED reaches 0xFFFF after about 80,000 cycles in ``tagerr``
+     - sign-off design check, 12 runs of at most 12, and bench 16 of 16 with the runs' processor time at 19.3 s and 22.3 s of 40 s (runs eco1-bench and eco1-bench-final); ERR_MISSED reaches 0xFFFF after about 80,000 cycles in ``tagerr``
    * - ECO-02
      - high
      - Mutant survivors could not be answered by assertions inside the block. The bench may not reach into the design, and mutants are simulated without assertions. An equivalence run of one mutated module does not prove mutants 96 and 104 unobservable, because stage W and an invariant over several cycles mask them.

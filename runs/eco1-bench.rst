@@ -4,7 +4,7 @@ ECO 1 testbench
 ECO 1 keeps a logged uncorrectable event in ERR_LOG until a write to
 ERR_LOG or a reset of ``pclk``, and counts every event delivered behind it
 in ERR_MISSED. The testbench change is the patch ``eco/eco1_tb.patch`` of
-commit 3948812, which ``make eco1-src`` applies after the RTL patch to
+commit 3948812, whose comments commit 2d2777b shortened, which ``make eco1-src`` applies after the RTL patch to
 copies under ``build/eco1/src``. It adds a model of the error log to the
 reference package and new phases to four of the twelve runs, so the bench
 still has twelve runs. Every run below was made on this machine with
@@ -114,32 +114,38 @@ the next with the machine's load, so the sums are the figure to read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - run
      - eco1-base, 1.0 bench
      - eco1-tb2
      - eco1-bench
+     - eco1-bench-final
    * - ``tagerr``
      - 1.46 s
      - 5.97 s
      - 6.11 s
+     - 9.02 s
    * - ``apb``
      - 0.53 s
      - 1.24 s
      - 2.54 s
+     - 1.54 s
    * - ``reset``
      - 0.50 s
      - 0.66 s
      - 0.67 s
+     - 0.56 s
    * - ``preset``
      - 0.51 s
      - 0.67 s
      - 0.64 s
+     - 1.10 s
    * - all twelve runs
      - 11.3 s
      - 21.7 s
      - 19.3 s
+     - 22.3 s
 
 The twelve runs stay within the 40 s budget, so ERR_MISSED saturation is
 part of ``tagerr`` rather than a case left out.
@@ -148,7 +154,10 @@ Mutants and coverage
 --------------------
 
 Run eco1-bench is ``signoff run signoff/pagosa_l1d_eco1.toml --only
-lock,design,bench,mutants,coverage -j 4``. It passed every check in 14 min.
+lock,design,bench,mutants,coverage -j 4`` on commit 3948812. It passed every
+check in 14 min. Run eco1-bench-final repeated it on commit 2d2777b, whose
+patch differs only in comments, with the same verdicts, figures and
+survivors.
 The figures of release 1.0 are those of run final-2, and its coverage was
 run again here on the 1.0 configuration (run v10-coverage) to list what it
 left out.
