@@ -106,6 +106,31 @@ estimate of about 18 minutes held.
    passed  checks           121 s
    7 passed, 0 failed
 
+ECO 1 added two steps. ``eco1-function`` runs the sign-off command's lock,
+design, bench, mutant and coverage checks on the ECO configuration, and the
+1.0 ``function`` step keeps only lock, design and bench, since rtl/ and tb/
+stand as released. ``eco1`` starts once the layout has passed, runs the ECO
+stage on the routed database, the equivalence of the ECO netlist with the
+patched RTL, and its slack and router checks. The patched sources are
+written once, ahead of the steps. Run ci9 is a clean clone of commit
+2d2777b with an empty home folder, run by ``.ci/run`` while the whole
+sign-off of run eco1-final used six cores of the machine. It passed all
+nine steps in 16 min 17 s. The ECO's function step (868 s) set the time,
+and the ECO step took 210 s after the layout (767 s).
+
+.. code-block:: text
+
+   passed  function          82 s
+   passed  eco1-function    868 s
+   passed  layout           767 s
+   passed  early            425 s
+   passed  layout-check       8 s
+   passed  equiv             55 s
+   passed  slack              2 s
+   passed  checks            80 s
+   passed  eco1             210 s
+   9 passed, 0 failed
+
 Not checked
 -----------
 

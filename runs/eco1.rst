@@ -199,6 +199,41 @@ the ECO netlist, GDS layers, strap share, the slack and router-violation
 checks, the equivalence of the ECO netlist with the patched RTL, the views
 and their checks, and the comparison of the views with 1.0's.
 
+Run eco1-final
+--------------
+
+Run eco1-final is the whole sign-off of the ECO configuration, ``signoff run
+signoff/pagosa_l1d_eco1.toml --record -j 6``, on the build of run eco1-b
+(routed DEF byte-identical) with the final bench patch, from a checkout
+beside the locked copy. It took 61 minutes while CI run ci9 shared the
+machine for its first 16, and ended in SIGNOFF PASS. Its figures went into
+runs/signoff.csv under ``pagosa_l1d_eco1``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 646 s
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed, 1030 s
+   PASS  equiv        6 of 6 items passed, 1035 s
+   PASS  electrical   13 of 13 items passed, 1264 s
+   PASS  slack        42 of 42 items passed, 1273 s
+   PASS  rtl          7 of 7 items passed, 1662 s
+   PASS  ir           2 of 2 items passed, 2489 s
+   PASS  gatesim      24 of 24 items passed, 2767 s
+   PASS  drc          3 of 3 items passed, 3325 s
+           note: 237740 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3620 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS pagosa_l1d_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure equals run eco1-b's: setup +26.8 / +160.6 / +207.5 ps and hold
++13.1 / +12.4 / +4.7 ps at SS / TT / FF, 253 cells added, 81 removed, none
+moved, 783 nets rerouted. The static drop is 2.63% on VDD (18.4 mV) and
+2.61% on VSS at 92.9 mW, as in 1.0; coverage 99.66% of lines and 99.35% of
+branches; mutants 93.3% and 85.0%; 24 of 24 gate-level runs on the ECO
+netlist.
+
 Views
 -----
 

@@ -469,3 +469,23 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - `ECO 1 testbench <eco1-bench.rst>`__
+   * - ci9
+     - 1.0 and eco/ patches (clean clone of 2d2777b)
+     - CI with the two ECO 1 steps, beside the whole sign-off of run eco1-final, 16 min 17 s, 9 of 9 passed
+     - +12.3 (layout's timer, 1.0)
+     - 0
+     - +5.0 (1.0)
+     - n/a
+     - 0
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`__
+   * - eco1-final
+     - 1.0 and eco/ patches (build of eco1-b, flow and patches of 2d2777b)
+     - whole sign-off of the ECO configuration with --record: SIGNOFF PASS, 29 checks passed, 61 min
+     - +26.8 (sign-off)
+     - 0
+     - +4.7 at FF (sign-off)
+     - n/a
+     - 0
+     - 17,488
+     - `ECO 1 <eco1.rst>`__

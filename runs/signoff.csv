@@ -17,3 +17,21 @@ pagosa_l1d,setup_slack_ns,0.026806
 pagosa_l1d,synth_cells,82268
 pagosa_l1d,timed_endpoints,88174
 pagosa_l1d,wire_length_um,1.35708e+06
+pagosa_l1d_eco1,bench_load_latency,5
+pagosa_l1d_eco1,bench_ops_per_cycle,2
+pagosa_l1d_eco1,bench_store_stream_per_cycle,1.001
+pagosa_l1d_eco1,bench_workload_end_ns,5613.5
+pagosa_l1d_eco1,bench_workload_start_ns,2756.5
+pagosa_l1d_eco1,cell_area_um2,17488.1
+pagosa_l1d_eco1,core_area_um2,58840
+pagosa_l1d_eco1,die_area_um2,60973.9
+pagosa_l1d_eco1,excepted_endpoints,7954
+pagosa_l1d_eco1,exceptions,14
+pagosa_l1d_eco1,hold_slack_ns,0.004739
+pagosa_l1d_eco1,max_delays_ns,0.952
+pagosa_l1d_eco1,period_ns,0.952
+pagosa_l1d_eco1,power_mw,92.8896
+pagosa_l1d_eco1,setup_slack_ns,0.026816
+pagosa_l1d_eco1,synth_cells,82274
+pagosa_l1d_eco1,timed_endpoints,88174
+pagosa_l1d_eco1,wire_length_um,1.35782e+06

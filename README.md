@@ -70,7 +70,8 @@ two protocol models (`make model`), the constraints of both modes (their
 exceptions counted in runs/constraints-exceptions.rst), synthesis, and the
 flow through placement, clock trees, routing, the ECO stage on the routed
 database, the GDS and the hand-off views. CI passes on a clean clone in
-17 min 28 s (run ci7) and 19 min 43 s (run ci8, of commit eb810e5).
+17 min 28 s (run ci7), 19 min 43 s (run ci8, of commit eb810e5) and, with
+the ECO 1 steps, 16 min 17 s (run ci9, of commit 2d2777b).
 
 Weak points of run final-2: hold at FF is +0.8 ps in sign-off against
 +5.0 ps in the layout's timer, on L2 refill data inputs whose port budget
@@ -120,7 +121,7 @@ constraints/ and the 1.0 flow are untouched, and make still rebuilds 1.0.
 
 | figure | release 1.0 (run final-2) | ECO 1 (run eco1-final) |
 |---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, 4 not applicable (antenna, rebuilt, levels, faults), pending list empty |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed (lock 2 of 2 included), 5 not applicable (antenna, rebuilt, levels, faults, record, whose figures the run wrote), pending list empty |
 | setup at SS, TT, FF (func) | +26.8, +154.1, +207.6 ps | +26.8, +160.6, +207.5 ps |
 | hold at SS, TT, FF (both modes) | +13.1, +9.9, +0.8 ps | +13.1, +12.4, +4.7 ps |
 | cells added, removed, moved | | 253, 81, 0 (goals: at most 400, 100, 0) |
@@ -128,15 +129,26 @@ constraints/ and the 1.0 flow are untouched, and make still rebuilds 1.0.
 | abstract | 814 signal pins | footprint and pins equal 1.0's |
 | coverage | lines 99.66%, branches 99.13% | lines 99.66%, branches 99.35% |
 | mutants | 93.3% and 85.0% | 93.3% and 85.0% |
+| static IR drop | VDD 2.63%, VSS 2.61% | VDD 2.63%, VSS 2.61%, at 92.9 mW |
+| DRC, router violations | 0, 0 | 0 (237,740 stock-rule markers in the same 129 windows), 0 |
 
-The record is runs/eco1.rst, with the bench's part in runs/eco1-bench.rst.
+Run eco1-final is `signoff run signoff/pagosa_l1d_eco1.toml --record -j 6`
+on the build of this checkout's ECO (commit 2d2777b's flow and patches),
+beside the locked copy, after `make eco1-backend`; `make eco1-checks` passed
+on the same layout (run eco1-b, whose routed DEF is byte-identical). The
+record is runs/eco1.rst, with the bench's part in runs/eco1-bench.rst.
 Release 1.1, a clean-checkout `make signoff` and the release run of the ECO
 configuration, is not yet made. Weak points of ECO 1: a second draw of
 mutants (`--seed 2`, run eco1-seed2) fails both bars (83.3% and 65%), with
 eleven survivors outside the ECO's logic left for later work; the port
 references of the hold repair are sign-off's picks on the 1.0 layout, and
 sign-off picked other registers on the ECO layout (within 0.1 ps of the same
-arrival).
+arrival); the count that `clk` keeps while it holds an event is never driven
+to its own saturation, and no run requires that a reset of `clk` alone drop
+the event found just before it (runs/eco1-bench.rst, Not checked). A reading
+of the interface, not checked by a run, found that its throughput paragraph
+does not set aside the first store to a clean line, whose dirty-bit write
+takes a cycle from the pipes.
 
 ## RTL freeze
 
@@ -203,7 +215,7 @@ one after the other (`signoff run signoff/pagosa_l1d.toml --record -j 6`,
 then `signoff/pagosa_l1d_eco1.toml`), with every own check and the checks of
 the views on both layouts. For 1.0 alone that took 119 minutes in run
 final-2, of them 94 in the sign-off, with 11 GB left in the build folder;
-the ECO's whole sign-off took 57 minutes in run eco1-final. The combined
+the ECO's whole sign-off took 61 minutes in run eco1-final. The combined
 target has not yet run from a clean checkout; release 1.1 will run it. It
 runs outside CI. `make model` runs the two Murphi models (about 3 minutes) and
 also stays outside CI.
