@@ -68,7 +68,7 @@ Hold at FF
 
 Sign-off times one corner a session, and the port budgets count from the
 register whose clock arrival lies nearest the mean (the sign-off command's
-helper that the constraints call). That pick is fragile: on the 1.0 layout
+procedure that the constraints call). That pick is fragile: on the 1.0 layout
 this timer's extraction moved the mean by 1.2 ps, and the register it picked
 (``u_queue.entry_base[2][2]``) arrives 6 ps later at FF, on its early edge,
 than sign-off's (``g_bank[4]`` row 31 way 3 ``valid_q``). The L2 refill

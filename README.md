@@ -86,7 +86,7 @@ setup path at SS (`u_tag_lookup.w_address[46]` to `u_stage_w.ret_data[101]`,
 an inverter with 19 loads, and `w_address[26]` to `ret_data[58]` (+41.6 ps)
 carries five (123 ps) ahead of a similar fanout (read in sign-off's report
 of run eco1-b). Hold repair buffered the shared trunk where only a short
-branch, likely a macro pin, needed the delay. That is the first lead for a
+branch, likely a macro pin, needed the delay. That is the first thing to try for a
 faster grade, and ECO 1 does not change it.
 **Release 1.0** is commit c995d94: signed off by run final-2 (`make
 signoff` on its clean checkout) and released by run release-1 on the same
