@@ -52,9 +52,108 @@
 +  endfunction
 +
  endpackage
+--- a/tb/models/fakeram7_256x34_model.sv
++++ b/tb/models/fakeram7_256x34_model.sv
+@@ -24,6 +24,7 @@
+ 
+   int way;
+   int applied;
++  int strays_applied;
+   int corrupted_by [0:WORD_DEPTH-1];
+   reg [BITS-1:0] word;
+ 
+@@ -31,6 +32,7 @@
+   initial begin
+     way = tb_inject_pkg::way_of_path($sformatf("%m"), "tag_w");
+     applied = 0;
++    strays_applied = 0;
+     for (int i = 0; i < WORD_DEPTH; i++) begin
+       mem[i] = {$urandom, $urandom};
+       corrupted_by[i] = -1;
+@@ -69,6 +71,13 @@
+       end
+       applied = applied + 1;
+     end
++
++    while (strays_applied < int'(tb_inject_pkg::stray_count)) begin
++      if (tb_inject_pkg::stray_way[strays_applied] == way)
++        mem[tb_inject_pkg::stray_set[strays_applied]] = mem[tb_inject_pkg::stray_set[strays_applied]] ^
++                                                        {2'b00, tb_inject_pkg::stray_flip[strays_applied]};
++      strays_applied = strays_applied + 1;
++    end
+   end
+ 
+ endmodule
+--- a/tb/pagosa_l1d_tb.sv
++++ b/tb/pagosa_l1d_tb.sv
+@@ -252,6 +252,7 @@
+   longint  release_edge = 0;
+   bit      release_checked = 1'b1;
+   bit      ready_seen = 1'b0;
++  bit      reset_bypassed = 1'b0;
+ 
+   string   test_name = "random";
+   int unsigned seed = 1;
+@@ -698,10 +699,15 @@
+         golden_from_l2();
+       end
+       if (!release_checked) begin
+-        // ready rises in the cycle after the second or third edge that follows the release
+-        if (cycle <= release_edge + 1 && core_req0_ready)
++        // ready rises in the cycle after the second or third edge that follows the release,
++        // and after the first one in scan_mode, which bypasses the synchronizer
++        if (!reset_bypassed && cycle <= release_edge + 1 && core_req0_ready)
+           fail("ready is high before the synchronized reset can have been released");
+         if (core_req0_ready) ready_seen = 1'b1;
++        if (reset_bypassed && cycle == release_edge + 1) begin
++          if (!ready_seen) fail("ready did not rise at the first edge after rst_n rose in scan_mode");
++          release_checked = 1'b1;
++        end
+         if (cycle == release_edge + 3) begin
+           if (!ready_seen) fail("ready did not rise by the third edge after rst_n rose");
+           release_checked = 1'b1;
 --- a/tb/pagosa_l1d_tests.svh
 +++ b/tb/pagosa_l1d_tests.svh
-@@ -567,12 +567,64 @@
+@@ -437,6 +437,38 @@
+       wait_quiet(10);
+     end
+ 
++    // From an empty buffer, m pairs of stores that each need a new entry take entries from 0 up
++    // on pipe 0 and from 15 down on pipe 1. Each pipe then merges one doubleword into each entry
++    // of the last pair, and the two passes swap the doublewords, so every entry takes the top
++    // byte of its quarter from each pipe.
++    phase("merges from both pipes into every store-buffer entry");
++    begin
++      bit [39:0] lines [4];
++      for (int l = 0; l < 4; l++) begin
++        lines[l] = line_address({24'(random64()), 2'(l)}, 8'd240);
++        push(1'b1, store_op(with_quarter(lines[l], 0), 2'd3, random64()));
++      end
++      wait_quiet();
++      for (int pass = 0; pass < 2; pass++) begin
++        for (int m = 1; m <= 8; m++) begin
++          bit [39:0] older;
++          bit [39:0] younger;
++          for (int j = 0; j < m; j++)
++            push(1'b1, store_op(with_quarter(lines[j / 2], 2 * (j % 2)), 2'd3, random64()), 1'b1,
++                 store_op(with_quarter(lines[j / 2], 2 * (j % 2) + 1), 2'd3, random64()));
++          older = with_quarter(lines[(m - 1) / 2], 2 * ((m - 1) % 2));
++          younger = with_quarter(lines[(m - 1) / 2], 2 * ((m - 1) % 2) + 1);
++          push(1'b1, store_op(younger + 40'(8 - 8 * pass), 2'd3, random64()), 1'b1,
++               store_op(older + 40'(8 * pass), 2'd3, random64()));
++          push(1'b1, store_op(older + 40'(8 - 8 * pass), 2'd3, random64()), 1'b1,
++               store_op(younger + 40'(8 * pass), 2'd3, random64()));
++          push(1'b1, load_op(older + 40'd8), 1'b1, load_op(younger + 40'd8));
++          push(1'b1, load_op(younger), 1'b1, load_op(older));
++          wait_quiet();
++        end
++      end
++    end
++
+     phase("a second store to a quarter at every distance from the first");
+     for (int gap = 0; gap < 10; gap++) begin
+       line = line_address({24'(random64()), 2'(gap)}, 8'(180 + gap));
+@@ -567,12 +599,64 @@
    endtask
  
    task automatic clear_log();
@@ -119,7 +218,7 @@
    function automatic bit [3:0] way_bit(int index);
      int way;
      way = tb_inject_pkg::fault_way[index];
-@@ -753,6 +805,29 @@
+@@ -753,6 +837,29 @@
      wait_quiet();
    endtask
  
@@ -149,7 +248,7 @@
    task automatic test_tagerr();
      longint reads_before;
      bit [23:0] upper_tag [4];
-@@ -763,6 +838,7 @@
+@@ -763,6 +870,7 @@
      int mark1;
      access_t entry;
      bit [25:0] tag;
@@ -157,7 +256,48 @@
      l2_profile(3, 10, 100, 100, 100);
  
      // lines 0..15 in sets 0x30.., lines 16..19 share the low tag byte in pairs
-@@ -930,16 +1006,97 @@
+@@ -899,6 +1007,40 @@
+       clear_log();
+     end
+ 
++    // Four lines fill the four ways of a set, so the twelve sets try every ordered pair of ways.
++    // The correction has landed long before the second load, which must find no error.
++    phase("a single-bit error found beside a first store to another way of the set");
++    for (int k = 0; k < 12; k++) begin
++      bit [39:0] way_line [4];
++      bit [7:0] set_index;
++      int faulty;
++      int stored;
++      op_t load;
++      op_t store;
++      set_index = 8'h60 + 8'(k);
++      faulty = k / 3;
++      stored = (faulty + 1 + k % 3) % 4;
++      for (int j = 0; j < 4; j++) begin
++        way_line[j] = line_address({24'(random64()), 2'(j)}, set_index);
++        push(1'b1, load_op(with_quarter(way_line[j], 0)));
++      end
++      wait_quiet(20);
++      inject(way_line[faulty], random_bits(1), index);
++      load = load_op(with_quarter(way_line[faulty], 1));
++      store = store_op(with_quarter(way_line[stored], 2), 2'd3, random64());
++      if (k % 2 == 0) push(1'b1, load, 1'b1, store);
++      else push(1'b1, store, 1'b1, load);
++      wait_quiet();
++      expect_log(set_index, way_bit(index), 1'b0, 1'b0, 0, "single-bit error beside a first store");
++      clear_log();
++      push(1'b1, load_op(with_quarter(way_line[faulty], 3)));
++      wait_quiet();
++      repeat (300) @(posedge clk);
++      apb_expect(12'h008, 32'h0, 32'hFFFF_FFFF,
++                 $sformatf("ERR_LOG after a second load of a line in way %0d corrected beside a first store",
++                           tb_inject_pkg::fault_way[index]));
++    end
++
+     // loads of the line keep its tag macro busy, so the store's dirty-bit write is still queued
+     // when they find the error, and the correction must keep the dirty bit
+     phase("a single-bit error found while the line's dirty-bit write is queued");
+@@ -930,16 +1072,97 @@
      for (int i = 10; i < 13; i++) push(1'b1, load_op(with_quarter(line[i], 1)));
      wait_quiet();
      repeat (300) @(posedge clk);
@@ -262,7 +402,48 @@
      clear_log();
  
      // no access finds these faults, so no err is allowed, and the bench drops the stores itself
-@@ -1061,6 +1218,9 @@
+@@ -1053,14 +1276,50 @@
+     set_mask(32'hF);
+     stop_traffic();
+     hit_phase(100);
++    swept_ways_case();
+     flush_and_compare();
+   endtask
+ 
++  // Five lines of one halt value per set fill ways 0, 1, 2, 3 and 0 in turn, one way on at a time,
++  // so each change sweeps the line before. Hits to the fourth and fifth lines then run the halt
++  // compare against the swept entries, whose tag words hold a fault that must never be found.
++  task automatic swept_ways_case();
++    bit [39:0] swept [256][5];
++    phase("faults in the tag words of swept lines, beside hits with their halt bits");
++    l2_profile(3, 10, 100, 100, 100);
++    for (int s = 0; s < 256; s++) begin
++      bit [5:0] halt;
++      halt = 6'(random64());
++      for (int round = 0; round < 5; round++) swept[s][round] = line_address({17'(random64()), 3'(round), halt}, 8'(s));
++    end
++    for (int round = 0; round < 5; round++) begin
++      set_mask(32'd1 << (round % 4));
++      for (int s = 0; s < 256; s++) push_paced(1'b1, load_op(with_quarter(swept[s][round], 0)));
++      wait_quiet();
++      if (round >= 3) begin
++        set_mask(32'hF);
++        for (int s = 0; s < 256; s++) begin
++          for (int w = 0; w < 4; w++) begin
++            if ((round == 3 && w != 3) || (round == 4 && w == 3)) tb_inject_pkg::add_stray(8'(s), w, random_bits(1));
++          end
++        end
++        for (int s = 0; s < 256; s += 2)
++          push_paced(1'b1, load_op(with_quarter(swept[s][round], 1)), 1'b1, load_op(with_quarter(swept[s + 1][round], 2)));
++        wait_quiet();
++        repeat (300) @(posedge clk);
++        apb_expect(12'h008, 32'h0, 32'hFFFF_FFFF, $sformatf("ERR_LOG after hits beside swept ways, round %0d", round));
++      end
++    end
++  endtask
++
+   task automatic test_reset();
+     int waits;
      bit [31:0] data;
      bit [31:0] log_before;
      int index;
@@ -272,7 +453,7 @@
      l2_profile(6, 20, 80, 80, 80);
      make_pool(16, 6, 0, 8'd0);
      warm_pool(1'b1);
-@@ -1134,6 +1294,63 @@
+@@ -1134,6 +1393,114 @@
      clk_reset(2);
      repeat (500) @(posedge clk);
      stop_traffic();
@@ -332,11 +513,62 @@
 +    log_found(event_info(8'hC8, way_bit(index), 1'b0, 1'b0), 1);
 +    expect_model("correctable event counted after the clk reset");
 +    clear_log();
++
++    // both resets low while scan_mode changes, so that no reset output glitches
++    phase("scan_mode: both resets reach the logic without their synchronizers");
++    push(1'b1, load_op(with_quarter(other, 2)));
++    wait_quiet();
++    @(posedge clk);
++    #(clk_period * 0.3);
++    rst_n = 1'b0;
++    pclk_reset_assert();
++    scan_mode = 1'b1;
++    reset_bypassed = 1'b1;
++    repeat (3) @(posedge pclk);
++    pclk_reset_release();
++    @(posedge pclk);
++    #1.0;
++    if (apb_pready !== 1'b1) fail("apb_pready is low after the first pclk edge after presetn rose in scan_mode");
++    mark = new_mark();
++    push(1'b1, store_op(with_quarter(other, 1), 2'd3, random64()), 1'b1, load_op(with_quarter(other, 3)));
++    push(1'b1, load_op(with_quarter(other, 1), 2'd3, 1'b0, mark));
++    @(posedge clk);
++    #(clk_period * 0.4);
++    rst_n = 1'b1;
++    disturb(200);
++
++    // a cache held in reset would only hang the run from here
++    repeat (3) @(posedge clk);
++    if (failures > 0) begin
++      $display("BENCH FAIL %0d failures, run stopped", failures);
++      $finish;
++    end
++    wait_quiet();
++    void'(result(mark));
++    apb_expect(12'h000, 32'hF, 32'hFFFF_FFFF, "WAY_ENABLE after both resets in scan_mode");
++    wait_mask_applied();
++    set_mask(32'h1);
++    set_mask(32'hF);
++
++    phase("scan_mode off again under both resets");
++    @(posedge clk);
++    #(clk_period * 0.3);
++    rst_n = 1'b0;
++    pclk_reset_assert();
++    scan_mode = 1'b0;
++    repeat (3) @(posedge pclk);
++    reset_bypassed = 1'b0;
++    pclk_reset_release();
++    @(posedge clk);
++    #(clk_period * 0.4);
++    rst_n = 1'b1;
++    disturb(200);
++    wait_mask_applied();
 +    evidence_blocked = 1'b0;
      flush_and_compare();
    endtask
  
-@@ -1142,6 +1359,8 @@
+@@ -1142,6 +1509,8 @@
      int index;
      int mark;
      int waits;
@@ -345,7 +577,7 @@
      l2_profile(4, 12, 90, 90, 90);
      make_pool(16, 4, 0, 8'd0);
      warm_pool(1'b1);
-@@ -1210,13 +1429,98 @@
+@@ -1210,13 +1579,98 @@
      set_mask(32'hF);
      evidence_blocked = 1'b0;
      stop_traffic();
@@ -444,7 +676,7 @@
      l2_profile(4, 12, 90, 90, 90);
      make_pool(16, 6, 0, 8'd0);
  
-@@ -1266,6 +1570,50 @@
+@@ -1266,6 +1720,50 @@
      apb_write(12'h008, 32'h0);
      apb_expect(12'h008, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after a write of 0");
      apb_expect(12'h004, 32'hF, 32'hFFFF_FFFF, "STATUS after the log cleared");
@@ -506,3 +738,31 @@
  
    // faults requested by the bench, applied by the tag macro models
    int unsigned fault_count = 0;
+@@ -17,6 +17,13 @@
+   bit [33:0] fault_original [MAX_FAULTS];
+   bit [33:0] fault_rewrite [MAX_FAULTS];
+ 
++  // faults placed in the word of one set and way, whatever the word holds
++  localparam int MAX_STRAYS = 2048;
++  int unsigned stray_count = 0;
++  bit [7:0]  stray_set [MAX_STRAYS];
++  int        stray_way [MAX_STRAYS];
++  bit [31:0] stray_flip [MAX_STRAYS];
++
+   // macro activity by way
+   longint tag_enables [4];
+   longint tag_writes [4];
+@@ -50,6 +57,13 @@
+     return index;
+   endfunction
+ 
++  function automatic void add_stray(bit [7:0] set_index, int way, bit [31:0] flip);
++    stray_set[stray_count] = set_index;
++    stray_way[stray_count] = way;
++    stray_flip[stray_count] = flip;
++    stray_count = stray_count + 1;
++  endfunction
++
+   // way number from an instance path such as ...u_tag_w2.u_macro
+   function automatic int way_of_path(string path, string key);
+     int length;
