@@ -114,41 +114,63 @@ the next with the machine's load, so the sums are the figure to read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 16 16 16 16 16
 
    * - run
      - eco1-base, 1.0 bench
      - eco1-tb2
      - eco1-bench
      - eco1-bench-final
+     - eco1-bench-s2
    * - ``tagerr``
      - 1.46 s
      - 5.97 s
      - 6.11 s
      - 9.02 s
+     - 8.46 s
    * - ``apb``
      - 0.53 s
      - 1.24 s
      - 2.54 s
      - 1.54 s
+     - 1.40 s
    * - ``reset``
      - 0.50 s
      - 0.66 s
      - 0.67 s
      - 0.56 s
+     - 1.92 s
    * - ``preset``
      - 0.51 s
      - 0.67 s
      - 0.64 s
      - 1.10 s
+     - 0.68 s
+   * - ``mask``
+     - 1.01 s
+     - 1.54 s
+     - 0.95 s
+     - 1.93 s
+     - 2.93 s
+   * - ``order``
+     - 0.64 s
+     - 1.03 s
+     - 0.67 s
+     - 0.59 s
+     - 0.86 s
    * - all twelve runs
      - 11.3 s
      - 21.7 s
      - 19.3 s
      - 22.3 s
+     - 26.2 s
 
 The twelve runs stay within the 40 s budget, so ERR_MISSED saturation is
-part of ``tagerr`` rather than a case left out.
+part of ``tagerr`` rather than a case left out. Of the cases for the second
+draw (column eco1-bench-s2), the one in ``mask`` costs most, with 1,280
+line fills and ten mask changes. A bench check on the same commit just
+before that run gave 4.49 s for ``mask`` and 28.1 s for all twelve runs,
+which still leaves about 12 s of the budget.
 
 Mutants and coverage
 --------------------
@@ -241,12 +263,111 @@ One survivor lies in the APB registers:
   interface gives no time for a crossing. No port-level case can therefore
   tell it apart.
 
-The other eleven survivors of that draw lie in the pseudo-LRU, the
-dirty-bit queue, a tag compare of pipe 0, the bypass of the ``clk`` reset
-synchronizer in scan mode, the miss unit's read hold, the write-back
-buffer's unsent query, the request queue's owner bits, one halt entry's
-clear (set 83, way 2) and one byte of store-buffer entry 14. They are
-outside ECO 1 and are not answered here.
+The other eleven survivors lie outside ECO 1. Four of them change an
+outcome that the interface fixes, and each now fails a new phase of an
+existing run, so the bench still has twelve runs. The failing lines below
+are those of run eco1-seed2b. The same lines were first seen in the
+simulator with the draw's mutant selected by hand (for 109, on a copy of
+``store_buffer.sv`` with the change made for entry 14 and byte 15 alone).
+The other seven are answered with a reason. Like those of the first
+draw, the reasons are readings of the RTL and not proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 66
+
+   * - mutant
+     - change
+     - answer
+   * - 11
+     - ``plru.sv:57``, ``hit0 || hit1`` inverted, so a set's tree ignores the touches of both pipes and moves only on refill touches
+     - No case. The victim is still an enabled way that no miss entry reserves and no dirty-bit write holds, and the interface leaves the choice of victim free (section Which lines are written back).
+   * - 12
+     - ``dirty_queue.sv:173``, the rank of a pending request counts every lower way, so a correction in a lower way than a first store of the same lookup gets the store's rank and no slot
+     - ``tagerr``, phase "a single-bit error found beside a first store to another way of the set". The correction is lost, so a later load finds the error again: ``BENCH FAIL cycle 9947: ERR_LOG after a second load of a line in way 1 corrected beside a first store: register 008 reads 80000263, expected 00000000``.
+   * - 14
+     - ``tag_compare.sv:40``, pipe 0 and way 1 take a codeword as a hit when it differs from the request's in one bit of each half
+     - No case. The tag code is an extended Hamming code with a distance of 4, so such a word lies two bits from a codeword and the check of that way flags it uncorrectable in the same cycle. The way is enabled for pipe 0, so the access is blocked in W and replayed with ``err`` whatever the compare gave, and no output changes.
+   * - 26
+     - ``reset_sync.sv:30``, the port side of the scan-mode bypass of the ``clk`` reset synchronizer stuck at 0, so with ``scan_mode`` at 1 the ``clk`` domain never leaves reset
+     - ``reset``, phase "scan_mode: both resets reach the logic without their synchronizers": ``BENCH FAIL cycle 8122: ready did not rise at the first edge after rst_n rose in scan_mode``.
+   * - 91
+     - ``miss_unit.sv:428``, the read hold compares the victim's line with the read's line inverted
+     - No case. A read is found only for a miss entry that already has its victim, and the single victim engine gives victims one job at a time. An entry with a found read missed its line, which stays absent until that read's refill, while a job's victim line was present when chosen. A miss to the victim line after its invalidation gets its own victim only after the job ends. The true comparison is therefore never met, and the mutant only holds reads of other lines while a dirty victim is read. The interface gives no bound for a miss.
+   * - 97
+     - ``writeback_buffer.sv:46``, slot 0 holds a read of its line once the write command has been sent instead of before
+     - No case. An unsent write command always leaves the command register before any read, so the lost term changed nothing. The added term holds the read until the line's beats have been taken, which moves only the timing of a miss.
+   * - 101
+     - ``request_queue.sv:330``, entries leave reset tied to miss entry 0
+     - No case. The tie is read only for entries that are not free, and an entry stops being free only when a request is accepted into it, which clears the tie at the same edge. No output changes.
+   * - 102
+     - ``halt_bank.sv:62``, the halt entry of set 83 (0x53), way 2 is never cleared, so it stays valid after its line is invalidated
+     - ``mask``, phase "faults in the tag words of swept lines, beside hits with their halt bits". A swept line's tag word must not be read again: ``BENCH FAIL cycle 45430: ERR_LOG after hits beside swept ways, round 4: register 008 reads 80000453, expected 00000000``.
+   * - 104
+     - ``plru.sv:49``, set 199 ignores refill touches
+     - No case, as for 11.
+   * - 109
+     - ``store_buffer.sv:188``, a store merged on pipe 0 into entry 14 keeps the entry's old byte 15 where it writes and takes its own where it does not
+     - ``order``, phase "merges from both pipes into every store-buffer entry": ``BENCH FAIL cycle 3871: id 132  load a6f61f3c38 size 3       : data 70833c671573f5aa, expected 9c833c671573f5aa``.
+   * - 110
+     - ``dirty_queue.sv:118``, while the victim engine runs a job, tag writes of every way of its set wait, not only those of its way
+     - No case. A job's drains and macro slots never wait for the queue, so it ends, and the held writes are then offered. The job still folds its own way's write. Only the cycle of a tag write moves, which can exceed the 8 cycles of the interface, but a tag write is not seen at the ports. What it changes is the cycle that the pipes give up and the room in the queue, both timing that the interface leaves free, since a load delayed this way does not enter stage A in cycle 1 and is not held to the load latency bound.
+
+Cases 26 and 102 test what the specification states rather than a
+survivor alone. The reset run releases both resets with ``scan_mode`` at
+1 and requires ready in the first cycle after the first ``clk`` edge and
+``apb_pready`` after the first ``pclk`` edge, where the synchronizers would
+take two or three. The mask run does in all 256 sets and all four ways
+what mutant 102 breaks in one. Five lines with one halt value fill ways 0,
+1, 2, 3 and 0 with one way on at a time, so each mask change sweeps the
+line before, and the bench places a single-bit fault, by set and way, in
+every tag word that a sweep left invalid. A lookup reads only the ways
+whose halt entry is valid and matches, so hits to the fourth and fifth
+lines, and the sweep that follows, must log nothing. Case 12 tries every
+ordered pair of ways for the correction and the store, and case 109
+merges from both pipes into the last pair of one to eight pairs of new
+entries, which lands in every entry.
+
+Run eco1-seed2b repeats the second draw on commit 4d509ad
+(``signoff run signoff/pagosa_l1d_eco1.toml --only mutants --seed 2 -j 3``,
+19 min), and run eco1-bench-s2 repeats the default draw with the bench
+and coverage (``--only lock,design,bench,mutants,coverage -j 3``,
+about 26 min). Both passed every check that they ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - default draw, before (eco1-bench)
+     - default draw, after (eco1-bench-s2)
+     - second draw, before (eco1-seed2)
+     - second draw, after (eco1-seed2b)
+   * - mutants caught, all modules
+     - 93.3% (28 of 30)
+     - 93.3% (28 of 30)
+     - 83.3% (25 of 30), fails
+     - 90.0% (27 of 30)
+   * - mutants caught, control logic
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+     - 65.0% (13 of 20), fails
+     - 75.0% (15 of 20)
+   * - lines covered
+     - 99.66%
+     - 99.66% (1,172 of 1,176)
+     - not run
+     - not run
+   * - branches covered
+     - 99.35%
+     - 99.35% (459 of 462)
+     - not run
+     - not run
+
+The default draw keeps its survivors (5, 6, 91, 96 and 104 of that draw),
+which the table under Survivors answers, and the new phases reach no line
+or branch that was missed before. The second draw now passes both bars,
+with survivors 11, 14, 19, 91, 97, 101, 104 and 110 as answered above.
 
 Failures on the way
 -------------------
@@ -269,7 +390,14 @@ The count that ``clk`` keeps while it holds an event is not driven to its
 own saturation. ``rst_n`` one cycle after a load that found an error
 dropped the event in every run made here, all with the same seed, but the
 bench accepts either count, as the interface allows, so no run requires the
-drop. The second
-mutant draw fails its bars, and its eleven survivors outside the APB
-registers are left for later work. The CI step, ``make signoff`` and the
-gate-level runs of the ECO netlist are not part of this record.
+drop. Eight survivors
+of the second draw (11, 14, 19, 91, 97, 101, 104 and 110) keep written
+reasons, which are readings of the RTL and not proofs. Mutant 102 shows
+only at the check after the fifth line of each set, although the hits to
+the fourth line already share the halt bits of the entry that stays
+valid. Whether those hits or the sweep that the fifth line's mask change
+runs, which reads that entry as valid, found the fault was not
+established. The 8-cycle bound on a tag write is not tested, because no
+port shows when a tag write lands. The CI step, ``make signoff`` and the
+gate-level runs of the ECO netlist are not part of this record, so the
+scan-mode phase of ``reset`` has not yet run on a netlist.
