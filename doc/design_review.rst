@@ -207,12 +207,12 @@ testbench and RTL patches of ECO 1 applied.
      - high
      - The bench already had twelve runs, the most that sign-off's design check allows, so a run for each case of the new rule fails the design check. Saturating ERR_MISSED needs at least 65,535 events, some 33,000 cycles at two events a cycle, against a bench near its 40 s budget.
      - The cases are phases of the ``tagerr``, ``reset``, ``preset`` and ``apb`` runs. Saturation is reached because the runs stay within the budget.
-     - sign-off design check, 12 runs of at most 12, and bench 16 of 16 with the runs' processor time at 19.3 s and 22.3 s of 40 s (runs eco1-bench and eco1-bench-final); ERR_MISSED reaches 0xFFFF after about 80,000 cycles in ``tagerr``
+     - sign-off design check, 12 runs of at most 12, and bench 16 of 16 with the runs' processor time at 19.3 s, 22.3 s and 26.2 s of 40 s (runs eco1-bench, eco1-bench-final and eco1-bench-s2); ERR_MISSED reaches 0xFFFF after about 80,000 cycles in ``tagerr``
    * - ECO-02
      - high
      - Mutant survivors could not be answered by assertions inside the block. The bench may not reach into the design, and mutants are simulated without assertions. An equivalence run of one mutated module does not prove mutants 96 and 104 unobservable, because stage W and an invariant over several cycles mask them.
      - A survivor gets a port-level case where the interface fixes an outcome, a cycle count included, and otherwise a written reason.
-     - run eco1-bench: the survivors are 5, 6, 91, 96 and 104 as in release 1.0, none in the APB registers, each with its reason in the ECO 1 testbench record; six hand-made mutants of the new error-log logic are each caught (run eco1-hand); a second draw fails both bars, and its one APB survivor has a written reason (run eco1-seed2)
+     - run eco1-bench: the survivors are 5, 6, 91, 96 and 104 as in release 1.0, none in the APB registers, each with its reason in the ECO 1 testbench record; six hand-made mutants of the new error-log logic are each caught (run eco1-hand); a second draw fails both bars, and its one APB survivor has a written reason (run eco1-seed2); four of its other survivors get port-level cases and seven a written reason, after which it passes both bars (run eco1-seed2b)
    * - ECO-03
      - high
      - The restated count rule was false at resets and at a clear. A reset of ``clk`` alone drops a held event, so the events found exceed those logged and counted by one. After a reset of ``pclk`` alone the held event is sent again and lands after the clear. An event crossing at a clear may fall on either side. ERR_MISSED settles about 70 ns after a burst, later than the bench's quiet point.

@@ -469,6 +469,26 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - `ECO 1 testbench <eco1-bench.rst>`__
+   * - eco1-seed2b
+     - 1.0 and eco/ patches, commit 4d509ad
+     - sign-off mutants with --seed 2 after the cases for its survivors: 90.0% and 75.0%, both bars passed, 19 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO 1 testbench <eco1-bench.rst>`__
+   * - eco1-bench-s2
+     - 1.0 and eco/ patches, commit 4d509ad
+     - sign-off lock, design, bench, mutants, coverage on the ECO configuration: all passed, 93.3% and 85.0%, 99.66% of lines and 99.35% of branches, bench runs 26.2 s of processor time
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO 1 testbench <eco1-bench.rst>`__
    * - ci9
      - 1.0 and eco/ patches (clean clone of 2d2777b)
      - CI with the two ECO 1 steps, beside the whole sign-off of run eco1-final, 16 min 17 s, 9 of 9 passed

@@ -138,9 +138,9 @@ beside the locked copy, after `make eco1-backend`; `make eco1-checks` passed
 on the same layout (run eco1-b, whose routed DEF is byte-identical). The
 record is runs/eco1.rst, with the bench's part in runs/eco1-bench.rst.
 Release 1.1, a clean-checkout `make signoff` and the release run of the ECO
-configuration, is not yet made. Weak points of ECO 1: a second draw of
-mutants (`--seed 2`, run eco1-seed2) fails both bars (83.3% and 65%), with
-eleven survivors outside the ECO's logic left for later work; the port
+configuration, is not yet made. Weak points of ECO 1: eight survivors
+of a second draw of mutants (`--seed 2`, run eco1-seed2b, 90.0% and 75.0%)
+rest on written reasons that are readings of the RTL, not proofs; the port
 references of the hold repair are sign-off's picks on the 1.0 layout, and
 sign-off picked other registers on the ECO layout (within 0.1 ps of the same
 arrival); the count that `clk` keeps while it holds an event is never driven
