@@ -22,9 +22,12 @@ ECO 1 changes the error log (PAGOSA-L1D interface, section Error log) and
 raises hold at FF, as an ECO on the routed database of 1.0. Its views come
 from ``make eco1-backend`` in ``build/eco1/views``, with the same files as
 below. Its abstract has the footprint and pins of 1.0, and its timing models
-differ on the APB ports and the L2 refill inputs (section ECO 1). ECO 1 is
-signed off on the build of run eco1-final; release 1.1, which will carry
-it, is not yet made, so 1.0 stays the released view set.
+differ on the APB ports and the L2 refill inputs (section ECO 1). Release
+1.1 (commit 5033413) carries ECO 1: ``make signoff`` on its clean checkout
+(run eco1-clean) and the release run release-1.1 on the same build end in
+SIGNOFF PASS, with the figures of run eco1-final. Its views in
+``build/eco1/views`` are now the released set, and 1.0's stay for a chip
+that keeps the old error-log rule.
 
 Views
 =====

@@ -234,6 +234,76 @@ moved, 783 nets rerouted. The static drop is 2.63% on VDD (18.4 mV) and
 branches; mutants 93.3% and 85.0%; 24 of 24 gate-level runs on the ECO
 netlist.
 
+Release 1.1
+-----------
+
+Run eco1-clean is ``make signoff`` on a clean clone of commit 5033413,
+beside the locked copy, with an empty build folder and an empty pending
+list. It rebuilt release 1.0 from the RTL to GDS and views, ran the whole
+sign-off of the 1.0 configuration and the own checks of its layout, then
+applied the patches, ran the ECO stage, wrote the ECO's GDS and views, ran
+the whole sign-off of the ECO configuration and ``make eco1-checks``. It
+took 122 min 25 s and ended with ``make signoff: every step passed``. The
+mutant runs of another checkout's bench (3 jobs) shared the machine for its
+first 2 hours.
+
+.. code-block:: text
+
+   SIGNOFF PASS pagosa_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pagosa_l1d_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   eco1-checks: every step passed
+   make signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of run eco1-clean
+     - time
+   * - 1.0 synthesis to GDS and views
+     - 9 min
+   * - 1.0 whole sign-off, lock compared (2 of 2)
+     - 49 min 12 s
+   * - 1.0 own checks and view checks, ECO stage, ECO GDS and views
+     - 5 min 30 s
+   * - ECO whole sign-off
+     - 55 min 32 s
+   * - ECO own checks
+     - 3 min 42 s
+
+The routed DEF of 1.0 equals that of the working build of runs slack10 and
+eco1-final byte for byte (sha256 b32f7785...), and so does the ECO's routed
+DEF that of runs eco1-b and eco1-final (2c32d7c4...). Every figure of the
+ECO sign-off's report equals run eco1-final's except the simulator's run
+time (20.5 s against 18.5 s). Both sign-offs ran with ``--record`` and
+wrote their rows of runs/signoff.csv again unchanged (the clone's working
+tree was clean after the run), so the 1.0 figures that the file records
+are those of run final-2. The build folder held 18 GB.
+
+Run release-1.1 is ``signoff run signoff/pagosa_l1d_eco1.toml --release -j
+6 --out build/signoff/eco1_release`` on the same clone and build, right
+after run eco1-clean. It took 53 min 17 s, and ended in SIGNOFF PASS with
+lock and record compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 504 s
+   PASS  bench        16 of 16 items passed, 671 s
+   PASS  slack        42 of 42 items passed, 859 s
+   PASS  ir           2 of 2 items passed, 2319 s
+   PASS  gatesim      24 of 24 items passed, 2587 s
+   PASS  drc          3 of 3 items passed, 2985 s
+   PASS  mutants      2 of 2 items passed, 3167 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pagosa_l1d_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars allow no open item, and the pending list is empty. Every
+figure of its report equals that of the ECO sign-off in run eco1-clean
+except the simulator's run time (20.4 s), and the record check found all 20
+figures of runs/signoff.csv within their bounds. Release 1.1 is therefore
+commit 5033413, with the figures of run eco1-final.
+
 Views
 -----
 

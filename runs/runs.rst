@@ -509,3 +509,23 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,488
      - `ECO 1 <eco1.rst>`__
+   * - eco1-clean
+     - 1.0 and eco/ patches (clean checkout of 5033413)
+     - make signoff: 1.0 and ECO whole sign-offs both SIGNOFF PASS (28 and 29 passed, lock compared), every own check passed, 122 min 25 s; both routed DEFs equal the working build's
+     - +26.8 (sign-off)
+     - 0
+     - +4.7 at FF (sign-off, ECO); +0.8 (1.0)
+     - n/a
+     - 0
+     - 17,488
+     - `ECO 1, Release 1.1 <eco1.rst>`__
+   * - release-1.1
+     - 1.0 and eco/ patches (clone and build of eco1-clean, commit 5033413)
+     - release sign-off of the ECO configuration (--release): SIGNOFF PASS, 30 checks passed, lock and record compared, 53 min 17 s
+     - +26.8 (sign-off)
+     - 0
+     - +4.7 at FF (sign-off)
+     - n/a
+     - 0
+     - 17,488
+     - `ECO 1, Release 1.1 <eco1.rst>`__

@@ -88,6 +88,7 @@ carries five (123 ps) ahead of a similar fanout (read in sign-off's report
 of run eco1-b). Hold repair buffered the shared trunk where only a short
 branch, likely a macro pin, needed the delay. That is the first thing to try for a
 faster grade, and ECO 1 does not change it.
+
 **Release 1.0** is commit c995d94: signed off by run final-2 (`make
 signoff` on its clean checkout) and released by run release-1 on the same
 build (`signoff run signoff/pagosa_l1d.toml --release`, SIGNOFF PASS, 29
@@ -96,6 +97,24 @@ the table above was compared with that run's report and with the output
 of `make signoff`, and none differs (runs/signoff-pass.rst). The commits
 after c995d94 add records, documents and a diagnosis target
 (`make timing-gap`) that no build or sign-off step reads.
+
+**Release 1.1** is commit 5033413, which carries ECO 1 (below). It was
+signed off by run eco1-clean, `make signoff` on a clean checkout beside the
+locked copy (122 min 25 s, `make signoff: every step passed`: SIGNOFF PASS
+for both configurations, with lock compared, and every own check of both
+layouts), and released by run release-1.1 on the same build (`signoff run
+signoff/pagosa_l1d_eco1.toml --release`, SIGNOFF PASS, 30 checks passed,
+lock and record compared, nothing open, 53 min 17 s). Its routed DEFs
+equal those of runs eco1-final and slack10 byte for byte, and every figure
+of the release report equals run eco1-final's but the simulator's run time
+(runs/eco1.rst, section Release 1.1). Since 1.0 it changes the error log's
+rule and raises hold at FF from +0.8 to +4.7 ps, with 253 cells added, 81
+removed and none moved; its abstract keeps 1.0's footprint and pins, and
+its timing models differ on the APB ports and the L2 refill inputs. Release
+1.0's row above stands. The commits after 5033413 add bench cases for the
+survivors of a second mutant draw (runs eco1-seed2b and eco1-bench-s2),
+and records; they change no RTL, constraint or flow script, and release
+1.1's layout and views stay as built.
 
 ## ECO 1
 
@@ -137,10 +156,12 @@ on the build of this checkout's ECO (commit 2d2777b's flow and patches),
 beside the locked copy, after `make eco1-backend`; `make eco1-checks` passed
 on the same layout (run eco1-b, whose routed DEF is byte-identical). The
 record is runs/eco1.rst, with the bench's part in runs/eco1-bench.rst.
-Release 1.1, a clean-checkout `make signoff` and the release run of the ECO
-configuration, is not yet made. Weak points of ECO 1: eight survivors
-of a second draw of mutants (`--seed 2`, run eco1-seed2b, 90.0% and 75.0%)
-rest on written reasons that are readings of the RTL, not proofs; the port
+Release 1.1 (above) repeats these figures from a clean checkout. Weak
+points of ECO 1: at release 1.1 a second draw of mutants (`--seed 2`, run
+eco1-seed2) failed both bars (83.3% and 65%); the later bench cases of
+runs eco1-seed2b and eco1-bench-s2 catch four of its survivors and bring it
+to 90.0% and 75.0%, and eight survivors rest on written reasons that are
+readings of the RTL, not proofs; the port
 references of the hold repair are sign-off's picks on the 1.0 layout, and
 sign-off picked other registers on the ECO layout (within 0.1 ps of the same
 arrival); the count that `clk` keeps while it holds an event is never driven
@@ -213,11 +234,11 @@ failed steps are printed, and the run ends with a line `N passed, N failed`.
 and the hand-off views, and runs the whole sign-off of both configurations
 one after the other (`signoff run signoff/pagosa_l1d.toml --record -j 6`,
 then `signoff/pagosa_l1d_eco1.toml`), with every own check and the checks of
-the views on both layouts. For 1.0 alone that took 119 minutes in run
-final-2, of them 94 in the sign-off, with 11 GB left in the build folder;
-the ECO's whole sign-off took 61 minutes in run eco1-final. The combined
-target has not yet run from a clean checkout; release 1.1 will run it. It
-runs outside CI. `make model` runs the two Murphi models (about 3 minutes) and
+the views on both layouts. Run eco1-clean, on a clean checkout of release
+1.1, took 122 min 25 s: 49 min for the 1.0 sign-off, 56 min for the ECO's,
+and the rest for the builds and own checks, with 18 GB left in the build
+folder. Both configurations' sign-offs therefore stay in this one target.
+It runs outside CI. `make model` runs the two Murphi models (about 3 minutes) and
 also stays outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off,
