@@ -2,6 +2,7 @@ TOP := pagosa_l1d
 BUILD ?= build
 HALT_BITS ?= 8
 PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
 
 KIT := $(BUILD)/kit
 RTL := $(sort $(wildcard rtl/*.sv))

@@ -20,7 +20,7 @@ ITEM = re.compile(r"^\s*(module|primitive)\s+(\w+)\b.*?^\s*end\1\b", re.S | re.M
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", ""),
+    parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--suffix", action="append", default=[],
                         help="threshold suffix to write, such as L or SL (repeatable)")

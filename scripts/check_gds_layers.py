@@ -26,7 +26,7 @@ def layer_map(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
-    parser.add_argument("--lyt", default=os.path.join(os.environ.get("FLOW_HOME", ""),
+    parser.add_argument("--lyt", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/KLayout/asap7.lyt"),
                         help="the kit's KLayout technology, whose layer map names the GDS layers")
     args = parser.parse_args()
