@@ -398,6 +398,9 @@ the fourth line already share the halt bits of the entry that stays
 valid. Whether those hits or the sweep that the fifth line's mask change
 runs, which reads that entry as valid, found the fault was not
 established. The 8-cycle bound on a tag write is not tested, because no
-port shows when a tag write lands. The CI step, ``make signoff`` and the
-gate-level runs of the ECO netlist are not part of this record, so the
-scan-mode phase of ``reset`` has not yet run on a netlist.
+port shows when a tag write lands. The gate-level runs of the ECO netlist
+with these cases were run once, as run eco1-gatesim-s2 (``signoff run
+signoff/pagosa_l1d_eco1.toml --only gatesim -j 4`` on commit 713549f and
+the ECO layout of release 1.1): 24 of 24 passed, the scan-mode phase of
+``reset`` included. ``make signoff`` has not run with these cases, and
+release 1.1 carries the bench from before them.

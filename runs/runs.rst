@@ -529,3 +529,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,488
      - `ECO 1, Release 1.1 <eco1.rst>`__
+   * - eco1-gatesim-s2
+     - 1.0 and eco/ patches, commit 713549f, ECO layout of release 1.1
+     - sign-off gate-level runs of the ECO netlist with the bench cases of eco1-seed2b: 24 of 24 passed, 15 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO 1 testbench <eco1-bench.rst>`__

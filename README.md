@@ -112,9 +112,10 @@ rule and raises hold at FF from +0.8 to +4.7 ps, with 253 cells added, 81
 removed and none moved; its abstract keeps 1.0's footprint and pins, and
 its timing models differ on the APB ports and the L2 refill inputs. Release
 1.0's row above stands. The commits after 5033413 add bench cases for the
-survivors of a second mutant draw (runs eco1-seed2b and eco1-bench-s2),
-and records; they change no RTL, constraint or flow script, and release
-1.1's layout and views stay as built.
+survivors of a second mutant draw (runs eco1-seed2b and eco1-bench-s2,
+and on the ECO netlist eco1-gatesim-s2, 24 of 24 passed), a default for
+FLOW_HOME, and records; they change no RTL, constraint or flow script, and
+release 1.1's layout and views stay as built.
 
 ## ECO 1
 
