@@ -131,6 +131,36 @@ and the ECO step took 210 s after the layout (767 s).
    passed  eco1             210 s
    9 passed, 0 failed
 
+Run ci10 is a clean clone of commit 713549f (the bench cases for the second
+mutant draw) run by ``.ci/run`` with an empty home folder and, unlike the
+runs before, an environment cleared to ``PATH`` and ``HOME``. It failed the
+``checks`` step after 8 s, and passed the other eight:
+
+.. code-block:: text
+
+   cell_models: no model file /platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+   the reset check failed for another reason
+
+The scan and reset checks found the kit's cell models through
+``FLOW_HOME``, which the machine sets and the cleared environment did not.
+Make now exports it with the flow's install folder as default, and the two
+scripts that read it take the same default. Run ci10b, the same kind of run
+on commit 8c79ecc, passed all nine steps in 13 min 54 s, with the machine
+otherwise idle:
+
+.. code-block:: text
+
+   passed  function          70 s
+   passed  eco1-function    834 s
+   passed  layout           423 s
+   passed  early            328 s
+   passed  layout-check       7 s
+   passed  equiv             42 s
+   passed  slack              1 s
+   passed  checks            64 s
+   passed  eco1             179 s
+   9 passed, 0 failed
+
 Not checked
 -----------
 

@@ -539,3 +539,23 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - `ECO 1 testbench <eco1-bench.rst>`__
+   * - ci10
+     - 1.0 and eco/ patches (clean clone of 713549f, environment cleared to PATH and HOME)
+     - CI, 8 of 9 passed: the checks step found no cell models without FLOW_HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`__
+   * - ci10b
+     - 1.0 and eco/ patches (clean clone of 8c79ecc, environment cleared to PATH and HOME)
+     - CI on an idle machine, 13 min 54 s, 9 of 9 passed
+     - +12.3 (layout's timer, 1.0)
+     - 0
+     - +5.0 (1.0)
+     - n/a
+     - 0
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`__

@@ -71,7 +71,9 @@ exceptions counted in runs/constraints-exceptions.rst), synthesis, and the
 flow through placement, clock trees, routing, the ECO stage on the routed
 database, the GDS and the hand-off views. CI passes on a clean clone in
 17 min 28 s (run ci7), 19 min 43 s (run ci8, of commit eb810e5) and, with
-the ECO 1 steps, 16 min 17 s (run ci9, of commit 2d2777b).
+the ECO 1 steps, 16 min 17 s (run ci9, of commit 2d2777b) and 13 min 54 s
+with the environment cleared to PATH and HOME (run ci10b, of commit
+8c79ecc).
 
 Weak points of run final-2: hold at FF is +0.8 ps in sign-off against
 +5.0 ps in the layout's timer, on L2 refill data inputs whose port budget
