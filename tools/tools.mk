@@ -1,5 +1,6 @@
 # synthesis: gatesyn runs a Tcl script, reading its settings from the environment
-SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 
 # layout, timing and sign-off views: laypnr runs an OpenROAD Tcl script
 LAYOUT = laypnr -no_init -no_splash -threads 8 -exit
