@@ -40,7 +40,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha256: $(KIT)/kit.tcl FORCE
-	$(call content_stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl scripts/count_cells.py $(KIT)/kit.tcl,HALT_BITS=$(HALT_BITS))
+	$(call content_stamp,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) scripts/count_cells.py $(KIT)/kit.tcl,HALT_BITS=$(HALT_BITS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -68,6 +68,10 @@ synth-timing: $(SYNTH_DIR)/timing.rpt
 -include flow/backend.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/grade.mk
+ifdef GRADE_SETTINGS
+include $(GRADE_SETTINGS)
+endif
 LAST_NETLIST ?= $(SYNTH_NETLIST)
 
 # equivalence of the last netlist with the RTL
@@ -129,6 +133,25 @@ test-route-drc-check:
 	@$(PYTHON) scripts/check_route_drc.py tests/cases/route_drc_bad/7_route_drc.rpt --pending tests/cases/route_drc_bad/pending_listed \
 	    || { echo "the check failed violations that a pending row covers"; exit 1; }
 	@echo "router violations rejected as expected"
+
+# The routed DEFs of releases 1.0 and 1.1, rebuilt, must equal the released ones byte for byte.
+# signoff/released_defs.sha256 holds their checksums as sha256sum printed them on the builds of
+# runs final-2 and eco1-clean, with paths under the build folder.
+.PHONY: released-defs-check test-released-defs-check
+
+released-defs-check: $(LAYOUT_DIR)/7_route.def $(ECO1_LAYOUT)/7_route.def
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/signoff/released_defs.sha256
+
+# the comparison must fail on a DEF with one coordinate changed
+test-released-defs-check: $(LAYOUT_DIR)/7_route.def
+	@rm -rf $(BUILD)/checks/released_bad && mkdir -p $(BUILD)/checks/released_bad/layout $(BUILD)/checks/released_bad/eco1/layout
+	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(LAYOUT_DIR)/7_route.def > $(BUILD)/checks/released_bad/layout/7_route.def
+	@! cmp -s $(LAYOUT_DIR)/7_route.def $(BUILD)/checks/released_bad/layout/7_route.def || { echo "the changed DEF was not made"; exit 1; }
+	@ln -sf $(abspath $(ECO1_LAYOUT)/7_route.def) $(BUILD)/checks/released_bad/eco1/layout/7_route.def
+	@cd $(BUILD)/checks/released_bad && sha256sum --check --strict $(CURDIR)/signoff/released_defs.sha256; \
+	    if [ $$? -eq 0 ]; then echo "the comparison passed a changed DEF"; exit 1; fi
+	@rm -rf $(BUILD)/checks/released_bad
+	@echo "changed DEF rejected as expected"
 
 # continuous integration
 # Each step is a make of its own, with its output in $(CI_DIR)/STEP.log. The steps go side by side as

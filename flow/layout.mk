@@ -6,6 +6,12 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLK_ROUTING_LAYER := M4
 
+# stage scripts that a speed grade may replace, and the files they read beside
+# their inputs (none for release 1.0)
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+PDN_TCL ?= flow/pdn.tcl
+
 # placement
 PLACE_DENSITY := 0.70
 SCAN_CHAINS := 8
@@ -26,10 +32,10 @@ endef
 
 # floorplan, macros and pins
 $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) $(KIT)/kit.tcl FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(KIT)/kit.tcl flow/floorplan.tcl flow/floorplan.py $(LAYOUT_HOOKS),$(WEST_STRIP_SHARE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER))
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(KIT)/kit.tcl $(FLOORPLAN_TCL) flow/floorplan.py $(FLOORPLAN_INPUTS) $(LAYOUT_HOOKS),$(WEST_STRIP_SHARE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
-	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+	$(call run_stage,$(FLOORPLAN_TCL),1_floorplan)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -44,10 +50,10 @@ scan: $(LAYOUT_DIR)/2_scan.odb
 
 # taps and power grid
 $(LAYOUT_DIR)/3_pdn.sha256: $(LAYOUT_DIR)/2_scan.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/2_scan.sha256 flow/pdn.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/2_scan.sha256 $(PDN_TCL))
 
 $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/3_pdn.sha256
-	$(call run_stage,flow/pdn.tcl,3_pdn)
+	$(call run_stage,$(PDN_TCL),3_pdn)
 
 pdn: $(LAYOUT_DIR)/3_pdn.odb
 
