@@ -428,7 +428,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - 0
      - n/a
-     - README, DRC row
+     - `releases, release 1.0 <../doc/releases.rst>`__
    * - eco1-a
      - 1.0 and eco/eco1_rtl.patch
      - first ECO layout; sign-off slack, electrical, frozen, goals: electrical failed on one slew (0.362 ns)

@@ -1,0 +1,74 @@
+======================
+PAGOSA-L1D weak points
+======================
+
+Releases 1.0 and 1.1 of PAGOSA-L1D meet every target of the specification,
+but some margins are thin and some behaviour is not required by any run.
+Each item below names the release that it concerns and the run that
+measured it. An item that names no release holds for both.
+
+Hold at FF
+==========
+
+In release 1.0 (run final-2) hold at FF is +0.8 ps in sign-off against
++5.0 ps in the layout's timer. The worst ends are L2 refill data inputs,
+whose port budgets count from a reference register that the layout's timer
+picks for all corners at once (runs gap-1 and eco-hold8, run record Hold at
+FF after the ECO stage). A session of the layout's timer at FF alone reads
+one of them, ``l2_rfl_data[15]``, 1.3 ps short of hold, where sign-off reads
+it at +5.2 ps. This was not traced further.
+
+Release 1.1 raises hold at FF to +4.7 ps (run eco1-final). The port
+references of its hold repair are sign-off's picks on the 1.0 layout, and
+sign-off picked other registers on the ECO layout, within 0.1 ps of the
+same arrival (run record ECO 1: the error log keeps an uncorrectable event,
+section Runs).
+
+Setup path through hold buffers
+===============================
+
+The worst setup path at SS, ``u_tag_lookup.w_address[46]`` to
+``u_stage_w.ret_data[101]`` at +26.8 ps, carries three hold buffers (92 ps
+at SS) between its register and an inverter with 19 loads. The path from
+``w_address[26]`` to ``ret_data[58]`` (+41.6 ps) carries five (123 ps)
+ahead of a similar fanout. Both were read in sign-off's report of run
+eco1-b. Hold repair buffered the shared trunk where only a short branch,
+likely a macro pin, needed the delay. Moving those buffers to the branch is
+the first thing to try for a faster grade. ECO 1 does not change these
+paths.
+
+Static IR drop
+==============
+
+The IR margin on VDD is 2.6 mV (2.63%, 18.4 mV, against 3%) in run final-2,
+and the ECO layout gives the same drop (run eco1-final). The grid has a
+known weak spot at the row ends of the narrow macro channels (run record
+Supply grid: static IR drop and the M5.W.3 markers).
+
+SRAM timing views
+=================
+
+Every path through a macro rests on the SRAMs' typical-only timing views,
+so its figures are estimates.
+
+Testbench and mutants
+=====================
+
+At release 1.1 a second draw of mutants (``--seed 2``, run eco1-seed2)
+failed both bars, with 83.3% and 65%. The later bench cases of runs
+eco1-seed2b and eco1-bench-s2 catch four of its survivors and bring the
+draw to 90.0% and 75.0%. Eight survivors rest on written reasons that are
+readings of the RTL, not proofs. ``make signoff`` has not run with these
+cases, and release 1.1 carries the bench from before them (run record ECO 1
+testbench, section Not checked).
+
+The count that ``clk`` keeps while it holds an event is never driven to its
+own saturation, and no run requires that a reset of ``clk`` alone drop the
+event found just before it (same record and section).
+
+Interface
+=========
+
+A reading of the interface, not checked by a run, found that its
+paragraph on throughput (PAGOSA-L1D interface, section Throughput) does
+not set aside the first store to a clean line, whose dirty-bit write takes a cycle from the pipes.
