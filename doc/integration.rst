@@ -32,32 +32,56 @@ that keeps the old error-log rule.
 Views
 =====
 
-``make views`` writes every hand-off file into ``build/views``.
+``make views`` writes every hand-off file into ``build/views`` from the
+routed design, and ``make handoff`` adds their checks. None of them is
+committed. The last column gives the make target that writes each file.
+The technology set-up is written into ``build/kit`` instead.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 28 57 15
 
    * - file
      - content
+     - target
    * - ``pagosa_l1d.gds``
-     - layout, M1 to M7, with the SRAMs as the kit's abstracts
+     - routed layout on M1 to M7, with the SRAMs as the kit's abstracts
+     - ``views-gds``
    * - ``pagosa_l1d.lef``
-     - abstract: pins, supply straps and obstructions
+     - abstract: 814 pins on the interface's edges (west and east on M4, south on M5), ``clk`` and ``pclk`` as clock pins, ``VDD`` and ``VSS`` on the M7 straps, obstructions over the block on M1 to M7
+     - ``views-lef``
    * - ``pagosa_l1d_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS, TT and FF, one written a session
+     - timing models of the functional mode at SS, TT and FF, one corner a session
+     - ``views-liberty``
    * - ``pagosa_l1d_ss_clocks.txt``, ``_tt_clocks.txt``, ``_ff_clocks.txt``
      - early and late arrival of the register that the port budgets count from, beside each model
+     - ``views-liberty``
    * - ``pagosa_l1d.v``, ``pagosa_l1d_physical.v``
-     - routed netlist, without and with the physical-only cells
+     - routed netlist as signed off, without and with the decap, filler and tap cells
+     - ``views-netlist``
    * - ``pagosa_l1d.spef``
      - extracted parasitics of the routed netlist
+     - ``views-netlist``
    * - ``pagosa_l1d_func.sdc``, ``pagosa_l1d_shift.sdc``
-     - constraints of each mode as sign-off reads them (section Constraints)
+     - constraints of each mode as sign-off reads them, self-contained, with the block-only lines marked (section Constraints)
+     - ``views-sdc``
    * - ``pagosa_l1d.sdc``
      - the functional constraints as the layout tool writes them from the routed design, port by port, with the register clock pins that the port delays count from
+     - ``views-sdc``
    * - ``pagosa_l1d_scan.txt``
-     - scan chains in shift order (section Scan)
+     - the eight scan chains in shift order, the lockup latch, the polarity of every stage, and the shift and capture settings (section Scan)
+     - ``views-scan``
+   * - technology set-up
+     - M1 to M7 technology LEF, tracks, RC set-up, GDS layer map and KLayout technology, written by ``flow/tech_setup.py`` (Technology set-up)
+     - ``kit``
+
+The read-back of the LEF and Liberty abstracts in a wrapper top and the
+load of the scan description in the simulator are recorded in the run
+records LEF abstract read-back, Liberty abstract read-back and Scan
+description and netlists (run views-1, on the layout of run hb8-final2).
+The checks of the views (pin sides and layers, arcs and checks at every
+used port, the scan load), each with its bad input, passed on the views of
+run final-2 within ``make signoff``.
 
 Pins
 ====

@@ -21,6 +21,22 @@ eco1-src applies both to copies of rtl/ and tb/ under build/eco1/src.
 No register is added: ERR_LOG[31] and [16] already say that an
 uncorrectable event is held.
 
+rtl/ is locked as released in 1.0. The ECO is built by make in steps:
+
+* ``make eco1`` synthesizes the patched RTL, copies the cones of the 31
+  changed registers into the routed 1.0 database (84 cells added, 81
+  removed, no cell moved), repairs slews at SS alone and hold at FF alone
+  against sign-off's port references, and routes each change
+  incrementally.
+* ``make eco1-backend`` writes the ECO's GDS and views into build/eco1.
+* ``make eco1-checks`` runs the project's own checks on them, with the
+  comparison of the ECO's abstract and timing models against 1.0's.
+
+signoff/pagosa_l1d_eco1.toml is the ECO's sign-off configuration, with a
+frozen table that starts from the 1.0 database, and the ECO's own goals
+(section Goals). The testbench's part of the ECO is in the run record ECO
+1 testbench.
+
 No tool computes a functional patch, so flow/eco1_patch.py compares the
 netlist synthesized from the 1.0 RTL with the one synthesized from the
 patched RTL. Register, port and macro names match between the two, gate and
@@ -205,7 +221,9 @@ Run eco1-final
 Run eco1-final is the whole sign-off of the ECO configuration, ``signoff run
 signoff/pagosa_l1d_eco1.toml --record -j 6``, on the build of run eco1-b
 (routed DEF byte-identical) with the final bench patch, from a checkout
-beside the locked copy. It took 61 minutes while CI run ci9 shared the
+beside the locked copy, after ``make eco1-backend``. The flow and patches
+are those of commit 2d2777b, and ``make eco1-checks`` passed on the same
+layout in run eco1-b. It took 61 minutes while CI run ci9 shared the
 machine for its first 16, and ended in SIGNOFF PASS. Its figures went into
 runs/signoff.csv under ``pagosa_l1d_eco1``.
 
@@ -233,6 +251,43 @@ moved, 783 nets rerouted. The static drop is 2.63% on VDD (18.4 mV) and
 2.61% on VSS at 92.9 mW, as in 1.0; coverage 99.66% of lines and 99.35% of
 branches; mutants 93.3% and 85.0%; 24 of 24 gate-level runs on the ECO
 netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run final-2)
+     - ECO 1 (run eco1-final)
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS: 29 checks passed (lock 2 of 2 included), 5 not applicable (antenna, rebuilt, levels, faults, record, whose figures the run wrote), pending list empty
+   * - setup at SS, TT, FF (func)
+     - +26.8, +154.1, +207.6 ps
+     - +26.8, +160.6, +207.5 ps
+   * - hold at SS, TT, FF (both modes)
+     - +13.1, +9.9, +0.8 ps
+     - +13.1, +12.4, +4.7 ps
+   * - cells added, removed, moved
+     -
+     - 253, 81, 0 (goals: at most 400, 100, 0)
+   * - nets rerouted
+     -
+     - 783 (goal: at most 1,200)
+   * - abstract
+     - 814 signal pins
+     - footprint and pins equal 1.0's
+   * - coverage
+     - lines 99.66%, branches 99.13%
+     - lines 99.66%, branches 99.35%
+   * - mutants
+     - 93.3% and 85.0%
+     - 93.3% and 85.0%
+   * - static IR drop
+     - VDD 2.63%, VSS 2.61%
+     - VDD 2.63%, VSS 2.61%, at 92.9 mW
+   * - DRC, router violations
+     - 0, 0
+     - 0 (237,740 stock-rule markers in the same 129 windows), 0
 
 Release 1.1
 -----------
