@@ -160,7 +160,8 @@ test-released-defs-check: $(LAYOUT_DIR)/7_route.def
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_DIR := $(BUILD)/signoff
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function eco1-function layout early layout-check equiv slack checks eco1
+CI_STEPS := function eco1-function layout early layout-check equiv slack checks eco1 \
+    grade-function grade-layout grade-early grade-layout-check grade-equiv grade-slack
 CI_SIGNOFF_JOBS ?= 4
 
 # Mutants and coverage run on the ECO's RTL and bench. The 1.0 step leaves them
@@ -176,6 +177,28 @@ ci-eco1-function:
 ci-eco1: eco1 eco1-equiv eco1-route-check
 
 ci-layout: route
+
+# the 1150 MHz grade: its flow through detailed routing, early sign-off, floorplan and scan check,
+# equivalence with the patched RTL, slack and router violations; bench, mutants and coverage stay
+# on the ECO 1 configuration, which has the same RTL and bench
+ci-grade-function:
+	signoff run $(GRADE_CONFIG) --only lock,design --out $(SIGNOFF_DIR)/ci_grade_function -j $(CI_SIGNOFF_JOBS)
+
+ci-grade-layout: grade-route
+
+ci-grade-early: grade-layout
+	signoff run $(GRADE_CONFIG) --early $(GRADE_LAYOUT)/5_resize.def --out $(SIGNOFF_DIR)/ci_grade_early \
+	    -j $(CI_SIGNOFF_JOBS)
+
+ci-grade-layout-check: grade-layout-check
+
+ci-grade-equiv: grade-equiv
+
+ci-grade-slack: grade-route
+	@status=0; \
+	$(PYTHON) scripts/check_slack.py $(GRADE_LAYOUT)/7_route_slack.rpt --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_route_drc.py $(GRADE_LAYOUT)/7_route_drc.rpt --pending signoff/pending || status=1; \
+	exit $$status
 
 ci-early: layout
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_resize.def --out $(SIGNOFF_DIR)/ci_early -j $(CI_SIGNOFF_JOBS)
@@ -209,6 +232,17 @@ CI_HOLD_checks = $(CI_ROUTED)
 CI_HOLD_eco1 = $(CI_ROUTED) -o $(ECO1_SRC)/applied
 CI_HOLD_eco1-function = -o $(ECO1_SRC)/applied
 
+# The grade's steps hold the released floorplan and the shared kit, in their own make and in the
+# grade's, and only its layout step rewrites the grade's stamps.
+GRADE_PLACED = $(KIT)/kit.tcl $(GRADE_LAYOUT)/3_pdn.odb $(GRADE_LAYOUT)/5_resize.odb $(GRADE_BUILD)/synth/$(TOP).v
+CI_GRADE = -o $(KIT)/kit.tcl -o $(SYNTH_NETLIST) -o $(LAYOUT_DIR)/1_floorplan.odb -o $(ECO1_SRC)/applied -o $(GRADE_DESIGN)
+CI_HOLD_grade-function = -o $(ECO1_SRC)/applied -o $(GRADE_DESIGN)
+CI_HOLD_grade-layout = $(CI_GRADE) GRADE_HOLD="-o $(KIT)/kit.tcl"
+CI_HOLD_grade-early = $(CI_GRADE) GRADE_HOLD="$(GRADE_PLACED:%=-o %)"
+CI_HOLD_grade-layout-check = $(CI_HOLD_grade-early)
+CI_HOLD_grade-equiv = $(CI_GRADE) GRADE_HOLD="$(GRADE_PLACED:%=-o %) -o $(GRADE_LAYOUT)/7_route.odb"
+CI_HOLD_grade-slack = $(CI_HOLD_grade-equiv)
+
 # ci_step: make target $(2) for step $(1), its output added to the step's log
 define ci_step
 	@test -f $(CI_DIR)/$(1).start || date +%s > $(CI_DIR)/$(1).start
@@ -227,14 +261,22 @@ $(CI_DIR)/placed.passed:
 $(CI_DIR)/layout.passed $(CI_DIR)/early.passed $(CI_DIR)/layout-check.passed: $(CI_DIR)/placed.passed
 $(CI_DIR)/equiv.passed $(CI_DIR)/slack.passed $(CI_DIR)/checks.passed $(CI_DIR)/eco1.passed: $(CI_DIR)/layout.passed
 
+$(CI_DIR)/grade-placed.passed:
+	$(call ci_step,grade-layout,grade-layout)
+	@touch $@
+
+$(CI_DIR)/grade-layout.passed $(CI_DIR)/grade-early.passed $(CI_DIR)/grade-layout-check.passed: $(CI_DIR)/grade-placed.passed
+$(CI_DIR)/grade-equiv.passed $(CI_DIR)/grade-slack.passed: $(CI_DIR)/grade-layout.passed
+
 $(CI_DIR)/%.passed:
 	$(call ci_step,$*,ci-$*)
 	@touch $@
 
-# the patched sources are written once, ahead of the steps that read them side by side
+# the patched sources and the released floorplan, which the grade starts from, are made once,
+# ahead of the steps that read them side by side
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco1-src > $(CI_DIR)/eco1-src.log 2>&1 || { cat $(CI_DIR)/eco1-src.log; exit 1; }
+	@$(MAKE) --no-print-directory eco1-src grade-src floorplan > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }
 	@$(MAKE) --no-print-directory --keep-going -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_DIR)/%.passed) || true
 	@passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \
@@ -253,9 +295,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full rebuild of release 1.0 and of ECO 1 to GDS and views, the whole sign-off of both configurations
-# one after the other, the project's own checks and those of the views on both layouts; every step runs,
-# and the target fails if any did
+# Full rebuild of release 1.0, ECO 1 and the 1150 MHz grade to GDS and views, the whole sign-off of the
+# three configurations one after the other, the project's own checks and those of the views on every
+# layout, and the rebuilt DEFs of the releases against the released ones; every step runs, and the
+# target fails if any did
 FULL_SIGNOFF_DIR := $(SIGNOFF_DIR)/full
 ECO1_SIGNOFF_DIR := $(SIGNOFF_DIR)/eco1
 SIGNOFF_ARGS ?= --record -j 6
@@ -272,5 +315,9 @@ signoff:
 	$(MAKE) --no-print-directory eco1-backend || failed="$$failed eco1-backend"; \
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_DIR) || failed="$$failed eco1-sign-off"; \
 	$(MAKE) --no-print-directory eco1-checks || failed="$$failed eco1-checks"; \
+	$(MAKE) --no-print-directory released-defs-check test-released-defs-check || failed="$$failed released-defs"; \
+	$(MAKE) --no-print-directory grade-backend || failed="$$failed grade-backend"; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_DIR) || failed="$$failed grade-sign-off"; \
+	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

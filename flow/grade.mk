@@ -31,8 +31,49 @@ $(GRADE_DESIGN): $(ECO1_SRC)/applied scripts/grade_design.py
 grade-src: $(ECO1_SRC)/applied $(GRADE_DESIGN)
 
 # grade-TARGET makes TARGET of the grade, after the patched sources and the
-# released floorplan that it starts from
+# released floorplan that it starts from. GRADE_HOLD passes -o options to the
+# sub-make, where side-by-side steps must not rewrite each other's stamps.
+GRADE_HOLD ?=
+
 ifndef GRADE_SETTINGS
 grade-%: grade-src $(LAYOUT_DIR)/1_floorplan.odb FORCE
-	+$(GRADE_MAKE) $*
+	+$(GRADE_MAKE) $(GRADE_HOLD) $*
 endif
+
+# SLVT share of the routed netlist, physical-only cells aside
+.PHONY: slvt-check test-slvt-check
+
+slvt-check: $(LAYOUT_DIR)/7_route.v
+	$(PYTHON) scripts/count_cells.py $< --liberty $(KIT)/lib/*_SS_*.lib $(KIT)/lib/fakeram*.lib --max-slvt-share 0.32 \
+	    | grep -E '^(standard_cells|vt|slvt_share)'
+
+# the check must fail on a netlist with two of three cells SLVT
+test-slvt-check: $(KIT)/kit.tcl
+	@$(PYTHON) scripts/count_cells.py tests/cases/slvt_bad/netlist.v --liberty $(KIT)/lib/*_SS_*.lib \
+	    --max-slvt-share 0.32 > /dev/null; if [ $$? -ne 1 ]; then echo "the check passed an SLVT share of 67%"; exit 1; fi
+	@echo "SLVT share of 67% rejected as expected"
+
+# the grade's layout, GDS, views and SRAM clock lead, as for release 1.0
+GRADE_LAYOUT := $(GRADE_BUILD)/layout
+GRADE_VIEWS := $(GRADE_BUILD)/views
+GRADE_SIGNOFF_DIR := $(SIGNOFF_DIR)/1150
+
+.PHONY: grade-lef-check grade-checks
+
+# The grade's abstract keeps release 1.1's footprint and pins.
+grade-lef-check: grade-backend eco1-backend
+	$(PYTHON) scripts/compare_lef.py $(ECO1_VIEWS_DIR)/$(TOP).lef $(GRADE_VIEWS)/$(TOP).lef
+
+# the project's own checks on the grade's layout, each step run and reported
+grade-checks: grade-backend
+	@failed=; \
+	$(GRADE_MAKE) checks SCAN_NETLIST=$(GRADE_LAYOUT)/7_route.v STRAP_DEF=$(GRADE_LAYOUT)/7_route.def \
+	    CHECK_GDS=$(GRADE_LAYOUT)/8_final.gds || failed="$$failed checks"; \
+	$(GRADE_MAKE) layout-check || failed="$$failed layout-check"; \
+	$(GRADE_MAKE) slvt-check test-slvt-check || failed="$$failed slvt"; \
+	$(GRADE_MAKE) equiv || failed="$$failed equiv"; \
+	$(GRADE_MAKE) slack-check route-drc-check || failed="$$failed route"; \
+	$(GRADE_MAKE) handoff test-views-check || failed="$$failed hand-off"; \
+	$(MAKE) --no-print-directory grade-lef-check || failed="$$failed lef-compare"; \
+	if [ -n "$$failed" ]; then echo "grade-checks: failed:$$failed"; exit 1; fi; \
+	echo "grade-checks: every step passed"

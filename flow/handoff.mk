@@ -1,4 +1,5 @@
 VIEWS_DIR := $(BUILD)/views
+VIEWS_TCL ?= flow/views.tcl
 VIEW_CORNERS := ss tt ff
 VIEWS_ENV = KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) SDC=$(FUNC_SDC)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
@@ -11,18 +12,18 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) \
     views-gds views-lef views-liberty views-netlist views-sdc views-scan
 
 $(VIEWS_DIR)/inputs.sha256: $(LAYOUT_DIR)/7_route.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/7_route.sha256 flow/views.tcl $(CONSTRAINTS))
+	$(call content_stamp,$(LAYOUT_DIR)/7_route.sha256 $(VIEWS_TCL) $(CONSTRAINTS))
 
 # abstract, constraints, netlists and parasitics
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.sha256
-	$(VIEWS_ENV) VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	$(VIEWS_ENV) VIEW=abstract $(LAYOUT) $(VIEWS_TCL) > $(VIEWS_DIR)/abstract.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).lef
 
 # timing models, one corner a session
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
-	$(VIEWS_ENV) VIEW=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 \
+	$(VIEWS_ENV) VIEW=$* $(LAYOUT) $(VIEWS_TCL) > $(VIEWS_DIR)/liberty_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP)_%_clocks.txt: $(VIEWS_DIR)/$(TOP)_%.lib
@@ -33,7 +34,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/8_final.gds
 	cp $< $@
 
 # constraints of each mode in one file, for the integrator
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(CONSTRAINTS) scripts/handoff_sdc.py
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(dir $(FUNC_SDC))%.sdc $(CONSTRAINTS) scripts/handoff_sdc.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_sdc.py $< --top $(TOP) > $@
 

@@ -2,7 +2,6 @@
 # released environment and port budgets, which it reads from the folder above;
 # only the period and the bounds that equal one clk period differ.
 set constraints_dir [file dirname [info script]]
-set released_dir [file dirname $constraints_dir]
 set clk_period 869
 
 # clocks
@@ -16,20 +15,20 @@ set_case_analysis 0 [get_ports scan_en]
 # synchronizers in use, so that resets reach the logic only through them
 set_case_analysis 0 [get_ports scan_mode]
 
-source [file join $released_dir environment.sdc]
+source [file join $constraints_dir ../environment.sdc]
 
 # interfaces, the same budgets in absolute terms as at 952 ps
 set core_budget 380
 set l2_budget 475
 set apb_budget 5000
-source [file join $released_dir core_ports.sdc]
-source [file join $released_dir l2_ports.sdc]
-source [file join $released_dir apb_ports.sdc]
+source [file join $constraints_dir ../core_ports.sdc]
+source [file join $constraints_dir ../l2_ports.sdc]
+source [file join $constraints_dir ../apb_ports.sdc]
 
 # the chain ends keep the core ports' budget here, because the wires from the scan ports
 # to the first and last flops of each chain are there in every mode
 set scan_budget 380
-source [file join $released_dir scan_ports.sdc]
+source [file join $constraints_dir ../scan_ports.sdc]
 
 # clk and pclk crossings
 # clk and pclk are asynchronous. Every crossing is a two-flop synchronizer or data held

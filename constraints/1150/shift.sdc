@@ -1,7 +1,6 @@
 # Scan shift of the 1150 MHz grade: both clocks at the shift rate, as released.
 # Only the reset bounds, one functional clk period, differ from the released file.
 set constraints_dir [file dirname [info script]]
-set released_dir [file dirname $constraints_dir]
 set clk_period 869
 
 # clocks
@@ -17,16 +16,16 @@ set_case_analysis 1 [get_ports scan_en]
 # synchronizers bypassed, so that the tester drives the resets directly
 set_case_analysis 1 [get_ports scan_mode]
 
-source [file join $released_dir environment.sdc]
+source [file join $constraints_dir ../environment.sdc]
 
 # interfaces
 set core_budget 380
 set l2_budget 475
 set apb_budget 5000
 set scan_budget 380
-source [file join $released_dir core_ports.sdc]
-source [file join $released_dir l2_ports.sdc]
-source [file join $released_dir apb_ports.sdc]
-source [file join $released_dir scan_ports.sdc]
+source [file join $constraints_dir ../core_ports.sdc]
+source [file join $constraints_dir ../l2_ports.sdc]
+source [file join $constraints_dir ../apb_ports.sdc]
+source [file join $constraints_dir ../scan_ports.sdc]
 
 source [file join $constraints_dir resets.sdc]
