@@ -9,7 +9,8 @@ MACRO_CLOCK_CHANNEL := 12
 SETUP_MARGIN := 20
 HOLD_MARGIN := 5
 
-# routing
+# routing, and the files that a grade's hooks read at the routing stage (none for release 1.0)
+ROUTE_INPUTS ?=
 ROUTING_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_ALLOW_CONGESTION := 0
 SLEW_MARGIN := 30
@@ -48,7 +49,7 @@ cts: $(LAYOUT_DIR)/6_cts.odb
 
 # global route, repair, detailed route
 $(LAYOUT_DIR)/7_2_droute.sha256: $(LAYOUT_DIR)/6_cts.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/6_cts.sha256 flow/route.tcl flow/scenes.tcl $(BACKEND_HOOKS),$(ROUTE_SETTINGS))
+	$(call content_stamp,$(LAYOUT_DIR)/6_cts.sha256 flow/route.tcl flow/scenes.tcl $(BACKEND_HOOKS) $(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
 $(LAYOUT_DIR)/7_2_droute.odb: $(LAYOUT_DIR)/7_2_droute.sha256
 	$(call run_backend_stage,flow/route.tcl,7_2_droute)

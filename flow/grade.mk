@@ -77,3 +77,16 @@ grade-checks: grade-backend
 	$(MAKE) --no-print-directory grade-lef-check || failed="$$failed lef-compare"; \
 	if [ -n "$$failed" ]; then echo "grade-checks: failed:$$failed"; exit 1; fi; \
 	echo "grade-checks: every step passed"
+
+# Diagnosis, built by no other target: the hold gap at FF between the layout's
+# timer and the grade's sign-off, after make signoff or a run of the slack
+# check whose folder GRADE_GAP_SIGNOFF names
+GRADE_GAP_SIGNOFF ?= $(GRADE_SIGNOFF_DIR)
+
+.PHONY: grade-gap
+
+grade-gap:
+	@mkdir -p $(GRADE_BUILD)/gap
+	KIT=$(KIT) DATABASE=$(GRADE_LAYOUT)/7_route.odb MODE_SDC=$(GRADE_SDC_DIR)/func.sdc REPORT=$(GRADE_BUILD)/gap/own.rpt \
+	    $(LAYOUT) flow/eco1_ends.tcl > $(GRADE_BUILD)/gap/own.log 2>&1 || { tail -20 $(GRADE_BUILD)/gap/own.log; exit 1; }
+	$(PYTHON) scripts/hold_gap.py $(GRADE_BUILD)/gap/own.rpt $(GRADE_GAP_SIGNOFF)/timing/func/FF/sta.tsv

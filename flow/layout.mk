@@ -11,6 +11,7 @@ MIN_CLK_ROUTING_LAYER := M4
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS ?=
 PDN_TCL ?= flow/pdn.tcl
+PDN_INPUTS ?=
 
 # placement
 PLACE_DENSITY := 0.70
@@ -50,7 +51,7 @@ scan: $(LAYOUT_DIR)/2_scan.odb
 
 # taps and power grid
 $(LAYOUT_DIR)/3_pdn.sha256: $(LAYOUT_DIR)/2_scan.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/2_scan.sha256 $(PDN_TCL))
+	$(call content_stamp,$(LAYOUT_DIR)/2_scan.sha256 $(PDN_TCL) $(PDN_INPUTS))
 
 $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/3_pdn.sha256
 	$(call run_stage,$(PDN_TCL),3_pdn)
