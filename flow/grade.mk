@@ -56,7 +56,7 @@ test-slvt-check: $(KIT)/kit.tcl
 # the grade's layout, GDS, views and SRAM clock lead, as for release 1.0
 GRADE_LAYOUT := $(GRADE_BUILD)/layout
 GRADE_VIEWS := $(GRADE_BUILD)/views
-GRADE_SIGNOFF_DIR := $(SIGNOFF_DIR)/1150
+GRADE_SIGNOFF_DIR := $(BUILD)/signoff/1150
 
 .PHONY: grade-lef-check grade-checks
 
