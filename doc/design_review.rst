@@ -18,7 +18,8 @@ queue while strengthening the testbench against surviving mutants found
 DR-31. Reading release 1.0 found the error-log fault DR-32, which ECO 1
 fixes, and the plan of ECO 1 was reviewed the same way against the
 requirements, the released design and the sign-off command's documentation
-(ECO-01 to ECO-05).
+(ECO-01 to ECO-05), as was the plan of the 1150 MHz grade (GR-01 to
+GR-05).
 
 The last column names the testbench runs, model runs and flow runs that
 cover each finding. All twelve testbench runs (``workload``, ``random``
@@ -233,3 +234,28 @@ testbench and RTL patches of ECO 1 applied.
      - The ECO configuration's CI step left out mutants and coverage.
      - The ECO configuration's CI step runs lock, design, bench, mutants and coverage. The 1.0 configuration's step may drop mutants and coverage while its RTL and testbench are unchanged.
      - the same command run by hand on the ECO configuration, run eco1-bench: coverage 99.66% of lines and 99.35% of branches, mutants 93.3% and 85.0%, in 14 min
+   * - GR-01
+     - high
+     - Static IR drop had under 1 mV of headroom on the fixed grid. At the grade's power, about 101.8 mW, the drop of release 1.0's layout scales to 20.2 mV against 21.0 mV, and a placement with clock buffers at a narrow-channel row end read 3.22% at release 1.0's power, about 3.5% when scaled.
+     - The grade starts with the power and ir checks on release 1.1's layout at its period and macro draw, the row-end fix becomes an option of the grade's grid stage, and cell power at the workload is reported for each layout of the grade against about 57 mW.
+     - run grade-m0: 20.1 mV (2.88%) at 101.7 mW on release 1.1's layout; run grade-a0: 3.26% at a clock buffer at a channel row end, cells 53.68 mW; the grid option in runs grade-a1 (M6 pieces, routing did not converge) and grade-a2 (M3 pieces, the channel cured, 3.05% at another row end, setup lost); run grade-so1 on grade-a4 (buffers moved): 3.25%, cells 53.74 mW, open on the pending list (1150 MHz grade record)
+   * - GR-02
+     - high
+     - The stage A measures did not add up to the -56 ps that the grade needs. The flops are already LVT, a 50 ps later clock at the macro enable sets alone leaves -6 ps, and ``m_enable`` and ``dirty_issued`` capture the same chain.
+     - The stage A ends are read from sign-off first. A later clock group takes every register that captures the stage A result, with the next stage's cost derived, and SLVT scan flops at launch and capture count in the 32%.
+     - run grade-m0: the enable flops meet at 869 ps (``tag_enable`` +9.3, ``data_enable`` +3.7, ``m_enable`` +66.2 ps), stage A's misses lie on the store-buffer drain and the tag address; run grade-a0: stage A +20.2 ps with no clock offset and no added SLVT measure (PAGOSA-L1D specification, section 1150 MHz grade)
+   * - GR-03
+     - medium
+     - The grade's 869 ps crossing bound collided with the released builds. The synthesis stamp hashes every constraint file, so changing the 952 ps bounds in place rebuilds 1.0 from changed constraints and fails the record check of 1.0 and ECO 1.
+     - The grade has its own constraint entry files (constraints/1150/), which a released build reads no file of. ``make signoff`` compares the rebuilt routed DEFs of 1.0 and ECO 1 with the released ones by checksum.
+     - every released stamp byte-identical before and after the grade's files were added (26 stamps compared); ``make released-defs-check``, and its test on a DEF with the die corner moved, which fails as it must
+   * - GR-04
+     - medium
+     - CI and ``make signoff`` grow past their aims without a plan: a second layout, early sign-off and function step push peak demand to about 36 threads on 15 cores.
+     - The grade's CI step runs lock and design only (bench, mutants and coverage stay on the ECO configuration, with the same RTL and bench), and one clean-clone CI run is measured before landing.
+     - CI run ci11 (CI steps side by side record)
+   * - GR-05
+     - low
+     - The cells limit admits three times the planned size.
+     - No change. The grade's record gives its synthesized count beside release 1.1's.
+     - run grade-a0: 80,851 standard cells synthesized at 869 ps, against 82,274 from the same patched RTL at 952 ps and 82,268 for release 1.0, so the grade did not grow

@@ -1355,6 +1355,124 @@ Current crowding at the feed points is not modelled and must fit in those
 margins. Sign-off's IR check on the routed layout gives the figure, and it
 has not been run yet.
 
+1150 MHz grade
+==============
+
+The grade implements the RTL of release 1.1 again, from synthesis, with
+``clk`` at 869 ps at SS, on release 1.1's die, pins, macro places and supply
+grid, so that it can replace release 1.1 in a chip. Uncertainty, OCV, the
+port budgets in absolute terms (``core_`` 380 ps, ``l2_`` 475 ps, ``apb_``
+5 ns), the SLVT cap and the IR drop limit of 3% are unchanged. The macro
+draw for the IR analysis scales with the clock to 2.74 mW a data macro and
+1.10 mW a tag macro. Every ``set_max_delay`` of the crossings and resets is
+one ``clk`` period, 869 ps.
+
+Starting point
+--------------
+
+Release 1.1's routed layout was timed at 869 ps with the grade's macro draw
+before any change (run grade-m0). The table gives the worst setup slack of
+each path class at SS in the functional mode, and the ends that miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 52
+
+   * - class
+     - worst (ps)
+     - ends missing
+     - worst path
+   * - load return
+     - -56.2
+     - 112
+     - ``u_tag_lookup.w_address[46]`` to ``u_stage_w.ret_data[101]``
+   * - stage A
+     - -43.0
+     - 302
+     - store-buffer entry address to ``u_stage_a.quarter_write_data``,
+       and ``u_queue.a_base`` to ``u_stage_a.tag_address`` (-35.9)
+   * - store buffer
+     - -31.6
+     - 17
+     - ``u_tag_lookup.w_address`` to an entry's clock-gate enable
+   * - request queue
+     - -20.7
+     - 1
+     - ``u_tag_lookup.w_address`` to ``u_queue.state``
+   * - input port
+     - -18.6
+     - 5
+     - ``l2_rfl_valid`` to ``u_refill.line_data``
+   * - output port
+     - -17.2
+     - 2
+     - ``u_clk_reset.second_q`` to ``l2_rfl_ready`` and ``l2_req_valid``
+   * - miss and L2
+     - -1.9
+     - 1
+     - tag macro output to ``u_miss_unit.job_word``
+
+In all 438 of 43,717 ends miss, by 6.2 ns in total. Hold is met at every
+corner (+13.1, +12.4 and +4.7 ps at SS, TT and FF), and the scan shift has
+157 ps of setup slack. The two worst load-return paths carry three and five
+hold buffers on their trunk (92.3 and 123.1 ps at SS), ahead of a fanout
+that also reaches the tag macros' address pins. The way-enable flops meet
+(``tag_enable`` +9.3 ps, ``data_enable`` +3.7 ps, ``m_enable`` +66.2 ps) and
+``dirty_issued`` misses by 1.6 ps, so stage A's misses lie on the
+store-buffer drain and the tag address, not on the halt read and compare. At the workload the cells
+draw 51.8 mW and the macros 49.9 mW, and the static drop is 20.1 mV (2.88%)
+on VDD and 20.0 mV (2.86%) on VSS.
+
+Budgets
+-------
+
+Each class is closed by a new synthesis at 869 ps and the repair of the
+released flow, and the budgets below are what the grade's layout must keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - budget
+   * - setup, every class
+     - at least 0 at SS in sign-off. The layout's timer read the routed
+       setup of release 1.0 14.5 ps worse than sign-off (+12.3 against
+       +26.8 ps), so a routed layout at 0 ps or better in the layout's
+       timer is the aim.
+   * - hold
+     - at least 0 at every corner in sign-off. The repair aims at 5 ps in
+       the layout's timer, which must cover the measured gap between that
+       timer and sign-off at FF, as in ECO 1 (2.9 ps on release 1.0).
+   * - hold buffers
+     - on the branch that needs them. A buffer on the trunk of a path with
+       less than 20 ps of setup slack is counted in the record.
+   * - clock offsets
+     - none beyond the SRAM clock lead of about 50 ps. A later clock at the
+       registers that capture stage A (the 20 enable sets, ``m_enable`` and
+       ``dirty_issued``) is held back unless those ends miss, because the
+       macro address and enable paths that follow them would pay the same
+       amount.
+   * - SLVT
+     - at most 32% of the routed netlist's standard cells. Synthesis maps
+       with LVT and SLVT, and repair swaps threshold where a path needs it.
+   * - cell power
+     - about 57 mW at the workload, from the limit of 21.0 mV at the
+       measured 0.198 mV a mW
+   * - static drop
+     - at most 21.0 mV a rail. At run grade-m0's 101.7 mW the drop was
+       20.1 mV, so 0.9 mV (about 4.5 mW) is left for a new layout's
+       power and placement.
+
+The grid keeps release 1.1's straps and feed points. Rows in a narrow macro
+channel end up to 4 um from the nearest stack of one rail, because the M7
+strap nearer the end lies over the macro halo. Clock buffers at such a row
+end draw their current along the 18 nm rails, which gave the worst drop of
+release 1.0's grid record. The grade's grid stage therefore copies the rail
+stack to each row end whose nearest stack is more than 2.5 um away, up to
+M6, and joins it by an M6 piece to that M7 strap over the halo. Only the
+grade's grid stage does this, so the released grids stay as they are.
+
 Verification
 ============
 

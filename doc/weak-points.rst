@@ -72,3 +72,21 @@ Interface
 A reading of the interface, not checked by a run, found that its
 paragraph on throughput (PAGOSA-L1D interface, section Throughput) does
 not set aside the first store to a clean line, whose dirty-bit write takes a cycle from the pipes.
+
+1150 MHz grade
+==============
+
+The grade is not signed off. Its static drop on VDD is 3.25% (22.8 mV)
+against 3% in the whole sign-off of run grade-so1, in the rows of the north
+channel between the first and second data macro columns, where clock leaf
+buffers share rails whose one VDD stack in the channel is at x = 81.3 um
+(record 1150 MHz grade, section Run grade-so1). Moving the buffers 1 to
+2 um inward did not change it. The grid option with M3 ties at the row
+ends cured that channel in run grade-a2, but that run's placement lost
+85 ps of setup at global routing for a cause that was not traced.
+
+Hold at FF is +1.2 ps in sign-off (run grade-so1), against +4.4 ps in the
+layout's timer with all corners loaded and +1.4 ps with FF alone. Setup
+at SS is +16.5 ps. The layout's timing varies widely with small changes
+ahead of placement (runs grade-a0 and grade-a2), so a rebuild after any
+change to the grade's inputs must be judged anew.

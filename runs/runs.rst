@@ -559,3 +559,83 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `CI steps side by side <ci-parallel.rst>`__
+   * - grade-m0
+     - release 1.1 (5033413 with eco/ patches)
+     - release 1.1's routed layout timed at 869 ps
+     - -56.2
+     - -6207
+     - +4.7 (FF)
+     - n/a
+     - n/a
+     - 17,489
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-a0
+     - release 1.1's RTL, commit dc15716
+     - routed, released flow at 869 ps; IR 3.26%
+     - +16.6 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0 after detailed route
+     - 0
+     - 17,603
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-a0b
+     - same
+     - repeat of grade-a0 in another folder
+     - same
+     - same
+     - same
+     - same
+     - 0
+     - 17,603
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-a1
+     - same
+     - grid with M6 pieces; stopped in detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 1,079 violations, rising
+     - n/a
+     - n/a
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-a2
+     - same
+     - grid with M3 ties; routed; IR 3.05%
+     - -100.6 (layout's timer)
+     - -7739
+     - +3.5
+     - 0
+     - 0
+     - n/a
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-a3
+     - same
+     - grade-a2's placement, hold repair with 30 ps setup margin; stopped after global route
+     - -138.2 (global route)
+     - -27702
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-a4
+     - same, commit 2425abb
+     - routed, clock buffers moved off far row ends
+     - +16.5 (sign-off)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0
+     - 0
+     - 17,616
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-so1
+     - same
+     - whole sign-off of grade-a4: 28 passed, ir failed (VDD 3.25%)
+     - +16.5
+     - 0
+     - +1.2 (FF)
+     - n/a
+     - 0
+     - 17,616
+     - `1150 MHz grade <grade-1150.rst>`__

@@ -1,0 +1,390 @@
+1150 MHz grade
+==============
+
+The grade is release 1.1's RTL (rtl/ with both patches of eco/, as ``make
+eco1-src`` writes it) implemented again from synthesis with ``clk`` at
+869 ps, on release 1.1's die, pins, macro places and supply grid. Its
+constraint entry files are constraints/1150/, its settings
+flow/1150/settings.mk, and ``make grade-TARGET`` builds TARGET of the
+grade under build/1150/ (flow/grade.mk). Its sign-off configuration is
+signoff/pagosa_l1d_1150.toml, whose frozen table holds the ports, pins, pin
+order and outline of release 1.1's routed DEF. The budgets that these runs
+were judged against are derived in the PAGOSA-L1D specification, section
+1150 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - what changed
+     - verdict
+   * - grade-m0
+     - release 1.1's routed layout
+     - nothing: timed at 869 ps with the grade's macro draw
+     - setup -56.2 ps at SS, IR 2.88%: the starting point
+   * - grade-a0
+     - new synthesis and layout at 869 ps
+     - the grade's constraints and the released flow and grid
+     - timing met at every corner; IR 3.26% on VDD at a clock buffer at a
+       channel row end
+   * - grade-a1
+     - as grade-a0
+     - grid: a copy of the rail stack at each row end far from the rail's
+       stacks, joined by an M6 piece on every rail to the M7 strap over
+       the halo
+     - stopped in detailed routing: 114 violations rose to 1,079, mostly M6
+       shorts and V6 cut spacing around the pieces
+   * - grade-a2
+     - as grade-a0
+     - grid: an M3 piece beside those row ends, joined up by a stack on each
+       rail under an M6 strap of the net
+     - routed clean, but setup -100.6 ps in the layout's timer (-149.6 ps
+       after global routing, against -64.4 ps in grade-a0); IR 3.05% at a
+       clock buffer at another row end
+   * - grade-a3
+     - grade-a2's placement
+     - hold repair kept off paths with under 30 ps of setup slack
+     - stopped after global routing at -138.2 ps: the loss comes with the
+       placement, not with the hold buffers
+   * - grade-a0b
+     - as grade-a0, in another build folder
+     - nothing: a repeat of grade-a0
+     - routed DEF byte-identical to grade-a0's (sha256 f1f08b57...)
+   * - grade-a4
+     - as grade-a0
+     - the released grid; clock buffers on far row ends moved after
+       detailed routing, ahead of the repair rounds on the extracted routes
+     - the grade's layout: whole sign-off grade-so1 passes every check but
+       ir, VDD 3.25% in the same channel
+   * - grade-a5
+     - as grade-a2
+     - the grid option with a reach of 2.0 um, and the move of grade-a4
+     - stopped in the clock tree stage, so that CI run ci11 could be
+       measured on an idle machine; not judged
+
+Run grade-m0: release 1.1 at 869 ps
+-----------------------------------
+
+``signoff run signoff/pagosa_l1d_1150.toml -D layout=build/eco1/layout -D
+synth=build/eco1/synth/pagosa_l1d.v --only
+power,ir,slack,clocks,sdc,electrical`` on the routed database of release
+1.1, with the grade's constraints and macro draw. The worst setup ends at
+SS in the functional mode, by class (``scripts/slack_classes.py`` on the
+run's slack list):
+
+.. code-block:: text
+
+   class           worst ps ends missing  total ps  worst path
+   load return        -56.2          112   -2015.1  u_tag_lookup.w_address[46]$_DFF_P_/QN -> u_stage_w.ret_data[101]$_DFFE_PP_/D
+   stage A            -43.0          302   -3991.9  u_store_buffer.g_entry[11].entry_address_q[11]$_DFF_P_/QN -> u_stage_a.quarter_write_data[235]$_DFFE_PP_/D
+   store buffer       -31.6           17    -142.2  u_tag_lookup.w_address[7]$_DFF_P_/QN -> u_store_buffer.g_entry[1].u_gate.u_cell/ENA
+   request queue      -20.7            1     -20.7  u_tag_lookup.w_address[18]$_DFF_P_/QN -> u_queue.state[11][1]$_SDFFE_PP0P_/D
+   input port         -18.6            5     -35.3  l2_rfl_valid -> u_refill.line_data[49]$_DFFE_PP_/D
+   output port        -17.2            2     -31.8  u_clk_reset.second_q$_DFF_PN0_/QN -> l2_rfl_ready
+   miss and L2         -1.9            1      -1.9  u_tag_w2.u_macro/rd_out[25] -> u_miss_unit.job_word[24]$_DFFE_PP_/D
+
+Shift setup (+157.2 ps at SS) and hold (+13.1, +12.4 and +4.7 ps at SS,
+TT and FF) are met. Of the 955 setup paths under 20 ps at SS, 312 carry
+hold buffers on their trunk, 31.0 ns of them in all, and 139 of the 470
+failing paths do (``flow/1150/trunk_holds.tcl`` on sign-off's SS
+parasitics). The worst path carries three (91.9 ps), and the paths from
+``u_tag_lookup.w_address[46]`` into the store-buffer entries carry up to
+eight (226 ps). At the workload the cells draw 51.78 mW (11.86 mW of it
+SLVT cells, 0.90 mW hold buffers), and the drop is 20.1 mV (2.88%) on VDD
+and 20.0 mV (2.86%) on VSS.
+
+Run grade-a0: the released flow at 869 ps
+-----------------------------------------
+
+``make grade-route``: synthesis at 869 ps, release 1.1's floorplan plan,
+and the released placement, clock tree, repair and routing with their
+settings, in 24 min 43 s with 8 threads. Then ``signoff run
+signoff/pagosa_l1d_1150.toml --only
+slack,clocks,electrical,power,ir,sdc,constrained,exceptions,frozen``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grade-m0 (release 1.1)
+     - grade-a0
+   * - synthesized cells (standard cells)
+     - 82,294 (82,274), patched RTL at 952 ps
+     - 80,871 (80,851)
+   * - routed cells, of them hold buffers
+     - 106,281, 13,643
+     - 105,318, 12,116
+   * - SLVT share of the routed netlist
+     - 15.2%
+     - 25.5%
+   * - standard-cell area
+     - 17,489 um2
+     - 17,603 um2
+   * - setup SS, TT, FF (func)
+     - -56.2, +77.6, +124.5 ps
+     - +16.6, +112.7, +152.8 ps
+   * - setup SS (shift)
+     - +157.2 ps
+     - +167.8 ps
+   * - hold SS, TT, FF (both modes)
+     - +13.1, +12.4, +4.7 ps
+     - +19.0, +10.3, +3.0 ps
+   * - setup paths under 20 ps, with hold buffers on them
+     - 955, 312
+     - 7, 1 (five buffers, 117 ps, on ``w_address[24]`` to
+       ``u_store_buffer.free_count[4]`` at +16.3 ps)
+   * - cell power at the workload
+     - 51.78 mW
+     - 53.68 mW (17.25 mW SLVT, 0.75 mW hold buffers)
+   * - static drop VDD, VSS
+     - 2.88%, 2.86%
+     - 3.26% (22.8 mV), 2.71%
+   * - frozen ports, pins, pin order, outline
+     - (the start itself)
+     - 4 of 4 passed
+
+Every class meets at SS (worst per class: store buffer +16.6, stage A
++20.2, input port +25.7, miss and L2 +26.7, load return +30.6, request
+queue +30.8, output port +48.9 ps). The synthesis at 869 ps and the repair
+behind the tree found room that release 1.1's layout did not have, and hold
+repair at the tighter period left the trunks of the critical paths alone,
+so no deliberate clock offset and no added SLVT measure was needed. The
+layout's timer read the routed design at +2.1 ps setup and +5.0 ps hold,
+14.5 ps and 2 ps worse than sign-off.
+
+Hold at FF is +3.0 ps in sign-off. The repair aims at 5 ps in the layout's
+timer (HOLD_MARGIN), and the gap between that timer and sign-off was
+measured end by end at FF (``make grade-gap``, the layout's timer alone at
+FF with its own extraction, against sign-off's slack list): among the 779
+ends that it reads under 10 ps, sign-off reads them at most 2.87 ps worse
+(median 1.04 ps), so the repair target covers the measured gap.
+
+.. code-block:: text
+
+   hold_gap: 8275 ends paired of 8275 in the layout's report
+   hold_gap: under 6 ps here, 74 ends: gap median 1.00, largest 2.83 ps at u_stage_a.u_halt.g_bank[4].u_bank.g_row[13].g_way[3].halt_q[0]$_DFF_P_/SI (5.88 here, 3.05 at sign-off)
+   hold_gap: under 10 ps here, 779 ends: gap median 1.04, largest 2.87 ps at u_stage_a.u_halt.g_bank[3].u_bank.g_row[10].g_way[3].halt_q[6]$_DFF_P_/SI (8.90 here, 6.03 at sign-off)
+
+The IR check failed on VDD:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1392 s
+           fail drop/VDD: 3.257 % (at most 3), 22.8 mV at clkbuf_5_22__f_clk (77.976, 188.73)
+
+Only eight VDD pins read more than 21 mV, all at the west end of the rows
+of the channel between the first and second data macro columns of the north
+row (x = 77.4 to 78.3 um, y = 188.7 and 197.4 um), under three clock
+buffers. The rows there run from x = 77.382 um, the VDD strap at 76.56 um
+lies over the halo of the macro to the west, and the nearest VDD stack of
+those rails is at 81.296 um, 3.9 um from the row end. The next worst spot,
+20.8 mV, is two clock leaf buffers in the top row of the middle band under
+the same macro (x = 60.4, y = 132.0 um), 1.9 um from a stack. This is the
+weak spot that release 1.0's grid record named, and the grade's cell power
+is 1.9 mW above release 1.1's at the same period.
+
+Run grade-a1: M6 pieces on every rail
+-------------------------------------
+
+The grid stage of the grade (flow/1150/pdn.tcl) first copied the rail
+stack, up to M6, to each row end whose nearest stack of the rail lies more
+than 2.5 um away and whose net has an M7 strap within 1.6 um beyond the
+end, and joined each copy by an M6 piece to that strap: 2,548 stacks, 1,919
+pieces. The row ends found are the nine columns beside the macro halos
+(VDD at x = 77.9, 150.9, 181.7 and 225.2 um, VSS at 58.0, 82.7, 146.1 and
+186.5 um, and eight rails at 163.0 um), in both macro rows. Placement and
+the clock tree ran as in grade-a0 (setup -41.6 ps before repair at the
+tree against -40.2 ps), but detailed routing did not converge:
+
+.. code-block:: text
+
+   violations by iteration: 31955 13921 9358 6530 4338 199 181 147 132 114 112 157 115 351 1079
+   (grade-a0: ... 185 54 35 105 35 35 59 35 15 2 0 0 0)
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6     V6
+   Cut Short            0      0      0      0      0      0      0      0    231
+   Cut Spacing          0      0      3      0      1      0      5      0    445
+   Metal Spacing        0      0      0      0      0      1      0     81      0
+   Rect Only            0      0      0      0      0      0      0    173      0
+
+The pieces sit on every rail, 0.54 um apart, across the 1.6 um where every
+M6 route over the macro rows leaves or enters a channel, and take about a
+third of the M6 tracks there. The run was stopped.
+
+Run grade-a2: M3 pieces at the row ends
+---------------------------------------
+
+The grid stage now places one M3 piece (0.09 um wide, on an M3 track) beside
+each such column of row ends, with a VIA23 to every rail of the net that it
+passes, and copies the rail stack, up to M6, only onto the rails that lie
+under an M6 strap of the net, which already meets the M7 strap over the
+halo: 17 pieces and 629 stacks. One run of rails was left out, which the
+stage does where no M6 strap of the net passes over the run or a shape of
+the other net lies in the way; which of the two applied was not traced. Current from a row end now flows at most
+1.08 um along the piece to a stack. The M3 pieces take three M3 tracks at
+each column of row ends, and no M6 track.
+
+``make grade-route`` took 24 min 48 s. The router converged (8, 13, 4 and
+then 0 violations in the last iterations), but timing did not hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (layout's timer, SS)
+     - grade-a0
+     - grade-a2
+   * - setup after the tree and its repair
+     - -40.2 ps
+     - -41.6 ps
+   * - setup after global routing, before its repair
+     - -64.4 ps
+     - -149.6 ps
+   * - setup after that repair
+     - -16.8 ps
+     - -88.3 ps
+   * - setup and hold of the routed design
+     - +2.1, +5.0 ps
+     - -100.6, +3.5 ps (TNS -7.74 ns)
+
+The worst routed path runs from ``l2_rfl_valid`` to ``u_refill.line_data``
+and carries seven hold buffers (164 ps), two of them right behind the input
+buffer, on the trunk of every refill data path. Sign-off's power and ir
+checks on this layout (``--only power,ir``) read 54.16 mW in the cells and
+21.4 mV (3.05%) on VDD and 2.60% on VSS. The channel row ends at
+x = 77.4 um no longer appear among the worst pins. The worst is now
+``clkbuf_6_56__f_clk`` at (121.5, 137.43) um, at a row end at x = 120.85 um
+whose VDD strap lies 1.67 um beyond it, just outside the 1.6 um reach of the
+grid option.
+
+Run grade-a3: hold repair off the trunks
+----------------------------------------
+
+grade-a2's placement was kept, and every hold repair of the clock tree and
+routing stages was given a setup margin of 30 ps, so that a hold buffer
+goes only where the path keeps that much setup slack. After the tree setup
+was -41.6 ps and hold +2.1 ps, and after global routing setup was again
+-138.2 ps (TNS -27.7 ns) before any hold repair on the routes. The loss
+therefore comes between the tree and the global route of this placement,
+not from the hold buffers, and the run was stopped there.
+
+Run grade-a4: clock buffers off the far row ends
+------------------------------------------------
+
+The grid and the flow are grade-a0's. Once the design is detailed-routed,
+the routing stage finds each stretch of a VDD rail that runs more than
+2.5 um from the nearest stack of that rail to a row end, moves the clock
+buffers and inverters that sit on such a stretch to its inner edge, with
+every other cell locked, and routes their nets again
+(flow/1150/eco_ir.tcl, called from the grade's hooks at the point
+``routed``). The repair rounds on the extracted routes then take up the
+clock arrivals that changed. A trial of the move on grade-a2's routed
+database moved 61 buffers by up to 1.3 um, routed clean, and left hold at
+-5.6 ps before any repair, which is why the move comes ahead of the repair
+rounds.
+
+85 buffers moved, by 1.1 um on average and 2.6 um at most, and their
+nets routed clean. After the move the routed design read -3.2 ps setup and
+-3.9 ps hold in the layout's timer, and three repair rounds brought it to
+0.0 ps and +4.4 ps (750, 77 and 9 cells added). ``make grade-route`` took
+about 25 minutes.
+
+Run grade-so1: whole sign-off of grade-a4
+-----------------------------------------
+
+``make grade-gds``, then ``signoff run signoff/pagosa_l1d_1150.toml
+--record -j 6`` (56 min 33 s), beside the locked copy. ``make grade-checks``
+passed on the same layout: scan shift through all eight chains, four-state
+reset of the synthesized and routed netlists, no M8, M9 or their vias,
+straps within 30% of the M6 and M7 tracks, the floorplan and scan check,
+SLVT 25.5% of the routed netlist's standard cells, equivalence with the
+patched RTL, slack and router violations, the hand-off views and their
+checks, and the abstract's footprint and 816 pins equal to release 1.1's.
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1509 s
+           fail drop/VDD: 3.2537 % (at most 3), 22.8 mV at clkbuf_leaf_152_clk (79.218, 193.05)
+   PASS  mutants      2 of 2 items passed, 3367 s
+   figures: ... bench_ops_per_cycle=2 bench_load_latency=5 synth_cells=80851 die_area_um2=60974 ... power_mw=104 period_ns=0.869 setup_slack_ns=0.0165
+   SIGNOFF FAIL pagosa_l1d_1150 (not signed off): 28 passed; failed: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (eco1-final)
+     - grade-a0
+     - grade-a4 (grade-so1)
+   * - setup SS, TT, FF (func)
+     - +26.8, +160.6, +207.5 ps
+     - +16.6, +112.7, +152.8 ps
+     - +16.5, +113.3, +146.3 ps
+   * - setup SS (shift)
+     - +240.2 ps
+     - +167.8 ps
+     - +167.7 ps
+   * - hold SS, TT, FF (both modes)
+     - +13.1, +12.4, +4.7 ps
+     - +19.0, +10.3, +3.0 ps
+     - +19.6, +11.9, +1.2 ps
+   * - routed cells, of them hold buffers
+     - 106,281, 13,643
+     - 105,318, 12,116
+     - 105,462, 12,260
+   * - SLVT share of the routed netlist
+     - 15.2%
+     - 25.5%
+     - 25.5%
+   * - cell power at the workload
+     - 51.78 mW (grade-m0)
+     - 53.68 mW
+     - 53.74 mW (17.29 mW SLVT)
+   * - static drop VDD, VSS
+     - 2.88%, 2.86% (grade-m0)
+     - 3.26%, 2.71%
+     - 3.25%, 2.75%
+   * - mean ``clk`` arrival at the port registers, SS, TT, FF
+     - 325, 241, 195 ps (integration notes)
+     - 317, 236, 191 ps
+     - 321, 240, 195 ps
+
+Worst setup by class at SS: store buffer +16.5, stage A +20.6, input port
++23.2, miss and L2 +26.5, request queue +30.6, load return +32.2, output
+port +51.9 ps, so stage A's add, halt read and compare end at the enable
+flops in one cycle. Hold at FF is +1.2 ps. The repair rounds on the
+extracted routes aim at 4 ps in their own session, which covers the gap
+measured on release 1.0 (3.2 ps). On this layout that session read
++4.35 ps where sign-off reads +1.2 ps, and a session of the layout's timer
+at FF alone (``make grade-gap``) reads +1.41 ps, against sign-off end by
+end:
+
+.. code-block:: text
+
+   hold_gap: under 6 ps here, 90 ends: gap median 0.96, largest 2.65 ps at u_stage_a.u_halt.g_bank[4].u_bank.g_row[29].g_way[2].halt_q[4]$_DFF_P_/SI (5.58 here, 2.93 at sign-off)
+   hold_gap: under 10 ps here, 881 ends: gap median 1.09, largest 4.40 ps at u_data_w1_q0.u_macro/addr_in[4] (9.81 here, 5.41 at sign-off)
+
+The drop did not move with the buffers. Every VDD pin over 21 mV (26 of
+them) lies in the rows of the north channel between the first and second
+data macro columns, x = 77.4 to 80.2 um, y = 193.1 to 197.4 um, and the
+endcap at the row end reads 22.68 mV with nothing drawing current beyond
+the moved buffers at 79.2 um. The drop is therefore set by the current of
+the clock leaf buffers of that channel along the rail from the channel's
+one VDD stack at 81.3 um, and a move of 1 to 2 um does not change it. In
+grade-a2 the M3 ties at the row ends cured this channel, so the grid option
+is the measure that works on the drop, and its placement's loss at global
+routing is what is left to solve.
+
+Open
+----
+
+- The VDD drop, 3.25% against 3%, is on signoff/pending with its cause. The
+  grade is not signed off. Three attempts were made on it (grade-a1,
+  grade-a2, grade-a4); grade-a5, the grid option with the wider reach and
+  the move, was not run to its end.
+- Hold at FF is +1.2 ps in sign-off, the thinnest margin of the grade.
+- The layout of the grade is chaotic in timing: grade-a0's placement met
+  setup after routing and grade-a2's, with a change only in the grid, lost
+  85 ps at global routing. The cause of that loss was not traced.
+- Mutants and coverage also ran in grade-so1 and passed, on the grade's
+  configuration, which has the same RTL and bench as ECO 1.

@@ -29,30 +29,30 @@ that ECO 1 patched, where no 1.1 run records the figure. Figures on paths
 through the SRAMs are estimates, because the macros have typical timing
 views only.
 
-| target | specification | release 1.1 (run eco1-final) | 1150 MHz grade |
+| target | specification | release 1.1 (run eco1-final) | 1150 MHz grade (runs grade-a4, grade-so1) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, lock and record compared, pending list empty (run release-1.1) | not yet measured |
-| clock | 952 ps (1.1), 869 ps (grade), at SS with OCV and uncertainty | setup +26.8 ps at SS, +160.6 and +207.5 ps at TT and FF (func); +240.2 ps at SS (shift, 1.0) | not yet measured |
-| hold | met at every corner | +13.1, +12.4 and +4.7 ps at SS, TT and FF, both modes | not yet measured |
-| stage A in one cycle | add, halt read and compare end at the enable flops | within the setup slack above | not yet measured |
-| accesses a cycle | at least 1.98 | 2.000 | not yet measured |
-| load latency | at most 5 cycles | 5 | not yet measured |
-| store stream | one new quarter a cycle | 1.001 | not yet measured |
-| size | about 84,000 cells, HALT_BITS 2 to 8 | 82,268 cells synthesized at HALT_BITS 8 (1.0), 82,274 from the patched RTL | not yet measured |
-| SLVT share | at most 32% of instances | 9.5% synthesized, 14.2% placed (1.0) | not yet measured |
-| utilization | 66% at the start | 66.08% before repair, 68.05% placed, 71.0% routed (1.0) | not yet measured |
-| outline | 1.25 to 1, the frozen die, kept by the grade | 276.075 x 220.860 um | not yet measured |
-| die area | grade: at most 60,974 um2 | 60,974 um2 | not yet measured |
-| pins | core west, L2 east, APB and test south; grade: 1.1's pins | 814 signal pins (1.0), footprint and pins equal 1.0's | not yet measured |
-| scan | 8 chains within 10% | 8 chains of 2,517 to 2,518 flops (1.0), shifted through (run eco1-clean) | not yet measured |
-| SRAM clock lead | about 50 ps | 53.3, 40.7 and 34.3 ps at SS, TT and FF (1.0, the layout's timer) | not yet measured |
-| strap share | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.3% (1.0) | not yet measured |
-| static IR drop | at most 3% a rail | VDD 2.63% (18.4 mV), VSS 2.61%, at 92.9 mW | not yet measured |
-| DRC | no class of error beyond a stock block's | 0 markers outside the stock rules in 129 of 644 windows (237,740 stock-rule markers, not judged) | not yet measured |
-| router violations | none | 0 | not yet measured |
-| GDS | no M8, M9 or their vias | none (run eco1-clean) | not yet measured |
-| coverage | 90% of lines and branches | lines 99.66%, branches 99.35% | not yet measured |
-| mutants | the locked bars | 93.3% and 85.0% caught | not yet measured |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, lock and record compared, pending list empty (run release-1.1) | SIGNOFF FAIL: 28 checks passed, ir failed (VDD 3.25%, listed on signoff/pending); not signed off (run grade-so1) |
+| clock | 952 ps (1.1), 869 ps (grade), at SS with OCV and uncertainty | setup +26.8 ps at SS, +160.6 and +207.5 ps at TT and FF (func); +240.2 ps at SS (shift, 1.0) | setup +16.5 ps at SS, +113.3 and +146.3 ps at TT and FF (func); +167.7 ps at SS (shift) |
+| hold | met at every corner | +13.1, +12.4 and +4.7 ps at SS, TT and FF, both modes | +19.6, +11.9 and +1.2 ps at SS, TT and FF, both modes |
+| stage A in one cycle | add, halt read and compare end at the enable flops | within the setup slack above | met, stage A's worst end +20.6 ps |
+| accesses a cycle | at least 1.98 | 2.000 | 2.000 (bench at 869 ps) |
+| load latency | at most 5 cycles | 5 | 5 |
+| store stream | one new quarter a cycle | 1.001 | 1.001 |
+| size | about 84,000 cells, HALT_BITS 2 to 8 | 82,268 cells synthesized at HALT_BITS 8 (1.0), 82,274 from the patched RTL | 80,851 standard cells synthesized at 869 ps (run grade-a0), against 82,274 from the same RTL at 952 ps |
+| SLVT share | at most 32% of instances | 9.5% synthesized, 14.2% placed (1.0) | 18.2% placed, 25.5% of the routed netlist |
+| utilization | 66% at the start | 66.08% before repair, 68.05% placed, 71.0% routed (1.0) | 65.84% before repair, 67.77% placed, 71.2% routed |
+| outline | 1.25 to 1, the frozen die, kept by the grade | 276.075 x 220.860 um | 276.075 x 220.860 um, frozen check passed |
+| die area | grade: at most 60,974 um2 | 60,974 um2 | 60,974 um2 |
+| pins | core west, L2 east, APB and test south; grade: 1.1's pins | 814 signal pins (1.0), footprint and pins equal 1.0's | ports, pins and pin order frozen against 1.1's DEF (4 of 4); abstract footprint and 816 pins equal 1.1's |
+| scan | 8 chains within 10% | 8 chains of 2,517 to 2,518 flops (1.0), shifted through (run eco1-clean) | 8 chains of 2,517 to 2,518 flops, shifted through |
+| SRAM clock lead | about 50 ps | 53.3, 40.7 and 34.3 ps at SS, TT and FF (1.0, the layout's timer) | 47.1, 36.0 and 30.5 ps at SS, TT and FF (the layout's timer) |
+| strap share | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.3% (1.0) | M6 29.7%, M7 29.3% (release 1.1's grid) |
+| static IR drop | at most 3% a rail | VDD 2.63% (18.4 mV), VSS 2.61%, at 92.9 mW | **VDD 3.25% (22.8 mV), over the limit**; VSS 2.75%, at 104 mW |
+| DRC | no class of error beyond a stock block's | 0 markers outside the stock rules in 129 of 644 windows (237,740 stock-rule markers, not judged) | 0 markers outside the stock rules in 129 of 644 windows (226,662 stock-rule markers, not judged) |
+| router violations | none | 0 | 0 |
+| GDS | no M8, M9 or their vias | none (run eco1-clean) | none |
+| coverage | 90% of lines and branches | lines 99.66%, branches 99.35% | lines 99.66%, branches 99.35% |
+| mutants | the locked bars | 93.3% and 85.0% caught | 93.3% and 85.0% caught |
 
 ## Status
 
@@ -65,9 +65,13 @@ RTL freeze, is in doc/releases.rst, ECO 1 in runs/eco1.rst, the weak points
 of both releases in doc/weak-points.rst, and the hand-off views in
 doc/integration.rst.
 
-The 1150 MHz grade (release 1.2 planned) is being built from release 1.1's
-RTL with `clk` at 869 ps on release 1.1's die, pins and grid, and is not
-signed off. Its record is runs/grade-1150.rst.
+The 1150 MHz grade (release 1.2 planned) is built from release 1.1's RTL
+with `clk` at 869 ps on release 1.1's die, pins and grid, and is **not
+signed off**. Its whole sign-off (run grade-so1, on the layout of run
+grade-a4) passes every check but the static drop on VDD, 3.25% against 3%,
+in the rows of one narrow macro channel, which stays on signoff/pending
+with its cause. Its record is runs/grade-1150.rst, with the picture of its
+routed placement in doc/layout_1150.png.
 
 ## Building and testing
 
@@ -88,19 +92,30 @@ side as soon as their inputs are built:
   that it must reject
 - ECO 1 on the routed database, with the equivalence of its netlist with the
   patched RTL, and its slack and router violations against signoff/pending
+- the 1150 MHz grade: the sign-off command's lock and design checks on its
+  configuration (bench, mutants and coverage stay on the ECO 1
+  configuration, which has the same RTL and bench), its flow through
+  detailed routing, its early sign-off, the floorplan and scan check, the
+  equivalence of its netlist with the patched RTL, and its slack and router
+  violations against signoff/pending
 
 Each step logs to build/ci/, and a step whose inputs failed is skipped. The
 logs of failed steps are printed, and the run ends with `N passed, N
 failed`. A clean clone passed in 13 min 54 s with the environment cleared
 to PATH and HOME (run ci10b).
 
-`make signoff` rebuilds release 1.0 and ECO 1 from a clean checkout to GDS
-and the hand-off views, and runs the whole sign-off of both configurations in turn (`signoff run
-signoff/pagosa_l1d.toml --record -j 6`, then signoff/pagosa_l1d_eco1.toml),
-with every own check and view check on both layouts. In run eco1-clean it
-took 122 min 25 s: 49 min for the 1.0 sign-off, 56 min for the ECO's, the
-rest for builds and own checks, with 18 GB left in the build folder. Both
-sign-offs therefore stay in this one target. `make model` runs the two
+`make signoff` rebuilds release 1.0, ECO 1 and the 1150 MHz grade from a
+clean checkout to GDS and the hand-off views, and runs the whole sign-off
+of the three configurations in turn (`signoff run signoff/pagosa_l1d.toml
+--record -j 6`, then signoff/pagosa_l1d_eco1.toml and
+signoff/pagosa_l1d_1150.toml), with every own check and view check on each
+layout. It also compares the rebuilt routed DEFs of releases 1.0 and 1.1
+with the released ones by checksum (`make released-defs-check`, whose test
+fails on a DEF with one coordinate changed). In run eco1-clean the two
+released configurations took 122 min 25 s with 18 GB left in the build
+folder; the grade adds its build (about 25 minutes), its whole sign-off and
+its checks, so the three stay in this one target. `make grade-TARGET`
+makes TARGET of the grade under build/1150 (flow/grade.mk). `make model` runs the two
 Murphi models in about 3 minutes. Both targets run outside CI. `make views`
 writes the hand-off views into build/views and `make handoff` adds their
 checks.
@@ -120,7 +135,7 @@ folder elsewhere.
 | tb/ | testbench, reference model, L2 and macro models |
 | eco/ | the patches of ECO 1 to the RTL and the testbench |
 | model/ | Murphi models of the L2 messages and of the pipeline |
-| constraints/ | constraints of the functional and shift modes |
+| constraints/ | constraints of the functional and shift modes; constraints/1150/ those of the grade |
 | flow/ | technology set-up, layout stages and their make include |
 | tools/ | everything that names the team's four tools |
 | scripts/, tests/ | the project's own checks and their bad inputs |
