@@ -253,7 +253,7 @@ testbench and RTL patches of ECO 1 applied.
      - medium
      - CI and ``make signoff`` grow past their aims without a plan: a second layout, early sign-off and function step push peak demand to about 36 threads on 15 cores.
      - The grade's CI step runs lock and design only (bench, mutants and coverage stay on the ECO configuration, with the same RTL and bench), and one clean-clone CI run is measured before landing.
-     - CI run ci11 (CI steps side by side record)
+     - CI run ci11 on a clean clone: 15 of 15 steps in 27 min 36 s, the grade's routed DEF equal to run grade-a4's (CI steps side by side record)
    * - GR-05
      - low
      - The cells limit admits three times the planned size.

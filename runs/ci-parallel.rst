@@ -161,6 +161,47 @@ otherwise idle:
    passed  eco1             179 s
    9 passed, 0 failed
 
+The 1150 MHz grade
+------------------
+
+CI adds six steps for the grade: ``--only lock,design`` of its
+configuration, its flow through detailed routing, its early sign-off, the
+floorplan and scan check, the equivalence of its netlist with the patched
+RTL, and its slack and router violations against signoff/pending. The
+grade's layout starts from the released floorplan plan, so CI now makes the
+patched sources, the grade's design description and the 1.0 floorplan
+once, ahead of the steps. Only the grade's layout step rewrites the grade's
+stamps, and every grade step holds the shared kit and the released
+floorplan in its own make and in the grade's sub-make. Threads: each
+layout runs with 8, and the sign-off steps with 4; the grade's layout,
+which is the longest step, starts at once beside 1.0's.
+
+Run ci11, a clean clone of commit 4420ff5 with the environment cleared to
+PATH and HOME, passed all fifteen steps in 27 min 36 s. Nothing else ran on
+the machine. The grade's routed DEF equals that of run grade-a4 byte for
+byte (sha256 c8752d72...), and 1.0's and ECO 1's equal the released ones.
+The commits after 4420ff5 change the grade's sign-off folder variable, the
+pending list and records, which no CI step reads.
+
+.. code-block:: text
+
+   passed  function          77 s
+   passed  eco1-function    930 s
+   passed  layout           645 s
+   passed  early            389 s
+   passed  layout-check       7 s
+   passed  equiv             54 s
+   passed  slack              2 s
+   passed  checks            84 s
+   passed  eco1             234 s
+   passed  grade-function     8 s
+   passed  grade-layout    1599 s
+   passed  grade-early      401 s
+   passed  grade-layout-check     6 s
+   passed  grade-equiv       41 s
+   passed  grade-slack        0 s
+   15 passed, 0 failed
+
 Not checked
 -----------
 

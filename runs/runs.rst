@@ -639,3 +639,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,616
      - `1150 MHz grade <grade-1150.rst>`__
+   * - ci11
+     - clean clone of 4420ff5, environment cleared to PATH and HOME
+     - CI with the grade's steps, 27 min 36 s, 15 of 15 passed
+     - +16.5 (grade, sign-off of grade-a4)
+     - 0
+     - +1.2 (grade, FF)
+     - n/a
+     - 0
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`__

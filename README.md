@@ -101,8 +101,9 @@ side as soon as their inputs are built:
 
 Each step logs to build/ci/, and a step whose inputs failed is skipped. The
 logs of failed steps are printed, and the run ends with `N passed, N
-failed`. A clean clone passed in 13 min 54 s with the environment cleared
-to PATH and HOME (run ci10b).
+failed`. A clean clone passed all fifteen steps in 27 min 36 s with the
+environment cleared to PATH and HOME (run ci11), the grade's layout being
+the longest step.
 
 `make signoff` rebuilds release 1.0, ECO 1 and the 1150 MHz grade from a
 clean checkout to GDS and the hand-off views, and runs the whole sign-off
