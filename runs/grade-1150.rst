@@ -58,10 +58,10 @@ were judged against are derived in the PAGOSA-L1D specification, section
      - the grade's layout: whole sign-off grade-so1 passes every check but
        ir, VDD 3.25% in the same channel
    * - grade-a5
-     - as grade-a2
+     - new placement on the grid option
      - the grid option with a reach of 2.0 um, and the move of grade-a4
-     - stopped in the clock tree stage, so that CI run ci11 could be
-       measured on an idle machine; not judged
+     - setup -43.6 ps in the layout's timer after a 102 ps loss at global
+       routing: the loss comes with the grid option
 
 Run grade-m0: release 1.1 at 869 ps
 -----------------------------------
@@ -380,11 +380,46 @@ Open
 
 - The VDD drop, 3.25% against 3%, is on signoff/pending with its cause. The
   grade is not signed off. Three attempts were made on it (grade-a1,
-  grade-a2, grade-a4); grade-a5, the grid option with the wider reach and
-  the move, was not run to its end.
+  grade-a2, grade-a4), and a fourth combined the grid option with the move
+  (grade-a5, below).
 - Hold at FF is +1.2 ps in sign-off, the thinnest margin of the grade.
-- The layout of the grade is chaotic in timing: grade-a0's placement met
-  setup after routing and grade-a2's, with a change only in the grid, lost
-  85 ps at global routing. The cause of that loss was not traced.
+- With the grid option, setup falls by 85 to 102 ps between the tree and
+  global routing on both placements tried (grade-a2, grade-a5), against
+  24 ps in grade-a0. The cause was not traced; the M3 ties and the stacks
+  under the M6 straps near the channel mouths, where the macro pins are
+  reached on M4, are the first suspects.
 - Mutants and coverage also ran in grade-so1 and passed, on the grade's
   configuration, which has the same RTL and bench as ECO 1.
+
+Run grade-a5: grid option with the move
+---------------------------------------
+
+``make grade-route GRADE_BUILD=build/1150b GRID_ROW_ENDS=1``: the grid
+option with a reach of 2.0 um (21 M3 ties, 787 stacks), so that the row end
+at x = 120.85 um of grade-a2 is tied too, and the move of grade-a4 (82
+buffers). The run was first stopped in the clock tree stage to keep the
+machine idle for run ci11, and then resumed from its placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (layout's timer, SS)
+     - grade-a0
+     - grade-a2
+     - grade-a5
+   * - setup after the tree and its repair
+     - -40.2 ps
+     - -41.6 ps
+     - -61.3 ps
+   * - setup after global routing, before its repair
+     - -64.4 ps
+     - -149.6 ps
+     - -163.6 ps
+   * - setup after that repair
+     - -16.8 ps
+     - -88.3 ps
+     - -56.8 ps
+   * - setup and hold of the routed design
+     - +2.1, +5.0 ps
+     - -100.6, +3.5 ps
+     - -43.6, +5.0 ps (TNS -6.14 ns)

@@ -649,3 +649,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `CI steps side by side <ci-parallel.rst>`__
+   * - grade-a5
+     - release 1.1's RTL, commit 4420ff5
+     - grid option (reach 2.0 um) and buffer move; routed
+     - -43.6 (layout's timer)
+     - -6138
+     - +5.0
+     - 0
+     - n/a
+     - n/a
+     - `1150 MHz grade <grade-1150.rst>`__
