@@ -82,8 +82,10 @@ channel between the first and second data macro columns, where clock leaf
 buffers share rails whose one VDD stack in the channel is at x = 81.3 um
 (record 1150 MHz grade, section Run grade-so1). Moving the buffers 1 to
 2 um inward did not change it. The grid option with M3 ties at the row
-ends cured that channel in run grade-a2, but that run's placement lost
-85 ps of setup at global routing for a cause that was not traced.
+ends cured that channel in run grade-a2, and with a wider reach and the
+move it met the drop (2.94%, run grade-a5), but on both placements over
+that grid 85 to 102 ps of setup were lost at global routing, for a cause
+that was not traced.
 
 Hold at FF is +1.2 ps in sign-off (run grade-so1), against +4.4 ps in the
 layout's timer with all corners loaded and +1.4 ps with FF alone. Setup

@@ -60,8 +60,8 @@ were judged against are derived in the PAGOSA-L1D specification, section
    * - grade-a5
      - new placement on the grid option
      - the grid option with a reach of 2.0 um, and the move of grade-a4
-     - setup -43.6 ps in the layout's timer after a 102 ps loss at global
-       routing: the loss comes with the grid option
+     - IR met (VDD 2.94%, VSS 2.76%), but setup -43.6 ps in the layout's
+       timer after a 102 ps loss at global routing
 
 Run grade-m0: release 1.1 at 869 ps
 -----------------------------------
@@ -378,10 +378,11 @@ routing is what is left to solve.
 Open
 ----
 
-- The VDD drop, 3.25% against 3%, is on signoff/pending with its cause. The
-  grade is not signed off. Three attempts were made on it (grade-a1,
-  grade-a2, grade-a4), and a fourth combined the grid option with the move
-  (grade-a5, below).
+- The VDD drop, 3.25% against 3% on the grade's layout (grade-a4), is on
+  signoff/pending with its cause, and the grade is not signed off. Three
+  attempts were made on it (grade-a1, grade-a2, grade-a4). A fourth,
+  grade-a5, the grid option with a 2.0 um reach and the move, meets it
+  (2.94%) but misses setup.
 - Hold at FF is +1.2 ps in sign-off, the thinnest margin of the grade.
 - With the grid option, setup falls by 85 to 102 ps between the tree and
   global routing on both placements tried (grade-a2, grade-a5), against
@@ -423,3 +424,22 @@ machine idle for run ci11, and then resumed from its placement.
      - +2.1, +5.0 ps
      - -100.6, +3.5 ps
      - -43.6, +5.0 ps (TNS -6.14 ns)
+
+Sign-off's power and ir checks on this layout (``signoff run
+signoff/pagosa_l1d_1150.toml -D layout=build/1150b/layout -D
+synth=build/1150b/synth/pagosa_l1d.v --only power,ir``) read 54.65 mW in
+the cells, 105.2 mW in all, and a drop of 20.6 mV (2.94%) on VDD and 2.76%
+on VSS, under the limit. The worst VDD pins are now the clock leaf buffers
+under the north macro row at x = 60 um, y = 131.5 um (20.55 mV), the second
+spot of grade-a0. The ir check failed only because the pending row of the
+VDD drop found nothing to cover on this layout:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1035 s
+           fail pending/drop/VDD: nothing fails under the pending row pagosa_l1d_1150:ir:drop/VDD: remove the row
+
+So the grid option with the wider reach, together with the move, meets the
+drop, and what keeps the grade from sign-off is the setup lost at global
+routing on the placements built over that grid. Setup was not run through
+sign-off on this layout.

@@ -651,7 +651,7 @@ Each record named in the last column gives the cause, the fix and the figures.
      - `CI steps side by side <ci-parallel.rst>`__
    * - grade-a5
      - release 1.1's RTL, commit 4420ff5
-     - grid option (reach 2.0 um) and buffer move; routed
+     - grid option (reach 2.0 um) and buffer move; routed; IR 2.94% and 2.76%
      - -43.6 (layout's timer)
      - -6138
      - +5.0
