@@ -54,12 +54,14 @@ $(LAYOUT_DIR)/7_2_droute.sha256: $(LAYOUT_DIR)/6_cts.odb FORCE
 $(LAYOUT_DIR)/7_2_droute.odb: $(LAYOUT_DIR)/7_2_droute.sha256
 	$(call run_backend_stage,flow/route.tcl,7_2_droute)
 
-# repair on the extracted routes, the routes of what it changed, filler
+# repair on the extracted routes, the routes of what it changed, filler; a grade
+# may name a script of its own (the released builds keep flow/eco.tcl)
+ECO_TCL ?= flow/eco.tcl
 $(LAYOUT_DIR)/7_route.sha256: $(LAYOUT_DIR)/7_2_droute.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/7_2_droute.sha256 flow/eco.tcl flow/scenes.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/7_2_droute.sha256 $(ECO_TCL) flow/scenes.tcl)
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sha256
-	$(call run_backend_stage,flow/eco.tcl,7_route)
+	$(call run_backend_stage,$(ECO_TCL),7_route)
 
 $(LAYOUT_DIR)/7_route.def $(LAYOUT_DIR)/7_route.v $(LAYOUT_DIR)/7_route.spef: $(LAYOUT_DIR)/7_route.odb
 
