@@ -41,18 +41,19 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 # of 3 ps, so that the next extraction does not take back what it gained.
 set hold_target 4
 set setup_margin_later 3
-remove_fillers
-for {set round 1} {$round <= 4} {incr round} {
+
+# One round: the edit, then only the new and resized cells are legalized
+# (every other placed cell is locked, so that the routes of the untouched
+# nets stay as they are), routing of what changed, and extraction.
+proc eco_round {round edit} {
+  global block layout_dir min_layer max_layer kit_rcx_rules
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin [expr {$round == 1 ? 0 : $setup_margin_later}]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  uplevel #0 $edit
 
-  # Only the new and resized cells are legalized: every other placed cell
-  # is locked, so that the routes of the untouched nets stay as they are.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -80,10 +81,61 @@ for {set round 1} {$round <= 4} {incr round} {
   extract_parasitics -ext_model_file $kit_rcx_rules
   write_spef $layout_dir/7_route.spef
   read_spef $layout_dir/7_route.spef
-  set hold_slack [worst_slack -min]
-  puts [format "eco: round %d, hold %.2f, setup %.2f on the extracted routes" $round $hold_slack [worst_slack -max]]
-  if {$hold_slack >= $hold_target && [worst_slack -max] >= 0} {
+  puts [format "eco: round %s, hold %.2f, setup %.2f on the extracted routes" $round [worst_slack -min] [worst_slack -max]]
+}
+
+remove_fillers
+for {set round 1} {$round <= 4} {incr round} {
+  set setup_margin [expr {$round == 1 ? 0 : $setup_margin_later}]
+  eco_round $round {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+  if {[worst_slack -min] >= $hold_target && [worst_slack -max] >= 0} {
     break
+  }
+}
+
+# Macro input pins.  Sign-off read hold at FF up to 7.0 ps below this timer
+# at the address pins of one data macro (u_data_w1_q0, addr_in[3] to [5], in
+# run grade-a6 against its whole sign-off grade-so2, make grade-gap), where
+# the flops' gap stayed under 4.2 ps, so the target above covers the flops
+# and not those pins.  A macro input whose hold slack here lies under the
+# target and that gap gets a buffer of its own in front of the pin: on the
+# branch that needs the delay, not on a trunk (the one such pin of grade-a6
+# had 586 ps of setup slack at SS).  At most two such rounds.
+set macro_gap 7
+set macro_bound [expr {$hold_target + $macro_gap}]
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      lappend macro_inputs $pin
+    }
+  }
+}
+set macro_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  set weak [dict create]
+  foreach path [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $macro_bound] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $weak $name] || $slack < [dict get $weak $name]} {
+      dict set weak $name $slack
+    }
+  }
+  puts "eco: macro round $round, [dict size $weak] macro inputs under [format %.1f $macro_bound] ps of hold"
+  if {[dict size $weak] == 0} {
+    break
+  }
+  eco_round "macro $round" {
+    dict for {name slack} $weak {
+      puts [format "eco: buffer in front of %s, hold %.2f ps" $name $slack]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] \
+        -buffer_name macro_hold_$macro_buffers -net_name macro_hold_net_$macro_buffers
+      incr macro_buffers
+    }
   }
 }
 
