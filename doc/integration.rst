@@ -538,11 +538,10 @@ follows at SS (the other corners in proportion):
 ==============
 
 The grade runs ``clk`` at 0.869 ns and is a new implementation of release
-1.1's RTL on release 1.1's die, pins and supply grid (runs grade-a4 and
-grade-so1). It is not signed off: its static drop on VDD is 3.25% against
-3% (record 1150 MHz grade, section Run grade-so1), so a chip may take its views for planning only. Its
-views come from ``make grade-backend`` in ``build/1150/views``, with the
-same files as for release 1.1.
+1.1's RTL on release 1.1's die, pins and supply grid (runs grade-a7 and
+grade-so3). Its whole sign-off ended in SIGNOFF PASS (record 1150 MHz grade, section
+Run grade-so3); release 1.2, which will carry it, is not made yet. Its views come from ``make grade-backend`` in
+``build/1150/views``, with the same files as for release 1.1.
 
 What stays: the outline, every pin's side, layer, place and order, the
 abstract's footprint (``scripts/compare_lef.py`` against release 1.1's
@@ -564,21 +563,22 @@ differs:
      - 869 ps
    * - mean ``clk`` arrival at the port registers, SS, TT, FF
      - 325, 241, 195 ps
-     - 321, 240, 195 ps
+     - 325, 243, 198 ps
    * - power at the workload, TT
      - 92.9 mW at 1.05 GHz
-     - 104 mW at 1.151 GHz, 53.7 mW of it in the cells
+     - 103.7 mW at 1.151 GHz, 53.3 mW of it in the cells
    * - SRAM clock lead, SS, TT, FF
      - 53.3, 40.7, 34.3 ps
-     - 47.1, 36.0, 30.5 ps
+     - 46.5, 35.3, 29.7 ps
 
-The port registers' mean arrival moves by at most 4 ps, so the chip's tree
+The port registers' mean arrival moves by at most 3 ps, so the chip's tree
 can keep release 1.1's latency for the block. Every table of the timing
 models changes, since the layout is new. At SS, against release 1.1's
-models, clock to output moves by -153 to +139 ps (``core_ret*``), -87 to
-+51 ps (``l2_req*``), -45 to +51 ps (``l2_wb*``) and -50 to +99 ps
-(``apb_*``); input setup by -117 to +41 ps (``core_req*``) and -113 to
-+83 ps (``l2_rfl*``); input hold by -78 to +99 ps (``core_req*``) and -74
-to +69 ps (``l2_rfl*``). Each stays within the port budgets, which the
+models (``scripts/compare_liberty.py`` on the views of run grade-a7, first
+table entry of each arc), clock to output moves by -100 to +162 ps
+(``core_ret*``), -100 to +57 ps (``l2_req*``), -36 to +74 ps (``l2_wb*``)
+and -56 to +103 ps (``apb_*``); input setup by -125 to +36 ps
+(``core_req*``) and -117 to +83 ps (``l2_rfl*``); input hold by -60 to
++106 ps (``core_req*``) and -72 to +78 ps (``l2_rfl*``). Each stays within the port budgets, which the
 grade's sign-off checks. The chip must time the block with the grade's
 models, not with release 1.1's.

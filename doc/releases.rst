@@ -169,6 +169,15 @@ eco1-gatesim-s2, 24 of 24 passed), a default for ``FLOW_HOME``, and records.
 They change no RTL, constraint or flow script, and release 1.1's layout and
 views stay as built.
 
+Release 1.2 (planned)
+=====================
+
+Release 1.2 is to carry the 1150 MHz grade beside releases 1.0 and 1.1.
+The grade's whole sign-off on the layout of run grade-a7 ended in SIGNOFF
+PASS (run grade-so3, record 1150 MHz grade). The release itself, ``make
+signoff`` on a clean checkout with the grade ending in SIGNOFF PASS and the
+release run on that build, has not run, so no commit is release 1.2 yet.
+
 Continuous integration
 ======================
 

@@ -76,19 +76,25 @@ not set aside the first store to a clean line, whose dirty-bit write takes a cyc
 1150 MHz grade
 ==============
 
-The grade is not signed off. Its static drop on VDD is 3.25% (22.8 mV)
-against 3% in the whole sign-off of run grade-so1, in the rows of the north
-channel between the first and second data macro columns, where clock leaf
-buffers share rails whose one VDD stack in the channel is at x = 81.3 um
-(record 1150 MHz grade, section Run grade-so1). Moving the buffers 1 to
-2 um inward did not change it. The grid option with M3 ties at the row
-ends cured that channel in run grade-a2, and with a wider reach and the
-move it met the drop (2.94%, run grade-a5), but on both placements over
-that grid 85 to 102 ps of setup were lost at global routing, for a cause
-that was not traced.
+The grade's static drop on VDD is 2.95% (20.6 mV) against 3% in its whole
+sign-off (run grade-so3), 0.4 mV under the limit, at the clock leaf
+buffers under the north macro row at x = 60.6 um; the row-end ties of the
+grid option took the worse channel of grade-a4 (3.25%) off the list, and
+this spot is the next (record 1150 MHz grade, runs grade-a6 and grade-so3).
+A layout with more clock current there would miss the limit.
 
-Hold at FF is +1.2 ps in sign-off (run grade-so1), against +4.4 ps in the
-layout's timer with all corners loaded and +1.4 ps with FF alone. Setup
-at SS is +16.5 ps. The layout's timing varies widely with small changes
-ahead of placement (runs grade-a0 and grade-a2), so a rebuild after any
-change to the grade's inputs must be judged anew.
+Hold at FF is +2.2 ps in sign-off (run grade-so3), at a scan input of the
+halt banks, whose gap between the layout's timer and sign-off was 3.3 ps in
+run grade-so2; the
+repair target of 4 ps covers the flops' gaps measured so far (at most
+4.2 ps), and macro input pins get a target of their own, 7 ps higher,
+because three address pins of one data macro read gaps of 4.4 to 7.0 ps
+(run grade-so2). The cause of that macro's larger gap was not traced.
+Setup at SS is +19.3 ps.
+
+The layout's timing varies widely with small changes ahead of placement:
+adding the ties with the grid, ahead of placement, changed the placement
+and clock tree enough to lose about 100 ps of setup at global routing
+(runs grade-a2 and grade-a5, probe grade-p1), which is why the ties go in
+at the start of routing. A rebuild after any change to the grade's inputs
+must be judged anew.

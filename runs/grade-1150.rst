@@ -62,6 +62,22 @@ were judged against are derived in the PAGOSA-L1D specification, section
      - the grid option with a reach of 2.0 um, and the move of grade-a4
      - IR met (VDD 2.94%, VSS 2.76%), but setup -43.6 ps in the layout's
        timer after a 102 ps loss at global routing
+   * - grade-p1
+     - the clock-tree databases of grade-a4 and grade-a5
+     - probe: global routing with and without the row-end ties
+     - the ties cost no setup (-59.2 ps on grade-a4's placement with them,
+       -64.4 without); the loss came with grade-a5's placement
+   * - grade-a6
+     - grade-a4's placement and tree
+     - row-end ties at the start of routing; repair rounds also until
+       setup is met
+     - whole sign-off grade-so2: every check but slack, one macro pin
+       0.5 ps short of hold at FF; IR 2.95%
+   * - grade-a7
+     - grade-a6's routes
+     - a buffer in front of each macro input under 11 ps of hold (one)
+     - the grade's layout: whole sign-off grade-so3, SIGNOFF PASS, 29
+       checks
 
 Run grade-m0: release 1.1 at 869 ps
 -----------------------------------
@@ -375,8 +391,12 @@ grade-a2 the M3 ties at the row ends cured this channel, so the grid option
 is the measure that works on the drop, and its placement's loss at global
 routing is what is left to solve.
 
-Open
-----
+Open (after run grade-so1)
+--------------------------
+
+The list below was written after grade-so1; the runs that follow it
+settle the first and third items (grade-a6, grade-a7, grade-so3).
+
 
 - The VDD drop, 3.25% against 3% on the grade's layout (grade-a4), is on
   signoff/pending with its cause, and the grade is not signed off. Three
@@ -443,3 +463,273 @@ So the grid option with the wider reach, together with the move, meets the
 drop, and what keeps the grade from sign-off is the setup lost at global
 routing on the placements built over that grid. Setup was not run through
 sign-off on this layout.
+
+Probe grade-p1: where the setup went at global routing
+------------------------------------------------------
+
+On one clock-tree database the probe (flow/1150/probe_global_route.tcl, run
+outside the flow with the flow's layers and adjustments, eight threads in
+all over four runs) times setup on placement estimates, routes globally and
+times again, with the supply shapes changed first: the ties of the grid
+option taken off grade-a5's database (every supply shape that is not in the
+list of grade-a4's grid stage, flow/1150/probe_supply_shapes.tcl: 7,919
+shapes), or added to grade-a4's (flow/1150/row_end_ties.tcl). Setup at SS,
+layout's timer, worst and the ends below zero after global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree database
+     - supply shapes
+     - placement estimate
+     - after global routing
+     - ends below 0
+     - wire after global routing
+   * - grade-a4's
+     - released grid
+     - -33.5 ps
+     - -64.4 ps
+     - 394
+     - 1,621,980 um
+   * - grade-a4's
+     - released grid and the ties (2.0 um reach)
+     - -33.5 ps
+     - -59.2 ps
+     - 378
+     - 1,627,648 um
+   * - grade-a5's
+     - released grid and the ties
+     - -75.8 ps
+     - -163.6 ps
+     - 942
+     - 1,684,268 um
+   * - grade-a5's
+     - the ties taken off
+     - -75.8 ps
+     - -156.4 ps
+     - 1,168
+     - 1,679,928 um
+
+The ties cost nothing at global routing: on grade-a4's placement they
+leave setup 5 ps better, and taken off grade-a5's they leave it where it
+was. The loss comes with grade-a5's placement and clock tree, which
+already read 42 ps worse on placement estimates and need 4% more wire and
+three times the global routing time (110 s against 38 s). Up to the grid
+stage the two databases differ only by the ties, and the placements come
+out 0.1% apart in wire length (1,107,016 and 1,105,593 um before
+legalization): the placement, its repair and the tree diverge from such a
+small change, as the remark on grade-a0 already found for changes ahead of
+placement. The worst ends of grade-a5 at global routing are the store
+buffer's drain into stage A (``u_store_buffer`` entry addresses to
+``u_stage_a.data_address``), as in grade-a4 but 100 ps further. So the
+ties go in after the clock tree, at the start of the routing stage, where
+they leave placement and tree as they are: GRID_ROW_ENDS = route, the
+grade's default from run grade-a6 on.
+
+Run grade-a6: the ties at the start of routing
+----------------------------------------------
+
+``make grade-route GRADE_BUILD=build/1150c`` with the grade's settings as
+committed in 84859aa (GRID_ROW_ENDS = route, the default): synthesis,
+floorplan, grid, placement, repair and clock tree as in grade-a4, whose
+databases the run rebuilt byte for byte up to the tree (the DEFs of the
+grid, the stitched placement and the repair, and the tree's database, are
+identical); then, at the start of the routing stage, the row-end ties with
+a reach of 2.0 um (21 M3 pieces, 787 stacks, one run of rails left out),
+and the move of grade-a4 after detailed routing (66 buffers, 25.6 um in
+all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (layout's timer, SS)
+     - grade-a4
+     - grade-a6
+   * - setup after the tree and its repair
+     - -40.2 ps
+     - -40.2 ps (the same database)
+   * - setup after global routing, before its repair
+     - -64.4 ps
+     - -59.2 ps (as the probe's)
+   * - setup after that repair
+     - -16.8 ps
+     - -7.3 ps
+   * - setup and hold after detailed routing and the move
+     - -3.2, -3.9 ps
+     - -11.5, -2.0 ps
+   * - repair rounds on the extracted routes (cells added)
+     - 3 (750, 77, 9)
+     - 4 (848, 54, 32, 4)
+   * - setup and hold of the routed design
+     - 0.0, +4.4 ps
+     - +3.1, +5.0 ps
+   * - router violations
+     - 0
+     - 0
+
+The released rounds end once hold reaches 4 ps, and after the first round
+setup stood at -0.09 ps, so the grade's repair stage (flow/1150/eco.tcl)
+goes on while setup is negative, with a 3 ps setup margin after the first
+round: the second round's routing then took hold to -6.9 ps, and the
+third and fourth brought it back (-0.5, +5.0 ps) with setup at +3.15 ps.
+
+Sign-off's power and ir checks after the first round (``--only power,ir``,
+build/signoff/1150_a6) read 103.7 mW and a drop of 20.6 mV (2.95%) on VDD
+at ``clkbuf_leaf_127_clk`` (60.6, 132.0 um), the spot under the north macro
+row that grade-a5 also showed, and 2.66% on VSS. ``make grade-checks`` on
+the routed layout passed every step: scan shift through the eight chains,
+four-state reset of both netlists, no M8 or M9, straps, the floorplan and
+scan check (18.2% SLVT placed, no cell within 1 um of a macro),
+equivalence with the patched RTL, slack and router violations, the views
+and their checks, and footprint and 816 pins equal to release 1.1's; SLVT
+is 23.6% of the routed netlist's standard cells (25,119 of 106,564).
+
+Run grade-so2: whole sign-off of grade-a6
+-----------------------------------------
+
+``make grade-gds GRADE_BUILD=build/1150c``, then ``signoff run
+signoff/pagosa_l1d_1150.toml -D layout=build/1150c/layout -D
+synth=build/1150c/synth/pagosa_l1d.v --record -j 6 --out
+build/signoff/1150_so2`` beside the locked copy (86 min 8 s; the timing
+audit at SS took 62 minutes of it, against 38 in grade-so1), with the
+pending list empty:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 1516 s
+           fail hold/func/FF: -0.000507 ns (at least 0), u_stage_a.data_address[92]$_DFF_P_/QN to u_data_w1_q0.u_macro/addr_in[4]; 1 of 43711 endpoints miss, by 0.000507 ns in all
+           fail hold/shift/FF: -0.000507 ns (at least 0), u_stage_a.data_address[92]$_DFF_P_/QN to u_data_w1_q0.u_macro/addr_in[4]; 1 of 43710 endpoints miss, by 0.000507 ns in all
+   PASS  ir           2 of 2 items passed, 1963 s
+   SIGNOFF FAIL pagosa_l1d_1150 (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed, the drop among them: VDD 2.95% (20.6 mV at
+``clkbuf_leaf_127_clk``), VSS 2.66%, at 103.7 mW. Setup is +19.3 ps at SS
+(+111.8 and +145.8 ps at TT and FF) and +100.6 ps in shift; hold is +18.2
+and +10.3 ps at SS and TT. One end misses hold at FF by 0.5 ps, an address
+pin of one data macro, whose setup slack at SS is 586 ps. ``make grade-gap
+GRADE_BUILD=build/1150c GRADE_GAP_SIGNOFF=build/signoff/1150_so2`` pairs
+the layout's timer at FF with sign-off end by end:
+
+.. code-block:: text
+
+   hold_gap: under 10 ps here, 569 ends: gap median 1.08, largest 6.50 ps at u_data_w1_q0.u_macro/addr_in[4] (6.00 here, -0.51 at sign-off)
+   hold_gap: under 15 ps here, 2856 ends: gap median 0.92, largest 6.97 ps at u_data_w1_q0.u_macro/addr_in[5] (12.49 here, 5.51 at sign-off)
+
+Of the 2,856 ends under 15 ps, the three with a gap over 4.2 ps are
+``addr_in[3]`` to ``addr_in[5]`` of ``u_data_w1_q0`` (4.4, 6.5 and 7.0 ps);
+over the 2,853 flop ends the gap is 0.91 ps at the median, 2.05 ps at the
+95th percentile and 4.13 ps at most. The same pin had the largest gap in
+grade-so1 (4.40 ps). The 4 ps target of the repair rounds covers the
+flops, not these pins, so the grade's repair stage gets a step of its own
+for macro inputs (run grade-a7).
+
+Run grade-a7: a buffer in front of the macro pin
+------------------------------------------------
+
+``make grade-route GRADE_BUILD=build/1150c`` with the repair stage of
+commit a0e3787, which restarted from grade-a6's detailed routes. Its four
+rounds added the same cells and ended on the same slacks as grade-a6's
+(848, 54, 32 and 4 cells; hold +5.01 ps, setup +3.15 ps), and the step for
+macro inputs then found one pin under 11 ps of hold in this timer,
+``u_data_w1_q0.u_macro/addr_in[4]`` at +5.96 ps, and put a BUFx2 in front
+of it, 1.4 um west of the macro, outside its keep-out:
+
+.. code-block:: text
+
+   eco: macro round 1, 1 macro inputs under 11.0 ps of hold
+   eco: buffer in front of u_data_w1_q0.u_macro/addr_in[4], hold 5.96 ps
+   eco: round macro 1, 1 cells added
+   eco: round macro 1, hold 5.01, setup 3.15 on the extracted routes
+   eco: macro round 2, 0 macro inputs under 11.0 ps of hold
+
+The routed design reads +3.1 ps setup and +5.0 ps hold in the layout's
+timer, with 0 router violations; its DEF (sha256 86522f6c...) is the one
+that a run of the same script outside the flow on a copy of grade-a6's
+detailed routes wrote. ``make grade-checks GRADE_BUILD=build/1150c``
+passed every step on it (2 min 31 s), the keep-outs and the footprint and
+816 pins among them, with SLVT at 23.6% of the routed netlist's standard
+cells.
+
+Run grade-so3: whole sign-off of grade-a7
+-----------------------------------------
+
+``make grade-gds GRADE_BUILD=build/1150c``, then ``signoff run
+signoff/pagosa_l1d_1150.toml -D layout=build/1150c/layout -D
+synth=build/1150c/synth/pagosa_l1d.v --record -j 6 --out
+build/signoff/1150_so3`` beside the locked copy, with the pending list
+empty (68 min 40 s):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed, 2060 s
+   figures: ... power_mw=103.71 period_ns=0.869 setup_slack_ns=0.019342 hold_slack_ns=0.002155 ...
+   SIGNOFF PASS pagosa_l1d_1150: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The macro pin now reads +7.8 ps of hold at FF (-0.5 ps in grade-so2).
+runs/signoff.csv holds the figures that this run recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grade-a4 (grade-so1)
+     - grade-a7 (grade-so3)
+   * - verdict
+     - SIGNOFF FAIL, ir (VDD 3.25%)
+     - SIGNOFF PASS, 29 checks
+   * - setup SS, TT, FF (func)
+     - +16.5, +113.3, +146.3 ps
+     - +19.3, +111.8, +145.8 ps
+   * - setup SS (shift)
+     - +167.7 ps
+     - +100.5 ps
+   * - hold SS, TT, FF (both modes)
+     - +19.6, +11.9, +1.2 ps
+     - +18.2, +10.3, +2.2 ps
+   * - setup paths under 20 ps, with hold buffers on them
+     - n/a
+     - 7, 0 (``flow/1150/trunk_holds.tcl`` on sign-off's SS parasitics)
+   * - SLVT share of the routed netlist
+     - 25.5%
+     - 23.6%
+   * - cell area, wire
+     - 17,616 um2, 1,368,180 um
+     - 17,569 um2, 1,405,580 um
+   * - power at the workload, of it cells
+     - 104.0 mW, 53.7 mW
+     - 103.7 mW, 53.3 mW
+   * - static drop VDD, VSS
+     - 3.25%, 2.75%
+     - 2.95% (20.6 mV at ``clkbuf_leaf_127_clk``), 2.66%
+   * - mean ``clk`` arrival at the port registers, SS, TT, FF
+     - 321, 240, 195 ps
+     - 325, 243, 198 ps
+   * - SRAM clock lead, SS, TT, FF (layout's timer)
+     - 47.1, 36.0, 30.5 ps
+     - 46.5, 35.3, 29.7 ps
+   * - DRC markers outside the stock rules, router violations
+     - 0, 0
+     - 0, 0
+
+Worst setup by class at SS (``scripts/slack_classes.py`` on the run's SS
+slack list): stage A +19.3, miss and L2 +29.5, input port +37.1, store
+buffer +38.5, load return +39.9, output port +46.4, request queue +58.5,
+tag lookup +74.0, macro pin +175.7 ps; no end misses, so stage A's add,
+halt read and compare end at the enable flops in one cycle. Bench 16 of
+16 at 869 ps (2.000 accesses a cycle, load latency 5), frozen 4 of 4,
+gate-level runs 24 of 24, coverage 99.66% of lines and 99.35% of
+branches, mutants 93.3% and 85.0%. The thinnest margins are hold at FF,
++2.2 ps at a scan input of the halt banks, and the VDD drop, 0.4 mV under
+the limit.
+
+Open
+----
+
+- Release 1.2 is not made: ``make signoff`` on a clean checkout, whose
+  grade configuration must end in SIGNOFF PASS, and the release run on
+  that build have not run.
+- Hold at FF is +2.2 ps and the VDD drop 0.4 mV under the limit in
+  grade-so3 (doc/weak-points.rst, section 1150 MHz grade).
+- The cause of the larger hold gap at the address pins of ``u_data_w1_q0``
+  was not traced; the repair stage covers it with its own target.

@@ -659,3 +659,53 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-p1
+     - release 1.1's RTL, commit cd5b302
+     - probe: global routing on the clock-tree databases of grade-a4 and grade-a5, with and without the row-end ties; the ties cost no setup, the loss came with grade-a5's placement
+     - -59.2 (grade-a4's with ties, after global routing)
+     - -3438
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-a6
+     - release 1.1's RTL, commit 84859aa
+     - grade-a4's placement and tree, row-end ties at the start of routing, buffer move, repair rounds until setup is met; routed
+     - +3.1 (layout's timer)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 17,569
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-so2
+     - same
+     - whole sign-off of grade-a6: 28 passed, slack failed (hold at FF -0.5 ps at one data macro address pin); IR 2.95%
+     - +19.3
+     - 0
+     - -0.5 (FF)
+     - n/a
+     - 0
+     - 17,569
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-a7
+     - release 1.1's RTL, commit a0e3787
+     - grade-a6 with a buffer in front of each macro input under 11 ps of hold (one); routed
+     - +3.1 (layout's timer)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 17,569
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-so3
+     - same
+     - whole sign-off of grade-a7: SIGNOFF PASS, 29 passed, pending list empty; IR 2.95% and 2.66%, 68 min 40 s
+     - +19.3
+     - 0
+     - +2.2 (FF)
+     - n/a
+     - 0
+     - 17,569
+     - `1150 MHz grade <grade-1150.rst>`__

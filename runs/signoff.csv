@@ -22,19 +22,19 @@ pagosa_l1d_1150,bench_ops_per_cycle,2
 pagosa_l1d_1150,bench_store_stream_per_cycle,1.001
 pagosa_l1d_1150,bench_workload_end_ns,5142.1
 pagosa_l1d_1150,bench_workload_start_ns,2531.3
-pagosa_l1d_1150,cell_area_um2,17615.7
+pagosa_l1d_1150,cell_area_um2,17569
 pagosa_l1d_1150,core_area_um2,58840
 pagosa_l1d_1150,die_area_um2,60973.9
 pagosa_l1d_1150,excepted_endpoints,7954
 pagosa_l1d_1150,exceptions,14
-pagosa_l1d_1150,hold_slack_ns,0.001195
+pagosa_l1d_1150,hold_slack_ns,0.002155
 pagosa_l1d_1150,max_delays_ns,0.869
 pagosa_l1d_1150,period_ns,0.869
-pagosa_l1d_1150,power_mw,104.003
-pagosa_l1d_1150,setup_slack_ns,0.016535
+pagosa_l1d_1150,power_mw,103.712
+pagosa_l1d_1150,setup_slack_ns,0.019342
 pagosa_l1d_1150,synth_cells,80851
 pagosa_l1d_1150,timed_endpoints,88174
-pagosa_l1d_1150,wire_length_um,1.36818e+06
+pagosa_l1d_1150,wire_length_um,1.40558e+06
 pagosa_l1d_eco1,bench_load_latency,5
 pagosa_l1d_eco1,bench_ops_per_cycle,2
 pagosa_l1d_eco1,bench_store_stream_per_cycle,1.001

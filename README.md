@@ -29,26 +29,26 @@ that ECO 1 patched, where no 1.1 run records the figure. Figures on paths
 through the SRAMs are estimates, because the macros have typical timing
 views only.
 
-| target | specification | release 1.1 (run eco1-final) | 1150 MHz grade (runs grade-a4, grade-so1) |
+| target | specification | release 1.1 (run eco1-final) | 1150 MHz grade (runs grade-a7, grade-so3) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, lock and record compared, pending list empty (run release-1.1) | SIGNOFF FAIL: 28 checks passed, ir failed (VDD 3.25%, listed on signoff/pending); not signed off (run grade-so1) |
-| clock | 952 ps (1.1), 869 ps (grade), at SS with OCV and uncertainty | setup +26.8 ps at SS, +160.6 and +207.5 ps at TT and FF (func); +240.2 ps at SS (shift, 1.0) | setup +16.5 ps at SS, +113.3 and +146.3 ps at TT and FF (func); +167.7 ps at SS (shift) |
-| hold | met at every corner | +13.1, +12.4 and +4.7 ps at SS, TT and FF, both modes | +19.6, +11.9 and +1.2 ps at SS, TT and FF, both modes |
-| stage A in one cycle | add, halt read and compare end at the enable flops | within the setup slack above | met, stage A's worst end +20.6 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, lock and record compared, pending list empty (run release-1.1) | SIGNOFF PASS, 29 checks passed, pending list empty (run grade-so3); release run not yet made |
+| clock | 952 ps (1.1), 869 ps (grade), at SS with OCV and uncertainty | setup +26.8 ps at SS, +160.6 and +207.5 ps at TT and FF (func); +240.2 ps at SS (shift, 1.0) | setup +19.3 ps at SS, +111.8 and +145.8 ps at TT and FF (func); +100.5 ps at SS (shift) |
+| hold | met at every corner | +13.1, +12.4 and +4.7 ps at SS, TT and FF, both modes | +18.2, +10.3 and +2.2 ps at SS, TT and FF, both modes |
+| stage A in one cycle | add, halt read and compare end at the enable flops | within the setup slack above | met, stage A's worst end +19.3 ps |
 | accesses a cycle | at least 1.98 | 2.000 | 2.000 (bench at 869 ps) |
 | load latency | at most 5 cycles | 5 | 5 |
 | store stream | one new quarter a cycle | 1.001 | 1.001 |
 | size | about 84,000 cells, HALT_BITS 2 to 8 | 82,268 cells synthesized at HALT_BITS 8 (1.0), 82,274 from the patched RTL | 80,851 standard cells synthesized at 869 ps (run grade-a0), against 82,274 from the same RTL at 952 ps |
-| SLVT share | at most 32% of instances | 9.5% synthesized, 14.2% placed (1.0) | 18.2% placed, 25.5% of the routed netlist |
-| utilization | 66% at the start | 66.08% before repair, 68.05% placed, 71.0% routed (1.0) | 65.84% before repair, 67.77% placed, 71.2% routed |
+| SLVT share | at most 32% of instances | 9.5% synthesized, 14.2% placed (1.0) | 18.2% placed, 23.6% of the routed netlist |
+| utilization | 66% at the start | 66.08% before repair, 68.05% placed, 71.0% routed (1.0) | 65.84% before repair, 67.77% placed, 71.1% routed |
 | outline | 1.25 to 1, the frozen die, kept by the grade | 276.075 x 220.860 um | 276.075 x 220.860 um, frozen check passed |
 | die area | grade: at most 60,974 um2 | 60,974 um2 | 60,974 um2 |
 | pins | core west, L2 east, APB and test south; grade: 1.1's pins | 814 signal pins (1.0), footprint and pins equal 1.0's | ports, pins and pin order frozen against 1.1's DEF (4 of 4); abstract footprint and 816 pins equal 1.1's |
 | scan | 8 chains within 10% | 8 chains of 2,517 to 2,518 flops (1.0), shifted through (run eco1-clean) | 8 chains of 2,517 to 2,518 flops, shifted through |
-| SRAM clock lead | about 50 ps | 53.3, 40.7 and 34.3 ps at SS, TT and FF (1.0, the layout's timer) | 47.1, 36.0 and 30.5 ps at SS, TT and FF (the layout's timer) |
-| strap share | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.3% (1.0) | M6 29.7%, M7 29.3% (release 1.1's grid) |
-| static IR drop | at most 3% a rail | VDD 2.63% (18.4 mV), VSS 2.61%, at 92.9 mW | **VDD 3.25% (22.8 mV), over the limit**; VSS 2.75%, at 104 mW |
-| DRC | no class of error beyond a stock block's | 0 markers outside the stock rules in 129 of 644 windows (237,740 stock-rule markers, not judged) | 0 markers outside the stock rules in 129 of 644 windows (226,662 stock-rule markers, not judged) |
+| SRAM clock lead | about 50 ps | 53.3, 40.7 and 34.3 ps at SS, TT and FF (1.0, the layout's timer) | 46.5, 35.3 and 29.7 ps at SS, TT and FF (the layout's timer) |
+| strap share | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.3% (1.0) | M6 29.7%, M7 29.3% (release 1.1's grid, with M3 ties and stacks at 21 far row ends) |
+| static IR drop | at most 3% a rail | VDD 2.63% (18.4 mV), VSS 2.61%, at 92.9 mW | VDD 2.95% (20.6 mV), VSS 2.66%, at 103.7 mW |
+| DRC | no class of error beyond a stock block's | 0 markers outside the stock rules in 129 of 644 windows (237,740 stock-rule markers, not judged) | 0 markers outside the stock rules in 129 of 644 windows (232,086 stock-rule markers, not judged) |
 | router violations | none | 0 | 0 |
 | GDS | no M8, M9 or their vias | none (run eco1-clean) | none |
 | coverage | 90% of lines and branches | lines 99.66%, branches 99.35% | lines 99.66%, branches 99.35% |
@@ -66,12 +66,15 @@ of both releases in doc/weak-points.rst, and the hand-off views in
 doc/integration.rst.
 
 The 1150 MHz grade (release 1.2 planned) is built from release 1.1's RTL
-with `clk` at 869 ps on release 1.1's die, pins and grid, and is **not
-signed off**. Its whole sign-off (run grade-so1, on the layout of run
-grade-a4) passes every check but the static drop on VDD, 3.25% against 3%,
-in the rows of one narrow macro channel, which stays on signoff/pending
-with its cause. Its record is runs/grade-1150.rst, with the picture of its
-routed placement in doc/layout_1150.png.
+with `clk` at 869 ps on release 1.1's die, pins and grid. Its whole
+sign-off (run grade-so3, on the layout of run grade-a7) ended in **SIGNOFF
+PASS** with 29 checks passed and the pending list empty: the row-end ties
+of its grid option, added at the start of routing, met the static drop,
+and a buffer in front of one data macro pin met hold at FF.
+Release 1.2 is not made yet: it needs `make signoff` on a clean checkout
+and the release run on that build. The grade's record is
+runs/grade-1150.rst, with the picture of its routed placement in
+doc/layout_1150.png.
 
 ## Building and testing
 
