@@ -238,7 +238,7 @@ testbench and RTL patches of ECO 1 applied.
      - high
      - Static IR drop had under 1 mV of headroom on the fixed grid. At the grade's power, about 101.8 mW, the drop of release 1.0's layout scales to 20.2 mV against 21.0 mV, and a placement with clock buffers at a narrow-channel row end read 3.22% at release 1.0's power, about 3.5% when scaled.
      - The grade starts with the power and ir checks on release 1.1's layout at its period and macro draw, the row-end fix becomes an option of the grade's grid stage, and cell power at the workload is reported for each layout of the grade against about 57 mW.
-     - run grade-m0: 20.1 mV (2.88%) at 101.7 mW on release 1.1's layout; run grade-a0: 3.26% at a clock buffer at a channel row end, cells 53.68 mW; the grid option in runs grade-a1 (M6 pieces, routing did not converge) and grade-a2 (M3 pieces, the channel cured, 3.05% at another row end, setup lost); run grade-so1 on grade-a4 (buffers moved): 3.25%, cells 53.74 mW, open on the pending list (1150 MHz grade record)
+     - run grade-m0: 20.1 mV (2.88%) at 101.7 mW on release 1.1's layout; run grade-a0: 3.26% at a clock buffer at a channel row end, cells 53.68 mW; the grid option in runs grade-a1 (M6 pieces, routing did not converge) and grade-a2 (M3 pieces, the channel cured, 3.05% at another row end, setup lost); run grade-so1 on grade-a4 (buffers moved): 3.25%, cells 53.74 mW; probe grade-p1: the ties cost no setup on a fixed placement, the loss came with the placements built over them; runs grade-a6 and grade-a7 (ties added at the start of routing, on grade-a4's placement and tree) and their whole sign-offs grade-so2 and grade-so3: VDD 2.95%, VSS 2.66% (1150 MHz grade record)
    * - GR-02
      - high
      - The stage A measures did not add up to the -56 ps that the grade needs. The flops are already LVT, a 50 ps later clock at the macro enable sets alone leaves -6 ps, and ``m_enable`` and ``dirty_issued`` capture the same chain.
@@ -253,7 +253,7 @@ testbench and RTL patches of ECO 1 applied.
      - medium
      - CI and ``make signoff`` grow past their aims without a plan: a second layout, early sign-off and function step push peak demand to about 36 threads on 15 cores.
      - The grade's CI step runs lock and design only (bench, mutants and coverage stay on the ECO configuration, with the same RTL and bench), and one clean-clone CI run is measured before landing.
-     - CI run ci11 on a clean clone: 15 of 15 steps in 27 min 36 s, the grade's routed DEF equal to run grade-a4's (CI steps side by side record)
+     - CI run ci11 on a clean clone: 15 of 15 steps in 27 min 36 s, the grade's routed DEF equal to run grade-a4's (CI steps side by side record); CI run ci12 on a clean clone of a0e3787, with the row-end ties and the grade's repair stage: 15 of 15 steps in 26 min 33 s, the grade's routed DEF equal to run grade-a7's
    * - GR-05
      - low
      - The cells limit admits three times the planned size.

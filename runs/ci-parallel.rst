@@ -209,3 +209,30 @@ The time on the CI host itself was not measured here. A failing layout was tried
 an empty build folder and a failing kit script (layout failed, early and equiv
 skipped, exit 1), and a failing slack step only on a layout from a changed
 grid script.
+
+Run ci12, a clean clone of commit a0e3787 (the grade's row-end ties at the
+start of routing and its repair stage with the step for macro inputs),
+with the environment cleared to PATH and HOME, passed all fifteen steps in
+26 min 33 s. Nothing else ran on the machine. The grade's routed DEF
+equals that of run grade-a7 byte for byte (sha256 86522f6c...), and 1.0's
+and ECO 1's equal the released ones (signoff/released_defs.sha256). The
+commits after a0e3787 add records only.
+
+.. code-block:: text
+
+   passed  function          78 s
+   passed  eco1-function    865 s
+   passed  layout           577 s
+   passed  early            367 s
+   passed  layout-check       5 s
+   passed  equiv             52 s
+   passed  slack              1 s
+   passed  checks            75 s
+   passed  eco1             207 s
+   passed  grade-function     7 s
+   passed  grade-layout    1538 s
+   passed  grade-early      373 s
+   passed  grade-layout-check     6 s
+   passed  grade-equiv       37 s
+   passed  grade-slack        1 s
+   15 passed, 0 failed

@@ -709,3 +709,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,569
      - `1150 MHz grade <grade-1150.rst>`__
+   * - ci12
+     - clean clone of a0e3787, environment cleared to PATH and HOME
+     - CI with the grade's row-end ties and repair stage, 26 min 33 s, 15 of 15 passed; grade DEF equal to grade-a7's
+     - +3.1 (grade, layout's timer)
+     - 0
+     - +5.0 (grade, layout's timer)
+     - n/a
+     - 0
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`__

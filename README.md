@@ -104,8 +104,8 @@ side as soon as their inputs are built:
 
 Each step logs to build/ci/, and a step whose inputs failed is skipped. The
 logs of failed steps are printed, and the run ends with `N passed, N
-failed`. A clean clone passed all fifteen steps in 27 min 36 s with the
-environment cleared to PATH and HOME (run ci11), the grade's layout being
+failed`. A clean clone passed all fifteen steps in 26 min 33 s with the
+environment cleared to PATH and HOME (run ci12), the grade's layout being
 the longest step.
 
 `make signoff` rebuilds release 1.0, ECO 1 and the 1150 MHz grade from a
