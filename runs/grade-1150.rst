@@ -473,7 +473,11 @@ all over four runs) times setup on placement estimates, routes globally and
 times again, with the supply shapes changed first: the ties of the grid
 option taken off grade-a5's database (every supply shape that is not in the
 list of grade-a4's grid stage, flow/1150/probe_supply_shapes.tcl: 7,919
-shapes), or added to grade-a4's (flow/1150/row_end_ties.tcl). Setup at SS,
+shapes), or added to grade-a4's (flow/1150/row_end_ties.tcl). The probe
+ran in the layout tool as the flow's stages run it (tools/tools.mk), two
+threads each, with KIT, SDC, SHIFT_SDC, DONT_USE_CELLS, the routing layers
+and ROUTING_ADJUSTMENTS set as the grade's stages set them; an earlier
+copy of the script with the same steps gave the same figures. Setup at SS,
 layout's timer, worst and the ends below zero after global routing:
 
 .. list-table::
