@@ -89,7 +89,15 @@ run grade-so2; the
 repair target of 4 ps covers the flops' gaps measured so far (at most
 4.2 ps), and macro input pins get a target of their own, 7 ps higher,
 because three address pins of one data macro read gaps of 4.4 to 7.0 ps
-(run grade-so2). The cause of that macro's larger gap was not traced.
+(run grade-so2). Probe grade-p2 traced that gap to the extraction: on
+short nets sign-off's extraction reads 5 to 12% less capacitance than the
+layout's, on the macro tree's long channel nets 3% more, so at a macro pin
+the launch clock (register tree) comes about 3 ps earlier and the data up
+to 4.4 ps earlier, while the macro's clock does not; the timer itself, on
+sign-off's extraction, gives sign-off's slack within 0.43 ps. Among the
+pins under 30 ps of hold on the layout's extraction the gap reached 7.8 ps,
+over the repair stage's allowance of 7 ps, at a write-data pin with 20 ps
+left at sign-off.
 Setup at SS is +19.3 ps.
 
 The layout's timing varies widely with small changes ahead of placement:

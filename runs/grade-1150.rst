@@ -727,6 +727,82 @@ branches, mutants 93.3% and 85.0%. The thinnest margins are hold at FF,
 +2.2 ps at a scan input of the halt banks, and the VDD drop, 0.4 mV under
 the limit.
 
+Probe grade-p2: the hold gap at the macro pins
+----------------------------------------------
+
+Outside the flow, on grade-a7's routed database (build/1150c),
+``flow/1150/probe_hold_gap.tcl`` times the block at FF alone, with the fast
+libraries only and the functional constraints read after the extraction,
+once on the layout's own extraction (``7_route.spef`` of that stage) and
+once on grade-so3's ``parasitics/FF.spef``, and writes for each macro input
+pin the worst hold path's slack, data arrival, launch clock arrival and
+capture clock arrival (the layout tool as the stages run it, two threads a
+run, 4 minutes each). ``scripts/hold_gap_split.py`` splits the difference
+(it stops on a table with a pin missing or a number unparsed, both tried).
+On sign-off's extraction this timer gives sign-off's own hold slack at all
+2,384 macro input pins within 0.43 ps, so the whole gap at these pins
+lies in the extraction, not in the timer or the constraints.
+
+At ``u_data_w1_q0.u_macro/addr_in[5]``, the thinnest macro pin (12.49 ps
+on the layout's extraction, 5.52 ps on sign-off's, which gives 5.51 ps),
+the 6.97 ps split into:
+
+- launch clock 3.01 ps earlier on sign-off's extraction: every net of the
+  register tree from the clock port to the launch flop has 5 to 12% less
+  capacitance there (leaf net 7.70 against 6.81 fF), so the flop clocks at
+  159.0 ps in place of 162.0 ps;
+- data 3.29 ps faster: the flop's output net and the inverter's net to the
+  pin have the same 4 to 10% less capacitance;
+- capture clock 0.38 ps later: the macro tree's long channel net from
+  ``macro_clock_driver_0`` has 3% more capacitance there (75.4 against
+  73.1 fF), which outweighs the register-tree part it shares;
+- reconvergence pessimism 0.24 ps less.
+
+On short nets sign-off's extraction reads less capacitance than the
+layout's, and on the long macro channel nets more. A flop-to-flop hold
+path has both its clocks on the register tree, so the launch and capture
+parts cancel there (gaps at most 4.1 ps in grade-gap); a macro pin's path
+is launched from the register tree and captured from the macro tree, so
+both parts count against hold. By class, over all macro input pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - largest gap, ps
+     - mean, ps
+     - largest gap among pins under 30 ps (layout's extraction)
+   * - data macro address
+     - 128
+     - 18.8
+     - 6.3
+     - 6.97 (``u_data_w1_q0`` addr_in[5])
+   * - data macro write data
+     - 2,048
+     - 24.4
+     - 7.4
+     - 7.78 (``u_data_w2_q3`` wd_in[34], 20.3 ps at sign-off)
+   * - data macro enables (ce, we)
+     - 32
+     - 25.6
+     - 7.7
+     - 6.42 (``u_data_w0_q0`` we_in)
+   * - tag macro inputs
+     - 176
+     - 20.6
+     - 5.6
+     - 5.56 (``u_tag_w1`` wd_in[9])
+
+Among the 140 pins under 30 ps on the layout's extraction, the launch part
+is 2.8 to 4.6 ps, the data part -1.4 to +4.4 ps and the capture part -2.4
+to +1.9 ps. The largest gaps (up to 25.6 ps) are on pins with over 100 ps of
+hold at sign-off. The repair stage's allowance of 7 ps covers every pin
+that had less than 11 ps on the layout's extraction in this layout, but
+not the 7.78 ps seen at one write-data pin with more slack: a later layout
+whose thin pin had that gap would read 3.2 ps at sign-off where the layout's
+timer reads 11 ps, still met but under the 4 ps target.
+
 Open
 ----
 
@@ -735,5 +811,6 @@ Open
   that build have not run.
 - Hold at FF is +2.2 ps and the VDD drop 0.4 mV under the limit in
   grade-so3 (doc/weak-points.rst, section 1150 MHz grade).
-- The cause of the larger hold gap at the address pins of ``u_data_w1_q0``
-  was not traced; the repair stage covers it with its own target.
+- The larger hold gap at the macro pins comes from the extraction (probe
+  grade-p2): up to 7.8 ps among pins under 30 ps, against the repair
+  stage's allowance of 7 ps.
