@@ -719,3 +719,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `CI steps side by side <ci-parallel.rst>`__
+   * - grade-p2
+     - release 1.1's RTL, commit 720e8bf
+     - probe: hold at FF at every macro input of grade-a7's layout on the layout's and on sign-off's extraction; the gap lies in the extraction (launch clock 3.0, data 3.3, macro clock 0.4 ps at the thinnest pin), at most 7.8 ps among pins under 30 ps
+     - n/a
+     - n/a
+     - +5.52 (thinnest macro pin, FF, sign-off's extraction; sign-off 5.51)
+     - n/a
+     - n/a
+     - n/a
+     - `1150 MHz grade <grade-1150.rst>`__
