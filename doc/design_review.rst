@@ -248,7 +248,7 @@ testbench and RTL patches of ECO 1 applied.
      - medium
      - The grade's 869 ps crossing bound collided with the released builds. The synthesis stamp hashes every constraint file, so changing the 952 ps bounds in place rebuilds 1.0 from changed constraints and fails the record check of 1.0 and ECO 1.
      - The grade has its own constraint entry files (constraints/1150/), which a released build reads no file of. ``make signoff`` compares the rebuilt routed DEFs of 1.0 and ECO 1 with the released ones by checksum.
-     - every released stamp byte-identical before and after the grade's files were added (26 stamps compared); ``make released-defs-check``, and its test on a DEF with the die corner moved, which fails as it must
+     - every released stamp byte-identical before and after the grade's files were added (26 stamps compared); ``make released-defs-check``, and its test on a DEF with the die corner moved, which fails as it must; run grade-clean (clean checkout of release 1.2): both released DEFs equal the released checksums
    * - GR-04
      - medium
      - CI and ``make signoff`` grow past their aims without a plan: a second layout, early sign-off and function step push peak demand to about 36 threads on 15 cores.

@@ -539,9 +539,11 @@ follows at SS (the other corners in proportion):
 
 The grade runs ``clk`` at 0.869 ns and is a new implementation of release
 1.1's RTL on release 1.1's die, pins and supply grid (runs grade-a7 and
-grade-so3). Its whole sign-off ended in SIGNOFF PASS (record 1150 MHz grade, section
-Run grade-so3); release 1.2, which will carry it, is not made yet. Its views come from ``make grade-backend`` in
-``build/1150/views``, with the same files as for release 1.1.
+grade-so3). Its whole sign-off ended in SIGNOFF PASS (record 1150 MHz
+grade, section Run grade-so3), and release 1.2 carries it (runs grade-clean
+and release-1.2, section Release 1.2 of the same record). Its views come
+from ``make grade-backend`` in ``build/1150/views``, with the same files as
+for release 1.1.
 
 What stays: the outline, every pin's side, layer, place and order, the
 abstract's footprint (``scripts/compare_lef.py`` against release 1.1's

@@ -24,6 +24,10 @@ Every release stays buildable from the same checkout.
      - 5033413
      - eco1-clean, release-1.1, with the figures of eco1-final
      - ECO 1 on the routed database of 1.0: the error-log rule of the PAGOSA-L1D interface, section Error log, and hold at FF raised
+   * - 1.2
+     - 7e8de83
+     - grade-clean, release-1.2, with the figures of grade-so3
+     - the 1150 MHz grade: release 1.1's RTL built again from synthesis with ``clk`` at 869 ps on 1.1's die, pins and grid; 1.0 and 1.1 rebuilt byte for byte beside it
 
 RTL freeze
 ==========
@@ -169,14 +173,42 @@ eco1-gatesim-s2, 24 of 24 passed), a default for ``FLOW_HOME``, and records.
 They change no RTL, constraint or flow script, and release 1.1's layout and
 views stay as built.
 
-Release 1.2 (planned)
-=====================
+Release 1.2
+===========
 
-Release 1.2 is to carry the 1150 MHz grade beside releases 1.0 and 1.1.
-The grade's whole sign-off on the layout of run grade-a7 ended in SIGNOFF
-PASS (run grade-so3, record 1150 MHz grade). The release itself, ``make
-signoff`` on a clean checkout with the grade ending in SIGNOFF PASS and the
-release run on that build, has not run, so no commit is release 1.2 yet.
+Release 1.2 is commit 7e8de83, which adds the 1150 MHz grade beside
+releases 1.0 and 1.1. The grade is release 1.1's RTL and bench (the
+patched sources that ``make eco1-src`` writes) built again from synthesis
+with ``clk`` at 869 ps, on release 1.1's die, pins, macro places and supply
+grid, with a grid option and repair stage of its own (run record 1150 MHz
+grade). The released constraints, flow inputs and stamps of 1.0 and 1.1 are
+unchanged, and their routed DEFs are rebuilt byte for byte.
+
+Run grade-clean is ``make signoff`` on a clean checkout of the commit beside
+the locked copy, with an empty build folder and an empty pending list. It
+took 171 min 52 s and ended with ``make signoff: every step passed``:
+SIGNOFF PASS for all three configurations (28, 29 and 29 checks passed,
+lock compared in each), every own check and view check of the three
+layouts, and the rebuilt routed DEFs of 1.0 and 1.1 equal to the released
+ones by checksum. The grade's routed DEF equals that of run grade-a7 (sha256
+86522f6c...), and every figure of the grade's sign-off report equals run
+grade-so3's except run times. Run release-1.2 released the same build
+(``signoff run signoff/pagosa_l1d_1150.toml --release``) in 64 min 43 s:
+SIGNOFF PASS, 30 checks passed, lock and record compared, nothing open;
+every figure of its report equals grade-so3's except the simulator's run
+time. Its figures are those of run grade-so3, in the README's
+table and in the run record 1150 MHz grade, section Release 1.2.
+
+Since 1.1 the release adds the grade: setup +19.3 ps at SS at 869 ps, hold
++2.2 ps at FF, static drop 2.95% of VDD at 103.7 mW, SLVT at 23.6% of the
+routed netlist, with release 1.1's footprint and 816 pins. Its timing
+models, power and clock arrivals differ from 1.1's as the integration notes
+give them (section 1150 MHz grade). Releases 1.0's and 1.1's figures above
+still stand for them.
+
+The commits after 7e8de83 add probe grade-p2 (``flow/1150/probe_hold_gap.tcl``
+and ``scripts/hold_gap_split.py``, which no build or sign-off step reads)
+and records.
 
 Continuous integration
 ======================

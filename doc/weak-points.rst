@@ -5,7 +5,8 @@ PAGOSA-L1D weak points
 Releases 1.0 and 1.1 of PAGOSA-L1D meet every target of the specification,
 but some margins are thin and some behaviour is not required by any run.
 Each item below names the release that it concerns and the run that
-measured it. An item that names no release holds for both.
+measured it. An item that names no release holds for all of them; the
+1150 MHz grade is released as release 1.2.
 
 Hold at FF
 ==========

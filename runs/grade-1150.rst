@@ -803,12 +803,106 @@ not the 7.78 ps seen at one write-data pin with more slack: a later layout
 whose thin pin had that gap would read 3.2 ps at sign-off where the layout's
 timer reads 11 ps, still met but under the 4 ps target.
 
+Release 1.2
+-----------
+
+Run grade-clean is ``make signoff`` on a clean clone of commit 7e8de83,
+beside the locked copy, with an empty build folder and an empty pending
+list. Ahead of it, ``make eco1-src grade-src floorplan`` wrote the patched
+sources and the released floorplan (16 s), as ``make ci`` does; then
+``make signoff`` started, and beside it ``make grade-backend`` with the
+holds of the CI's grade layout step (``-o`` on the kit, the 1.0 netlist and
+floorplan, the patched sources and the grade's design description), so that
+the grade's layout was built while the 1.0 sign-off ran. When ``make
+signoff`` reached the grade, its content stamps found that build up to date.
+It took 171 min 52 s and ended with ``make signoff: every step passed``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pagosa_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pagosa_l1d_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   eco1-checks: every step passed
+   layout/7_route.def: OK
+   eco1/layout/7_route.def: OK
+   changed DEF rejected as expected
+   SIGNOFF PASS pagosa_l1d_1150: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   grade-checks: every step passed
+   make signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of run grade-clean (from the files' times)
+     - time
+   * - sources, 1.0 synthesis, floorplan (before the run)
+     - 16 s
+   * - 1.0 layout to GDS and views
+     - 8 min
+   * - 1.0 whole sign-off, lock compared (3 of 3)
+     - 41 min
+   * - grade layout to GDS and views, beside the 1.0 sign-off
+     - 23 min 36 s
+   * - 1.0 own and view checks, ECO stage, ECO GDS and views
+     - 4 min 30 s
+   * - ECO whole sign-off
+     - 45 min
+   * - ECO own checks, released-DEF check with its test
+     - 2 min
+   * - grade whole sign-off
+     - 69 min 36 s
+   * - grade own checks
+     - 2 min
+
+The grade's routed DEF equals grade-a7's byte for byte (sha256
+86522f6c...), and its GDS holds the same layout (KLayout's layout compare
+found no difference; the files differ only in the stream's header, at byte
+18). Every figure and item of the grade's sign-off report equals grade-so3's
+but run times and folder names: setup +19.3/+111.8/+145.8 ps, hold
++18.2/+10.3/+2.2 ps, IR 2.95% and 2.66%, bench 16 of 16, coverage 99.66%
+and 99.35%, mutants 93.3% and 85.0% (``report.json`` of both runs compared
+key by key). Its own checks give 18.2% SLVT placed and 23.6% routed, setup
++3.1 and hold +5.0 ps in the layout's timer, 0 router violations, and the
+footprint and 816 pins of release 1.1's abstract. The three sign-offs ran
+with ``--record``; in the clone's runs/signoff.csv they changed one figure,
+the ECO configuration's power at the workload, 92.8896 to 92.8898 mW, though
+its routed DEF is the released one; the file in the project keeps run
+eco1-final's figure. The build folder held 24 GB.
+
+Run release-1.2 is ``signoff run signoff/pagosa_l1d_1150.toml --release -j
+6 --out build/signoff/1150_release`` on the same clone and build, right
+after run grade-clean. It took 64 min 43 s, and ended in SIGNOFF PASS with
+lock and record compared:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 362 s
+   PASS  bench        16 of 16 items passed, 608 s
+   PASS  slack        42 of 42 items passed, 845 s
+   PASS  ir           2 of 2 items passed, 1995 s
+   PASS  gatesim      24 of 24 items passed, 2100 s
+   PASS  drc          3 of 3 items passed, 2565 s
+   PASS  mutants      2 of 2 items passed, 2906 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pagosa_l1d_1150: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars allow no open item, and the pending list is empty. Every
+figure of its report equals that of the grade's sign-off in run
+grade-clean, and so grade-so3's, except the simulator's run time (17.0 s
+against 18.4 s), and the record check found all 20 figures of
+runs/signoff.csv within their bounds. Release 1.2 is therefore commit
+7e8de83, with the figures of run grade-so3. The README's grade column was
+compared figure by figure with this report where the report holds the
+figure (sign-off, setup and hold at each corner and mode, accesses a cycle,
+latency, store stream, synthesized cells, utilization, die, static drop,
+power, DRC markers, router violations, coverage, mutants), and none
+differs; the SLVT share, strap share, scan chains and SRAM clock lead come
+from the own checks of run grade-clean, which gave the same values.
+
 Open
 ----
 
-- Release 1.2 is not made: ``make signoff`` on a clean checkout, whose
-  grade configuration must end in SIGNOFF PASS, and the release run on
-  that build have not run.
 - Hold at FF is +2.2 ps and the VDD drop 0.4 mV under the limit in
   grade-so3 (doc/weak-points.rst, section 1150 MHz grade).
 - The larger hold gap at the macro pins comes from the extraction (probe

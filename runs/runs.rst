@@ -729,3 +729,23 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - `1150 MHz grade <grade-1150.rst>`__
+   * - grade-clean
+     - clean clone of 7e8de83 beside the locked copy
+     - make signoff: 1.0, ECO 1 and grade whole sign-offs all SIGNOFF PASS (28, 29 and 29 passed, lock compared), every own check passed, released DEFs equal, grade DEF equal to grade-a7's; 171 min 52 s
+     - +19.3 (grade)
+     - 0
+     - +2.2 (grade, FF)
+     - n/a
+     - 0
+     - 17,569
+     - `1150 MHz grade <grade-1150.rst>`__
+   * - release-1.2
+     - same build
+     - signoff run signoff/pagosa_l1d_1150.toml --release: SIGNOFF PASS, 30 passed, lock and record compared, nothing open; figures equal grade-so3's but the simulator's run time; 64 min 43 s
+     - +19.3
+     - 0
+     - +2.2 (FF)
+     - n/a
+     - 0
+     - 17,569
+     - `1150 MHz grade <grade-1150.rst>`__

@@ -29,9 +29,9 @@ that ECO 1 patched, where no 1.1 run records the figure. Figures on paths
 through the SRAMs are estimates, because the macros have typical timing
 views only.
 
-| target | specification | release 1.1 (run eco1-final) | 1150 MHz grade (runs grade-a7, grade-so3) |
+| target | specification | release 1.1 (run eco1-final) | 1150 MHz grade, release 1.2 (runs grade-a7, grade-so3) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, lock and record compared, pending list empty (run release-1.1) | SIGNOFF PASS, 29 checks passed, pending list empty (run grade-so3); release run not yet made |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, lock and record compared, pending list empty (run release-1.1) | SIGNOFF PASS, 29 checks passed, pending list empty (run grade-so3, repeated by run grade-clean); release run SIGNOFF PASS, 30 checks passed, lock and record compared (run release-1.2) |
 | clock | 952 ps (1.1), 869 ps (grade), at SS with OCV and uncertainty | setup +26.8 ps at SS, +160.6 and +207.5 ps at TT and FF (func); +240.2 ps at SS (shift, 1.0) | setup +19.3 ps at SS, +111.8 and +145.8 ps at TT and FF (func); +100.5 ps at SS (shift) |
 | hold | met at every corner | +13.1, +12.4 and +4.7 ps at SS, TT and FF, both modes | +18.2, +10.3 and +2.2 ps at SS, TT and FF, both modes |
 | stage A in one cycle | add, halt read and compare end at the enable flops | within the setup slack above | met, stage A's worst end +19.3 ps |
@@ -56,25 +56,22 @@ views only.
 
 ## Status
 
-Release 1.1 (commit 5033413, release 1.0 with ECO 1) is **signed off**:
-`make signoff` on its clean checkout (run eco1-clean) gave SIGNOFF PASS for
-both configurations with every own check passed, and run release-1.1
-released the same build. Release 1.0 (commit c995d94, runs final-2 and
-release-1) stays buildable. The release history, with 1.0's figures and the
-RTL freeze, is in doc/releases.rst, ECO 1 in runs/eco1.rst, the weak points
-of both releases in doc/weak-points.rst, and the hand-off views in
+Release 1.2 (commit 7e8de83) adds the 1150 MHz grade and is **signed
+off**: `make signoff` on its clean checkout (run grade-clean) gave SIGNOFF
+PASS for releases 1.0 and 1.1 and for the grade with every own check
+passed, rebuilt the routed DEFs of 1.0 and 1.1 byte for byte, and run
+release-1.2 released the same build (SIGNOFF PASS, 30 checks passed, lock
+and record compared). The grade is release
+1.1's RTL built again from synthesis with `clk` at 869 ps on release 1.1's
+die, pins and grid; its figures in the table are those of run grade-so3,
+which the clean build repeated. Release 1.1 (commit 5033413, release 1.0
+with ECO 1; runs eco1-clean and release-1.1) and release 1.0 (commit
+c995d94, runs final-2 and release-1) stay buildable and signed off. The
+release history, with 1.0's figures and the RTL freeze, is in
+doc/releases.rst, ECO 1 in runs/eco1.rst, the grade in runs/grade-1150.rst
+with the picture of its routed placement in doc/layout_1150.png, the weak
+points of all three in doc/weak-points.rst, and the hand-off views in
 doc/integration.rst.
-
-The 1150 MHz grade (release 1.2 planned) is built from release 1.1's RTL
-with `clk` at 869 ps on release 1.1's die, pins and grid. Its whole
-sign-off (run grade-so3, on the layout of run grade-a7) ended in **SIGNOFF
-PASS** with 29 checks passed and the pending list empty: the row-end ties
-of its grid option, added at the start of routing, met the static drop,
-and a buffer in front of one data macro pin met hold at FF.
-Release 1.2 is not made yet: it needs `make signoff` on a clean checkout
-and the release run on that build. The grade's record is
-runs/grade-1150.rst, with the picture of its routed placement in
-doc/layout_1150.png.
 
 ## Building and testing
 
@@ -115,10 +112,10 @@ of the three configurations in turn (`signoff run signoff/pagosa_l1d.toml
 signoff/pagosa_l1d_1150.toml), with every own check and view check on each
 layout. It also compares the rebuilt routed DEFs of releases 1.0 and 1.1
 with the released ones by checksum (`make released-defs-check`, whose test
-fails on a DEF with one coordinate changed). In run eco1-clean the two
-released configurations took 122 min 25 s with 18 GB left in the build
-folder; the grade adds its build (about 25 minutes), its whole sign-off and
-its checks, so the three stay in this one target. `make grade-TARGET`
+fails on a DEF with one coordinate changed). Run grade-clean took 171 min
+52 s with 24 GB in the build folder, the grade's layout being built beside
+the 1.0 sign-off with the CI's holds (runs/grade-1150.rst, section Release
+1.2), so the three stay in this one target. `make grade-TARGET`
 makes TARGET of the grade under build/1150 (flow/grade.mk). `make model` runs the two
 Murphi models in about 3 minutes. Both targets run outside CI. `make views`
 writes the hand-off views into build/views and `make handoff` adds their
