@@ -236,3 +236,35 @@ commits after a0e3787 add records only.
    passed  grade-equiv       37 s
    passed  grade-slack        1 s
    15 passed, 0 failed
+
+Run ci13, a clean clone of commit 810e7d8 (release 1.2's records and
+probe grade-p2, which no step reads), with the environment cleared to PATH
+and HOME, passed all fifteen steps in 36 min 28 s, ten minutes over run
+ci12 with the same flow. Nothing else of this project ran on the machine.
+Every step took longer, and the grade's layout most (2,116 s against
+1,538 s): its setup repair in the clock-tree stage took 1,141 s of wall
+time and 5,693 s of processor time, against 731 s and 4,079 s for the same
+result in run grade-clean, where it ran beside one sign-off only. The
+same work took 40% more processor time, so the cores ran slower than in
+run ci12; the cause on the host was not found. The grade's routed DEF
+equals grade-a7's (sha256 86522f6c...), and 1.0's and ECO 1's equal the
+released ones.
+
+.. code-block:: text
+
+   passed  function          76 s
+   passed  eco1-function   1024 s
+   passed  layout           691 s
+   passed  early            456 s
+   passed  layout-check       6 s
+   passed  equiv             63 s
+   passed  slack              2 s
+   passed  checks            93 s
+   passed  eco1             271 s
+   passed  grade-function     9 s
+   passed  grade-layout    2116 s
+   passed  grade-early      476 s
+   passed  grade-layout-check     8 s
+   passed  grade-equiv       54 s
+   passed  grade-slack        0 s
+   15 passed, 0 failed

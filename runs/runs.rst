@@ -749,3 +749,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - 17,569
      - `1150 MHz grade <grade-1150.rst>`__
+   * - ci13
+     - clean clone of 810e7d8, environment cleared to PATH and HOME
+     - CI, 36 min 28 s, 15 of 15 passed; slower cores than in ci12 (the grade's tree-stage repair took 40% more processor time for the same result); grade DEF equal to grade-a7's
+     - +3.1 (grade, layout's timer)
+     - 0
+     - +5.0 (grade, layout's timer)
+     - n/a
+     - 0
+     - n/a
+     - `CI steps side by side <ci-parallel.rst>`__
