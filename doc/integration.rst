@@ -294,13 +294,16 @@ interface, section Resets). The ready and valid outputs of a domain fall as
 soon as its reset is asserted, through one AND gate each. Every other flop
 has a synchronous reset, so a domain's logic is cleared only at edges of
 its own clock while its synchronized reset is low. Its clock must therefore
-run during the reset. The testbench holds ``rst_n`` low for two ``clk``
-cycles in its shortest case and ``presetn`` for three ``pclk`` cycles, and
-no shorter reset has been simulated.
+run during the reset. A low pulse of any length resets its domain, because
+the synchronizer then holds the synchronized reset low for two more edges
+of its clock.
 
-The release order is free. A domain's release takes effect at the second
-or third edge of its clock after the pin rises, and its ready outputs rise
-in the next cycle. The crossings between the domains stay idle until both
+The release order is free. A domain's synchronized reset is released at
+the second or third edge of its clock after the pin rises.
+``core_req{p}_ready`` rises at the ``clk`` edge that releases the
+synchronized reset and ``l2_rfl_ready`` one edge later, and ``apb_pready``
+rises one ``pclk`` edge after the synchronized reset is released. The
+crossings between the domains stay idle until both
 resets have been released, each side seeing the other's release through a
 synchronizer, so a release of either domain first loses no mask change and
 no error event. At power-up the testbench asserts both with both clocks

@@ -360,9 +360,11 @@ Load latency
 A load that transfers in cycle 0 and hits without bank conflict returns
 in cycle 5. Without bank conflict means that it enters stage A in cycle 1
 and is not replayed. That is the case when every older request has already
-entered stage A, none of them is replayed, and the request accepted with it
-at the same edge, if any, shares its set and uses a different quarter. Any
-other load can take longer, and no upper bound is specified for a miss.
+entered stage A, none of them is replayed, the request accepted with it
+at the same edge, if any, shares its set and uses a different quarter, and
+no maintenance slot (a refill write, a victim or sweep access to the
+macros, or a forced tag write) takes stage A in cycle 1. Any other load can
+take longer, and no upper bound is specified for a miss.
 
 Throughput
 ----------
@@ -370,9 +372,14 @@ Throughput
 Two accesses are accepted in every cycle when every pair shares a set and
 uses different quarters, every line is present and at most one store per
 cycle needs a new store-buffer entry. A store needs a new entry when no
-older store to its quarter is still held. The buffer drains one entry per
-cycle. A stream of stores that each need a new entry runs at one store
-per cycle.
+older store to the same 16 bytes (address bits [39:4]) is still held. The
+buffer drains one entry per cycle. A stream of stores that each need a new
+entry runs at one store per cycle. A store that is the first to a clean
+line since its fill makes a dirty-bit tag write, which can take one cycle
+from the pipes (Where requests meet). Stores that all fall in one data
+macro drain only when ready falls, at about one store every two cycles,
+because a single-ported macro cannot take a store's read and a drain in
+the same cycle.
 
 Result of loads
 ---------------
@@ -398,8 +405,10 @@ it high and the command unchanged until the command is accepted.
 A line read (``l2_req_write`` 0) carries the id of its miss entry. At most
 one read per id is outstanding, and an id is used again only after the
 fourth refill beat of its read has been accepted. At most eight reads
-are outstanding. A line write (``l2_req_write`` 1) carries id 0 and is
-followed by four beats on ``l2_wb``.
+are outstanding. A miss that must evict sends its read only when the
+single victim engine takes it, so such misses start one victim sequence
+apart. A line write (``l2_req_write`` 1) carries id 0 and is followed by
+four beats on ``l2_wb``.
 
 The L2 must process commands strictly in the order they transfer on
 ``l2_req``. A read therefore returns the data of every write to that line
@@ -419,7 +428,8 @@ Refill data
 -----------
 
 Each line read is answered by exactly four beats on ``l2_rfl``, quarter 0,
-1, 2 and 3 in turn. The beats of one line are contiguous, lines come in the
+1, 2 and 3 in turn. No beat of another line comes between the beats of one
+line, and the L2 may leave idle cycles between them. Lines come in the
 order of their read commands, and every beat carries the id of its read.
 The L2 keeps ``l2_rfl_valid`` and the beat unchanged until accepted. A beat
 that answers no outstanding read, or breaks this order, is a protocol error
@@ -427,8 +437,10 @@ and the cache's behaviour after it is undefined.
 
 The cache accepts refill beats into one line buffer. ``l2_rfl_ready`` is
 low only while that buffer holds a complete line that has not yet been
-written into the macros. The write takes a cycle that the pipes give up, so
-ready is low for a bounded number of cycles.
+written into the macros, and for one edge after the release of a reset of
+``clk`` (Reset of the ``clk`` domain). The write takes a cycle that the
+pipes give up, and a line whose victim holds stores is written only once
+the write-back buffer has room for the victim (Progress rules).
 
 Progress rules
 --------------
@@ -442,8 +454,11 @@ To avoid a deadlock between the channels, each side must meet one rule:
   deadlock with a refill held in the line buffer for a victim that waits for
   a write-back line.
 - The cache accepts refill beats without waiting for a transfer on
-  ``l2_wb`` or ``l2_req``, and presents the beats of an accepted write
-  command without waiting for ``l2_rfl`` or ``l2_req``.
+  ``l2_req``, and presents the beats of an accepted write command without
+  waiting for ``l2_rfl`` or ``l2_req``. A refill whose victim holds stores
+  waits in the line buffer, with ``l2_rfl_ready`` low, until the write-back
+  buffer has room, which frees only as the L2 takes the beats of write
+  commands that it has already accepted, as the rule above obliges it to.
 
 The L2 may otherwise hold any ready low for as long as it needs.
 
@@ -453,8 +468,10 @@ Which lines are written back
 A line is written back only when it has been evicted or swept and holds a
 store made since its fill. A line that has not been stored to since its
 fill is never written back, and no line is written back twice without a
-store between. The choice of victim is not specified, and the order and
-number of write-backs under a given workload are free within these rules.
+store between. A miss fills an empty way that is enabled for allocation
+first, and otherwise picks its victim among the enabled ways by
+pseudo-LRU. The order and number of write-backs under a given workload are
+free within these rules.
 
 Registers
 =========
@@ -483,7 +500,7 @@ the setup phase when there is no wait state.
    * - 0x004
      - STATUS
      - RO
-     - 0x0000000F
+     - 0x0000001F
      - [3:0] mask in use, as last acknowledged by the ``clk`` domain. [4] mask change in progress. [5] copy of ERR_LOG[31].
    * - 0x008
      - ERR_LOG
@@ -512,7 +529,9 @@ invalidates every line, and ends. Until it ends, lookups still use the
 turned-off ways. When it ends, the ``clk`` domain acknowledges, STATUS[3:0]
 takes the new mask and STATUS[4] clears. A mask that only turns ways on is acknowledged without a
 sweep. The sweep proceeds under any traffic, because its macro accesses
-take cycles that the pipes give up, ahead of new requests.
+take cycles that the pipes give up, ahead of new requests. While a sweep
+runs, requests can wait for several hundred cycles, and no bound is
+specified.
 
 A write while STATUS[4] is set is stored at once and sent when the current
 change has been acknowledged. The last mask written is always applied, and
@@ -604,9 +623,9 @@ is still the one given under Result of loads, and only timing varies.
      - The load takes the bytes from the store buffer.
    * - load after a store to the same bytes, store still in the pipeline
      - The load sees the store whatever their distance. A load never sees a younger store.
-   * - store after a store to the same quarter
+   * - store after a store to the same 16 bytes (address bits [39:4])
      - The later store merges into the entry of the earlier one, and the drain writes both, the later bytes last.
-   * - load or store while a store to its quarter is draining
+   * - load or store while a store to the same 16 bytes (address bits [39:4]) is draining
      - The access sees the drained store. A store that merges into the drained entry causes it to drain again.
    * - second access to a line that is missing (load or store, either pipe, any distance)
      - It joins the first miss, no second read is sent, and it completes after the refill in program order.
@@ -655,7 +674,9 @@ Resets
 Each domain can be reset alone while the other runs. A reset clears the
 state of its own domain only. While a domain is in reset, each ready and
 valid output of that domain is low, so no port accepts or presents a
-transfer. In ``scan_mode`` the synchronizers are bypassed.
+transfer. A low pulse of any length resets its domain, because the
+synchronizer then holds the synchronized reset low for two more edges of
+its clock. In ``scan_mode`` the synchronizers are bypassed.
 
 Reset of the ``clk`` domain
 ---------------------------
@@ -673,9 +694,10 @@ The core's request side and the L2's channel state must be reset with
 forgotten. The L2 keeps its memory. A line write counts in the L2 only when
 its command and all four beats transferred before the reset.
 
-The ready outputs rise in the first cycle after the synchronized reset is
-released, which is the second or third ``clk`` edge after ``rst_n`` rises,
-and a request presented in that cycle is accepted. After the reset the
+``core_req{p}_ready`` rises at the ``clk`` edge that releases the
+synchronized reset, the second or third after ``rst_n`` rises, and
+``l2_rfl_ready`` one edge later. A request presented in the cycle that
+follows the release is accepted. After the reset the
 cache sends no write command for a line that has not been stored to since
 the reset.
 
@@ -689,17 +711,18 @@ events found after the reset are counted against it.
 Reset of the ``pclk`` domain
 ----------------------------
 
-While ``presetn`` is low, ``apb_pready`` is low. WAY_ENABLE and STATUS
-return to 0x0000000F, and ERR_LOG and ERR_MISSED to 0, so an uncorrectable
-event is no longer kept. The cache goes on serving the core. When the reset
+While ``presetn`` is low, ``apb_pready`` is low. WAY_ENABLE returns to
+0x0000000F, STATUS to 0x0000001F, and ERR_LOG and ERR_MISSED to 0, so an
+uncorrectable event is no longer kept. The cache goes on serving the core. When the reset
 ends, the ``pclk`` domain sends the mask 1111 to ``clk``, which applies it
 as a normal change, and STATUS[4] reads 1 until it is acknowledged. An
 error event that the ``clk`` domain was holding is sent again and logged
 after the reset, in the cleared ERR_LOG, with the count that it carries in
 ERR_MISSED. The synchronized reset is released two or three ``pclk`` edges
-after ``presetn`` rises. A transfer that starts in that interval is held by
-``apb_pready`` low and completes normally once the release has taken
-effect, a read returning the register's value after the reset.
+after ``presetn`` rises, and ``apb_pready`` rises one ``pclk`` edge after
+the synchronized reset is released. A transfer that starts before then is
+held by ``apb_pready`` low and completes normally once the release has
+taken effect, a read returning the register's value after the reset.
 
 Crossings after either reset
 ----------------------------

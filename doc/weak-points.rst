@@ -67,13 +67,6 @@ The count that ``clk`` keeps while it holds an event is never driven to its
 own saturation, and no run requires that a reset of ``clk`` alone drop the
 event found just before it (same record and section).
 
-Interface
-=========
-
-A reading of the interface, not checked by a run, found that its
-paragraph on throughput (PAGOSA-L1D interface, section Throughput) does
-not set aside the first store to a clean line, whose dirty-bit write takes a cycle from the pipes.
-
 1150 MHz grade
 ==============
 
