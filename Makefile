@@ -69,6 +69,7 @@ synth-timing: $(SYNTH_DIR)/timing.rpt
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/grade.mk
+include flow/eco2.mk
 ifdef GRADE_SETTINGS
 include $(GRADE_SETTINGS)
 endif
