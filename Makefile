@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth synth-timing equiv versions FORCE strap-picture slack-check test-slack-check \
-    route-drc-check test-route-drc-check \
+    route-drc-check test-route-drc-check reset-bound-report reset-bound-check test-reset-bound-check \
     ci ci-function ci-layout ci-early ci-layout-check ci-equiv ci-slack ci-checks signoff
 all: synth
 
@@ -135,6 +135,53 @@ test-route-drc-check:
 	    || { echo "the check failed violations that a pending row covers"; exit 1; }
 	@echo "router violations rejected as expected"
 
+# The assertion of rst_n and presetn at the ready and valid gates, timed on the routed layout at each
+# corner through the synchronizers' clear arcs. A miss passes only with its row in signoff/pending.
+RESET_BOUND_CORNERS := ss ff
+RESET_BOUND_HEADER := corner port gate arrival_ps required_ps slack_ps clear_pin
+
+$(LAYOUT_DIR)/7_route_reset_bound.rpt: $(LAYOUT_DIR)/7_route.odb flow/reset_bound.tcl $(CONSTRAINTS)
+	echo "$(RESET_BOUND_HEADER)" > $@.new
+	for corner in $(RESET_BOUND_CORNERS); do \
+	    KIT=$(KIT) CORNER=$$corner DATABASE=$(LAYOUT_DIR)/7_route.odb SPEF=$(LAYOUT_DIR)/7_route.spef MODE_SDC=$(FUNC_SDC) \
+	    REPORT=$@.new PATHS=$(LAYOUT_DIR)/7_route_reset_paths_$$corner.rpt $(LAYOUT) flow/reset_bound.tcl \
+	    > $(LAYOUT_DIR)/reset_bound_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/reset_bound_$$corner.log; exit 1; }; \
+	done
+	mv $@.new $@
+
+reset-bound-report: $(LAYOUT_DIR)/7_route_reset_bound.rpt
+
+reset-bound-check: $(LAYOUT_DIR)/7_route_reset_bound.rpt
+	@$(PYTHON) scripts/check_reset_bound.py $< --corners $(RESET_BOUND_CORNERS) --pending signoff/pending
+
+# the check must fail on a bound cut to 10 ps and on gates that no path reaches with the clear arcs
+# off, and pass a miss that a pending row covers
+RESET_BOUND_BAD := $(LAYOUT_DIR)/reset_bound_bad
+
+test-reset-bound-check: $(LAYOUT_DIR)/7_route.odb
+	@mkdir -p $(RESET_BOUND_BAD)
+	@for case in tight no_clear; do \
+	    echo "$(RESET_BOUND_HEADER)" > $(RESET_BOUND_BAD)/$$case.rpt; \
+	    KIT=$(KIT) CORNER=ss DATABASE=$(LAYOUT_DIR)/7_route.odb SPEF=$(LAYOUT_DIR)/7_route.spef \
+	    MODE_SDC="$(FUNC_SDC) tests/cases/reset_bound_bad/$$case.sdc" REPORT=$(RESET_BOUND_BAD)/$$case.rpt \
+	    PATHS=$(RESET_BOUND_BAD)/$${case}_paths.rpt $(LAYOUT) flow/reset_bound.tcl > $(RESET_BOUND_BAD)/$$case.log 2>&1 \
+	    || { tail -20 $(RESET_BOUND_BAD)/$$case.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/check_reset_bound.py $(RESET_BOUND_BAD)/tight.rpt --corners ss --pending tests/cases/reset_bound_bad/pending \
+	    > $(RESET_BOUND_BAD)/tight.txt; status=$$?; cat $(RESET_BOUND_BAD)/tight.txt; \
+	    if [ $$status -ne 1 ]; then echo "the check passed a missed bound"; exit 1; fi; \
+	    test "$$(grep -c '^FAIL ss .* misses the bound' $(RESET_BOUND_BAD)/tight.txt)" = 8 \
+	        || { echo "the check did not fail every gate over the bound"; exit 1; }
+	@$(PYTHON) scripts/check_reset_bound.py $(RESET_BOUND_BAD)/tight.rpt --corners ss \
+	    --pending tests/cases/reset_bound_bad/pending_listed > /dev/null \
+	    || { echo "the check failed a miss that a pending row covers"; exit 1; }
+	@$(PYTHON) scripts/check_reset_bound.py $(RESET_BOUND_BAD)/no_clear.rpt --corners ss --pending signoff/pending \
+	    > $(RESET_BOUND_BAD)/no_clear.txt; status=$$?; cat $(RESET_BOUND_BAD)/no_clear.txt; \
+	    if [ $$status -ne 1 ]; then echo "the check passed gates with no timed path"; exit 1; fi; \
+	    test "$$(grep -c '^FAIL ss .* no timed path' $(RESET_BOUND_BAD)/no_clear.txt)" = 8 \
+	        || { echo "the check did not fail every untimed gate"; exit 1; }
+	@echo "missed bound and untimed gates rejected as expected"
+
 # The routed DEFs of releases 1.0 and 1.1, rebuilt, must equal the released ones byte for byte.
 # signoff/released_defs.sha256 holds their checksums as sha256sum printed them on the builds of
 # runs final-2 and eco1-clean, with paths under the build folder.
@@ -195,10 +242,12 @@ ci-grade-layout-check: grade-layout-check
 
 ci-grade-equiv: grade-equiv
 
-ci-grade-slack: grade-route
+ci-grade-slack: grade-route grade-reset-bound-report
 	@status=0; \
 	$(PYTHON) scripts/check_slack.py $(GRADE_LAYOUT)/7_route_slack.rpt --pending signoff/pending || status=1; \
 	$(PYTHON) scripts/check_route_drc.py $(GRADE_LAYOUT)/7_route_drc.rpt --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_reset_bound.py $(GRADE_LAYOUT)/7_route_reset_bound.rpt --corners $(RESET_BOUND_CORNERS) \
+	    --pending signoff/pending || status=1; \
 	exit $$status
 
 ci-early: layout
@@ -208,11 +257,13 @@ ci-layout-check: layout-check
 
 ci-equiv: equiv
 
-# both checks run and report before the step fails
-ci-slack: route test-slack-check test-route-drc-check
+# every check runs and reports before the step fails
+ci-slack: route $(LAYOUT_DIR)/7_route_reset_bound.rpt test-slack-check test-route-drc-check test-reset-bound-check
 	@status=0; \
 	$(PYTHON) scripts/check_slack.py $(LAYOUT_SLACK_REPORT) --pending signoff/pending || status=1; \
 	$(PYTHON) scripts/check_route_drc.py $(ROUTE_DRC_REPORT) --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_reset_bound.py $(LAYOUT_DIR)/7_route_reset_bound.rpt --corners $(RESET_BOUND_CORNERS) \
+	    --pending signoff/pending || status=1; \
 	exit $$status
 
 # own checks of the routed design, each with its bad input
@@ -311,7 +362,7 @@ signoff:
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory layout-check || failed="$$failed layout-check"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
-	$(MAKE) --no-print-directory slack-check route-drc-check || failed="$$failed route"; \
+	$(MAKE) --no-print-directory slack-check route-drc-check reset-bound-check || failed="$$failed route"; \
 	$(MAKE) --no-print-directory handoff test-views-check || failed="$$failed hand-off"; \
 	$(MAKE) --no-print-directory eco1-backend || failed="$$failed eco1-backend"; \
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_DIR) || failed="$$failed eco1-sign-off"; \

@@ -168,11 +168,12 @@ eco1-equiv: $(ECO1_LAYOUT)/7_route.odb $(ECO1_SRC)/applied
 	$(ECO1_MAKE) equiv LAST_NETLIST=$(ECO1_LAYOUT)/7_route.v RTL="$(ECO1_RTL)" SYNTH_DIR=$(ECO1_SYNTH_DIR) \
 	    EQUIV_DIR=$(ECO1)/equiv
 
-# slack and router violations of the ECO layout, against signoff/pending
+# slack, router violations and the reset bound at the gates of the ECO layout, against signoff/pending
 eco1-route-check: $(ECO1_LAYOUT)/7_route.odb
 	@status=0; \
 	$(PYTHON) scripts/check_slack.py $(ECO1_LAYOUT)/7_route_slack.rpt --pending signoff/pending || status=1; \
 	$(PYTHON) scripts/check_route_drc.py $(ECO1_LAYOUT)/7_route_drc.rpt --pending signoff/pending || status=1; \
+	$(ECO1_MAKE) reset-bound-check || status=1; \
 	exit $$status
 
 # the ECO's abstract keeps the released footprint and pins; its timing models

@@ -72,7 +72,7 @@ grade-checks: grade-backend
 	$(GRADE_MAKE) layout-check || failed="$$failed layout-check"; \
 	$(GRADE_MAKE) slvt-check test-slvt-check || failed="$$failed slvt"; \
 	$(GRADE_MAKE) equiv || failed="$$failed equiv"; \
-	$(GRADE_MAKE) slack-check route-drc-check || failed="$$failed route"; \
+	$(GRADE_MAKE) slack-check route-drc-check reset-bound-check || failed="$$failed route"; \
 	$(GRADE_MAKE) handoff test-views-check || failed="$$failed hand-off"; \
 	$(MAKE) --no-print-directory grade-lef-check || failed="$$failed lef-compare"; \
 	if [ -n "$$failed" ]; then echo "grade-checks: failed:$$failed"; exit 1; fi; \
