@@ -85,19 +85,21 @@ side as soon as their inputs are built:
   them)
 - the layout flow through detailed routing and the ECO stage, the early
   sign-off of the placed design, and the floorplan and scan check
-- the equivalence of the routed netlist with the RTL, and the routed slack
-  and router violations against signoff/pending
+- the equivalence of the routed netlist with the RTL, and the routed slack,
+  router violations and reset bound at the ready and valid gates against
+  signoff/pending
 - the project's own checks of the routed design (scan shift through every
   chain, four-state reset, GDS layers, strap share), each with the bad input
   that it must reject
 - ECO 1 on the routed database, with the equivalence of its netlist with the
-  patched RTL, and its slack and router violations against signoff/pending
+  patched RTL, and its slack, router violations and reset bound against
+  signoff/pending
 - the 1150 MHz grade: the sign-off command's lock and design checks on its
   configuration (bench, mutants and coverage stay on the ECO 1
   configuration, which has the same RTL and bench), its flow through
   detailed routing, its early sign-off, the floorplan and scan check, the
-  equivalence of its netlist with the patched RTL, and its slack and router
-  violations against signoff/pending
+  equivalence of its netlist with the patched RTL, and its slack, router
+  violations and reset bound against signoff/pending
 
 Each step logs to build/ci/, and a step whose inputs failed is skipped. The
 logs of failed steps are printed, and the run ends with `N passed, N
