@@ -57,7 +57,7 @@ figure ``excepted_endpoints``.
      - 12
      - 3,914
    * - ``set_max_delay 952 -probe`` from ``rst_n`` to the seven ``clk`` reset gates (resets.sdc:15)
-     - the gate outputs, which the reset reaches combinationally only through the shift-mode bypass
+     - the gate outputs, which the reset reaches through the shift-mode bypass, and in ``func`` only through the synchronizers' clear arcs
      - 0
      - 7
    * - ``set_max_delay 952 -probe`` from ``presetn`` to the ``apb_pready`` gate (resets.sdc:16)
@@ -77,12 +77,59 @@ figure ``excepted_endpoints``.
      - 110
      - 7,844
 
-In ``func`` the reset reaches the gates through the synchronizers'
-asynchronous clear, so its paths end at the clear pins, which resets.sdc:5
-covers, and the four gate exceptions match no path there. They match in
-``shift``, which the check accepts. The shift mode has no crossing
-exception, because both clocks run at 10 ns in phase and the crossings are
-timed as ordinary paths there.
+In ``func`` the reset reaches the gates only through the synchronizers'
+asynchronous clear. Sign-off times the design with the clear-to-output
+arcs off, as the timer has them by default, so its paths end at the clear
+pins, which resets.sdc:5 covers, and the four gate exceptions match no path
+there. They match in ``shift``, which the check accepts. The shift mode has
+no crossing exception, because both clocks run at 10 ns in phase and the
+crossings are timed as ordinary paths there.
+
+Gate bounds with the clear arcs
+-------------------------------
+
+The layout's reset bound check (``make reset-bound-check``) times each
+routed layout in sessions of its own with the clear arcs on, and there the
+gate exceptions match in ``func`` too. The counts below come from its SS
+session on the routed layout of run reset-1, the 1150 MHz grade, whose
+``constraints/1150/resets.sdc`` has the same lines at 869 ps. Each is the
+number of endpoints that ``find_timing_paths`` returns from the
+exception's port, one path an endpoint. For the two port cuts, the paths
+were counted after ``unset_path_exceptions`` had lifted the cut, because a
+cut path is not reported. The same query on the synthesized netlist of
+release 1.0 found the same 3,914 endpoints with the arcs on, eight of them
+the gate outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - exception
+     - ``func``, arcs off
+     - ``func``, arcs on
+   * - ``set_max_delay`` from ``rst_n`` and ``presetn`` (resets.sdc:5)
+     - 12
+     - 3,906
+   * - ``set_max_delay -probe`` from ``rst_n`` to the seven ``clk`` reset gates (resets.sdc:15)
+     - 0
+     - 7
+   * - ``set_max_delay -probe`` from ``presetn`` to the ``apb_pready`` gate (resets.sdc:16)
+     - 0
+     - 1
+   * - ``set_false_path -setup`` from ``rst_n`` to its seven ready and valid ports (resets.sdc:20)
+     - 0
+     - 7
+   * - ``set_false_path -setup`` from ``presetn`` to ``apb_pready`` (resets.sdc:21)
+     - 0
+     - 1
+
+With the arcs on, resets.sdc:5 also bounds the synchronized resets' fanout
+from the ports: 2,870 flop D pins and 1,024 clock-gate enables, beside the
+eight clear pins and the four bypass inputs that it bounds with the arcs
+off. The check judges only the gates. The hold cut (resets.sdc:6) was not
+counted with the arcs on. In ``shift`` the same query gives 3,906
+endpoints where the audit above lists 3,914, and the difference was not
+looked into.
 
 Before and after
 ----------------

@@ -759,3 +759,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `CI steps side by side <ci-parallel.rst>`__
+   * - reset-1
+     - release 1.1's RTL for the grade, 1.0's and ECO 1's for the releases, commit 0a4c6ff
+     - grade, 1.0 and ECO 1 through the repair stage on the extracted routes, each DEF equal to the released one; assertion of the resets at the eight ready and valid gates with the clear arcs on: met at SS and FF on all three, worst +393.4 (grade, ``apb_pready``) and +460.0 (1.0)
+     - +3.1 (grade, layout's timer)
+     - 0
+     - +5.0 (grade, layout's timer)
+     - n/a
+     - 0
+     - n/a
+     - `Reset assertion at the ready and valid gates <reset-bound.rst>`__
