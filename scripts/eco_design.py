@@ -2,7 +2,7 @@
 
 Reads the project's design.json and writes it with every path of the RTL, the
 bench and the reference model moved under a folder that holds patched copies
-of rtl/ and tb/, and with the bench runs that the patches add. The written file is generated: it lives under build/ only.
+of rtl/ and tb/. The written file is generated: it lives under build/ only.
 """
 import argparse
 import json
@@ -19,7 +19,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="the project's design.json")
     parser.add_argument("--prefix", required=True, help="folder holding the patched rtl/ and tb/")
-    parser.add_argument("--runs", nargs="*", default=[], help="bench runs that the patched bench adds, as plusargs")
     args = parser.parse_args()
     with open(args.design) as handle:
         design = json.load(handle)
@@ -28,10 +27,6 @@ def main():
     bench = design["bench"]
     bench["files"] = [move(path, args.prefix) for path in bench["files"]]
     bench["inc"] = [move(path, args.prefix) for path in bench.get("inc", [])]
-    for run in args.runs:
-        if run in bench["plusargs"]:
-            sys.exit(f"eco_design: the run {run} is already listed")
-        bench["plusargs"].append(run)
     if "model" in design:
         design["model"] = move(design["model"], args.prefix)
     moved = json.dumps(design, indent=2)

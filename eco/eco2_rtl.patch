@@ -1,0 +1,692 @@
+diff --git a/rtl/dirty_queue.sv b/rtl/dirty_queue.sv
+index aa4e225..ede18eb 100644
+--- a/rtl/dirty_queue.sv
++++ b/rtl/dirty_queue.sv
+@@ -28,14 +28,18 @@ module dirty_queue (
+   output logic        fold_dirty
+ );
+ 
+-  logic        valid [4];
+-  logic [7:0]  set [4];
+-  logic [1:0]  way [4];
+-  logic [33:0] word [4];
+-  logic        stale [4];
++  // Six entries, because a first store to a clean line in every cycle keeps
++  // about five requests between stage W and their issue.
++  localparam int SLOTS = 6;
++
++  logic        valid [SLOTS];
++  logic [7:0]  set [SLOTS];
++  logic [1:0]  way [SLOTS];
++  logic [33:0] word [SLOTS];
++  logic        stale [SLOTS];
+ 
+   logic        offered;
+-  logic [1:0]  offered_slot;
++  logic [2:0]  offered_slot;
+   logic [3:0]  wait_count;
+ 
+   // writes issued in the last three cycles
+@@ -75,7 +79,7 @@ module dirty_queue (
+     recent_dirty_ways = 4'd0;
+     free_slots = 3'd0;
+     pick_ways = 4'd0;
+-    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < SLOTS; i++) begin
+       if (valid[i] && set[i] == request_set) begin
+         queued[way[i]] = 1'b1;
+       end
+@@ -100,38 +104,52 @@ module dirty_queue (
+   end
+ 
+   // room for new entries, from registered state alone
++  // A slot whose write issued last cycle is free when the requests that stage W
++  // makes now are placed, so it counts as room.
+   // Corrections are queued without asking for room, so the pending requests can
+   // outnumber the free slots. The room then reads zero instead of wrapping.
+   logic [2:0] pending_count;
++  logic       leaving;
++  logic [2:0] spare_slots;
+ 
+   assign pending_count = 3'($countones(pend_enqueue));
+-  assign room = (pending_count > free_slots) ? 3'd0 : free_slots - pending_count;
++  assign leaving = issued & offered & !stale[offered_slot];
++  assign spare_slots = free_slots + 3'(leaving);
++  assign room = (pending_count > spare_slots) ? 3'd0 : spare_slots - pending_count;
+ 
+-  // offer: lowest slot not blocked, none in the cycle after an issue
+-  logic [1:0] offer_slot;
++  // offer: lowest slot not blocked, other than the one that issued last cycle
++  logic [2:0] offer_slot;
+   logic       candidate;
+ 
+   always_comb begin
+     candidate = 1'b0;
+-    offer_slot = 2'd0;
+-    for (int i = 3; i >= 0; i--) begin
+-      if (valid[i] && !(block_valid && set[i] == block_set && way[i] == block_way)) begin
++    offer_slot = 3'd0;
++    for (int i = SLOTS - 1; i >= 0; i--) begin
++      if (valid[i] && !(issued && offered_slot == 3'(i)) && !(block_valid && set[i] == block_set && way[i] == block_way)) begin
+         candidate = 1'b1;
+-        offer_slot = 2'(i);
++        offer_slot = 3'(i);
+       end
+     end
+   end
+ 
+-  assign offer = candidate & !issued;
++  assign offer = candidate;
+   assign offer_set = set[offer_slot];
+   assign offer_way = way[offer_slot];
+   assign offer_word = word[offer_slot];
+-  assign force_request = offer & (wait_count >= 4'd8);
++
++  // forced write
++  // A write whose last offer found its tag macro busy takes a slot at once when
++  // the room is three or less, because the stores already in stages A to W can
++  // fill that room before the slot frees an entry.
++  logic waiting;
++
++  assign waiting = offered & !issued;
++  assign force_request = offer & ((wait_count >= 4'd8) | (waiting & (room <= 3'd3)));
+ 
+   // fold
+   always_comb begin
+     fold_dirty = 1'b0;
+-    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < SLOTS; i++) begin
+       if (valid[i] && set[i] == block_set && way[i] == block_way) begin
+         fold_dirty = fold_dirty | word[i][33];
+       end
+@@ -144,21 +162,21 @@ module dirty_queue (
+   // placement of the pending requests: a request merges into the entry
+   // of its set and way, and otherwise the k-th new request (stores first,
+   // then by way) takes the k-th free slot, so no slot choice waits on another
+-  logic [3:0] folded_ways;
+-  logic [3:0] merged_ways;
+-  logic [3:0] merge_slot;
+-  logic [3:0] need_ways;
+-  logic [1:0] need_rank [4];
+-  logic [1:0] free_rank [4];
+-  logic [3:0] alloc_slot;
+-  logic [1:0] alloc_way [4];
++  logic [3:0]       folded_ways;
++  logic [3:0]       merged_ways;
++  logic [SLOTS-1:0] merge_slot;
++  logic [3:0]       need_ways;
++  logic [1:0]       need_rank [4];
++  logic [2:0]       free_rank [SLOTS];
++  logic [SLOTS-1:0] alloc_slot;
++  logic [1:0]       alloc_way [SLOTS];
+ 
+   always_comb begin
+     merged_ways = 4'd0;
+     for (int w = 0; w < 4; w++) begin
+       folded_ways[w] = fold_enable & (pend_set == block_set) & (block_way == 2'(w));
+     end
+-    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < SLOTS; i++) begin
+       merge_slot[i] = 1'b0;
+       if (valid[i] && set[i] == pend_set) begin
+         merged_ways[way[i]] = 1'b1;
+@@ -176,20 +194,20 @@ module dirty_queue (
+       end
+     end
+ 
+-    for (int i = 0; i < 4; i++) begin
+-      free_rank[i] = 2'd0;
++    for (int i = 0; i < SLOTS; i++) begin
++      free_rank[i] = 3'd0;
+       for (int j = 0; j < i; j++) begin
+         if (!valid[j]) begin
+-          free_rank[i] = free_rank[i] + 2'd1;
++          free_rank[i] = free_rank[i] + 3'd1;
+         end
+       end
+     end
+ 
+-    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < SLOTS; i++) begin
+       alloc_slot[i] = 1'b0;
+       alloc_way[i] = 2'd0;
+       for (int w = 0; w < 4; w++) begin
+-        if (!valid[i] && need_ways[w] && need_rank[w] == free_rank[i]) begin
++        if (!valid[i] && need_ways[w] && 3'(need_rank[w]) == free_rank[i]) begin
+           alloc_slot[i] = 1'b1;
+           alloc_way[i] = 2'(w);
+         end
+@@ -200,12 +218,12 @@ module dirty_queue (
+   // table update
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      for (int i = 0; i < 4; i++) begin
++      for (int i = 0; i < SLOTS; i++) begin
+         valid[i] <= 1'b0;
+         stale[i] <= 1'b0;
+       end
+       offered <= 1'b0;
+-      offered_slot <= 2'd0;
++      offered_slot <= 3'd0;
+       wait_count <= 4'd0;
+       for (int r = 0; r < 3; r++) begin
+         recent_valid[r] <= 1'b0;
+@@ -221,7 +239,7 @@ module dirty_queue (
+       end
+ 
+       if (fold_enable) begin
+-        for (int i = 0; i < 4; i++) begin
++        for (int i = 0; i < SLOTS; i++) begin
+           if (valid[i] && set[i] == block_set && way[i] == block_way) begin
+             valid[i] <= 1'b0;
+           end
+@@ -229,14 +247,14 @@ module dirty_queue (
+       end
+ 
+       // merges and new entries
+-      for (int i = 0; i < 4; i++) begin
++      for (int i = 0; i < SLOTS; i++) begin
+         if (merge_slot[i]) begin
+           word[i] <= {word[i][33] | pend_words[way[i]][33], pend_words[way[i]][32:0]};
+           valid[i] <= 1'b1;
+-          if (offer && offer_slot == 2'(i)) begin
++          if (offer && offer_slot == 3'(i)) begin
+             stale[i] <= 1'b1;
+           end
+-          if (issued && offered && offered_slot == 2'(i)) begin
++          if (issued && offered && offered_slot == 3'(i)) begin
+             stale[i] <= 1'b0;
+           end
+         end
+diff --git a/rtl/pagosa_l1d.sv b/rtl/pagosa_l1d.sv
+index 343f5d8..9da5019 100644
+--- a/rtl/pagosa_l1d.sv
++++ b/rtl/pagosa_l1d.sv
+@@ -207,12 +207,12 @@ module pagosa_l1d #(
+   logic [3:0]           invalidate_ways;
+   logic [7:0]           invalidate_set;
+   logic [3:0]           invalidate_valid;
+-  logic                 drain_valid;
+-  logic [35:0]          drain_address;
+-  logic [1:0]           drain_way;
+-  logic [127:0]         drain_data;
+-  logic [3:0]           drain_busy;
+-  logic                 drain_accept;
++  logic [1:0]           drain_offer;
++  logic [7:0]           drain_set [2];
++  logic [1:0]           drain_quarter [2];
++  logic [1:0]           drain_way [2];
++  logic [127:0]         drain_data [2];
++  logic [1:0]           drain_taken;
+   logic                 dirty_offer;
+   logic [7:0]           dirty_set;
+   logic [1:0]           dirty_way;
+@@ -265,12 +265,12 @@ module pagosa_l1d #(
+     .invalidate_ways    (invalidate_ways),
+     .invalidate_set     (invalidate_set),
+     .invalidate_valid   (invalidate_valid),
+-    .drain_valid        (drain_valid),
+-    .drain_address      (drain_address),
++    .drain_offer        (drain_offer),
++    .drain_set          (drain_set),
++    .drain_quarter      (drain_quarter),
+     .drain_way          (drain_way),
+     .drain_data         (drain_data),
+-    .drain_busy         (drain_busy),
+-    .drain_accept       (drain_accept),
++    .drain_taken        (drain_taken),
+     .dirty_offer        (dirty_offer),
+     .dirty_set          (dirty_set),
+     .dirty_way          (dirty_way),
+@@ -669,12 +669,12 @@ module pagosa_l1d #(
+     .match1_address (match_address[1]),
+     .match1_hit     (match1_hit),
+     .match1_data    (match_data[1]),
+-    .drain_busy     (drain_busy),
+-    .drain_valid    (drain_valid),
+-    .drain_address  (drain_address),
++    .drain_offer    (drain_offer),
++    .drain_set      (drain_set),
++    .drain_quarter  (drain_quarter),
+     .drain_way      (drain_way),
+     .drain_data     (drain_data),
+-    .drain_accept   (drain_accept),
++    .drain_taken    (drain_taken),
+     .flush_enable   (flush_enable),
+     .flush_set      (flush_set),
+     .flush_way      (flush_way),
+@@ -890,6 +890,7 @@ module pagosa_l1d #(
+   way_sweep u_way_sweep (
+     .clk          (clk),
+     .rst_n        (rst_sync_n),
++    .clk_idle     (clk_idle),
+     .request      (mask_request),
+     .request_mask (mask_request_mask),
+     .applied      (mask_applied),
+diff --git a/rtl/stage_a.sv b/rtl/stage_a.sv
+index 20dcbc5..5ff43a7 100644
+--- a/rtl/stage_a.sv
++++ b/rtl/stage_a.sv
+@@ -37,12 +37,12 @@ module stage_a #(
+   output logic [3:0]           invalidate_valid,
+ 
+   // store buffer drain
+-  input  logic                 drain_valid,
+-  input  logic [35:0]          drain_address,
+-  input  logic [1:0]           drain_way,
+-  input  logic [127:0]         drain_data,
+-  output logic [3:0]           drain_busy,
+-  output logic                 drain_accept,
++  input  logic [1:0]           drain_offer,
++  input  logic [7:0]           drain_set [2],
++  input  logic [1:0]           drain_quarter [2],
++  input  logic [1:0]           drain_way [2],
++  input  logic [127:0]         drain_data [2],
++  output logic [1:0]           drain_taken,
+ 
+   // dirty-bit queue
+   input  logic                 dirty_offer,
+@@ -147,45 +147,94 @@ module stage_a #(
+   assign tag_used = enable[0] | enable[1];
+   assign pipe_set = set_index[0];
+ 
+-  // drain into a quarter no pipe uses
+-  logic slot_data;
+-  logic [1:0] drain_quarter;
+-  logic [7:0] drain_set;
++  // data macros that the pipes read
++  logic [15:0] pipe_read;
++
++  always_comb begin
++    for (int w = 0; w < 4; w++) begin
++      for (int q = 0; q < 4; q++) begin
++        pipe_read[4*w+q] = (enable[0][w] & (quarter[0] == 2'(q))) | (enable[1][w] & (quarter[1] == 2'(q)));
++      end
++    end
++  end
++
++  // drain into a data macro that no pipe and no slot uses
++  // the two offers sit on different macros, and the second is taken only while a pipe
++  // reads the first one's macro; that test is made for each quarter straight from the
++  // eight way enables, with masks formed early from the offers, so the late enables pass
++  // only a few gates of small fanout
++  logic        slot_data;
++  logic        slot_write;
++  logic [7:0]  way_enables;
++  logic [15:0] offer_macro [2];
++  logic [7:0]  offer_read [2];
++  logic [1:0]  offer;
++  logic [1:0]  offer_busy;
++  logic [15:0] first_write;
++  logic [15:0] second_alone;
++  logic [3:0]  second_way;
++  logic [3:0]  first_busy;
+ 
+   assign slot_data = slot_valid & (slot_refill | slot_line_read);
+-  assign drain_quarter = drain_address[1:0];
+-  assign drain_set = drain_address[9:2];
++  assign slot_write = slot_valid & slot_refill;
++  assign way_enables = {enable[1], enable[0]};
+ 
+   always_comb begin
+-    for (int q = 0; q < 4; q++) begin
+-      drain_busy[q] = slot_data | (a_valid[0] & (quarter[0] == 2'(q))) | (a_valid[1] & (quarter[1] == 2'(q)));
++    for (int c = 0; c < 2; c++) begin
++      offer_macro[c] = 16'd1 << {drain_way[c], drain_quarter[c]};
++      offer[c] = drain_offer[c] & !slot_write & !(slot_data && slot_way == drain_way[c]);
++      for (int p = 0; p < 2; p++) begin
++        for (int w = 0; w < 4; w++) begin
++          offer_read[c][4*p+w] = (quarter[p] == drain_quarter[c]) & (drain_way[c] == 2'(w));
++        end
++      end
++      offer_busy[c] = |(way_enables & offer_read[c]);
+     end
+   end
+ 
+-  assign drain_accept = drain_valid;
++  assign first_write = {16{offer[0]}} & offer_macro[0];
++  assign second_alone = {16{offer[1] & !offer[0]}} & offer_macro[1];
++
++  always_comb begin
++    for (int w = 0; w < 4; w++) begin
++      second_way[w] = offer[0] & offer[1] & (drain_way[1] == 2'(w));
++    end
++    for (int q = 0; q < 4; q++) begin
++      first_busy[q] = |(way_enables & offer_read[0] & {8{drain_quarter[1] == 2'(q)}});
++    end
++  end
+ 
+   // data macro flop sets
++  // a pipe that reads the first offer's macro enables it anyway, so that term needs no
++  // way enable
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       data_enable <= 16'd0;
+       data_write <= 16'd0;
++      drain_taken <= 2'b00;
+     end else begin
+       for (int w = 0; w < 4; w++) begin
+         for (int q = 0; q < 4; q++) begin
+-          data_enable[4*w+q] <= (enable[0][w] & (quarter[0] == 2'(q))) | (enable[1][w] & (quarter[1] == 2'(q))) | (drain_accept & (drain_way == 2'(w)) & (drain_quarter == 2'(q))) | (slot_data & (slot_way == 2'(w)));
+-          data_write[4*w+q] <= (drain_accept & (drain_way == 2'(w)) & (drain_quarter == 2'(q))) | (slot_valid & slot_refill & (slot_way == 2'(w)));
++          data_enable[4*w+q] <= pipe_read[4*w+q] | first_write[4*w+q] | second_alone[4*w+q] | (second_way[w] & first_busy[q]) | (slot_data & (slot_way == 2'(w)));
++          data_write[4*w+q] <= (!pipe_read[4*w+q] & (first_write[4*w+q] | second_alone[4*w+q] | (second_way[w] & first_busy[q]))) | (slot_write & (slot_way == 2'(w)));
+         end
+       end
++      drain_taken[0] <= offer[0] & !offer_busy[0];
++      drain_taken[1] <= offer[1] & !offer_busy[1] & (!offer[0] | offer_busy[0]);
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+     for (int w = 0; w < 4; w++) begin
+       for (int q = 0; q < 4; q++) begin
+-        if (slot_data) begin
++        if (pipe_read[4*w+q]) begin
++          data_address[4*w+q] <= pipe_set;
++        end else if (slot_data && (slot_way == 2'(w))) begin
+           data_address[4*w+q] <= slot_set;
+-        end else if (drain_accept && (drain_way == 2'(w)) && (drain_quarter == 2'(q))) begin
+-          data_address[4*w+q] <= drain_set;
++        end else if (offer_macro[0][4*w+q]) begin
++          data_address[4*w+q] <= drain_set[0];
++        end else if (offer_macro[1][4*w+q]) begin
++          data_address[4*w+q] <= drain_set[1];
+         end else begin
+           data_address[4*w+q] <= pipe_set;
+         end
+@@ -193,14 +242,39 @@ module stage_a #(
+     end
+   end
+ 
++  // quarter write data
++  // the first offer and the refill load the quarter registers, the second offer a register
++  // of its own; the choice between them rests on the way enables, so it is made after the
++  // flops, in cycle M
++  logic [127:0] first_quarter_write_data [4];
++  logic [127:0] second_quarter_write_data;
++  logic [3:0]   second_select;
++
+   always_ff @(posedge clk) begin
+     for (int q = 0; q < 4; q++) begin
+-      if (slot_valid && slot_refill) begin
+-        quarter_write_data[q] <= refill_data[128*q +: 128];
+-      end else if (drain_accept && (drain_quarter == 2'(q))) begin
+-        quarter_write_data[q] <= drain_data;
++      if (slot_write) begin
++        first_quarter_write_data[q] <= refill_data[128*q +: 128];
++      end else if (offer[0] && (drain_quarter[0] == 2'(q))) begin
++        first_quarter_write_data[q] <= drain_data[0];
+       end
+     end
++    if (offer[1]) begin
++      second_quarter_write_data <= drain_data[1];
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      second_select <= 4'd0;
++    end else begin
++      for (int q = 0; q < 4; q++) begin
++        second_select[q] <= offer[1] & !offer_busy[1] & (!offer[0] | first_busy[q]) & (drain_quarter[1] == 2'(q));
++      end
++    end
++  end
++
++  for (genvar q = 0; q < 4; q++) begin : g_write_data
++    assign quarter_write_data[q] = second_select[q] ? second_quarter_write_data : first_quarter_write_data[q];
+   end
+ 
+   // tag macro flop sets
+diff --git a/rtl/store_buffer.sv b/rtl/store_buffer.sv
+index ed7d05f..2ea55fd 100644
+--- a/rtl/store_buffer.sv
++++ b/rtl/store_buffer.sv
+@@ -30,12 +30,12 @@ module store_buffer (
+   output logic         match1_hit,
+   output logic [127:0] match1_data,
+ 
+-  input  logic [3:0]   drain_busy,
+-  output logic         drain_valid,
+-  output logic [39:4]  drain_address,
+-  output logic [1:0]   drain_way,
+-  output logic [127:0] drain_data,
+-  input  logic         drain_accept,
++  output logic [1:0]   drain_offer,
++  output logic [7:0]   drain_set [2],
++  output logic [1:0]   drain_quarter [2],
++  output logic [1:0]   drain_way [2],
++  output logic [127:0] drain_data [2],
++  input  logic [1:0]   drain_taken,
+ 
+   input  logic         flush_enable,
+   input  logic [7:0]   flush_set,
+@@ -117,55 +117,109 @@ module store_buffer (
+   assign target0 = write0_any_hit ? write0_hit : lowest_free;
+   assign target1 = write1_any_hit ? write1_hit : highest_free;
+ 
+-  // drain choice: flush line first, then round robin from the pointer
++  // drain offers
++  // two entries on different data macros are chosen a cycle ahead and offered from flops,
++  // so stage A only combines them with its way enables; stage A registers which one it
++  // took, and that entry leaves pending at the next edge
++  logic [Entries-1:0] written;
++  logic [Entries-1:0] offered_q [2];
++  logic [Entries-1:0] previous_q [2];
++  logic [1:0]         offer_q;
++  logic [Entries-1:0] written_q;
+   logic [3:0]         pointer_q;
+-  logic [Entries-1:0] quarter_idle;
+-  logic [Entries-1:0] candidates;
++  logic [Entries-1:0] drained;
++  logic [Entries-1:0] eligible;
+   logic [Entries-1:0] flush_candidates;
+   logic [Entries-1:0] chosen_pool;
+   logic [Entries-1:0] at_or_after_pointer;
+-  logic [Entries-1:0] upper_pool;
+-  logic [Entries-1:0] ordered_pool;
+-  logic [Entries-1:0] drain_vector;
+-  logic [3:0]         drain_index;
+-
+-  for (genvar e = 0; e < Entries; e++) begin : g_idle
+-    assign quarter_idle[e] = ~drain_busy[address_q[e][5:4]];
+-  end
+-
+-  assign candidates = pending_q & quarter_idle;
+-  assign flush_candidates = candidates & flush_vector & {Entries{flush_enable}};
+-  assign chosen_pool = (|flush_candidates) ? flush_candidates : candidates;
++  logic [Entries-1:0] first_upper;
++  logic [Entries-1:0] first_ordered;
++  logic [Entries-1:0] first_next;
++  logic [1:0]         first_quarter;
++  logic [1:0]         first_way;
++  logic [3:0]         first_index;
++  logic [Entries-1:0] other_way;
++  logic [Entries-1:0] other_quarter;
++  logic [Entries-1:0] second_pool;
++  logic [Entries-1:0] second_upper;
++  logic [Entries-1:0] second_ordered;
++  logic [Entries-1:0] second_next;
++
++  // a drain that missed a merge at its own edge leaves the entry pending
++  assign drained = ((previous_q[0] & {Entries{drain_taken[0]}}) | (previous_q[1] & {Entries{drain_taken[1]}})) & ~written_q;
++
++  assign eligible = pending_q & ~offered_q[0] & ~offered_q[1] & ~drained;
++  assign flush_candidates = eligible & flush_vector & {Entries{flush_enable}};
++  assign chosen_pool = (|flush_candidates) ? flush_candidates : eligible;
+   assign at_or_after_pointer = ~((Entries'(1) << pointer_q) - 1'b1);
+-  assign upper_pool = chosen_pool & at_or_after_pointer;
+-  assign ordered_pool = (|upper_pool) ? upper_pool : chosen_pool;
+-  assign drain_vector = ordered_pool & (~ordered_pool + 1'b1);
+-  assign drain_valid = |candidates;
++
++  // first offer: the flush line first, then round robin from the pointer
++  assign first_upper = chosen_pool & at_or_after_pointer;
++  assign first_ordered = (|first_upper) ? first_upper : chosen_pool;
++  assign first_next = first_ordered & (~first_ordered + 1'b1);
+ 
+   always_comb begin
+-    drain_index = '0;
+-    drain_address = '0;
+-    drain_way = '0;
+-    drain_data = '0;
++    first_quarter = '0;
++    first_way = '0;
++    first_index = '0;
+     for (int e = 0; e < Entries; e++) begin
+-      drain_index = drain_index | (4'(e) & {4{drain_vector[e]}});
+-      drain_address = drain_address | (address_q[e] & {36{drain_vector[e]}});
+-      drain_way = drain_way | (way_q[e] & {2{drain_vector[e]}});
+-      drain_data = drain_data | (data_q[e] & {128{drain_vector[e]}});
++      first_quarter = first_quarter | (address_q[e][5:4] & {2{first_next[e]}});
++      first_way = first_way | (way_q[e] & {2{first_next[e]}});
++      first_index = first_index | (4'(e) & {4{first_next[e]}});
+     end
+   end
+ 
++  // second offer: another way of the first offer's quarter, else another quarter
++  for (genvar e = 0; e < Entries; e++) begin : g_second
++    assign other_way[e] = chosen_pool[e] & (address_q[e][5:4] == first_quarter) & (way_q[e] != first_way);
++    assign other_quarter[e] = chosen_pool[e] & (address_q[e][5:4] != first_quarter);
++  end
++
++  assign second_pool = (|other_way) ? other_way : other_quarter;
++  assign second_upper = second_pool & at_or_after_pointer;
++  assign second_ordered = (|second_upper) ? second_upper : second_pool;
++  assign second_next = second_ordered & (~second_ordered + 1'b1);
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
++      offered_q[0] <= '0;
++      offered_q[1] <= '0;
++      previous_q[0] <= '0;
++      previous_q[1] <= '0;
++      offer_q <= 2'b00;
++      written_q <= '0;
+       pointer_q <= '0;
+-    end else if (drain_accept) begin
+-      pointer_q <= drain_index + 4'd1;
++    end else begin
++      offered_q[0] <= first_next;
++      offered_q[1] <= second_next;
++      previous_q[0] <= offered_q[0];
++      previous_q[1] <= offered_q[1];
++      offer_q <= {|second_next, |first_next};
++      written_q <= written;
++      if (|first_next) begin
++        pointer_q <= first_index + 4'd1;
++      end
+     end
+   end
+ 
++  always_comb begin
++    for (int c = 0; c < 2; c++) begin
++      drain_set[c] = '0;
++      drain_quarter[c] = '0;
++      drain_way[c] = '0;
++      drain_data[c] = '0;
++      for (int e = 0; e < Entries; e++) begin
++        drain_set[c] = drain_set[c] | (address_q[e][13:6] & {8{offered_q[c][e]}});
++        drain_quarter[c] = drain_quarter[c] | (address_q[e][5:4] & {2{offered_q[c][e]}});
++        drain_way[c] = drain_way[c] | (way_q[e] & {2{offered_q[c][e]}});
++        drain_data[c] = drain_data[c] | (data_q[e] & {128{offered_q[c][e]}});
++      end
++    end
++  end
++
++  assign drain_offer = offer_q;
++
+   // entries
+-  logic [Entries-1:0] written;
+-  logic [Entries-1:0] drained;
+   logic [Entries-1:0] expiring;
+ 
+   for (genvar e = 0; e < Entries; e++) begin : g_entry
+@@ -210,7 +264,6 @@ module store_buffer (
+     assign address_q[e] = entry_address_q;
+     assign way_q[e] = entry_way_q;
+ 
+-    assign drained[e] = drain_accept & drain_vector[e] & ~written[e];
+     assign expiring[e] = valid_q[e] & ~pending_q[e] & (linger_q[e] == 2'd1) & ~linger_hold & ~written[e];
+ 
+     always_ff @(posedge clk) begin
+@@ -224,7 +277,8 @@ module store_buffer (
+           pending_q[e] <= 1'b1;
+         end else if (drained[e]) begin
+           pending_q[e] <= 1'b0;
+-          linger_q[e] <= LingerCycles;
++          // cleared an edge after its drain cycle, so one cycle of the count has passed
++          linger_q[e] <= LingerCycles - {1'b0, !linger_hold};
+         end else if (expiring[e]) begin
+           valid_q[e] <= 1'b0;
+           linger_q[e] <= 2'd0;
+@@ -286,7 +340,10 @@ module store_buffer (
+   always_ff @(posedge clk) begin
+     if (rst_n) begin
+       assert (!(write0_enable && write1_enable) || write0_address != write1_address);
+-      assert (!drain_accept || drain_valid);
++      assert (!(drain_taken[0] && drain_taken[1]));
++      assert (!drain_taken[0] || (|previous_q[0] && (previous_q[0] & ~pending_q) == '0));
++      assert (!drain_taken[1] || (|previous_q[1] && (previous_q[1] & ~pending_q) == '0));
++      assert ((offered_q[0] & offered_q[1]) == '0);
+       assert (!(write0_allocate && write1_allocate) || lowest_free != highest_free);
+       assert (used_q + reserved_q <= 5'(Entries));
+       assert (reserved_q + 5'(reserve_count) >= 5'(release_count) + writes);
+diff --git a/rtl/way_sweep.sv b/rtl/way_sweep.sv
+index 86b3569..d2879d8 100644
+--- a/rtl/way_sweep.sv
++++ b/rtl/way_sweep.sv
+@@ -3,6 +3,7 @@ module way_sweep (
+   input  logic       rst_n,
+ 
+   // mask crossing
++  input  logic       clk_idle,
+   input  logic       request,
+   input  logic [3:0] request_mask,
+   output logic       applied,
+@@ -28,6 +29,8 @@ module way_sweep (
+   logic [3:0] target;
+   logic [3:0] off_ways;
+   logic       quiet;
++  logic       taken;
++  logic       accept;
+ 
+   // next way to sweep after the current one
+   logic       later_found;
+@@ -53,6 +56,17 @@ module way_sweep (
+ 
+   assign turned_off = lookup_mask & ~request_mask;
+   assign sweep_valid = state == SWEEP;
++  assign accept = (state == IDLE) & request & ~applied & ~quiet;
++
++  // a change taken before the crossing last went idle runs to its end unacknowledged,
++  // because the crossing then waits for the mask sent after the reset, which is taken next
++  always_ff @(posedge clk) begin
++    if (!rst_n || clk_idle) begin
++      taken <= 1'b0;
++    end else if (accept) begin
++      taken <= 1'b1;
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -70,7 +84,7 @@ module way_sweep (
+       quiet <= applied;
+       case (state)
+         IDLE: begin
+-          if (request && !applied && !quiet) begin
++          if (accept) begin
+             alloc_mask <= request_mask;
+             target <= request_mask;
+             off_ways <= turned_off;
+@@ -104,7 +118,7 @@ module way_sweep (
+         end
+         FINISH: begin
+           lookup_mask <= target;
+-          applied <= 1'b1;
++          applied <= taken;
+           state <= IDLE;
+         end
+         default: begin
