@@ -15,13 +15,15 @@ PDN_INPUTS ?=
 
 # placement
 PLACE_DENSITY := 0.70
+STRIP_EDGE_KEEPOUT ?= 0
 SCAN_CHAINS := 8
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
 
 LAYOUT_ENV = KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) \
     LAYOUT_HOOKS=$(LAYOUT_HOOKS) WEST_STRIP_SHARE=$(WEST_STRIP_SHARE) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
     MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-    PLACE_DENSITY=$(PLACE_DENSITY) SCAN_CHAINS=$(SCAN_CHAINS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+    PLACE_DENSITY=$(PLACE_DENSITY) STRIP_EDGE_KEEPOUT=$(STRIP_EDGE_KEEPOUT) SCAN_CHAINS=$(SCAN_CHAINS) \
+    DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # run_stage: one Tcl stage with its log, the tail of which is shown on failure
 define run_stage
@@ -60,7 +62,7 @@ pdn: $(LAYOUT_DIR)/3_pdn.odb
 
 # global placement, scan stitching, electrical repair, legal placement
 $(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/3_pdn.sha256 $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl,$(PLACE_DENSITY) $(SCAN_CHAINS) $(DONT_USE_CELLS))
+	$(call content_stamp,$(LAYOUT_DIR)/3_pdn.sha256 $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl,$(PLACE_DENSITY) $(SCAN_CHAINS) $(DONT_USE_CELLS)$(if $(filter-out 0,$(STRIP_EDGE_KEEPOUT)), $(STRIP_EDGE_KEEPOUT)))
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha256
 	$(call run_stage,flow/place.tcl,4_place)

@@ -46,6 +46,25 @@ foreach inst [dict keys $stage_a_insts] {
 }
 puts "place: [dict size $stage_a_insts] stage A cells held in the west strip"
 
+# The macros block M1 to M4, so wires from the west strip climb to M6 at the
+# strip's east edge to cross a macro row. A keepout of that many microns beside
+# each row leaves room for the vias (STRIP_EDGE_KEEPOUT, 0 for none). It is
+# soft, because the row-end cells there are fixed.
+set keepout [expr {round($::env(STRIP_EDGE_KEEPOUT) * $micron)}]
+if {$keepout > 0} {
+  set halo [expr {round($macro_halo * $micron)}]
+  set edge [expr {round([lindex $strips 0] * $micron)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && abs([$box xMin] - $halo - $edge) <= $halo} {
+      set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo - $keepout}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}]]
+      $blockage setSoft
+      puts "place: keepout beside [$inst getName]"
+    }
+  }
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 write_db $layout_dir/4_1_global.odb

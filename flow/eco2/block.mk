@@ -4,5 +4,6 @@
 # drop at 2.63% on the released grid), and with the ties the router left 14
 # violations at the row ends beside the west macro halo (run eco2-b0).
 GRID_ROW_ENDS := 0
+STRIP_EDGE_KEEPOUT := 2.0
 include flow/1150/settings.mk
 VIEWS_TCL := flow/views.tcl
