@@ -291,7 +291,8 @@ Resets
 
 Each domain can be reset alone, and the other keeps running (PAGOSA-L1D
 interface, section Resets). The ready and valid outputs of a domain fall as
-soon as its reset is asserted, through one AND gate each. Every other flop
+soon as its reset is asserted, through one AND gate each, within one
+``clk`` period of the pin (section Budgets). Every other flop
 has a synchronous reset, so a domain's logic is cleared only at edges of
 its own clock while its synchronized reset is low. Its clock must therefore
 run during the reset. A low pulse of any length resets its domain, because
@@ -343,7 +344,10 @@ through logic, so no path crosses the block combinationally. The only
 exception is the assertion of a reset, which reaches the ready and valid
 outputs through the reset gates within one ``clk`` period of the reset
 pin. It is asynchronous to ``clk``, and the core is being reset at the
-same time.
+same time. In ``func`` it passes through the clear-to-output arc of the
+reset synchronizer, which a timer must be told to time (in OpenROAD,
+``::sta_preset_clear_arcs_enabled``), and ``make reset-bound-check`` times
+it so on every routed layout.
 
 Constraints
 ===========
@@ -399,7 +403,7 @@ prefix with the block's instance path.
      - Written with the block's ``rst_n`` and ``presetn`` pins as ``-through`` points of the chip's reset paths.
    * - reset gates, 952 ps ``set_max_delay -probe`` to the gate outputs
      - chip
-     - With the instance path. ``-probe`` is the OpenROAD timer's option that keeps the clocked paths through those pins timed to the ports, and another timer needs its own equivalent.
+     - With the instance path. ``-probe`` is the OpenROAD timer's option that keeps the clocked paths through those pins timed to the ports, and another timer needs its own equivalent. In ``func`` the paths run through the synchronizers' clear-to-output arcs, which the OpenROAD timer leaves out unless ``::sta_preset_clear_arcs_enabled`` is set, and without them the two bounds match no path in that mode.
    * - reset to the ready and valid ports, ``set_false_path -setup``
      - block only
      - The chip's own reset constraints cover the assertion beyond the block's pins.

@@ -9,8 +9,9 @@ valid/ready channels. Software sets the way-enable mask and reads the error
 log through an APB3 slave on its own clock. Everything seen at these ports
 is specified here, including the outcome wherever two requests meet on one
 address or resource. The internal structure is described in the PAGOSA-L1D
-specification. The document describes the block as of ECO 1 and says where
-release 1.0 behaves differently.
+specification. The document describes the block as of ECO 2 and says where
+release 1.0 behaves differently. Releases 1.1 and 1.2 differ in the cases
+that ECO 2 repairs, which the release history lists.
 
 Conventions
 ===========
@@ -273,7 +274,9 @@ at the port registers. The table holds in both modes, and in ``shift`` both
 clocks run at 10 ns. The assertion of a reset is bounded to one ``clk``
 period at the output of each ready and valid gate rather than at the port,
 because an asynchronous start has no clock edge for the port's output
-delay. Every input, the clocks included, is driven by a
+delay. In ``func`` the assertion reaches the gate through the asynchronous
+clear of its domain's reset synchronizer, and in ``shift`` through the
+synchronizer's bypass. Every input, the clocks included, is driven by a
 ``BUFx2_ASAP7_75t_L``, and every output drives a load of 4 fF.
 
 .. list-table::
@@ -527,8 +530,9 @@ chosen for allocation at once, and are then swept. The sweep writes back
 every line of those ways that holds a store made since its fill,
 invalidates every line, and ends. Until it ends, lookups still use the
 turned-off ways. When it ends, the ``clk`` domain acknowledges, STATUS[3:0]
-takes the new mask and STATUS[4] clears. A mask that only turns ways on is acknowledged without a
-sweep. The sweep proceeds under any traffic, because its macro accesses
+takes the new mask and STATUS[4] clears. A mask that only turns ways on is
+acknowledged without a sweep of its own, once any sweep already running
+has ended. The sweep proceeds under any traffic, because its macro accesses
 take cycles that the pipes give up, ahead of new requests. While a sweep
 runs, requests can wait for several hundred cycles, and no bound is
 specified.
@@ -578,8 +582,9 @@ logged since the last clear or ``pclk`` reset plus ERR_MISSED therefore
 equal the events found since then, with two allowances:
 
 - An event in flight during a clear may be counted on either side of it.
-- An event held in ``clk`` when ``clk`` alone is reset is dropped and
-  counted nowhere (Reset of the ``clk`` domain).
+- An event held in ``clk`` when ``clk`` alone is reset, and the events
+  counted there while it was held, are dropped and counted nowhere (Reset
+  of the ``clk`` domain).
 
 A count reaches ERR_MISSED up to about 70 ns after the last event of a
 burst, so a reader that needs the final count reads ERR_MISSED until it
@@ -655,6 +660,8 @@ is still the one given under Result of loads, and only timing varies.
      - One event is logged. Each access that enabled the way returns ``err`` if the error is uncorrectable.
    * - WAY_ENABLE write during a sweep
      - The write completes at once and is applied when the sweep ends.
+   * - ``presetn`` during a sweep
+     - The sweep runs to its end and is not acknowledged. The mask sent after the reset (1111, or a WAY_ENABLE written since) is then applied as a new change.
    * - WAY_ENABLE write turning a way off while misses to it are outstanding
      - The sweep waits for those misses to fill and then sweeps their lines.
    * - uncorrectable event logged, then another event delivered (either kind)
@@ -685,9 +692,9 @@ While ``rst_n`` is low, ``core_req{p}_ready``, ``core_ret{p}_valid``,
 ``l2_req_valid``, ``l2_wb_valid`` and ``l2_rfl_ready`` are low. The cache
 forgets every access, miss and write-back in progress. Accesses not yet
 returned never return. Stores held in the store buffer and lines not yet
-written back are lost. The error event held for ``pclk`` is dropped and
-counted nowhere, in ERR_LOG or ERR_MISSED. When the reset ends the cache is
-empty.
+written back are lost. The error event held for ``pclk``, and the count of
+events found while it was held, are dropped and counted nowhere, in
+ERR_LOG or ERR_MISSED. When the reset ends the cache is empty.
 
 The core's request side and the L2's channel state must be reset with
 ``rst_n``, because neither side can finish a transfer that the other has
@@ -713,9 +720,13 @@ Reset of the ``pclk`` domain
 
 While ``presetn`` is low, ``apb_pready`` is low. WAY_ENABLE returns to
 0x0000000F, STATUS to 0x0000001F, and ERR_LOG and ERR_MISSED to 0, so an
-uncorrectable event is no longer kept. The cache goes on serving the core. When the reset
-ends, the ``pclk`` domain sends the mask 1111 to ``clk``, which applies it
-as a normal change, and STATUS[4] reads 1 until it is acknowledged. An
+uncorrectable event is no longer kept. The cache goes on serving the
+core. When the reset ends, the ``pclk`` domain sends the mask 1111 to
+``clk``, which applies it as a normal change, and STATUS[4] reads 1 until
+it is acknowledged. A change that ``clk`` took before the reset is not
+acknowledged. If it is still sweeping, the sweep runs to its end with
+allocation limited to that change's mask, and the mask 1111 is applied
+after it, so STATUS[4] can read 1 for as long as that sweep lasts. An
 error event that the ``clk`` domain was holding is sent again and logged
 after the reset, in the cleared ERR_LOG, with the count that it carries in
 ERR_MISSED. The synchronized reset is released two or three ``pclk`` edges
@@ -730,5 +741,6 @@ Crossings after either reset
 Either reset takes both sides of the mask and error handshakes to idle, and
 they leave idle together after the reset has ended in both domains' view.
 The side that kept its state then starts again: the ``clk`` side resends a
-held event, and the ``pclk`` side sends its current mask. No
-event is invented or repeated, and no mask change is lost.
+held event, and the ``pclk`` side sends its current mask. The ``clk`` side
+acknowledges only a mask that it has taken since the handshake left idle.
+No event is invented or repeated, and no mask change is lost.

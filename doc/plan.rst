@@ -105,7 +105,7 @@ Units
    * - ``miss_unit``
      - the 8 miss entries, victim engine, read holds, L2 command register, refill slot request
    * - ``dirty_queue``
-     - four queued tag writes (dirty bits and single-bit corrections)
+     - six queued tag writes (dirty bits and single-bit corrections)
    * - ``way_sweep``
      - lookup and allocation masks, turn-off sweep, acknowledge to the mask crossing
    * - ``store_buffer``, ``writeback_buffer``, ``refill_buffer``
@@ -332,8 +332,18 @@ finds no free entry waits in the queue with everything younger. The
 reservation is used by the store's write in W, whether it merges or opens
 an entry, and is released when the store is replayed or misses.
 
-The buffer holds 16 quarters and drains one entry a cycle into a quarter
-that neither pipe uses in that cycle. The drain rate is the requirements',
+The buffer holds 16 quarters and drains one entry a cycle into a data macro
+(way and quarter) that neither pipe's halt compare enables and no
+maintenance slot uses. It offers two pending entries on different macros
+from flops, chosen a cycle ahead: the entries of a flush first, then in
+turn, the second preferring another way of the first one's quarter. Stage A
+takes the first unless a pipe reads its macro, and otherwise the second
+unless a pipe reads that one, so the late way enables pass only a few gates
+before the macro flops, and it registers its choice. The first offer loads
+the quarter write-data registers and the second a register of its own, and
+a select registered in A picks between them for each quarter in M. The
+entry leaves the pending set at the next edge unless a store merged into it
+at its drain edge. The drain rate is the requirements',
 so two accesses a cycle are sustained by loads, by stores that merge, and
 by mixes that open at most one new entry a cycle. A stream of stores that
 each open an entry runs at one store a cycle.
@@ -347,13 +357,19 @@ that merges into a drained entry makes it pending again, and it drains once
 more.
 
 The dirty bit lives in the tag word. The first store to a clean line
-queues one tag write in the four-entry dirty-bit queue (``dirty_queue``),
+queues one tag write in the six-entry dirty-bit queue (``dirty_queue``),
 unless a queued or recent write for that line already sets it. Entries for
-one line merge. A queued write issues when neither pipe enables its tag
-macro and no slot uses it, and after 8 cycles of waiting it takes a forced
-maintenance slot. A line with a queued dirty-bit write is never chosen as a
-victim. A store that finds the queue full is replayed. The queue counts its
-room from registered state, as the free entries less the requests still
+one line merge. The queue offers one write in every cycle, the lowest entry
+other than the one that issued in the cycle before. It issues when neither
+pipe enables its tag macro and no slot uses it. It takes a forced
+maintenance slot after 8 cycles of waiting, or at once when the write
+offered in the cycle before found its tag macro busy and the room is three
+or less, because the stores already in stages A to W can fill that room. A
+line with a queued dirty-bit write is never chosen as a victim. A store
+that finds the queue full is replayed, which is left for two first stores a
+cycle, or corrections, against a queue that busy tag macros hold full. The
+queue counts its room from registered state, as the free entries plus the
+entry whose write issued in the cycle before, less the requests still
 waiting to be placed. Single-bit corrections (Tag errors) are queued
 without asking for room, so the waiting requests can outnumber the free
 entries for a cycle. The room then reads zero, and stores rank ahead of
@@ -423,7 +439,7 @@ set *s* and way *v*, with slot 1 in cycle V:
      - Every earlier lookup has left W. Queued dirty-bit writes for the line are cancelled and folded into its dirty state.
    * - flush
      - from V+3
-     - The store-buffer entries of set *s* and way *v* are drained, with bubbles requested so that each drain finds its quarter free.
+     - The store-buffer entries of set *s* and way *v* are drained, with bubbles requested so that each drain finds its data macro free.
    * - slot 3
      - after the flush
      - Tag word cleared. A dirty line is read, all four quarter macros in one cycle, when a write-back slot is free.
@@ -489,8 +505,10 @@ Maintenance slots
 A maintenance slot is a cycle in A without a request, granted a cycle
 ahead so that issue can be suppressed. Slots go to the refill first, then
 to the victim engine (slot 1, slot 3 and flush bubbles), then to a forced
-dirty-bit write. The refill and slot 3 use the data macros and the quarter
-write-data registers, so no drain is granted in those slots.
+dirty-bit write. The refill uses the data macros and the quarter
+write-data registers, so no drain is granted in a refill slot. Slot 3 reads
+the four data macros of its way, and a drain may use a macro of another
+way.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +521,7 @@ write-data registers, so no drain is granted in those slots.
      - slot
    * - data (*w*, *q*)
      - read when a pipe's quarter is *q* and its halt compare matches *w*
-     - write, when *q* is no pipe's quarter in A (from the quarter add, not the halt compare)
+     - write, when neither pipe's halt compare enables (*w*, *q*) and no slot uses it, never in a refill slot
      -
      - refill write, slot 3 read
    * - tag *w*
@@ -613,11 +631,15 @@ period to the gate's output pin, because the port's output delay, 5 ns on
 ``apb_pready``, could never be met from an asynchronous start. Beyond the
 gate the assertion is not timed against the port's output delay, while the
 clocked paths through the gate, from the output flop and from the reset's
-release, run on to the port and keep its budget. In the synthesis of commit
-d6b26f0 (HALT_BITS 5, SS, ideal clocks, no wires) the assertion reached the
-gate outputs with 695 ps of slack on the core ports, 723 ps on the L2 ports
-and 727 ps on ``apb_pready``. Bounded at the port, as in run synth-hb6,
-``apb_pready`` missed by 4,171 ps.
+release, run on to the port and keep its budget. In ``func`` the assertion reaches
+the gate through the synchronizer's clear-to-output arc, which the layout's
+timer leaves out of its stages, so every routed layout is timed once more
+with those arcs on, at SS and FF, by ``make reset-bound-check``, which fails
+a gate without a path through a clear pin or a missed bound. On the routed
+layouts of releases 1.0 to 1.2 the worst gate had 460.0 ps of slack at
+952 ps and 393.4 ps at 869 ps, both at ``apb_pready`` (run reset-1).
+Bounded at the port, as in run synth-hb6, ``apb_pready`` missed by
+4,171 ps.
 
 Reset of one domain
 -------------------
@@ -636,7 +658,10 @@ Clock-domain crossings
 
 The mask crosses from ``pclk`` to ``clk`` by a request and acknowledge
 toggle pair, the mask being held stable in ``pclk`` until acknowledged.
-``clk`` acknowledges when it has applied the mask, after the sweep. A write
+``clk`` acknowledges when it has applied the mask, after the sweep, and
+only a mask that it took since the handshake last left idle. A sweep
+started before a reset of ``pclk`` alone runs to its end unacknowledged,
+and the mask sent after the reset is then taken as a new change. A write
 while a change is in flight is sent after the acknowledge.
 
 Error events cross the other way. ``clk`` holds one event until an
