@@ -137,7 +137,7 @@ without bank conflict is on its return port in cycle 5.
      - The request ports are captured in the request queue. The 380 ps input budget leaves about 540 ps, which is too little for the address add.
    * - A
      - 1
-     - Each pipe adds base and sign-extended offset. The halt array is read with the set index as it forms. Each of its eight banks decodes a row from base and offset directly, without waiting for the carry, reads it and compares each way's halt bits, ANDed with the entry's valid bit. The bank named by set bits [7:5] is then selected, and the result is ANDed with the way-enable mask. The pairing of the two requests is checked, and the macros are arbitrated between the pipes, the store drain, the refill write, tag writes and the sweep. The result is registered in one enable, address and write-enable flop set for each of the 20 macros, placed beside the halt array.
+     - Each pipe adds base and sign-extended offset. The halt array is read with the set index as it forms. Each of its eight banks decodes a row from base and offset directly, without waiting for the carry, reads it and compares each way's halt bits, ANDed with the entry's valid bit. The bank named by set bits [7:5] is then selected, and the result is ANDed with the way-enable mask. The pairing of the two requests is checked, and the macros are arbitrated between the pipes, the store drain, the refill write, tag writes and the sweep. The result is registered in one enable, address and write-enable flop set for each of the 20 macros, placed beside the halt array. The address flops hold the slot's, drain's or dirty-bit write's set, chosen from early signals, beside one flop a macro that registers whether a pipe reads it and one register of the pipes' set, so that the late way enables select no address in A and the macro's address is picked between the two in M.
    * - M
      - 2
      - The macro inputs travel from the enable flops to the macros and are captured at the end of the cycle. The request tag is encoded to its 32-bit codeword, and a first match is made against the store buffer and the miss entries.

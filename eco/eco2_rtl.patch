@@ -264,7 +264,7 @@ index 343f5d8..9da5019 100644
      .request_mask (mask_request_mask),
      .applied      (mask_applied),
 diff --git a/rtl/stage_a.sv b/rtl/stage_a.sv
-index 20dcbc5..5ff43a7 100644
+index 20dcbc5..cb2e929 100644
 --- a/rtl/stage_a.sv
 +++ b/rtl/stage_a.sv
 @@ -37,12 +37,12 @@ module stage_a #(
@@ -286,7 +286,7 @@ index 20dcbc5..5ff43a7 100644
  
    // dirty-bit queue
    input  logic                 dirty_offer,
-@@ -147,45 +147,94 @@ module stage_a #(
+@@ -147,62 +147,145 @@ module stage_a #(
    assign tag_used = enable[0] | enable[1];
    assign pipe_set = set_index[0];
  
@@ -378,27 +378,38 @@ index 20dcbc5..5ff43a7 100644
      end
    end
  
++  // data macro addresses
++  // a pipe read is selected after the flops, in cycle M, so that the late way enables
++  // load one flop per macro instead of its address mux
++  logic [7:0]  pipe_address;
++  logic [15:0] pipe_select;
++  logic [7:0]  slot_drain_address [16];
++
    always_ff @(posedge clk) begin
++    pipe_address <= pipe_set;
++    pipe_select <= pipe_read;
      for (int w = 0; w < 4; w++) begin
        for (int q = 0; q < 4; q++) begin
 -        if (slot_data) begin
-+        if (pipe_read[4*w+q]) begin
-+          data_address[4*w+q] <= pipe_set;
-+        end else if (slot_data && (slot_way == 2'(w))) begin
-           data_address[4*w+q] <= slot_set;
+-          data_address[4*w+q] <= slot_set;
 -        end else if (drain_accept && (drain_way == 2'(w)) && (drain_quarter == 2'(q))) begin
 -          data_address[4*w+q] <= drain_set;
++        if (slot_data && (slot_way == 2'(w))) begin
++          slot_drain_address[4*w+q] <= slot_set;
 +        end else if (offer_macro[0][4*w+q]) begin
-+          data_address[4*w+q] <= drain_set[0];
-+        end else if (offer_macro[1][4*w+q]) begin
-+          data_address[4*w+q] <= drain_set[1];
++          slot_drain_address[4*w+q] <= drain_set[0];
          end else begin
-           data_address[4*w+q] <= pipe_set;
+-          data_address[4*w+q] <= pipe_set;
++          slot_drain_address[4*w+q] <= drain_set[1];
          end
-@@ -193,14 +242,39 @@ module stage_a #(
+       end
      end
    end
  
++  for (genvar m = 0; m < 16; m++) begin : g_data_address
++    assign data_address[m] = pipe_select[m] ? pipe_address : slot_drain_address[m];
++  end
++
 +  // quarter write data
 +  // the first offer and the refill load the quarter registers, the second offer a register
 +  // of its own; the choice between them rests on the way enables, so it is made after the
@@ -417,8 +428,8 @@ index 20dcbc5..5ff43a7 100644
 +        first_quarter_write_data[q] <= refill_data[128*q +: 128];
 +      end else if (offer[0] && (drain_quarter[0] == 2'(q))) begin
 +        first_quarter_write_data[q] <= drain_data[0];
-       end
-     end
++      end
++    end
 +    if (offer[1]) begin
 +      second_quarter_write_data <= drain_data[1];
 +    end
@@ -430,15 +441,50 @@ index 20dcbc5..5ff43a7 100644
 +    end else begin
 +      for (int q = 0; q < 4; q++) begin
 +        second_select[q] <= offer[1] & !offer_busy[1] & (!offer[0] | first_busy[q]) & (drain_quarter[1] == 2'(q));
-+      end
-+    end
-+  end
-+
-+  for (genvar q = 0; q < 4; q++) begin : g_write_data
-+    assign quarter_write_data[q] = second_select[q] ? second_quarter_write_data : first_quarter_write_data[q];
+       end
+     end
    end
  
++  for (genvar q = 0; q < 4; q++) begin : g_write_data
++    assign quarter_write_data[q] = second_select[q] ? second_quarter_write_data : first_quarter_write_data[q];
++  end
++
    // tag macro flop sets
+   logic [3:0] slot_tag;
+   logic [3:0] dirty_go;
+@@ -226,14 +309,17 @@ module stage_a #(
+     end
+   end
+ 
++  // tag macro addresses, with the pipe read selected in cycle M as well
++  logic [3:0] tag_select;
++  logic [7:0] slot_dirty_address [4];
++
+   always_ff @(posedge clk) begin
++    tag_select <= tag_used & ~slot_tag;
+     for (int w = 0; w < 4; w++) begin
+       if (slot_tag[w]) begin
+-        tag_address[w] <= slot_set;
+-      end else if (tag_used[w]) begin
+-        tag_address[w] <= pipe_set;
++        slot_dirty_address[w] <= slot_set;
+       end else begin
+-        tag_address[w] <= dirty_set;
++        slot_dirty_address[w] <= dirty_set;
+       end
+       if (slot_tag[w] && slot_refill) begin
+         tag_write_data[w] <= refill_word;
+@@ -245,6 +331,10 @@ module stage_a #(
+     end
+   end
+ 
++  for (genvar w = 0; w < 4; w++) begin : g_tag_address
++    assign tag_address[w] = tag_select[w] ? pipe_address : slot_dirty_address[w];
++  end
++
+   // stage M registers
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 diff --git a/rtl/store_buffer.sv b/rtl/store_buffer.sv
 index ed7d05f..2ea55fd 100644
 --- a/rtl/store_buffer.sv
