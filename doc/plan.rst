@@ -334,9 +334,11 @@ an entry, and is released when the store is replayed or misses.
 
 The buffer holds 16 quarters and drains one entry a cycle into a data macro
 (way and quarter) that neither pipe's halt compare enables and no
-maintenance slot uses. It offers two pending entries on different macros
-from flops, chosen a cycle ahead: the entries of a flush first, then in
-turn, the second preferring another way of the first one's quarter. Stage A
+maintenance slot uses. It offers up to two pending entries from flops,
+chosen a cycle ahead and side by side from one pool (the entries of a flush
+first): the first and the last in a round-robin order of four groups of
+four. The second is dropped when it falls on the first one's macro, and an
+offer that was dropped does not sit out the next choice. Stage A
 takes the first unless a pipe reads its macro, and otherwise the second
 unless a pipe reads that one, so the late way enables pass only a few gates
 before the macro flops, and it registers its choice. The first offer loads

@@ -486,7 +486,7 @@ index 20dcbc5..cb2e929 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 diff --git a/rtl/store_buffer.sv b/rtl/store_buffer.sv
-index ed7d05f..2ea55fd 100644
+index ed7d05f..4d13c51 100644
 --- a/rtl/store_buffer.sv
 +++ b/rtl/store_buffer.sv
 @@ -30,12 +30,12 @@ module store_buffer (
@@ -508,11 +508,14 @@ index ed7d05f..2ea55fd 100644
  
    input  logic         flush_enable,
    input  logic [7:0]   flush_set,
-@@ -117,55 +117,109 @@ module store_buffer (
+@@ -117,55 +117,184 @@ module store_buffer (
    assign target0 = write0_any_hit ? write0_hit : lowest_free;
    assign target1 = write1_any_hit ? write1_hit : highest_free;
  
 -  // drain choice: flush line first, then round robin from the pointer
+-  logic [3:0]         pointer_q;
+-  logic [Entries-1:0] quarter_idle;
+-  logic [Entries-1:0] candidates;
 +  // drain offers
 +  // two entries on different data macros are chosen a cycle ahead and offered from flops,
 +  // so stage A only combines them with its way enables; stage A registers which one it
@@ -520,16 +523,17 @@ index ed7d05f..2ea55fd 100644
 +  logic [Entries-1:0] written;
 +  logic [Entries-1:0] offered_q [2];
 +  logic [Entries-1:0] previous_q [2];
-+  logic [1:0]         offer_q;
++  logic               offer_q;
++  logic [1:0]         offered_way_q [2];
++  logic [1:0]         offered_quarter_q [2];
++  logic               second_valid;
 +  logic [Entries-1:0] written_q;
-   logic [3:0]         pointer_q;
--  logic [Entries-1:0] quarter_idle;
--  logic [Entries-1:0] candidates;
 +  logic [Entries-1:0] drained;
++  logic [Entries-1:0] sitting_out;
 +  logic [Entries-1:0] eligible;
    logic [Entries-1:0] flush_candidates;
-   logic [Entries-1:0] chosen_pool;
-   logic [Entries-1:0] at_or_after_pointer;
+-  logic [Entries-1:0] chosen_pool;
+-  logic [Entries-1:0] at_or_after_pointer;
 -  logic [Entries-1:0] upper_pool;
 -  logic [Entries-1:0] ordered_pool;
 -  logic [Entries-1:0] drain_vector;
@@ -538,94 +542,172 @@ index ed7d05f..2ea55fd 100644
 -  for (genvar e = 0; e < Entries; e++) begin : g_idle
 -    assign quarter_idle[e] = ~drain_busy[address_q[e][5:4]];
 -  end
--
++  logic               flushing;
++  logic [Entries-1:0][3:0] macro;
++
++  // round robin in two levels, over four groups of four entries and within each group,
++  // so that no priority chain spans all 16 entries
++  localparam int Groups = Entries / 4;
++
++  typedef struct packed {
++    logic [Entries-1:0] first;
++    logic [Entries-1:0] last;
++    logic [3:0]         first_macro;
++    logic [3:0]         last_macro;
++  } choice_t;
++
++  logic [Groups-1:0]  group_start_q;
++  logic [Entries-1:0] entry_start_q;
++  logic [Groups-1:0]  offered_group;
++  choice_t            round_choice;
++  choice_t            flush_choice;
++  choice_t            choice;
++
++  function automatic logic [3:0] below(input logic [3:0] x);
++    return {x[2] | x[1] | x[0], x[1] | x[0], x[0], 1'b0};
++  endfunction
++
++  function automatic logic [3:0] above(input logic [3:0] x);
++    return {1'b0, x[3], x[3] | x[2], x[3] | x[2] | x[1]};
++  endfunction
++
++  // first set bit at or after the start mask, else the first set bit
++  function automatic logic [3:0] first_of(input logic [3:0] x, input logic [3:0] start);
++    logic [3:0] upper;
++    upper = x & start;
++    return (|upper) ? (upper & ~below(upper)) : (x & ~below(x));
++  endfunction
++
++  // last set bit before the start mask, else the last set bit
++  function automatic logic [3:0] last_of(input logic [3:0] x, input logic [3:0] start);
++    logic [3:0] lower;
++    lower = x & ~start;
++    return (|lower) ? (lower & ~above(lower)) : (x & ~above(x));
++  endfunction
++
++  function automatic choice_t choose(input logic [Entries-1:0] pool, input logic [Groups-1:0] group_start,
++                                     input logic [Entries-1:0] entry_start, input logic [Entries-1:0][3:0] entry_macro);
++    choice_t            result;
++    logic [Groups-1:0]  group_any;
++    logic [Groups-1:0]  group_first;
++    logic [Groups-1:0]  group_last;
++    logic [3:0]         local_first;
++    logic [3:0]         local_last;
++    logic [Groups-1:0][3:0] first_macro;
++    logic [Groups-1:0][3:0] last_macro;
++
++    for (int g = 0; g < Groups; g++) begin
++      group_any[g] = |pool[4*g +: 4];
++    end
++    group_first = first_of(group_any, group_start);
++    group_last = last_of(group_any, group_start);
++
++    result = '0;
++    for (int g = 0; g < Groups; g++) begin
++      local_first = first_of(pool[4*g +: 4], entry_start[4*g +: 4]);
++      local_last = last_of(pool[4*g +: 4], entry_start[4*g +: 4]);
++      result.first[4*g +: 4] = local_first & {4{group_first[g]}};
++      result.last[4*g +: 4] = local_last & {4{group_last[g]}};
++
++      first_macro[g] = '0;
++      last_macro[g] = '0;
++      for (int b = 0; b < 4; b++) begin
++        first_macro[g] = first_macro[g] | (entry_macro[4*g+b] & {4{local_first[b]}});
++        last_macro[g] = last_macro[g] | (entry_macro[4*g+b] & {4{local_last[b]}});
++      end
++      result.first_macro = result.first_macro | (first_macro[g] & {4{group_first[g]}});
++      result.last_macro = result.last_macro | (last_macro[g] & {4{group_last[g]}});
++    end
++    return result;
++  endfunction
+ 
 -  assign candidates = pending_q & quarter_idle;
 -  assign flush_candidates = candidates & flush_vector & {Entries{flush_enable}};
 -  assign chosen_pool = (|flush_candidates) ? flush_candidates : candidates;
-+  logic [Entries-1:0] first_upper;
-+  logic [Entries-1:0] first_ordered;
-+  logic [Entries-1:0] first_next;
-+  logic [1:0]         first_quarter;
-+  logic [1:0]         first_way;
-+  logic [3:0]         first_index;
-+  logic [Entries-1:0] other_way;
-+  logic [Entries-1:0] other_quarter;
-+  logic [Entries-1:0] second_pool;
-+  logic [Entries-1:0] second_upper;
-+  logic [Entries-1:0] second_ordered;
-+  logic [Entries-1:0] second_next;
-+
-+  // a drain that missed a merge at its own edge leaves the entry pending
-+  assign drained = ((previous_q[0] & {Entries{drain_taken[0]}}) | (previous_q[1] & {Entries{drain_taken[1]}})) & ~written_q;
-+
-+  assign eligible = pending_q & ~offered_q[0] & ~offered_q[1] & ~drained;
-+  assign flush_candidates = eligible & flush_vector & {Entries{flush_enable}};
-+  assign chosen_pool = (|flush_candidates) ? flush_candidates : eligible;
-   assign at_or_after_pointer = ~((Entries'(1) << pointer_q) - 1'b1);
+-  assign at_or_after_pointer = ~((Entries'(1) << pointer_q) - 1'b1);
 -  assign upper_pool = chosen_pool & at_or_after_pointer;
 -  assign ordered_pool = (|upper_pool) ? upper_pool : chosen_pool;
 -  assign drain_vector = ordered_pool & (~ordered_pool + 1'b1);
 -  assign drain_valid = |candidates;
-+
-+  // first offer: the flush line first, then round robin from the pointer
-+  assign first_upper = chosen_pool & at_or_after_pointer;
-+  assign first_ordered = (|first_upper) ? first_upper : chosen_pool;
-+  assign first_next = first_ordered & (~first_ordered + 1'b1);
++  for (genvar e = 0; e < Entries; e++) begin : g_macro
++    assign macro[e] = {way_q[e], address_q[e][5:4]};
++  end
  
-   always_comb begin
+-  always_comb begin
 -    drain_index = '0;
 -    drain_address = '0;
 -    drain_way = '0;
 -    drain_data = '0;
-+    first_quarter = '0;
-+    first_way = '0;
-+    first_index = '0;
-     for (int e = 0; e < Entries; e++) begin
+-    for (int e = 0; e < Entries; e++) begin
 -      drain_index = drain_index | (4'(e) & {4{drain_vector[e]}});
 -      drain_address = drain_address | (address_q[e] & {36{drain_vector[e]}});
 -      drain_way = drain_way | (way_q[e] & {2{drain_vector[e]}});
 -      drain_data = drain_data | (data_q[e] & {128{drain_vector[e]}});
-+      first_quarter = first_quarter | (address_q[e][5:4] & {2{first_next[e]}});
-+      first_way = first_way | (way_q[e] & {2{first_next[e]}});
-+      first_index = first_index | (4'(e) & {4{first_next[e]}});
-     end
+-    end
++  // the start masks move past the first offer while it is on offer, so that they are
++  // set from flops. A choice then starts after the first offer chosen two cycles
++  // earlier, and the one chosen in between sits out.
++  for (genvar g = 0; g < Groups; g++) begin : g_group
++    assign offered_group[g] = |offered_q[0][4*g +: 4];
    end
  
-+  // second offer: another way of the first offer's quarter, else another quarter
-+  for (genvar e = 0; e < Entries; e++) begin : g_second
-+    assign other_way[e] = chosen_pool[e] & (address_q[e][5:4] == first_quarter) & (way_q[e] != first_way);
-+    assign other_quarter[e] = chosen_pool[e] & (address_q[e][5:4] != first_quarter);
-+  end
++  // a drain that missed a merge at its own edge leaves the entry pending
++  assign drained = ((previous_q[0] & {Entries{drain_taken[0]}}) | (previous_q[1] & {Entries{drain_taken[1]}})) & ~written_q;
 +
-+  assign second_pool = (|other_way) ? other_way : other_quarter;
-+  assign second_upper = second_pool & at_or_after_pointer;
-+  assign second_ordered = (|second_upper) ? second_upper : second_pool;
-+  assign second_next = second_ordered & (~second_ordered + 1'b1);
++  // the second choice is offered only on another macro than the first, which also
++  // drops it when the pool held one entry
++  assign second_valid = offer_q & ((offered_way_q[0] != offered_way_q[1]) | (offered_quarter_q[0] != offered_quarter_q[1]));
++
++  // an offer that stage A may still take sits out one choice. A second choice that was
++  // not offered does not sit out, or it could miss its turn as first every time.
++  assign sitting_out = offered_q[0] | (offered_q[1] & {Entries{second_valid}});
++  assign eligible = pending_q & ~sitting_out & ~drained;
++  assign flush_candidates = eligible & flush_vector & {Entries{flush_enable}};
++  assign flushing = |flush_candidates;
++
++  // the first offer is the first entry in turn and the second offer the last, so
++  // neither waits for the other. The entries of a flush go first.
++  assign round_choice = choose(eligible, group_start_q, entry_start_q, macro);
++  assign flush_choice = choose(flush_candidates, group_start_q, entry_start_q, macro);
++  assign choice = flushing ? flush_choice : round_choice;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
+-      pointer_q <= '0;
+-    end else if (drain_accept) begin
+-      pointer_q <= drain_index + 4'd1;
 +      offered_q[0] <= '0;
 +      offered_q[1] <= '0;
 +      previous_q[0] <= '0;
 +      previous_q[1] <= '0;
-+      offer_q <= 2'b00;
++      offer_q <= 1'b0;
++      offered_way_q[0] <= '0;
++      offered_way_q[1] <= '0;
++      offered_quarter_q[0] <= '0;
++      offered_quarter_q[1] <= '0;
 +      written_q <= '0;
-       pointer_q <= '0;
--    end else if (drain_accept) begin
--      pointer_q <= drain_index + 4'd1;
++      group_start_q <= '1;
++      entry_start_q <= '1;
 +    end else begin
-+      offered_q[0] <= first_next;
-+      offered_q[1] <= second_next;
++      offered_q[0] <= choice.first;
++      offered_q[1] <= choice.last;
 +      previous_q[0] <= offered_q[0];
 +      previous_q[1] <= offered_q[1];
-+      offer_q <= {|second_next, |first_next};
++      offer_q <= |eligible;
++      {offered_way_q[0], offered_quarter_q[0]} <= choice.first_macro;
++      {offered_way_q[1], offered_quarter_q[1]} <= choice.last_macro;
 +      written_q <= written;
-+      if (|first_next) begin
-+        pointer_q <= first_index + 4'd1;
++      if (offer_q) begin
++        group_start_q <= below(offered_group);
 +      end
-     end
-   end
- 
++      for (int g = 0; g < Groups; g++) begin
++        if (offered_group[g]) begin
++          entry_start_q[4*g +: 4] <= below(offered_q[0][4*g +: 4]);
++        end
++      end
++    end
++  end
++
 +  always_comb begin
 +    for (int c = 0; c < 2; c++) begin
 +      drain_set[c] = '0;
@@ -638,10 +720,10 @@ index ed7d05f..2ea55fd 100644
 +        drain_way[c] = drain_way[c] | (way_q[e] & {2{offered_q[c][e]}});
 +        drain_data[c] = drain_data[c] | (data_q[e] & {128{offered_q[c][e]}});
 +      end
-+    end
-+  end
-+
-+  assign drain_offer = offer_q;
+     end
+   end
+ 
++  assign drain_offer = {second_valid, offer_q};
 +
    // entries
 -  logic [Entries-1:0] written;
@@ -649,7 +731,7 @@ index ed7d05f..2ea55fd 100644
    logic [Entries-1:0] expiring;
  
    for (genvar e = 0; e < Entries; e++) begin : g_entry
-@@ -210,7 +264,6 @@ module store_buffer (
+@@ -210,7 +339,6 @@ module store_buffer (
      assign address_q[e] = entry_address_q;
      assign way_q[e] = entry_way_q;
  
@@ -657,7 +739,7 @@ index ed7d05f..2ea55fd 100644
      assign expiring[e] = valid_q[e] & ~pending_q[e] & (linger_q[e] == 2'd1) & ~linger_hold & ~written[e];
  
      always_ff @(posedge clk) begin
-@@ -224,7 +277,8 @@ module store_buffer (
+@@ -224,7 +352,8 @@ module store_buffer (
            pending_q[e] <= 1'b1;
          end else if (drained[e]) begin
            pending_q[e] <= 1'b0;
@@ -667,7 +749,7 @@ index ed7d05f..2ea55fd 100644
          end else if (expiring[e]) begin
            valid_q[e] <= 1'b0;
            linger_q[e] <= 2'd0;
-@@ -286,7 +340,10 @@ module store_buffer (
+@@ -286,7 +415,16 @@ module store_buffer (
    always_ff @(posedge clk) begin
      if (rst_n) begin
        assert (!(write0_enable && write1_enable) || write0_address != write1_address);
@@ -675,7 +757,13 @@ index ed7d05f..2ea55fd 100644
 +      assert (!(drain_taken[0] && drain_taken[1]));
 +      assert (!drain_taken[0] || (|previous_q[0] && (previous_q[0] & ~pending_q) == '0));
 +      assert (!drain_taken[1] || (|previous_q[1] && (previous_q[1] & ~pending_q) == '0));
-+      assert ((offered_q[0] & offered_q[1]) == '0);
++      assert (!second_valid || (offered_q[0] & offered_q[1]) == '0);
++      assert ($countones(offered_q[0]) == 32'(offer_q) && $countones(offered_q[1]) == 32'(offer_q));
++      for (int c = 0; c < 2; c++) begin
++        for (int e = 0; e < Entries; e++) begin
++          assert (!offered_q[c][e] || (way_q[e] == offered_way_q[c] && address_q[e][5:4] == offered_quarter_q[c]));
++        end
++      end
        assert (!(write0_allocate && write1_allocate) || lowest_free != highest_free);
        assert (used_q + reserved_q <= 5'(Entries));
        assert (reserved_q + 5'(reserve_count) >= 5'(release_count) + writes);
