@@ -19,7 +19,9 @@ DR-31. Reading release 1.0 found the error-log fault DR-32, which ECO 1
 fixes, and the plan of ECO 1 was reviewed the same way against the
 requirements, the released design and the sign-off command's documentation
 (ECO-01 to ECO-05), as was the plan of the 1150 MHz grade (GR-01 to
-GR-05).
+GR-05). Tests at the ports of release 1.1's RTL found three faults, a
+reading of the constraints found a bound that no layout timed, and laying
+the repaired RTL out found two more (E2-01 to E2-06).
 
 The last column names the testbench runs, model runs and flow runs that
 cover each finding. All twelve testbench runs (``workload``, ``random``
@@ -259,3 +261,33 @@ testbench and RTL patches of ECO 1 applied.
      - The cells limit admits three times the planned size.
      - No change. The grade's record gives its synthesized count beside release 1.1's.
      - run grade-a0: 80,851 standard cells synthesized at 869 ps, against 82,274 from the same patched RTL at 952 ps and 82,268 for release 1.0, so the grade did not grow
+   * - E2-01
+     - high
+     - A way-enable change whose sweep is cut by ``presetn`` is lost: ``way_sweep`` is reset by ``rst_n`` alone, and the end of the old sweep acknowledged the mask resent after the reset.
+     - Only a change that ``clk`` took since the crossing left idle is acknowledged, so the resent mask is applied as a new change after the old sweep.
+     - ``preset`` run: 9 failures on the released RTL, none on ECO 2 (run record ECO 2)
+   * - E2-02
+     - medium
+     - First stores to clean lines in every cycle cost more than one cycle each: the dirty-bit queue made no offer after an issue, filled, and replayed stores.
+     - The queue offers in every cycle, counts the entry that just issued as room, forces a write early when its offer met a busy tag macro, and holds six entries.
+     - ``workload`` run: 256 pairs in 620 cycles on the released RTL, 405 on ECO 2 (bound 512)
+   * - E2-03
+     - medium
+     - Stores that keep one quarter number drain at half rate, because the drain avoided a whole quarter number that a pipe used.
+     - The store buffer offers two entries on different data macros, and stage A takes one that no pipe's way enables read.
+     - ``workload`` run: 1.930 cycles a store and 1.024 accesses a cycle on the released RTL, 1.000 and 2.000 on ECO 2
+   * - E2-04
+     - medium
+     - The one-period bound on the assertion of a reset at the ready and valid gates matched no path that the layout or sign-off timed in ``func``.
+     - ``make reset-bound-check`` times the assertion through the synchronizers' clear arcs on every routed layout, at SS and FF.
+     - run reset-1 on the routed layouts of 1.0, ECO 1 and the grade: worst +460.0 ps at 952 ps and +393.4 ps at 869 ps, and the check's bad inputs rejected
+   * - E2-05
+     - medium
+     - The block's layout at 952 ps with the grade's flow left 14 to 84 router violations at the west strip's east edge, where wires climb to M6 to cross the macros.
+     - A soft placement keepout of 2 um beside the west macro column, and no row-end ties in the block.
+     - runs eco2-b0 and eco2-b1 (violations), eco2-b2 and eco2-b3 (no violation)
+   * - E2-06
+     - high
+     - With the drain's choice in stage A, the late way enables selected 128 data address bits, and the grade at 869 ps missed setup by 187 ps after routing there.
+     - The data and tag addresses are chosen in cycle M by a registered bit that says whether a pipe reads the macro.
+     - run eco2-g2 (the miss); synthesis at 869 ps: 6 cells after the halt compare to the data address ends instead of 8, and 4 instead of 7 to the tag ends

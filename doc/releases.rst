@@ -210,6 +210,34 @@ The commits after 7e8de83 add probe grade-p2 (``flow/1150/probe_hold_gap.tcl``
 and ``scripts/hold_gap_split.py``, which no build or sign-off step reads)
 and records.
 
+Faults of releases 1.0 to 1.2
+=============================
+
+Tests at the ports found three faults that releases 1.0 to 1.2 share, and
+ECO 2 repairs them (run record ECO 2):
+
+- A way-enable change whose sweep is cut by ``presetn`` is lost. Once
+  STATUS reads 1111 after the reset, lookup and allocation still use the
+  mask of the cut change, so a set keeps fewer lines than STATUS shows.
+- A stream in which every store is the first to a clean line runs slower
+  than one cycle lost for each dirty-bit write: 256 such pairs took 620
+  cycles at ``HALT_BITS`` 8 and 974 at ``HALT_BITS`` 2, against 512.
+- Stores that keep one quarter number drain at about half rate, so a
+  stream of such stores that each need a new entry takes 1.93 cycles a
+  store, and pairs with loads reach 1.02 accesses a cycle.
+
+The bound of one ``clk`` period on the assertion of a reset at the ready
+and valid gates was not timed by the layout in ``func``. On the released
+layouts, timed since with the clear arcs on, every gate meets it, with at
+least 460.0 ps of slack at 952 ps and 393.4 ps at 869 ps (run reset-1).
+
+ECO 2 is not released. Since ECO 2 the build and CI make only its block and
+grade; the flow files of releases 1.0 to 1.2 that ECO 2 does not use
+(``flow/eco1.mk`` and its stages, ``flow/grade.mk``, the released-DEF
+comparison and the three sign-off configurations of those releases) stay in
+the tree and run at commit 7e8de83, where ``make signoff`` rebuilds all
+three releases.
+
 Continuous integration
 ======================
 

@@ -100,3 +100,27 @@ and clock tree enough to lose about 100 ps of setup at global routing
 (runs grade-a2 and grade-a5, probe grade-p1), which is why the ties go in
 at the start of routing. A rebuild after any change to the grade's inputs
 must be judged anew.
+
+ECO 2
+=====
+
+Releases 1.0 to 1.2 carry the three faults at the ports that ECO 2 repairs
+(PAGOSA-L1D releases, section Faults of releases 1.0 to 1.2). ECO 2 is not
+signed off. Its block at 952 ps routed with +1.05 ps of setup and +4.28 ps
+of hold in the layout's timer (run eco2-b3), before the address select moved
+to cycle M, and its grade at 869 ps missed setup by 187 ps after routing on
+that select and on paths through hold buffers (run eco2-g2).
+
+Two first stores to clean lines in one cycle, or single-bit corrections,
+can still find the dirty-bit queue full while busy tag macros hold it, and
+are then replayed. The ``workload`` case has one first store a cycle, and
+the ``tagerr`` run replayed four such stores on the queue repair alone (run
+eco2-q1).
+
+The drain takes one of two offers a cycle. When both pipes read both
+offered macros while a third free macro holds an entry, or halt bits that
+match in several ways enable more macros, a drain cycle is lost. The
+``workload`` case uses distinct halt bits and does not reach this.
+
+A reset of ``clk`` alone drops the count of events held with an event, as
+the interface now says (section Error log); no run requires it.

@@ -769,3 +769,123 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - `Reset assertion at the ready and valid gates <reset-bound.rst>`__
+   * - eco2-bench2
+     - 17b05ad
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design 14 of 14, bench 16 of 16 on the three repairs; first_store_cycles 405, ops_per_cycle 2; `ECO 2 <eco2.rst>`__
+   * - eco2-mut1
+     - 17b05ad
+     - mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lock, coverage and mutant checks passed; `ECO 2 <eco2.rst>`__
+   * - eco2-b0
+     - 5033413 (released RTL)
+     - detailed routing
+     - +32.1 (placed)
+     - 0
+     - n/a
+     - n/a
+     - 14
+     - n/a
+     - the grade's flow at 952 ps; router stopped at the west strip's east edge; `ECO 2 <eco2.rst>`__
+   * - eco2-b1
+     - 5033413 (released RTL)
+     - detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 84
+     - n/a
+     - no row-end ties; same band; `ECO 2 <eco2.rst>`__
+   * - eco2-b2
+     - 5033413 (released RTL)
+     - detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 2 um strip-edge keepout; `ECO 2 <eco2.rst>`__
+   * - eco2-g1
+     - 17b05ad without the queue repair
+     - placement
+     - -22.7
+     - -278.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the grade at 869 ps, judged at placement; `ECO 2 <eco2.rst>`__
+   * - eco2-b3
+     - 17b05ad
+     - repair rounds
+     - +1.05
+     - 0
+     - +4.28
+     - n/a
+     - 0
+     - n/a
+     - the block at 952 ps with keepout, no ties; `ECO 2 <eco2.rst>`__
+   * - eco2-so1
+     - 17b05ad
+     - whole sign-off of eco2-b3
+     - +33.6
+     - n/a
+     - +3.2 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - every check reached passed but ir (VDD 3.08%); stopped before drc and mutants; `ECO 2 <eco2.rst>`__
+   * - eco2-g2
+     - 17b05ad
+     - detailed routing
+     - -187.1
+     - -9317.1
+     - -35.0
+     - n/a
+     - 0
+     - n/a
+     - the grade; miss at the address select and on hold-buffered paths; `ECO 2 <eco2.rst>`__
+   * - eco2-b4
+     - 4d3b90f
+     - repair rounds
+     - +47.0
+     - 0
+     - +4.7
+     - n/a
+     - 0
+     - n/a
+     - addresses selected in M; `ECO 2 <eco2.rst>`__
+   * - eco2-g3
+     - 4d3b90f
+     - repair rounds
+     - -12.4
+     - -126.9
+     - +5.0
+     - n/a
+     - 0
+     - n/a
+     - misses only at the store buffer's second-offer flops; `ECO 2 <eco2.rst>`__
+   * - eco2-b5
+     - 56a5bd7
+     - repair rounds
+     - +40.5
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - n/a
+     - eco2-b4 with the row-end ties; `ECO 2 <eco2.rst>`__

@@ -1,0 +1,194 @@
+ECO 2
+=====
+
+ECO 2 repairs three faults that tests at the ports found in the RTL of
+releases 1.1 and 1.2, and times the reset bound that the layout did not
+time (run record Reset bound at the ready and valid gates). The RTL and
+testbench changes are the patches eco/eco2_rtl.patch and eco/eco2_tb.patch,
+which ``make eco2-src`` applies after ECO 1's patches to copies under
+build/eco2/src. The repaired RTL is laid out again from synthesis, at
+952 ps for the block (``make eco2-TARGET``, signoff/pagosa_l1d_eco2.toml)
+and at 869 ps for the grade (``make eco2-grade-TARGET``,
+signoff/pagosa_l1d_1150_eco2.toml), both with the grade's flow on the
+released floorplan plan.
+
+Faults and repairs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - fault
+     - cause
+     - repair
+   * - mask change lost after ``presetn`` during a sweep
+     - ``way_sweep`` is reset by ``rst_n`` alone. The sweep of the old change
+       ran on while ``presetn`` took the crossing to idle, and its end pulsed
+       ``applied``, which the crossing took as the acknowledge of the resent
+       1111. Lookup and allocation then kept the old mask while STATUS read
+       1111.
+     - One flop, ``taken``, cleared while the crossing is idle and set when
+       ``way_sweep`` takes a request. Only a change taken since the crossing
+       left idle is acknowledged, so the old sweep runs to its end without
+       an acknowledge and the resent mask is then applied as a new change.
+       The mask crossing's ``pclk`` side and the error-event crossing were
+       read for the same cause and found sound (a reading, not a run).
+   * - first stores to clean lines cost more than one cycle each
+     - The dirty-bit queue made no offer in the cycle after an issue, so at
+       most one tag write left every second cycle. With a first store every
+       cycle the four entries filled, and a store that found no room was
+       replayed, about four cycles each.
+     - The queue offers in every cycle, skipping the entry that issued in
+       the cycle before, counts that entry as room, takes a forced slot at
+       once when the last offer found its tag macro busy and the room is
+       three or less, and holds six entries. Only ``dirty_queue`` changed.
+   * - stores that keep one quarter number drain at half rate
+     - Stage A marked a whole quarter number busy for the drain whenever a
+       pipe used it, from the quarter add, and the store buffer drained only
+       into a quarter number that was not so marked.
+     - The store buffer offers two pending entries on different data macros
+       from flops, chosen a cycle ahead. Stage A takes the first unless a
+       pipe's way enables read its macro, and otherwise the second, and
+       registers its choice. A victim read now blocks only its own way's
+       macros. The second offer has a write-data register of its own,
+       chosen per quarter in M by a registered select.
+
+Tests at the ports
+------------------
+
+Each case is in the patched testbench and was seen to fail on the released
+RTL (rtl/ with ECO 1's patches) and to pass on the repair. The cases of the
+second and third faults run at the start of ``workload``, because the
+sign-off command allows twelve bench runs; the first fault's cases end
+``preset``. Figures at HALT_BITS 8, the bench's default; those at HALT_BITS
+2 come from private builds with the default changed in a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - released RTL
+     - repaired RTL
+   * - ``presetn`` 3, halfway and 25 ``pclk`` cycles before the end of a
+       sweep to 0001 and 0110, 1000 and 0011 under traffic, 0001 with 0110
+       written as ``presetn`` rises
+     - 9 failures, the first ``mask 1111 in use after presetn, yet 4 of 4
+       lines of set 20 were read again in the second round``
+     - passes, no line read again in any case
+   * - 256 pairs, each with a first store to a clean line (bound 512 cycles)
+     - 620 cycles (63 replays); 974 at HALT_BITS 2
+     - 387 cycles alone, 405 in ``workload`` after the quarter case; 468 at
+       HALT_BITS 2
+   * - 512 stores to quarter 2, the way turning with every store (bound 1.01
+       cycles a store)
+     - 1.930 cycles a store
+     - 1.000
+   * - the same stores paired with loads of quarter 3 (bound 1.98 accesses a
+       cycle)
+     - 1.024 accesses a cycle
+     - 2.000
+
+On the integrated patches the sign-off command's design check passed 14
+of 14 items and its bench 16 of 16 (run eco2-bench2), with ops_per_cycle 2,
+store_stream_per_cycle 1.001, load_latency 5 and first_store_cycles 405.
+Its lock, coverage and mutant checks passed (run eco2-mut1).
+
+Layout
+------
+
+A layout run of the released flow's kind at 952 ps was first tried on the
+released RTL, to see the grade's flow at the block's clock. With the grade's
+row-end ties (run eco2-b0) the router left 14 violations, and without them
+(run eco2-b1) 84, all on M2 to M6 between x = 57 and 62 um: the east edge of
+the west strip beside the west macro column, where every wire from the strip
+climbs to M6 to cross macros that block M1 to M4. That placement held 555
+cells in the two microns next to the halo against 434 in the released
+grade's. A soft placement blockage of 2 um there (``STRIP_EDGE_KEEPOUT``,
+flow/place.tcl) left 275 and routed with no violation after 18 passes (run
+eco2-b2). The block's settings keep it, and keep the ties as well since run
+eco2-so1 (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - what changed
+     - result
+   * - eco2-b0
+     - released
+     - the grade's flow at 952 ps
+     - placed +32.1 ps; router stopped with 14 violations
+   * - eco2-b1
+     - released
+     - no row-end ties
+     - router stopped with 84 violations, same band
+   * - eco2-b2
+     - released
+     - 2 um keepout beside the west macro column
+     - router clean; stopped in the ECO stage for eco2-b3
+   * - eco2-g1
+     - first and third repairs
+     - the grade's flow at 869 ps
+     - 84,919 cells; placed -22.7 ps at one store-buffer offer flop
+       (TNS -278.9 ps), against -34.3 ps (TNS -853.4 ps) for the released
+       RTL with the same flow (run reset-1's rebuild of grade-a7)
+   * - eco2-b3
+     - ECO 2
+     - the block: 952 ps, keepout, no ties
+     - 84,659 cells, SLVT 8.3%; placed +40.0 ps, tree +26.9 ps, routed with
+       no violation, setup +1.05 ps and hold +4.28 ps in the layout's timer
+       after one repair round (worst ends: ``l2_rfl_valid`` to the refill
+       line buffer's enables)
+   * - eco2-g2
+     - ECO 2
+     - the grade: 869 ps, the grade's settings
+     - 84,646 cells, SLVT 10.3%; placed -0.9 ps, tree +11.0 ps; -270.8 ps
+       after global routing and -187.1 ps after detailed routing, at the
+       data address flops, whose select the way enables drove, and on
+       paths through hold buffers; stopped in the repair rounds
+   * - eco2-b4
+     - addresses selected in M
+     - as eco2-b3
+     - 84,402 cells; placed +54.0 ps, tree +40.3 ps, routed clean, setup
+       +47.0 ps and hold +4.7 ps in the layout's timer
+   * - eco2-g3
+     - addresses selected in M
+     - as eco2-g2
+     - 85,123 cells; placed -81.5 ps at the store buffer's second offer,
+       tree +22.2 ps, -59.9 ps after global routing, routed clean; setup
+       -12.4 ps (TNS -126.9 ps) and hold +5.0 ps after four repair rounds,
+       every failing end a flop of the second offer
+   * - eco2-b5
+     - addresses selected in M
+     - eco2-b4 with the row-end ties again
+     - routed clean; setup +40.5 ps and hold +5.0 ps in the layout's timer
+
+Whole sign-off of eco2-b3 (run eco2-so1)
+----------------------------------------
+
+``signoff run signoff/pagosa_l1d_eco2.toml --record -j 6`` on the layout of
+run eco2-b3 passed every check that it reached but ir: lock, placement,
+size, structure, grid, design, crossings, frozen (4 of 4, against the
+released floorplan), lvs, equiv, electrical, parasitics, slack (42 of 42),
+corners, coverage, macros, bench, power, rtl, gatesim (24 of 24) and
+routing. Setup was +33.6, +143.4 and +187.7 ps at SS, TT and FF, and hold
++18.4, +9.3 and +3.2 ps. The ir check failed::
+
+    fail drop/VDD: 3.0776 % (at most 3), 21.5 mV at clkbuf_leaf_128_clk (78.948, 196.83)
+
+The clock buffer sits at a row end beside the north macro row, where the
+grade's row-end ties would have joined the rail to a stack, so the block's
+settings take the ties back (run eco2-b5 routed clean with them). The run
+was stopped before the drc and mutants checks, because the RTL had moved on
+(the addresses chosen in M), and it recorded nothing.
+
+Not done
+--------
+
+The layouts of the final RTL (offers chosen side by side) have been built
+only by CI. Neither ECO 2 configuration has a whole sign-off of its final
+layout, the static drop of the block with the ties is not measured, and
+ECO 2 is not released. The grade's setup stands in signoff/pending until it
+is routed and timed.
