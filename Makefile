@@ -279,14 +279,14 @@ endef
 
 # the layout step places first, so that the early sign-off and the floorplan check can start
 $(CI_DIR)/placed.passed:
-	$(call ci_step,layout,layout)
+	$(call ci_step,layout,eco2-layout)
 	@touch $@
 
 $(CI_DIR)/layout.passed $(CI_DIR)/early.passed $(CI_DIR)/layout-check.passed: $(CI_DIR)/placed.passed
 $(CI_DIR)/equiv.passed $(CI_DIR)/slack.passed $(CI_DIR)/checks.passed: $(CI_DIR)/layout.passed
 
 $(CI_DIR)/grade-placed.passed:
-	$(call ci_step,grade-layout,grade-layout)
+	$(call ci_step,grade-layout,eco2-grade-layout)
 	@touch $@
 
 $(CI_DIR)/grade-layout.passed $(CI_DIR)/grade-early.passed $(CI_DIR)/grade-layout-check.passed: $(CI_DIR)/grade-placed.passed
