@@ -20,8 +20,8 @@ an integrator should know are listed at the end.
 
 ECO 1 changes the error log (PAGOSA-L1D interface, section Error log) and
 raises hold at FF, as an ECO on the routed database of 1.0. Its views come
-from ``make eco1-backend`` in ``build/eco1/views`` at commit 7e8de83, with
-the same files as below. Its abstract has the footprint and pins of 1.0, and its timing models
+from ``make eco1-backend`` in ``build/eco1/views``, with the same files as
+below. Its abstract has the footprint and pins of 1.0, and its timing models
 differ on the APB ports and the L2 refill inputs (section ECO 1). Release
 1.1 (commit 5033413) carries ECO 1: ``make signoff`` on its clean checkout
 (run eco1-clean) and the release run release-1.1 on the same build end in
@@ -549,8 +549,8 @@ The grade runs ``clk`` at 0.869 ns and is a new implementation of release
 grade-so3). Its whole sign-off ended in SIGNOFF PASS (record 1150 MHz
 grade, section Run grade-so3), and release 1.2 carries it (runs grade-clean
 and release-1.2, section Release 1.2 of the same record). Its views come
-from ``make grade-backend`` in ``build/1150/views`` at commit 7e8de83, with
-the same files as for release 1.1.
+from ``make grade-backend`` in ``build/1150/views``, with the same files as
+for release 1.1.
 
 What stays: the outline, every pin's side, layer, place and order, the
 abstract's footprint (``scripts/compare_lef.py`` against release 1.1's

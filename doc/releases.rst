@@ -231,12 +231,9 @@ and valid gates was not timed by the layout in ``func``. On the released
 layouts, timed since with the clear arcs on, every gate meets it, with at
 least 460.0 ps of slack at 952 ps and 393.4 ps at 869 ps (run reset-1).
 
-ECO 2 is not released. Since ECO 2 the build and CI make only its block and
-grade; the flow files of releases 1.0 to 1.2 that ECO 2 does not use
-(``flow/eco1.mk`` and its stages, ``flow/grade.mk``, the released-DEF
-comparison and the three sign-off configurations of those releases) stay in
-the tree and run at commit 7e8de83, where ``make signoff`` rebuilds all
-three releases.
+ECO 2 is not released. CI runs its function checks beside the three
+releases' steps, and ``make eco2-TARGET`` and ``make eco2-grade-TARGET``
+build its block and grade outside CI (run record ECO 2).
 
 Continuous integration
 ======================

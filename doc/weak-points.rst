@@ -106,10 +106,14 @@ ECO 2
 
 Releases 1.0 to 1.2 carry the three faults at the ports that ECO 2 repairs
 (PAGOSA-L1D releases, section Faults of releases 1.0 to 1.2). ECO 2 is not
-signed off. Its block at 952 ps routed with +1.05 ps of setup and +4.28 ps
-of hold in the layout's timer (run eco2-b3), before the address select moved
-to cycle M, and its grade at 869 ps missed setup by 187 ps after routing on
-that select and on paths through hold buffers (run eco2-g2).
+signed off. The layouts of its final RTL that CI run ci14 built route with
+no violation, and sign-off's timing reads their setup at +49.1 ps (block)
+and +42.6 ps (grade), but hold at FF misses by 9.6 ps on 169 ends of the
+block and by 1.6 ps on 7 ends of the grade, every one an L2 refill data
+input (runs eco2-b6s and eco2-g4s). The project's equivalence step gave no
+answer on either netlist, so CI leaves ECO 2's layouts out. Neither layout
+has had a whole sign-off, and the block's static drop with the row-end ties
+is not measured.
 
 Two first stores to clean lines in one cycle, or single-bit corrections,
 can still find the dirty-bit queue full while busy tag macros hold it, and

@@ -164,6 +164,16 @@ eco2-so1 (below).
      - addresses selected in M
      - eco2-b4 with the row-end ties again
      - routed clean; setup +40.5 ps and hold +5.0 ps in the layout's timer
+   * - eco2-b6
+     - offers side by side (commit c798fd2)
+     - the block, keepout and ties (built by CI run ci14)
+     - 84,619 cells; placed +53.0 ps, routed clean; setup +30.1 ps and hold
+       +4.9 ps in the layout's timer; reset bound +433.2 ps at SS
+   * - eco2-g4
+     - offers side by side (commit c798fd2)
+     - the grade (built by CI run ci14)
+     - 83,660 cells; placed +29.1 ps, routed clean; setup +2.0 ps and hold
+       +4.9 ps in the layout's timer; reset bound +329.7 ps at SS
 
 Whole sign-off of eco2-b3 (run eco2-so1)
 ----------------------------------------
@@ -184,11 +194,64 @@ settings take the ties back (run eco2-b5 routed clean with them). The run
 was stopped before the drc and mutants checks, because the RTL had moved on
 (the addresses chosen in M), and it recorded nothing.
 
+Sign-off's timing of the last layouts
+-------------------------------------
+
+``signoff run --only slack`` (with ``electrical`` where named) on the
+routed layouts, each into a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - setup at SS
+     - hold
+     - verdict
+   * - eco2-g3s
+     - eco2-g3 (commit 4d3b90f)
+     - -4.1 ps
+     - +2.8 ps
+     - fail, setup
+   * - eco2-b6s
+     - eco2-b6
+     - +49.1 ps
+     - -9.6 ps at FF (169 ends), -2.9 ps at TT (12 ends)
+     - fail, hold; electrical 13 of 13
+   * - eco2-g4s
+     - eco2-g4
+     - +42.6 ps
+     - -1.6 ps at FF (7 ends)
+     - fail, hold; electrical 13 of 13
+
+Every hold miss lies on an L2 refill data input (``l2_rfl_data`` to the
+refill line buffer's flops), the ends that missed hold at FF in release 1.0
+and that ECO 1 repaired against sign-off's port references. The grade's flow
+repairs hold against the layout's own pick of the reference register, which
+reads these ends better than sign-off does (run record Hold at FF after the
+ECO stage). Sign-off read setup 19 ps better than the layout's timer on
+the block and 41 ps better on the grade. Sign-off's equivalence check passed
+6 of 6 on eco2-g4's netlist.
+
+Equivalence
+-----------
+
+The project's equivalence step (the equivalence tool, through
+tools/equiv.sh) ended with no answer on both netlists of CI run ci14, after
+19 minutes on the grade and 43 on the block::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be presetn=0, rst_n=0
+
+It proved the released layouts in one to two minutes. A trial of the same
+job on the grade with the reset named (``reset: {rst_n: 0, presetn: 0}``,
+three cycles), which the message suggests, was still running when this was
+written. CI therefore leaves ECO 2's layouts out, and runs its function
+checks (run ci15).
+
 Not done
 --------
 
-The layouts of the final RTL (offers chosen side by side) have been built
-only by CI. Neither ECO 2 configuration has a whole sign-off of its final
-layout, the static drop of the block with the ties is not measured, and
-ECO 2 is not released. The grade's setup stands in signoff/pending until it
-is routed and timed.
+Neither ECO 2 configuration has a whole sign-off of its final layout, the
+hold misses at the L2 refill inputs are not repaired, the block's static
+drop with the ties is not measured, the project's equivalence of the final
+netlists has no answer, and ECO 2 is not released.

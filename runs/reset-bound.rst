@@ -19,8 +19,10 @@ own extraction. For each gate it writes the path's arrival, bound, slack
 and the clear pin on the path, and ``scripts/check_reset_bound.py`` fails
 a gate with no timed path, a path that does not run through a
 synchronizer's clear, and a miss that no ``reset_gate_slack`` row of
-signoff/pending covers. CI runs it in the slack steps of ECO 2's block and
-grade, and ``make signoff`` on both layouts.
+signoff/pending covers. CI runs it in the slack steps of release 1.0 and
+of the grade and in ECO 1's route check, and ``make signoff`` on all three
+layouts. ECO 2's layouts run it in their own checks (``make eco2-checks``
+and ``make eco2-grade-checks``).
 
 Run reset-1
 -----------

@@ -889,3 +889,63 @@ Each record named in the last column gives the cause, the fix and the figures.
      - 0
      - n/a
      - eco2-b4 with the row-end ties; `ECO 2 <eco2.rst>`__
+   * - eco2-g3s
+     - 4d3b90f
+     - sign-off slack of eco2-g3
+     - -4.1 (sign-off)
+     - n/a
+     - +2.8 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - setup fails at the second offer's flops; `ECO 2 <eco2.rst>`__
+   * - ci14
+     - 0e330ed
+     - CI, ECO 2 in CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 steps passed, equivalence of both ECO 2 netlists gave no answer; stopped; `ECO 2 <eco2.rst>`__
+   * - eco2-b6
+     - c798fd2
+     - repair rounds (ci14)
+     - +30.1
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - n/a
+     - the block's final RTL with keepout and ties; `ECO 2 <eco2.rst>`__
+   * - eco2-g4
+     - c798fd2
+     - repair rounds (ci14)
+     - +2.0
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - n/a
+     - the grade's final RTL; `ECO 2 <eco2.rst>`__
+   * - eco2-b6s
+     - c798fd2
+     - sign-off slack of eco2-b6
+     - +49.1 (sign-off)
+     - n/a
+     - -9.6 (sign-off, FF)
+     - n/a
+     - n/a
+     - n/a
+     - hold misses at the L2 refill data inputs; `ECO 2 <eco2.rst>`__
+   * - eco2-g4s
+     - c798fd2
+     - sign-off slack of eco2-g4
+     - +42.6 (sign-off)
+     - n/a
+     - -1.6 (sign-off, FF)
+     - n/a
+     - n/a
+     - n/a
+     - hold misses at the L2 refill data inputs; sign-off equivalence 6 of 6; `ECO 2 <eco2.rst>`__

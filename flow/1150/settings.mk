@@ -1,6 +1,6 @@
-# Settings of the 1150 MHz grade, read only by the sub-makes of flow/eco2.mk,
-# which the block's settings include too. Each differs from release 1.0's for
-# a reason given beside it.
+# Settings of the 1150 MHz grade, read only by the grade's sub-makes
+# (flow/grade.mk, flow/eco2.mk), and included by ECO 2's block settings. Each
+# differs from release 1.0's for a reason given beside it.
 
 # release 1.1's die, rows, macros and pins, from the released floorplan stage
 FLOORPLAN_TCL := flow/1150/floorplan.tcl

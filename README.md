@@ -61,16 +61,29 @@ off**: `make signoff` on its clean checkout (run grade-clean) gave SIGNOFF
 PASS for releases 1.0 and 1.1 and for the grade with every own check
 passed, rebuilt the routed DEFs of 1.0 and 1.1 byte for byte, and run
 release-1.2 released the same build (SIGNOFF PASS, 30 checks passed, lock
-and record compared). The grade is release
-1.1's RTL built again from synthesis with `clk` at 869 ps on release 1.1's
-die, pins and grid; its figures in the table are those of run grade-so3,
-which the clean build repeated. Release 1.1 (commit 5033413, release 1.0
-with ECO 1; runs eco1-clean and release-1.1) and release 1.0 (commit
-c995d94, runs final-2 and release-1) stay buildable and signed off. The
-release history, with 1.0's figures and the RTL freeze, is in
+and record compared). The grade is release 1.1's RTL built again from
+synthesis with `clk` at 869 ps on release 1.1's die, pins and grid; its
+figures in the table are those of run grade-so3. Release 1.1 (commit
+5033413, release 1.0 with ECO 1; runs eco1-clean and release-1.1) and
+release 1.0 (commit c995d94, runs final-2 and release-1) stay buildable and
+signed off.
+
+Tests at the ports found three faults that releases 1.0 to 1.2 share: a
+way-enable change cut by `presetn` is lost, first stores to clean lines in
+every cycle cost more than one cycle each, and stores that keep one quarter
+number drain at half rate (doc/releases.rst, section Faults of releases 1.0
+to 1.2). ECO 2 repairs them and is **not signed off**. Its RTL and
+testbench changes are patches in eco/, its tests at the ports fail on the
+released RTL and pass on ECO 2, and `make eco2-TARGET` and `make
+eco2-grade-TARGET` lay it out again from synthesis for the block and the
+grade (flow/eco2.mk, run record runs/eco2.rst). Both layouts of its final
+RTL route with no violation, but their whole sign-offs have not run, both
+miss hold at FF by a few ps at L2 refill data inputs in sign-off's timing,
+and the project's equivalence check of both routed netlists ended with no
+answer. The release history, with 1.0's figures and the RTL freeze, is in
 doc/releases.rst, ECO 1 in runs/eco1.rst, the grade in runs/grade-1150.rst
 with the picture of its routed placement in doc/layout_1150.png, the weak
-points of all three in doc/weak-points.rst, and the hand-off views in
+points in doc/weak-points.rst, and the hand-off views in
 doc/integration.rst.
 
 ## Building and testing
@@ -80,9 +93,9 @@ side as soon as their inputs are built:
 
 - the sign-off command's lock, design and bench checks on the 1.0
   configuration, and its lock, design, bench, mutant and coverage checks on
-  the ECO 1 configuration (mutants and coverage on the ECO's RTL and bench
-  only, because rtl/ and tb/ stand as released in 1.0, whose runs passed
-  them)
+  the ECO 1 and ECO 2 configurations (mutants and coverage on the ECOs' RTL
+  and bench only, because rtl/ and tb/ stand as released in 1.0, whose runs
+  passed them)
 - the layout flow through detailed routing and the ECO stage, the early
   sign-off of the placed design, and the floorplan and scan check
 - the equivalence of the routed netlist with the RTL, and the routed slack,
@@ -137,7 +150,7 @@ folder elsewhere.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | tb/ | testbench, reference model, L2 and macro models |
-| eco/ | the patches of ECO 1 to the RTL and the testbench |
+| eco/ | the patches of ECO 1 and ECO 2 to the RTL and the testbench |
 | model/ | Murphi models of the L2 messages and of the pipeline |
 | constraints/ | constraints of the functional and shift modes; constraints/1150/ those of the grade |
 | flow/ | technology set-up, layout stages and their make include |
