@@ -77,10 +77,10 @@ testbench changes are patches in eco/, its tests at the ports fail on the
 released RTL and pass on ECO 2, and `make eco2-TARGET` and `make
 eco2-grade-TARGET` lay it out again from synthesis for the block and the
 grade (flow/eco2.mk, run record runs/eco2.rst). Both layouts of its final
-RTL route with no violation, but their whole sign-offs have not run, both
-miss hold at FF by a few ps at L2 refill data inputs in sign-off's timing,
-and the project's equivalence check of both routed netlists ended with no
-answer. The release history, with 1.0's figures and the RTL freeze, is in
+RTL route with no violation and meet setup in sign-off's timing, but miss
+hold at FF at L2 refill data inputs by 9.6 ps (block) and 1.6 ps (grade),
+their whole sign-offs have not run, and the project's equivalence check of
+both routed netlists ended with no answer, so CI leaves them out. The release history, with 1.0's figures and the RTL freeze, is in
 doc/releases.rst, ECO 1 in runs/eco1.rst, the grade in runs/grade-1150.rst
 with the picture of its routed placement in doc/layout_1150.png, the weak
 points in doc/weak-points.rst, and the hand-off views in
