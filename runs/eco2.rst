@@ -244,9 +244,9 @@ tools/equiv.sh) ended with no answer on both netlists of CI run ci14, after
 
 It proved the released layouts in one to two minutes. A trial of the same
 job on the grade with the reset named (``reset: {rst_n: 0, presetn: 0}``,
-three cycles), which the message suggests, was still running when this was
-written. CI therefore leaves ECO 2's layouts out, and runs its function
-checks (run ci15).
+three cycles), which the message suggests, ended with no answer too, its
+search budget used up at 1,988 s (run eco2-eq1). CI therefore leaves ECO
+2's layouts out, and runs its function checks (run ci15).
 
 Not done
 --------
