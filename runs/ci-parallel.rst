@@ -268,3 +268,44 @@ released ones.
    passed  grade-equiv       54 s
    passed  grade-slack        0 s
    15 passed, 0 failed
+
+Run ci14 (commit b0b6f34, ECO 2's layouts in CI)
+------------------------------------------------
+
+With CI building ECO 2's block and grade in place of releases 1.0 to 1.2,
+thirteen steps passed, and the equivalence steps of both ECO 2 netlists
+ended with no answer (``INCONCLUSIVE (exit 2): no-proof``, after 19 and 43
+minutes), so CI went back to the releases' steps (run record ECO 2,
+section Equivalence). The run was stopped after that.
+
+Run ci15 (commit fa45334)
+-------------------------
+
+A clean clone with the environment cleared to ``PATH`` and an empty
+``HOME``, with ECO 2's function step beside the fifteen steps of release
+1.2: 16 of 16 passed in 65 min 11 s, while equivalence trials and two
+sign-off slack runs used up to 15 more threads. The grade's routed DEF
+equals that of run grade-a7 (sha256 86522f6c...), and the DEFs of 1.0 and
+ECO 1 equal signoff/released_defs.sha256. The commits after fa45334 change
+documents, records, tools/README.rst and a comment in flow/1150/settings.mk
+only.
+
+::
+
+   passed  function         174 s
+   passed  eco1-function   1980 s
+   passed  eco2-function   2179 s
+   passed  layout          1835 s
+   passed  early           1387 s
+   passed  layout-check      12 s
+   passed  equiv            106 s
+   passed  slack             40 s
+   passed  checks           124 s
+   passed  eco1             416 s
+   passed  grade-function    12 s
+   passed  grade-layout    3800 s
+   passed  grade-early     1298 s
+   passed  grade-layout-check    29 s
+   passed  grade-equiv       78 s
+   passed  grade-slack       17 s
+   16 passed, 0 failed

@@ -949,3 +949,23 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - hold misses at the L2 refill data inputs; sign-off equivalence 6 of 6; `ECO 2 <eco2.rst>`__
+   * - eco2-eq1
+     - c798fd2
+     - equivalence trial
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the grade's netlist with the reset named: no answer, budget used up at 1,988 s; `ECO 2 <eco2.rst>`__
+   * - ci15
+     - fa45334
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 of 16 passed in 65 min 11 s; grade DEF equal to grade-a7's; `CI steps side by side <ci-parallel.rst>`__

@@ -116,10 +116,12 @@ side as soon as their inputs are built:
 
 Each step logs to build/ci/, and a step whose inputs failed is skipped. The
 logs of failed steps are printed, and the run ends with `N passed, N
-failed`. A clean clone passed all fifteen steps in 26 min 33 s with the
-environment cleared to PATH and HOME (run ci12), the grade's layout being
-the longest step; run ci13, of release 1.2's records, took 36 min 28 s on
-slower cores (runs/ci-parallel.rst).
+failed`. A clean clone passed all fifteen steps of release 1.2 in 26 min
+33 s with the environment cleared to PATH and HOME (run ci12), the grade's
+layout being the longest step. With ECO 2's function step a clean clone of
+commit fa45334 passed all sixteen in 65 min 11 s (run ci15), while
+equivalence trials and sign-off runs shared the machine
+(runs/ci-parallel.rst).
 
 `make signoff` rebuilds release 1.0, ECO 1 and the 1150 MHz grade from a
 clean checkout to GDS and the hand-off views, and runs the whole sign-off
