@@ -22,6 +22,14 @@ gatesyn ref --top $top -G HALT_BITS="$HALT_BITS" --remove-port scan_out "${libra
     -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" $RTL
 python3 "$tools/drop_ports.py" "$netlist" scan_out > "$folder/in/net.v"
 
+# An x in the reference is a value that the language leaves free, such as a
+# read past the end of ECO 2's six-entry dirty-bit queue, so the netlist may
+# hold any value there.  Under golden_x: free it would have to match them all.
+golden_x=free
+if grep '^x ' "$folder/in/findings.txt"; then
+    golden_x=dont_care
+fi
+
 # eqcheck refuses inputs in its own folder and paths through links
 cd "$folder"
 library_list=$(printf "'%s', " "${libraries[@]}")
@@ -33,7 +41,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${library_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [clk, pclk]
 constants: {scan_en: 0}
