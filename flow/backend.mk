@@ -30,7 +30,7 @@ BACKEND_ENV = $(LAYOUT_ENV) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(BACKEND_HOOKS)
     DETAILED_ROUTE_ITERATIONS=$(DETAILED_ROUTE_ITERATIONS) FILL_CELLS='$(FILL_CELLS)'
 
 define run_backend_stage
-	$(BACKEND_ENV) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	$(BACKEND_ENV) $(3) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
 endef
 
@@ -57,11 +57,45 @@ $(LAYOUT_DIR)/7_2_droute.odb: $(LAYOUT_DIR)/7_2_droute.sha256
 # repair on the extracted routes, the routes of what it changed, filler; a grade
 # may name a script of its own (the released builds keep flow/eco.tcl)
 ECO_TCL ?= flow/eco.tcl
+#
+# Where PORT_HOLD_TARGET is set (ECO 2's builds), hold at FF is repaired once
+# more (flow/eco2/port_hold.tcl) with each corner's port references, which a
+# session of that corner alone picks (flow/eco2/port_pick.tcl), and the result
+# is written out again as the routed layout.
+PORT_HOLD_TARGET ?=
+PORT_REFERENCE_WINDOW ?=
+PORT_HOLD_INPUTS = $(if $(PORT_HOLD_TARGET),flow/eco2/port_hold.tcl flow/eco2/port_pick.tcl flow/eco2/port_reference.tcl \
+    flow/eco1_reference.tcl flow/eco_place.tcl $(FUNC_SDC) $(SHIFT_SDC))
+PORT_HOLD_SETTINGS = $(if $(PORT_HOLD_TARGET),$(PORT_HOLD_TARGET) $(PORT_REFERENCE_WINDOW))
+
+# port_reference_sdc: copy of constraints $(1) that sources $(2) after the environment, as $(3)
+define port_reference_sdc
+	sed -e 's|^set constraints_dir .*|set constraints_dir $(abspath $(dir $(1)))|' \
+	    -e '/environment.sdc\]$$/a source $(CURDIR)/$(2)' $(1) > $(3)
+	grep -q '$(2)' $(3)
+endef
+
+define port_hold_stage
+	mv -f $(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/7_3_eco.odb
+	$(call port_reference_sdc,$(FUNC_SDC),flow/eco2/port_reference.tcl,$(LAYOUT_DIR)/func_port_reference.sdc)
+	$(call port_reference_sdc,$(FUNC_SDC),flow/eco1_reference.tcl,$(LAYOUT_DIR)/func_fixed_reference.sdc)
+	$(call port_reference_sdc,$(SHIFT_SDC),flow/eco1_reference.tcl,$(LAYOUT_DIR)/shift_fixed_reference.sdc)
+	$(call run_backend_stage,flow/eco2/port_pick.tcl,7_4_pick_ss,CORNER=ss START_DB=$(LAYOUT_DIR)/7_3_eco.odb \
+	    MODE_SDC=$(FUNC_SDC) REPORT=$(LAYOUT_DIR)/port_references_ss.txt)
+	$(call run_backend_stage,flow/eco2/port_pick.tcl,7_4_pick_ff,CORNER=ff START_DB=$(LAYOUT_DIR)/7_3_eco.odb \
+	    MODE_SDC=$(LAYOUT_DIR)/func_port_reference.sdc PORT_REFERENCE_WINDOW=$(PORT_REFERENCE_WINDOW) \
+	    REPORT=$(LAYOUT_DIR)/port_references_ff.txt)
+	$(call run_backend_stage,flow/eco2/port_hold.tcl,7_4_port_hold,START_DB=$(LAYOUT_DIR)/7_3_eco.odb \
+	    HOLD_TARGET=$(PORT_HOLD_TARGET))
+	grep -h '^port pick:\|^eco:' $(LAYOUT_DIR)/7_4_pick_ss.log $(LAYOUT_DIR)/7_4_pick_ff.log $(LAYOUT_DIR)/7_4_port_hold.log
+endef
+
 $(LAYOUT_DIR)/7_route.sha256: $(LAYOUT_DIR)/7_2_droute.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/7_2_droute.sha256 $(ECO_TCL) flow/scenes.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/7_2_droute.sha256 $(ECO_TCL) flow/scenes.tcl $(PORT_HOLD_INPUTS),$(PORT_HOLD_SETTINGS))
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sha256
 	$(call run_backend_stage,$(ECO_TCL),7_route)
+	$(if $(PORT_HOLD_TARGET),$(port_hold_stage))
 
 $(LAYOUT_DIR)/7_route.def $(LAYOUT_DIR)/7_route.v $(LAYOUT_DIR)/7_route.spef: $(LAYOUT_DIR)/7_route.odb
 

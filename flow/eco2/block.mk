@@ -8,3 +8,9 @@
 STRIP_EDGE_KEEPOUT := 2.0
 include flow/1150/settings.mk
 VIEWS_TCL := flow/views.tcl
+
+# hold at FF once more after the repair stage, with sign-off's way of picking
+# the port references (flow/eco2/port_hold.tcl): after the repair stage alone
+# sign-off read the L2 refill inputs 9.6 ps short of hold at FF (run eco2-b6s)
+PORT_HOLD_TARGET := 4
+PORT_REFERENCE_WINDOW := 5
