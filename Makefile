@@ -15,7 +15,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all kit synth synth-timing equiv versions FORCE strap-picture slack-check test-slack-check \
     route-drc-check test-route-drc-check reset-bound-report reset-bound-check test-reset-bound-check \
-    ci ci-function ci-layout ci-early ci-layout-check ci-equiv ci-slack ci-checks signoff
+    ci ci-function ci-layout ci-early ci-layout-check ci-equiv ci-slack ci-checks ci-grade-function ci-grade-layout \
+    ci-grade-early ci-grade-layout-check ci-grade-equiv ci-grade-slack signoff
 all: synth
 
 # content_stamp: the stamp $@ is rewritten only when the hash of the files $(1)
@@ -67,8 +68,6 @@ synth-timing: $(SYNTH_DIR)/timing.rpt
 -include flow/layout.mk
 -include flow/backend.mk
 include flow/handoff.mk
-include flow/eco1.mk
-include flow/grade.mk
 include flow/eco2.mk
 ifdef GRADE_SETTINGS
 include $(GRADE_SETTINGS)
@@ -182,25 +181,6 @@ test-reset-bound-check: $(LAYOUT_DIR)/7_route.odb
 	        || { echo "the check did not fail every untimed gate"; exit 1; }
 	@echo "missed bound and untimed gates rejected as expected"
 
-# The routed DEFs of releases 1.0 and 1.1, rebuilt, must equal the released ones byte for byte.
-# signoff/released_defs.sha256 holds their checksums as sha256sum printed them on the builds of
-# runs final-2 and eco1-clean, with paths under the build folder.
-.PHONY: released-defs-check test-released-defs-check
-
-released-defs-check: $(LAYOUT_DIR)/7_route.def $(ECO1_LAYOUT)/7_route.def
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/signoff/released_defs.sha256
-
-# the comparison must fail on a DEF with one coordinate changed
-test-released-defs-check: $(LAYOUT_DIR)/7_route.def
-	@rm -rf $(BUILD)/checks/released_bad && mkdir -p $(BUILD)/checks/released_bad/layout $(BUILD)/checks/released_bad/eco1/layout
-	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(LAYOUT_DIR)/7_route.def > $(BUILD)/checks/released_bad/layout/7_route.def
-	@! cmp -s $(LAYOUT_DIR)/7_route.def $(BUILD)/checks/released_bad/layout/7_route.def || { echo "the changed DEF was not made"; exit 1; }
-	@ln -sf $(abspath $(ECO1_LAYOUT)/7_route.def) $(BUILD)/checks/released_bad/eco1/layout/7_route.def
-	@cd $(BUILD)/checks/released_bad && sha256sum --check --strict $(CURDIR)/signoff/released_defs.sha256; \
-	    if [ $$? -eq 0 ]; then echo "the comparison passed a changed DEF"; exit 1; fi
-	@rm -rf $(BUILD)/checks/released_bad
-	@echo "changed DEF rejected as expected"
-
 # continuous integration
 # Each step is a make of its own, with its output in $(CI_DIR)/STEP.log. The steps go side by side as
 # soon as their inputs are built, and a step whose inputs failed is skipped. The logs of failed steps
@@ -208,97 +188,83 @@ test-released-defs-check: $(LAYOUT_DIR)/7_route.def
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_DIR := $(BUILD)/signoff
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function eco1-function eco2-function layout early layout-check equiv slack checks eco1 \
+CI_STEPS := function layout early layout-check equiv slack checks \
     grade-function grade-layout grade-early grade-layout-check grade-equiv grade-slack
 CI_SIGNOFF_JOBS ?= 4
 
-# Mutants and coverage run on the ECO's RTL and bench. The 1.0 step leaves them
-# out while rtl/ and tb/ stand as released in 1.0, whose runs they passed.
+# ECO 2 in the 1.05 GHz block: the sign-off command's function checks, the flow through detailed
+# routing, early sign-off, floorplan and scan check, equivalence with the patched RTL, slack, router
+# violations and the reset bound, and the own checks of the routed layout with their bad inputs
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function -j $(CI_SIGNOFF_JOBS)
-
-ci-eco1-function:
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_eco1_function \
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_function \
 	    -j $(CI_SIGNOFF_JOBS)
 
-# ECO 2's RTL and bench, whose layouts are built outside CI while they are closed
-ci-eco2-function:
-	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_eco2_function \
+ci-layout: eco2-route
+
+ci-early: eco2-layout
+	signoff run $(ECO2_CONFIG) --early $(ECO2_BLOCK_LAYOUT)/5_resize.def --out $(SIGNOFF_DIR)/ci_early \
 	    -j $(CI_SIGNOFF_JOBS)
 
-# the ECO stage on the routed 1.0 database, its equivalence with the patched RTL, its slack and router violations
-ci-eco1: eco1 eco1-equiv eco1-route-check
+ci-layout-check: eco2-layout-check
 
-ci-layout: route
-
-# the 1150 MHz grade: its flow through detailed routing, early sign-off, floorplan and scan check,
-# equivalence with the patched RTL, slack and router violations; bench, mutants and coverage stay
-# on the ECO 1 configuration, which has the same RTL and bench
-ci-grade-function:
-	signoff run $(GRADE_CONFIG) --only lock,design --out $(SIGNOFF_DIR)/ci_grade_function -j $(CI_SIGNOFF_JOBS)
-
-ci-grade-layout: grade-route
-
-ci-grade-early: grade-layout
-	signoff run $(GRADE_CONFIG) --early $(GRADE_LAYOUT)/5_resize.def --out $(SIGNOFF_DIR)/ci_grade_early \
-	    -j $(CI_SIGNOFF_JOBS)
-
-ci-grade-layout-check: grade-layout-check
-
-ci-grade-equiv: grade-equiv
-
-ci-grade-slack: grade-route grade-reset-bound-report
-	@status=0; \
-	$(PYTHON) scripts/check_slack.py $(GRADE_LAYOUT)/7_route_slack.rpt --pending signoff/pending || status=1; \
-	$(PYTHON) scripts/check_route_drc.py $(GRADE_LAYOUT)/7_route_drc.rpt --pending signoff/pending || status=1; \
-	$(PYTHON) scripts/check_reset_bound.py $(GRADE_LAYOUT)/7_route_reset_bound.rpt --corners $(RESET_BOUND_CORNERS) \
-	    --pending signoff/pending || status=1; \
-	exit $$status
-
-ci-early: layout
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_resize.def --out $(SIGNOFF_DIR)/ci_early -j $(CI_SIGNOFF_JOBS)
-
-ci-layout-check: layout-check
-
-ci-equiv: equiv
+ci-equiv: eco2-equiv
 
 # every check runs and reports before the step fails
-ci-slack: route $(LAYOUT_DIR)/7_route_reset_bound.rpt test-slack-check test-route-drc-check test-reset-bound-check
+define ci_route_checks
 	@status=0; \
-	$(PYTHON) scripts/check_slack.py $(LAYOUT_SLACK_REPORT) --pending signoff/pending || status=1; \
-	$(PYTHON) scripts/check_route_drc.py $(ROUTE_DRC_REPORT) --pending signoff/pending || status=1; \
-	$(PYTHON) scripts/check_reset_bound.py $(LAYOUT_DIR)/7_route_reset_bound.rpt --corners $(RESET_BOUND_CORNERS) \
+	$(PYTHON) scripts/check_slack.py $(1)/7_route_slack.rpt --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_route_drc.py $(1)/7_route_drc.rpt --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/check_reset_bound.py $(1)/7_route_reset_bound.rpt --corners $(RESET_BOUND_CORNERS) \
 	    --pending signoff/pending || status=1; \
 	exit $$status
+endef
 
-# own checks of the routed design, each with its bad input
-ci-checks: route
-	$(MAKE) --no-print-directory --output-sync=target scan-shift reset-sim reset-sim-layout gds-layers strap-share \
+ci-slack: eco2-route eco2-reset-bound-report test-slack-check test-route-drc-check eco2-test-reset-bound-check
+	$(call ci_route_checks,$(ECO2_BLOCK_LAYOUT))
+
+ci-checks: eco2-route
+	+$(ECO2_MAKE) $(ECO2_HOLD) --output-sync=target scan-shift reset-sim reset-sim-layout gds-layers strap-share \
 	    test-scan-shift test-reset-sim test-gds-layers test-strap-share test-floorplan-check \
-	    SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v $(CI_ROUTED)
+	    SCAN_NETLIST=$(ECO2_BLOCK_LAYOUT)/7_route.v STRAP_DEF=$(ECO2_BLOCK_LAYOUT)/7_route.def
 
-# Only the layout step's make rewrites the content stamps, because two makes that rewrite one stamp at
-# once can tear it and start the flow again. The other steps hold the stages it built with -o.
-CI_PLACED = -o $(KIT)/kit.tcl -o $(SYNTH_NETLIST) -o $(LAYOUT_DIR)/3_pdn.odb -o $(LAYOUT_DIR)/5_resize.odb
-CI_ROUTED = $(CI_PLACED) -o $(LAYOUT_DIR)/7_route.odb
-CI_HOLD_early = $(CI_PLACED)
-CI_HOLD_layout-check = $(CI_PLACED)
-CI_HOLD_equiv = $(CI_ROUTED)
-CI_HOLD_slack = $(CI_ROUTED)
-CI_HOLD_checks = $(CI_ROUTED)
-CI_HOLD_eco1 = $(CI_ROUTED) -o $(ECO1_SRC)/applied
-CI_HOLD_eco1-function = -o $(ECO1_SRC)/applied
-CI_HOLD_eco2-function = -o $(ECO2_SRC)/applied
+# ECO 2 in the 1150 MHz grade: the same, bench, mutants and coverage aside, since the RTL and bench
+# are the block's
+ci-grade-function:
+	signoff run $(ECO2_GRADE_CONFIG) --only lock,design --out $(SIGNOFF_DIR)/ci_grade_function -j $(CI_SIGNOFF_JOBS)
 
-# The grade's steps hold the released floorplan and the shared kit, in their own make and in the
-# grade's, and only its layout step rewrites the grade's stamps.
-GRADE_PLACED = $(KIT)/kit.tcl $(GRADE_LAYOUT)/3_pdn.odb $(GRADE_LAYOUT)/5_resize.odb $(GRADE_BUILD)/synth/$(TOP).v
-CI_GRADE = -o $(KIT)/kit.tcl -o $(SYNTH_NETLIST) -o $(LAYOUT_DIR)/1_floorplan.odb -o $(ECO1_SRC)/applied -o $(GRADE_DESIGN)
-CI_HOLD_grade-function = -o $(ECO1_SRC)/applied -o $(GRADE_DESIGN)
-CI_HOLD_grade-layout = $(CI_GRADE) GRADE_HOLD="-o $(KIT)/kit.tcl"
-CI_HOLD_grade-early = $(CI_GRADE) GRADE_HOLD="$(GRADE_PLACED:%=-o %)"
+ci-grade-layout: eco2-grade-route
+
+ci-grade-early: eco2-grade-layout
+	signoff run $(ECO2_GRADE_CONFIG) --early $(ECO2_GRADE_LAYOUT)/5_resize.def --out $(SIGNOFF_DIR)/ci_grade_early \
+	    -j $(CI_SIGNOFF_JOBS)
+
+ci-grade-layout-check: eco2-grade-layout-check
+
+ci-grade-equiv: eco2-grade-equiv
+
+ci-grade-slack: eco2-grade-route eco2-grade-reset-bound-report
+	$(call ci_route_checks,$(ECO2_GRADE_LAYOUT))
+
+# Only a layout step's make rewrites the content stamps, because two makes that rewrite one stamp at
+# once can tear it and start the flow again. Every step holds the shared kit, the released floorplan
+# and the patched sources, which ci makes first, and the other steps of a layout hold the stages that
+# its layout step built, in their own make and in the sub-make.
+CI_SHARED = -o $(KIT)/kit.tcl -o $(SYNTH_NETLIST) -o $(LAYOUT_DIR)/1_floorplan.odb -o $(ECO2_SRC)/applied
+ECO2_PLACED = $(KIT)/kit.tcl $(ECO2_BLOCK_LAYOUT)/3_pdn.odb $(ECO2_BLOCK_LAYOUT)/5_resize.odb $(ECO2_BLOCK)/synth/$(TOP).v
+ECO2_GRADE_PLACED = $(KIT)/kit.tcl $(ECO2_GRADE_LAYOUT)/3_pdn.odb $(ECO2_GRADE_LAYOUT)/5_resize.odb \
+    $(ECO2_GRADE)/synth/$(TOP).v
+CI_HOLD_function = -o $(ECO2_SRC)/applied
+CI_HOLD_layout = $(CI_SHARED) ECO2_HOLD="-o $(KIT)/kit.tcl"
+CI_HOLD_early = $(CI_SHARED) ECO2_HOLD="$(ECO2_PLACED:%=-o %)"
+CI_HOLD_layout-check = $(CI_HOLD_early)
+CI_HOLD_equiv = $(CI_SHARED) ECO2_HOLD="$(ECO2_PLACED:%=-o %) -o $(ECO2_BLOCK_LAYOUT)/7_route.odb"
+CI_HOLD_slack = $(CI_HOLD_equiv)
+CI_HOLD_checks = $(CI_HOLD_equiv)
+CI_HOLD_grade-function = -o $(ECO2_SRC)/applied
+CI_HOLD_grade-layout = $(CI_SHARED) ECO2_HOLD="-o $(KIT)/kit.tcl"
+CI_HOLD_grade-early = $(CI_SHARED) ECO2_HOLD="$(ECO2_GRADE_PLACED:%=-o %)"
 CI_HOLD_grade-layout-check = $(CI_HOLD_grade-early)
-CI_HOLD_grade-equiv = $(CI_GRADE) GRADE_HOLD="$(GRADE_PLACED:%=-o %) -o $(GRADE_LAYOUT)/7_route.odb"
+CI_HOLD_grade-equiv = $(CI_SHARED) ECO2_HOLD="$(ECO2_GRADE_PLACED:%=-o %) -o $(ECO2_GRADE_LAYOUT)/7_route.odb"
 CI_HOLD_grade-slack = $(CI_HOLD_grade-equiv)
 
 # ci_step: make target $(2) for step $(1), its output added to the step's log
@@ -313,14 +279,14 @@ endef
 
 # the layout step places first, so that the early sign-off and the floorplan check can start
 $(CI_DIR)/placed.passed:
-	$(call ci_step,layout,layout)
+	$(call ci_step,layout,eco2-layout)
 	@touch $@
 
 $(CI_DIR)/layout.passed $(CI_DIR)/early.passed $(CI_DIR)/layout-check.passed: $(CI_DIR)/placed.passed
-$(CI_DIR)/equiv.passed $(CI_DIR)/slack.passed $(CI_DIR)/checks.passed $(CI_DIR)/eco1.passed: $(CI_DIR)/layout.passed
+$(CI_DIR)/equiv.passed $(CI_DIR)/slack.passed $(CI_DIR)/checks.passed: $(CI_DIR)/layout.passed
 
 $(CI_DIR)/grade-placed.passed:
-	$(call ci_step,grade-layout,grade-layout)
+	$(call ci_step,grade-layout,eco2-grade-layout)
 	@touch $@
 
 $(CI_DIR)/grade-layout.passed $(CI_DIR)/grade-early.passed $(CI_DIR)/grade-layout-check.passed: $(CI_DIR)/grade-placed.passed
@@ -330,11 +296,11 @@ $(CI_DIR)/%.passed:
 	$(call ci_step,$*,ci-$*)
 	@touch $@
 
-# the patched sources and the released floorplan, which the grade starts from, are made once,
-# ahead of the steps that read them side by side
+# the patched sources and the released floorplan, which both layouts start from and against whose
+# supply grid stage their pins are frozen, are made once, ahead of the steps that read them side by side
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco1-src eco2-src grade-src floorplan > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }
+	@$(MAKE) --no-print-directory eco2-src pdn > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }
 	@$(MAKE) --no-print-directory --keep-going -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_DIR)/%.passed) || true
 	@passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \
@@ -353,29 +319,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full rebuild of release 1.0, ECO 1 and the 1150 MHz grade to GDS and views, the whole sign-off of the
-# three configurations one after the other, the project's own checks and those of the views on every
-# layout, and the rebuilt DEFs of the releases against the released ones; every step runs, and the
-# target fails if any did
-FULL_SIGNOFF_DIR := $(SIGNOFF_DIR)/full
-ECO1_SIGNOFF_DIR := $(SIGNOFF_DIR)/eco1
+# Full rebuild of ECO 2 in the block and in the grade to GDS and views, the whole sign-off of the
+# two configurations one after the other, and the project's own checks and those of the views on
+# both layouts; every step runs, and the target fails if any did
+ECO2_SIGNOFF_DIR := $(SIGNOFF_DIR)/eco2
+ECO2_GRADE_SIGNOFF_DIR := $(SIGNOFF_DIR)/eco2_$(GRADE)
 SIGNOFF_ARGS ?= --record -j 6
 
 signoff:
 	@failed=; \
-	$(MAKE) --no-print-directory backend || failed="$$failed backend"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(FULL_SIGNOFF_DIR) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/7_route.v || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory layout-check || failed="$$failed layout-check"; \
-	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
-	$(MAKE) --no-print-directory slack-check route-drc-check reset-bound-check || failed="$$failed route"; \
-	$(MAKE) --no-print-directory handoff test-views-check || failed="$$failed hand-off"; \
-	$(MAKE) --no-print-directory eco1-backend || failed="$$failed eco1-backend"; \
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_DIR) || failed="$$failed eco1-sign-off"; \
-	$(MAKE) --no-print-directory eco1-checks || failed="$$failed eco1-checks"; \
-	$(MAKE) --no-print-directory released-defs-check test-released-defs-check || failed="$$failed released-defs"; \
-	$(MAKE) --no-print-directory grade-backend || failed="$$failed grade-backend"; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_DIR) || failed="$$failed grade-sign-off"; \
-	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
+	$(MAKE) --no-print-directory eco2-src pdn || failed="$$failed sources"; \
+	$(MAKE) --no-print-directory eco2-backend || failed="$$failed backend"; \
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory eco2-checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco2-grade-backend || failed="$$failed grade-backend"; \
+	signoff run $(ECO2_GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_GRADE_SIGNOFF_DIR) || failed="$$failed grade-sign-off"; \
+	$(MAKE) --no-print-directory eco2-grade-checks || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

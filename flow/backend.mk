@@ -131,14 +131,15 @@ clock-offsets: $(LAYOUT_DIR)/clock_offsets.rpt
 
 backend: route gds views clock-offsets
 
-# diagnosis only, built by no other target and run after make signoff: the
-# layout's timer with the ECO's reading, with sign-off's extraction, and with
-# the constraints read after that extraction
+# diagnosis only, built by no other target and run after a whole sign-off of
+# the layout whose folder TIMING_GAP_SIGNOFF names: the layout's timer with the
+# ECO's reading, with sign-off's extraction, and with the constraints read
+# after that extraction
 $(LAYOUT_DIR)/timing_gap.log: $(LAYOUT_DIR)/7_route.odb flow/timing_gap.tcl flow/timing_gap_ff.tcl flow/scenes.tcl
 	KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	    SIGNOFF_SPEF=$(FULL_SIGNOFF_DIR)/parasitics/SS.spef $(LAYOUT) flow/timing_gap.tcl > $@.new 2>&1 \
+	    SIGNOFF_SPEF=$(TIMING_GAP_SIGNOFF)/parasitics/SS.spef $(LAYOUT) flow/timing_gap.tcl > $@.new 2>&1 \
 	    || { tail -20 $@.new; exit 1; }
-	KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(FUNC_SDC) SIGNOFF_SPEF=$(FULL_SIGNOFF_DIR)/parasitics/FF.spef \
+	KIT=$(KIT) LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(FUNC_SDC) SIGNOFF_SPEF=$(TIMING_GAP_SIGNOFF)/parasitics/FF.spef \
 	    $(LAYOUT) flow/timing_gap_ff.tcl >> $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 	grep '^timing_gap:' $@

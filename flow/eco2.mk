@@ -4,8 +4,18 @@
 # (make eco2-grade-TARGET, under $(ECO2)/1150). Both sub-makes run the grade's
 # layout flow on the released floorplan plan; the block keeps the released
 # constraints and the grade its own. rtl/, tb/ and ECO 1's patches stay as
-# released. ECO 1's patch list and the grade's period, constraints and
-# released floorplan come from flow/eco1.mk and flow/grade.mk.
+# released.
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/models/*.sv))
+
+GRADE := 1150
+GRADE_SDC_DIR := constraints/$(GRADE)
+GRADE_CONSTRAINTS := $(sort $(wildcard $(GRADE_SDC_DIR)/*.sdc))
+GRADE_PERIOD_NS := 0.869
+
+# the released floorplan stage, whose plan both layouts read
+RELEASED_LAYOUT := $(LAYOUT_DIR)
+
 ECO2 := $(BUILD)/eco2
 ECO2_SRC := $(ECO2)/src
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
@@ -19,7 +29,7 @@ ECO2_GRADE_LAYOUT := $(ECO2_GRADE)/layout
 ECO2_GRADE_DESIGN := $(ECO2_GRADE)/design.json
 ECO2_GRADE_CONFIG := signoff/$(TOP)_$(GRADE)_eco2.toml
 
-.PHONY: eco2-src eco2-checks eco2-grade-checks eco2-lef-check
+.PHONY: eco2-src eco2-checks eco2-grade-checks eco2-lef-check slvt-check test-slvt-check
 
 $(ECO2_SRC)/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL) $(TB_FILES) $(ECO2_PATCHES) design.json scripts/eco_design.py scripts/grade_design.py,$(GRADE_PERIOD_NS))
@@ -59,6 +69,17 @@ eco2-grade-%: eco2-src $(LAYOUT_DIR)/1_floorplan.odb FORCE
 eco2-%: eco2-src $(LAYOUT_DIR)/1_floorplan.odb FORCE
 	+$(ECO2_MAKE) $(ECO2_HOLD) $*
 endif
+
+# SLVT share of the routed netlist, physical-only cells aside
+slvt-check: $(LAYOUT_DIR)/7_route.v
+	$(PYTHON) scripts/count_cells.py $< --liberty $(KIT)/lib/*_SS_*.lib $(KIT)/lib/fakeram*.lib --max-slvt-share 0.32 \
+	    | grep -E '^(standard_cells|vt|slvt_share)'
+
+# the check must fail on a netlist with two of three cells SLVT
+test-slvt-check: $(KIT)/kit.tcl
+	@$(PYTHON) scripts/count_cells.py tests/cases/slvt_bad/netlist.v --liberty $(KIT)/lib/*_SS_*.lib \
+	    --max-slvt-share 0.32 > /dev/null; if [ $$? -ne 1 ]; then echo "the check passed an SLVT share of 67%"; exit 1; fi
+	@echo "SLVT share of 67% rejected as expected"
 
 # The project's own checks on each layout, every step run and reported: scan
 # shift, reset in four states, GDS layers, strap share, floorplan and scan,
