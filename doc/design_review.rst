@@ -21,7 +21,7 @@ requirements, the released design and the sign-off command's documentation
 (ECO-01 to ECO-05), as was the plan of the 1150 MHz grade (GR-01 to
 GR-05). Tests at the ports of release 1.1's RTL found three faults, a
 reading of the constraints found a bound that no layout timed, and laying
-the repaired RTL out found two more (E2-01 to E2-06).
+the repaired RTL out found four more (E2-01 to E2-08).
 
 The last column names the testbench runs, model runs and flow runs that
 cover each finding. All twelve testbench runs (``workload``, ``random``
@@ -291,3 +291,13 @@ testbench and RTL patches of ECO 1 applied.
      - With the drain's choice in stage A, the late way enables selected 128 data address bits, and the grade at 869 ps missed setup by 187 ps after routing there.
      - The data and tag addresses are chosen in cycle M by a registered bit that says whether a pipe reads the macro.
      - run eco2-g2 (the miss); synthesis at 869 ps: 6 cells after the halt compare to the data address ends instead of 8, and 4 instead of 7 to the tag ends
+   * - E2-07
+     - medium
+     - The equivalence of both routed netlists with the patched RTL ended with no answer. The six-entry dirty-bit queue reads its entries by a three-bit slot number, the reference holds x past the sixth entry, and the check asked the netlist to equal every value of that x.
+     - An x of the reference, which the reference step reports, is taken as don't-care, since the language leaves that value free. The released RTL has no such x.
+     - runs eco2-eq2 (the synthesized block: no answer, then proved) and eco2-eq3 (both routed netlists proved), and CI's equivalence steps
+   * - E2-08
+     - high
+     - Sign-off read the L2 refill data inputs 9.6 ps (block) and 1.6 ps (grade) short of hold at FF. The repair stage counted the port budgets from a register that lies far from the mean clock arrival, where sign-off picks its own for each corner.
+     - A hold stage after the repair rounds counts each corner's budgets from a register that a session of that corner alone picks, at FF the earliest within 5 ps of the mean, and repairs hold at FF with setup at SS in view.
+     - runs eco2-b8s and eco2-g8s: hold +1.5 and +3.1 ps, setup +20.6 and +30.6 ps at SS

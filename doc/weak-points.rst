@@ -106,14 +106,21 @@ ECO 2
 
 Releases 1.0 to 1.2 carry the three faults at the ports that ECO 2 repairs
 (PAGOSA-L1D releases, section Faults of releases 1.0 to 1.2). ECO 2 is not
-signed off. The layouts of its final RTL that CI run ci14 built route with
-no violation, and sign-off's timing reads their setup at +49.1 ps (block)
-and +42.6 ps (grade), but hold at FF misses by 9.6 ps on 169 ends of the
-block and by 1.6 ps on 7 ends of the grade, every one an L2 refill data
-input (runs eco2-b6s and eco2-g4s). The project's equivalence step gave no
-answer on either netlist, so CI leaves ECO 2's layouts out. Neither layout
-has had a whole sign-off, and the block's static drop with the row-end ties
-is not measured.
+signed off until the whole sign-off of both configurations passes.
+
+The hold of ECO 2's L2 refill inputs at FF rests on a port reference that
+the layout picks to bound sign-off's: at FF the register of earliest early
+arrival within 5 ps of the mean clock arrival. Sign-off's pick lay 4.4 ps
+from this timer's mean in the block, and registers near the mean differ by
+up to 9 ps in their early edge, so a layout whose sign-off pick falls
+outside that window can miss again. The block's worst hold end at FF has
+1.5 ps at sign-off (run eco2-b8s).
+
+The equivalence check takes an x of the reference as don't-care. In ECO 2
+the only such x are the reads of the six-entry dirty-bit queue past its
+sixth entry, which the reference step names. An x that a later change
+brings in would be let off the same way, and the check's log prints every
+x that it lets off.
 
 Two first stores to clean lines in one cycle, or single-bit corrections,
 can still find the dirty-bit queue full while busy tag macros hold it, and

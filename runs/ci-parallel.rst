@@ -309,3 +309,30 @@ only.
    passed  grade-equiv       78 s
    passed  grade-slack       17 s
    16 passed, 0 failed
+
+Run ci16 (commit 98515fc, ECO 2 alone)
+--------------------------------------
+
+A clean clone with the environment cleared to ``PATH`` and an empty
+``HOME``, on a machine with no other run at its start: 13 of 13 passed in
+15 min 54 s. CI builds ECO 2 alone, the block and the grade, and the
+function step (with mutants and coverage) is the longest. Both routed DEFs
+equal those of runs eco2-b8 and eco2-g8 (sha256 f02a7ac1... and
+5448813a...).
+
+::
+
+   passed  function         935 s
+   passed  layout           495 s
+   passed  early            379 s
+   passed  layout-check       5 s
+   passed  equiv             37 s
+   passed  slack             17 s
+   passed  checks            65 s
+   passed  grade-function     7 s
+   passed  grade-layout     706 s
+   passed  grade-early      356 s
+   passed  grade-layout-check     5 s
+   passed  grade-equiv       35 s
+   passed  grade-slack        7 s
+   13 passed, 0 failed

@@ -238,20 +238,115 @@ Equivalence
 
 The project's equivalence step (the equivalence tool, through
 tools/equiv.sh) ended with no answer on both netlists of CI run ci14, after
-19 minutes on the grade and 43 on the block::
+19 minutes on the grade and 43 on the block, where it proved the released
+layouts in one to two minutes::
 
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be presetn=0, rst_n=0
 
-It proved the released layouts in one to two minutes. A trial of the same
-job on the grade with the reset named (``reset: {rst_n: 0, presetn: 0}``,
-three cycles), which the message suggests, ended with no answer too, its
-search budget used up at 1,988 s (run eco2-eq1). CI therefore leaves ECO
-2's layouts out, and runs its function checks (run ci15).
+A trial with the reset named (``reset: {rst_n: 0, presetn: 0}``, three
+cycles) ended with no answer too, its search budget used up at 1,988 s (run
+eco2-eq1). The same job on the block's synthesized netlist gave the same
+verdict after 7 minutes (run eco2-eq2), so the cause lay in the RTL and not
+in the layout. The reference step reported it::
+
+    warning build/eco2/src/rtl/dirty_queue.sv:279: this read of set can pass the end of [0:5]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)
+
+The six-entry dirty-bit queue reads its entries by a three-bit slot number
+(``set``, ``way``, ``word`` and ``stale`` at the offered slot), so the
+reference holds x for slots 6 and 7, where the language leaves the value
+free, and the job asked the netlist to equal every value of that x. With
+x in the reference taken as don't-care, the same job proved the synthesized
+block in one minute (run eco2-eq2) and both routed netlists in about two
+minutes each (run eco2-eq3). tools/equiv.sh now makes that choice when the
+reference step names an x, so the released RTL, which has none, is checked
+as before.
+
+Hold at the L2 refill inputs
+----------------------------
+
+Sign-off read the block's L2 refill data inputs 9.6 ps short of hold at FF
+(run eco2-b6s, repeated exactly as eco2-b7s on the same layout rebuilt on
+this machine)::
+
+    Startpoint: l2_rfl_data[71] (input port clocked by clk)
+    Endpoint: u_refill.line_data[71]$_DFFE_PP_
+      0.2136   u_stage_a.u_halt.g_bank[7].u_bank.g_row[17].g_way[3].halt_q[6]$_DFF_P_/CLK
+      0.2792   data required time
+     -0.0096   slack (VIOLATED)
+
+The port budgets count from the register whose clock arrival lies nearest
+the mean. Sign-off times each corner in a session of its own and picks that
+register on its own extraction. The repair stage reads the constraints
+with all corners loaded and before the parasitics, and a session of this
+timer that reads them so counted the budgets from
+``u_refill.line_data[112]``, whose clock arrives 437 ps late at SS, far from
+the mean. The repair stage read these ends met. A session of this timer at FF alone on the same
+layout read the path at -14.05 ps (capture clock 8 ps later than sign-off's)
+and picked a register 2.8 ps later on its early edge than sign-off's. Around
+the mean the registers' early edges spread widely: of those within 0.5 ps of
+the mean, the early edges range from 214.0 to 222.6 ps at FF, and sign-off's
+pick lay 4.4 ps below this timer's mean.
+
+The ECO 2 builds therefore add a stage after the repair rounds
+(``PORT_HOLD_TARGET`` in flow/eco2/block.mk and flow/eco2/grade.mk). A
+session at SS alone reads the constraints as sign-off does and writes the
+register it picks. A session at FF alone picks, among the registers within
+5 ps of the mean (``PORT_REFERENCE_WINDOW``), the one of earliest early
+arrival, which gives the inputs the least hold. The repair then runs with
+every corner loaded and each corner's constraints counted from its own
+register, so that hold at FF is repaired with setup at SS in view. It adds
+only buffers, up to a hold target of 4 ps. A first version repaired in a
+session at FF alone, and after the buffers it put on the ``l2_rfl_valid``
+branch a session at SS alone read -18.8 ps of setup on the L2 refill enable
+path to ``u_refill.line_data[6]``, so the repair needs both corners in
+view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block, eco2-b6s
+     - block, eco2-b8 and eco2-b8s
+     - grade, eco2-g4s
+     - grade, eco2-g8 and eco2-g8s
+   * - buffers added by the stage
+     - n/a
+     - 204
+     - n/a
+     - 82
+   * - hold at FF before the stage, this timer
+     - n/a
+     - -20.05 ps
+     - n/a
+     - -6.07 ps
+   * - layout's timer, setup and hold
+     - +30.1, +4.9 ps
+     - +14.2, +4.2 ps
+     - +2.0, +4.9 ps
+     - +7.6, +4.2 ps
+   * - sign-off setup at SS
+     - +49.1 ps
+     - +20.6 ps
+     - +42.6 ps
+     - +30.6 ps
+   * - sign-off hold
+     - -9.6 ps at FF (169 ends)
+     - +1.5 ps at FF
+     - -1.6 ps at FF (7 ends)
+     - +3.1 ps
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+The layout's timer figures after the stage are those of its own references,
+sign-off's at SS and the early one at FF. The block's worst hold end at
+sign-off is now a hop between two halt flops at +1.5 ps. This timer read
+every end at +4.2 ps or more, so the gap there is at least 2.7 ps; the
+largest gap measured at flops for ECO 1 was 2.92 ps (run gap-2). Both configurations passed sign-off's slack and
+electrical checks (runs eco2-b8s and eco2-g8s, ``--only slack,electrical``).
 
 Not done
 --------
 
-Neither ECO 2 configuration has a whole sign-off of its final layout, the
-hold misses at the L2 refill inputs are not repaired, the block's static
-drop with the ties is not measured, the project's equivalence of the final
-netlists has no answer, and ECO 2 is not released.

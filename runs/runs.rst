@@ -969,3 +969,83 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 16 of 16 passed in 65 min 11 s; grade DEF equal to grade-a7's; `CI steps side by side <ci-parallel.rst>`__
+   * - eco2-eq2
+     - c798fd2
+     - equivalence trial
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the block synthesized: no answer in 7 min with x of the reference free, proved in 1 min with x don't-care; `ECO 2 <eco2.rst>`__
+   * - eco2-eq3
+     - c798fd2
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both routed netlists of eco2-b7 and eco2-g7 proved in about 2 min each with x don't-care; `ECO 2 <eco2.rst>`__
+   * - eco2-b7s
+     - c798fd2
+     - sign-off slack of eco2-b6, rebuilt
+     - +49.1 (sign-off)
+     - n/a
+     - -9.6 (sign-off, FF)
+     - n/a
+     - n/a
+     - n/a
+     - the same figures as eco2-b6s on the layout rebuilt byte for byte (eco2-b7); `ECO 2 <eco2.rst>`__
+   * - eco2-b8
+     - c798fd2
+     - port hold stage
+     - +14.2
+     - 0
+     - +4.2
+     - n/a
+     - 0
+     - n/a
+     - 204 hold buffers with each corner's port references; `ECO 2 <eco2.rst>`__
+   * - eco2-g8
+     - c798fd2
+     - port hold stage
+     - +7.6
+     - 0
+     - +4.2
+     - n/a
+     - 0
+     - n/a
+     - 82 hold buffers with each corner's port references; `ECO 2 <eco2.rst>`__
+   * - eco2-b8s
+     - c798fd2
+     - sign-off slack of eco2-b8
+     - +20.6 (sign-off)
+     - n/a
+     - +1.5 (sign-off, FF)
+     - n/a
+     - n/a
+     - n/a
+     - slack and electrical passed; `ECO 2 <eco2.rst>`__
+   * - eco2-g8s
+     - c798fd2
+     - sign-off slack of eco2-g8
+     - +30.6 (sign-off)
+     - n/a
+     - +3.1 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - slack and electrical passed; `ECO 2 <eco2.rst>`__
+   * - ci16
+     - 98515fc
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ECO 2 alone: 13 of 13 passed in 15 min 54 s; `CI steps side by side <ci-parallel.rst>`__

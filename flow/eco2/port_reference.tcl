@@ -2,10 +2,10 @@
 # sign-off's pick.  Sign-off counts the budgets from the register whose clock
 # arrival lies nearest the mean, on its own extraction, and registers of one
 # midway arrival differ by up to 9 ps in their early edge.  On ECO 2's block
-# sign-off's reference lay 4.4 ps from this timer's mean (runs/eco2.rst,
-# section Hold at the L2 refill inputs), so every register within the window
-# below of the mean could be its pick, and the one of earliest early arrival
-# is taken: no other pick makes an input's hold worse.
+# sign-off's reference lay 4.4 ps from this timer's mean (run record ECO 2,
+# section Hold at the L2 refill inputs), so any register within the window
+# below of the mean could be its pick.  The one of earliest early arrival is
+# taken, because it gives the inputs the least hold of them all.
 proc at_mean_arrival {clock} {
   if {[dict exists $::port_references $clock]} {
     return [dict get $::port_references $clock]

@@ -76,11 +76,11 @@ to 1.2). ECO 2 repairs them and is **not signed off**. Its RTL and
 testbench changes are patches in eco/, its tests at the ports fail on the
 released RTL and pass on ECO 2, and `make eco2-TARGET` and `make
 eco2-grade-TARGET` lay it out again from synthesis for the block and the
-grade (flow/eco2.mk, run record runs/eco2.rst). Both layouts of its final
-RTL route with no violation and meet setup in sign-off's timing, but miss
-hold at FF at L2 refill data inputs by 9.6 ps (block) and 1.6 ps (grade),
-their whole sign-offs have not run, and the project's equivalence check of
-both routed netlists ended with no answer, so CI leaves them out. The release history, with 1.0's figures and the RTL freeze, is in
+grade (flow/eco2.mk, run record ECO 2). CI builds both. Their routed
+layouts have no router violation, their netlists are proved equal to the
+patched RTL, and sign-off's slack and electrical checks pass on both (runs
+eco2-b8s and eco2-g8s: setup +20.6 and +30.6 ps at SS, hold +1.5 and +3.1
+ps). Their whole sign-offs are the next step. The release history, with 1.0's figures and the RTL freeze, is in
 doc/releases.rst, ECO 1 in runs/eco1.rst, the grade in runs/grade-1150.rst
 with the picture of its routed placement in doc/layout_1150.png, the weak
 points in doc/weak-points.rst, and the hand-off views in
@@ -88,56 +88,43 @@ doc/integration.rst.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. Its steps run side by
-side as soon as their inputs are built:
+The test command is `make ci`, which `.ci/run` calls. It builds ECO 2, the
+current RTL, in the 1.05 GHz block and in the 1150 MHz grade, and its steps
+run side by side as soon as their inputs are built:
 
-- the sign-off command's lock, design and bench checks on the 1.0
-  configuration, and its lock, design, bench, mutant and coverage checks on
-  the ECO 1 and ECO 2 configurations (mutants and coverage on the ECOs' RTL
-  and bench only, because rtl/ and tb/ stand as released in 1.0, whose runs
-  passed them)
-- the layout flow through detailed routing and the ECO stage, the early
-  sign-off of the placed design, and the floorplan and scan check
-- the equivalence of the routed netlist with the RTL, and the routed slack,
-  router violations and reset bound at the ready and valid gates against
-  signoff/pending
-- the project's own checks of the routed design (scan shift through every
-  chain, four-state reset, GDS layers, strap share), each with the bad input
-  that it must reject
-- ECO 1 on the routed database, with the equivalence of its netlist with the
-  patched RTL, and its slack, router violations and reset bound against
-  signoff/pending
-- the 1150 MHz grade: the sign-off command's lock and design checks on its
-  configuration (bench, mutants and coverage stay on the ECO 1
-  configuration, which has the same RTL and bench), its flow through
-  detailed routing, its early sign-off, the floorplan and scan check, the
-  equivalence of its netlist with the patched RTL, and its slack, router
-  violations and reset bound against signoff/pending
+- the sign-off command's lock, design, bench, mutant and coverage checks on
+  the block's configuration, and its lock and design checks on the grade's
+  (the grade has the same RTL and bench)
+- for each of the two, the layout flow through detailed routing, the early
+  sign-off of the placed design, the floorplan and scan check, the
+  equivalence of the routed netlist with the patched RTL, and the routed
+  slack, router violations and reset bound at the ready and valid gates
+  against signoff/pending
+- the project's own checks of the block's routed design (scan shift through
+  every chain, four-state reset, GDS layers, strap share), each with the bad
+  input that it must reject
 
 Each step logs to build/ci/, and a step whose inputs failed is skipped. The
 logs of failed steps are printed, and the run ends with `N passed, N
-failed`. A clean clone passed all fifteen steps of release 1.2 in 26 min
-33 s with the environment cleared to PATH and HOME (run ci12), the grade's
-layout being the longest step. With ECO 2's function step a clean clone of
-commit fa45334 passed all sixteen in 65 min 11 s (run ci15), while
-equivalence trials and sign-off runs shared the machine
-(runs/ci-parallel.rst).
+failed`. A clean clone passed all thirteen steps in 15 min 54 s with the
+environment cleared to PATH and HOME (run ci16, run record CI steps side by side).
 
-`make signoff` rebuilds release 1.0, ECO 1 and the 1150 MHz grade from a
-clean checkout to GDS and the hand-off views, and runs the whole sign-off
-of the three configurations in turn (`signoff run signoff/pagosa_l1d.toml
---record -j 6`, then signoff/pagosa_l1d_eco1.toml and
-signoff/pagosa_l1d_1150.toml), with every own check and view check on each
-layout. It also compares the rebuilt routed DEFs of releases 1.0 and 1.1
-with the released ones by checksum (`make released-defs-check`, whose test
-fails on a DEF with one coordinate changed). Run grade-clean took 171 min
-52 s with 24 GB in the build folder, the grade's layout being built beside
-the 1.0 sign-off with the CI's holds (runs/grade-1150.rst, section Release
-1.2), so the three stay in this one target. `make grade-TARGET`
-makes TARGET of the grade under build/1150 (flow/grade.mk). `make model` runs the two
-Murphi models in about 3 minutes. Both targets run outside CI. `make views`
-writes the hand-off views into build/views and `make handoff` adds their
-checks.
+`make signoff` rebuilds both configurations of ECO 2 from a clean checkout to
+GDS and the hand-off views, and runs the whole sign-off of each in turn
+(`signoff run signoff/pagosa_l1d_eco2.toml --record -j 6`, then
+signoff/pagosa_l1d_1150_eco2.toml), with every own check and view check on
+both layouts (`make eco2-checks`, `make eco2-grade-checks`). `make
+eco2-TARGET` and `make eco2-grade-TARGET` make TARGET of either under
+build/eco2 (flow/eco2.mk). `make model` runs the two Murphi models in about
+3 minutes. Both targets run outside CI. `make eco2-views` writes the
+block's hand-off views into build/eco2/block/views, and `make eco2-handoff`
+adds their checks.
+
+Releases 1.0 to 1.2 are built and signed off by `make signoff` at release
+1.2's commit 7e8de83, where `make ci` also builds them. Their scripts stay
+in the tree (flow/eco1.mk with the ECO 1 stages, flow/grade.mk, the released
+floorplan stage that both ECO 2 layouts start from), and the current make
+files no longer include the first two.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, place-and-route, simulation and equivalence tools listed
