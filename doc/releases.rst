@@ -231,9 +231,9 @@ and valid gates was not timed by the layout in ``func``. On the released
 layouts, timed since with the clear arcs on, every gate meets it, with at
 least 460.0 ps of slack at 952 ps and 393.4 ps at 869 ps (run reset-1).
 
-ECO 2 is not released. CI runs its function checks beside the three
-releases' steps, and ``make eco2-TARGET`` and ``make eco2-grade-TARGET``
-build its block and grade outside CI (run record ECO 2).
+ECO 2 is not released. Since commit 98515fc, CI and ``make signoff`` build
+ECO 2 alone, its block and grade, and releases 1.0 to 1.2 are built and
+signed off at release 1.2's commit 7e8de83 (run record ECO 2).
 
 Continuous integration
 ======================

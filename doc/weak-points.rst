@@ -105,8 +105,9 @@ ECO 2
 =====
 
 Releases 1.0 to 1.2 carry the three faults at the ports that ECO 2 repairs
-(PAGOSA-L1D releases, section Faults of releases 1.0 to 1.2). ECO 2 is not
-signed off until the whole sign-off of both configurations passes.
+(PAGOSA-L1D releases, section Faults of releases 1.0 to 1.2). ECO 2 is
+signed off in the block and the grade (runs eco2-so2 and eco2-so3) and not
+yet released.
 
 The hold of ECO 2's L2 refill inputs at FF rests on a port reference that
 the layout picks to bound sign-off's: at FF the register of earliest early
@@ -114,7 +115,13 @@ arrival within 5 ps of the mean clock arrival. Sign-off's pick lay 4.4 ps
 from this timer's mean in the block, and registers near the mean differ by
 up to 9 ps in their early edge, so a layout whose sign-off pick falls
 outside that window can miss again. The block's worst hold end at FF has
-1.5 ps at sign-off (run eco2-b8s).
+1.5 ps at sign-off (run eco2-so2), a hop between two halt flops.
+
+ECO 2's mutant draw passes its bars at 93.3% and 70.0%, the control bar
+exactly, and leaves eight survivors (run eco2-so2). Three lie in lines that
+ECO 2 added: the dirty-bit queue's pending count and its offered-slot
+compare, and the store buffer's offered group. None has yet been read
+against the interface or answered by a test.
 
 The equivalence check takes an x of the reference as don't-care. In ECO 2
 the only such x are the reads of the six-entry dirty-bit queue past its

@@ -347,6 +347,114 @@ every end at +4.2 ps or more, so the gap there is at least 2.7 ps; the
 largest gap measured at flops for ECO 1 was 2.92 ps (run gap-2). Both configurations passed sign-off's slack and
 electrical checks (runs eco2-b8s and eco2-g8s, ``--only slack,electrical``).
 
+Own checks (run eco2-checks-1)
+------------------------------
+
+``make eco2-checks`` and ``make eco2-grade-checks`` ran in the clone of CI
+run ci16 after its CI run, on the layouts that CI had built (routed DEFs of
+eco2-b8 and eco2-g8), and every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - block
+     - grade
+   * - scan
+     - 8 chains of 2,562 to 2,563 flops, 20,503 flops, every chain shifted
+     - the same
+   * - utilization before repair, placed
+     - 66.79%, 68.66%
+     - 66.66%, 68.94%
+   * - SLVT share of the routed netlist
+     - 16.7% (17,885 of 106,942 cells)
+     - 17.2% (18,523 of 107,620 cells)
+   * - straps, M6 and M7
+     - 29.7% and 29.3% of the tracks
+     - the same
+   * - reset bound, worst gate
+     - +433.2 ps at SS (``apb_pready``, 952 ps)
+     - +329.7 ps at SS (``apb_pready``, 869 ps)
+   * - layout's timer, setup and hold
+     - +14.2, +4.2 ps
+     - +7.6, +4.2 ps
+   * - router violations
+     - 0
+     - 0
+   * - abstract
+     - views and their checks passed
+     - footprint and 816 pins equal the block's abstract
+
+Four-state reset, GDS layers, floorplan, keep-outs, equivalence with the
+patched RTL and the bad inputs of each check passed too.
+
+Whole sign-off (runs eco2-so2 and eco2-so3, make signoff eco2-clean)
+--------------------------------------------------------------------
+
+``make signoff`` ran in the clone of CI run ci16 (commit 98515fc) beside the
+locked copy, after that CI run had built both layouts, and took 119 min
+38 s: ``make signoff: every step passed``. Its whole sign-off of the block
+(run eco2-so2, ``signoff run signoff/pagosa_l1d_eco2.toml --record -j 6``,
+48 min) and of the grade (run eco2-so3, signoff/pagosa_l1d_1150_eco2.toml,
+68 min) both ended in SIGNOFF PASS, 29 checks passed each, with the pending
+list empty, and the own checks and view checks of both layouts passed
+again. Their figures went into runs/signoff.csv under ``pagosa_l1d_eco2``
+and ``pagosa_l1d_1150_eco2``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pagosa_l1d_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pagosa_l1d_1150_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block (eco2-so2)
+     - grade (eco2-so3)
+   * - setup at SS, TT, FF (func)
+     - +20.6, +125.2, +181.5 ps
+     - +30.6, +122.1, +171.2 ps
+   * - setup at SS (shift)
+     - +156.2 ps
+     - +166.6 ps
+   * - hold at SS, TT, FF
+     - +15.7, +10.8, +1.5 ps
+     - +19.6, +11.2, +3.1 ps
+   * - worst setup end
+     - ``l2_rfl_valid`` to ``u_refill.line_data[6]``
+     - ``l2_rfl_valid`` to ``u_refill.line_data[220]``
+   * - static drop, VDD and VSS
+     - 2.40% (16.8 mV), 2.30% at 95.66 mW
+     - 2.59% (18.1 mV), 2.75% at 104.3 mW
+   * - synthesized cells
+     - 84,619
+     - 83,660
+   * - bench
+     - 16 of 16, 2.000 a cycle, latency 5, store stream 1.001, 256 first-store pairs in 405 cycles
+     - 16 of 16, 2.000 a cycle, latency 5, store stream 1.001, 366 cycles
+   * - frozen, equivalence, gate simulation
+     - 4 of 4, 6 of 6, 24 of 24
+     - 4 of 4, 6 of 6, 24 of 24
+   * - DRC
+     - 0 markers outside the stock rules in 129 windows (235,218 in stock rules, not judged)
+     - 0 outside the stock rules (235,446 in stock rules)
+   * - coverage, lines and branches
+     - 99.53%, 98.96%
+     - the same
+   * - mutants, all and control
+     - 93.3%, 70.0% (bar 70%)
+     - the same
+
+The block's static drop with the row-end ties is 2.40%, where the layout
+without them read 3.08% (run eco2-so1). The mutant draw leaves eight
+survivors, three of them in lines that ECO 2 added (the dirty-bit queue's
+pending count and offered-slot compare, the store buffer's offered group);
+they are listed as a weak point and have no better test yet.
+
 Not done
 --------
 
+ECO 2 is not released: the release runs (``--release``) of both
+configurations on the build of run eco2-clean have not been made. The
+eight mutant survivors have not been answered by tests.

@@ -1049,3 +1049,43 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - ECO 2 alone: 13 of 13 passed in 15 min 54 s; `CI steps side by side <ci-parallel.rst>`__
+   * - eco2-checks-1
+     - c798fd2
+     - own checks of eco2-b8 and eco2-g8
+     - +14.2, +7.6
+     - 0
+     - +4.2
+     - n/a
+     - 0
+     - n/a
+     - make eco2-checks and eco2-grade-checks in the clone of ci16: every step passed; `ECO 2 <eco2.rst>`__
+   * - eco2-so2
+     - c798fd2
+     - whole sign-off of eco2-b8
+     - +20.6 (sign-off)
+     - n/a
+     - +1.5 (sign-off, FF)
+     - n/a
+     - 0 outside stock rules
+     - 18,309
+     - SIGNOFF PASS, 29 passed, IR 2.40%/2.30%; `ECO 2 <eco2.rst>`__
+   * - eco2-so3
+     - c798fd2
+     - whole sign-off of eco2-g8
+     - +30.6 (sign-off)
+     - n/a
+     - +3.1 (sign-off, FF)
+     - n/a
+     - 0 outside stock rules
+     - 17,926
+     - SIGNOFF PASS, 29 passed, IR 2.59%/2.75%; `ECO 2 <eco2.rst>`__
+   * - eco2-clean
+     - c798fd2
+     - make signoff (clone of 98515fc)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every step passed in 119 min 38 s, runs eco2-so2 and eco2-so3 within it; `ECO 2 <eco2.rst>`__
