@@ -446,6 +446,42 @@ and ``pagosa_l1d_1150_eco2``.
      - 93.3%, 70.0% (bar 70%)
      - the same
 
+The block's report (run eco2-so2), check by check:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  grid         7 of 7 items passed, 79 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  crossings    9 of 9 items passed, 164 s
+   PASS  frozen       4 of 4 items passed, 212 s
+   PASS  equiv        6 of 6 items passed, 336 s
+   PASS  lvs          7 of 7 items passed, 468 s
+   PASS  coverage     3 of 3 items passed, 500 s
+   PASS  bench        16 of 16 items passed, 576 s
+   PASS  parasitics   3 of 3 items passed, 671 s
+   PASS  electrical   13 of 13 items passed, 671 s
+   PASS  slack        42 of 42 items passed, 674 s
+   PASS  corners      11 of 11 items passed, 674 s
+   PASS  macros       11 of 11 items passed, 826 s
+   PASS  rtl          7 of 7 items passed, 1259 s
+   PASS  power        4 of 4 items passed, 1453 s
+   PASS  ir           2 of 2 items passed, 1692 s
+   PASS  routing      6 of 6 items passed, 1870 s
+   PASS  clocks       16 of 16 items passed, 2112 s
+   PASS  exceptions   3 of 3 items passed, 2112 s
+   PASS  constrained  19 of 19 items passed, 2112 s
+   PASS  sdc          23 of 23 items passed, 2112 s
+   PASS  gatesim      24 of 24 items passed, 2285 s
+   PASS  drc          3 of 3 items passed, 2479 s
+   PASS  mutants      2 of 2 items passed, 2832 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ir drop/VDD 2.4024 % (at most 3), 16.8 mV at clkbuf_leaf_71_clk (79.218, 198.99)
+   setup/func/SS 0.020616 ns (at least 0), l2_rfl_valid to u_refill.line_data[6]$_DFFE_PP_/D
+
 The block's static drop with the row-end ties is 2.40%, where the layout
 without them read 3.08% (run eco2-so1). The mutant draw leaves eight
 survivors, three of them in lines that ECO 2 added (the dirty-bit queue's
