@@ -336,3 +336,11 @@ equal those of runs eco2-b8 and eco2-g8 (sha256 f02a7ac1... and
    passed  grade-equiv       35 s
    passed  grade-slack        7 s
    13 passed, 0 failed
+
+Run ci17 (commit 1ee48c4)
+-------------------------
+
+The same on a clean clone of the commit that records ECO 2's sign-off,
+whose changes since ci16 are documents, records, pictures and a comment in
+flow/eco2/port_reference.tcl: 13 of 13 passed in 19 min 15 s, the function
+step again the longest (1,130 s), and both routed DEFs equal those of ci16.

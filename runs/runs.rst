@@ -1089,3 +1089,13 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - every step passed in 119 min 38 s, runs eco2-so2 and eco2-so3 within it; `ECO 2 <eco2.rst>`__
+   * - ci17
+     - 1ee48c4
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 passed in 19 min 15 s, both routed DEFs equal to eco2-b8's and eco2-g8's; `CI steps side by side <ci-parallel.rst>`__
