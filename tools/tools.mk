@@ -12,6 +12,11 @@ BACKEND_HOOKS = tools/backend_hooks.tcl
 SIMULATE = poppy sim
 VERILATE = poppy verilate
 
+# the testbench as one binary from Verilator's options, which poppy verilate takes;
+# $(call build_bench,TOP,FOLDER,FILES) writes FOLDER/bench and FOLDER/build.log
+build_bench = $(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module $(1) \
+    --Mdir $(2) -o bench $(3) > $(2)/build.log 2>&1
+
 # equivalence: eqcheck against the RTL, scan outputs taken off both sides
 EQUIVALENCE = tools/equiv.sh
 
