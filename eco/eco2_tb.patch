@@ -1,5 +1,5 @@
 diff --git a/tb/pagosa_l1d_tb.sv b/tb/pagosa_l1d_tb.sv
-index 26efe25..69cfa6f 100644
+index 26efe25..a608f8b 100644
 --- a/tb/pagosa_l1d_tb.sv
 +++ b/tb/pagosa_l1d_tb.sv
 @@ -232,6 +232,7 @@ module pagosa_l1d_tb;
@@ -30,13 +30,14 @@ index 26efe25..69cfa6f 100644
          last_read_line[l2_req_addr[13:6]] = l2_req_addr;
        end else begin
          last_read_line[l2_req_addr[13:6]] = '1;
-@@ -1177,7 +1184,11 @@ module pagosa_l1d_tb;
+@@ -1177,7 +1184,12 @@ module pagosa_l1d_tb;
      wait_mask_applied();
  
      case (test_name)
 -      "workload": test_workload();
 +      "workload": begin
 +        test_quarter();
++        test_shared_halt();
 +        test_firststore();
 +        test_workload();
 +      end
@@ -44,34 +45,35 @@ index 26efe25..69cfa6f 100644
        "evict":    test_evict();
        "order":    test_order();
 diff --git a/tb/pagosa_l1d_tests.svh b/tb/pagosa_l1d_tests.svh
-index 0a234fa..4e5ba9f 100644
+index 0a234fa..665ab3f 100644
 --- a/tb/pagosa_l1d_tests.svh
 +++ b/tb/pagosa_l1d_tests.svh
-@@ -575,6 +575,62 @@
+@@ -575,6 +575,126 @@
      flush_and_compare();
    endtask
  
-+  task automatic test_quarter();
-+    int quarter;
-+    int first_mark;
-+    int last_mark;
-+    real stores_per_cycle;
-+    real accesses_per_cycle;
-+
-+    l2_profile(4, 12, 100, 100, 100);
-+    make_pool(32, 4, 1, 8'h40);
-+    quarter = 2;
-+
-+    // line k of every set is filled in the same round, so it takes the same way in every set
++  // line k of every set is filled in round k, so it takes the same way in every set
++  task automatic fill_by_line();
 +    phase("four lines in each of 32 sets, filled line by line and made dirty");
 +    for (int k = 0; k < 4; k++) begin
 +      for (int s = 0; s < 32; s++) begin
-+        push_paced(1'b1, load_op(with_quarter(pool[4 * s + k], 0)), 1'b1, store_op(with_quarter(pool[4 * s + k], 1), 2'd3, random64()));
++        push_paced(1'b1, store_op(with_quarter(pool[4 * s + k], 0), 2'd3, random64()),
++                   1'b1, store_op(with_quarter(pool[4 * s + k], 1), 2'd3, random64()));
++        push_paced(1'b1, store_op(with_quarter(pool[4 * s + k], 2), 2'd3, random64()),
++                   1'b1, store_op(with_quarter(pool[4 * s + k], 3), 2'd3, random64()));
 +      end
 +      wait_quiet();
 +    end
++  endtask
 +
-+    phase("one store a cycle to one quarter number, the way turning with every store");
++  // one store a cycle to one quarter number, the way turning with every store, alone
++  // and then paired with loads of the next quarter
++  task automatic quarter_streams(string what, int quarter, output real cycles_per_store,
++                                 output real accesses_per_cycle);
++    int first_mark;
++    int last_mark;
++
++    phase($sformatf("%s: one store a cycle to quarter %0d, the way turning with every store", what, quarter));
 +    for (int k = 0; k < 512; k++) begin
 +      int mark;
 +      mark = (k == 0 || k == 511) ? new_mark() : 0;
@@ -80,14 +82,13 @@ index 0a234fa..4e5ba9f 100644
 +      push(1'b1, store_op(with_quarter(pool[4 * (k % 32) + (k / 32 + k) % 4], quarter), 2'd3, random64(), mark));
 +    end
 +    wait_slots();
-+    stores_per_cycle = rate(first_mark, last_mark, 512);
-+    $display("quarter %0d store stream: %0.3f cycles a store", quarter, 1.0 / stores_per_cycle);
-+    if (1.0 / stores_per_cycle > 1.01)
-+      fail($sformatf("stores that each need a new entry in quarter %0d took %0.3f cycles a store, more than 1.01",
-+                     quarter, 1.0 / stores_per_cycle));
++    cycles_per_store = 1.0 / rate(first_mark, last_mark, 512);
++    if (cycles_per_store > 1.01)
++      fail($sformatf("%s: stores that each need a new entry in quarter %0d took %0.3f cycles a store, more than 1.01",
++                     what, quarter, cycles_per_store));
 +    wait_quiet();
 +
-+    phase("the same stores paired with loads of the next quarter");
++    phase($sformatf("%s: the same stores paired with loads of quarter %0d", what, quarter + 1));
 +    for (int k = 0; k < 512; k++) begin
 +      int mark;
 +      mark = (k == 0 || k == 511) ? new_mark() : 0;
@@ -98,19 +99,83 @@ index 0a234fa..4e5ba9f 100644
 +    end
 +    wait_slots();
 +    accesses_per_cycle = rate(first_mark, last_mark, 1024);
-+    $display("quarter %0d store and quarter %0d load pairs: %0.3f cycles a pair, %0.3f accesses a cycle",
-+             quarter, quarter + 1, 2.0 / accesses_per_cycle, accesses_per_cycle);
 +    if (accesses_per_cycle < 1.98)
-+      fail($sformatf("pairs of a new-entry store in quarter %0d and a load gave %0.3f accesses a cycle, fewer than 1.98",
-+                     quarter, accesses_per_cycle));
++      fail($sformatf("%s: pairs of a new-entry store in quarter %0d and a load gave %0.3f accesses a cycle, fewer than 1.98",
++                     what, quarter, accesses_per_cycle));
 +    wait_quiet();
++  endtask
++
++  // Stores turn over four data macros, two ways in quarter 0 and two in quarter 1, so the
++  // store of slot k falls in the macro of slot k-4 while the load reads the macro of slot
++  // k-2 in this slot's set. The macros of slots k-1 and k-3 are then idle for a drain.
++  task automatic macro_turn_pairs();
++    int first_mark;
++    int last_mark;
++    real accesses_per_cycle;
++
++    phase("stores over four data macros, each paired with a load of the macro stored two slots before");
++    for (int k = 0; k < 512; k++) begin
++      int mark;
++      int other;
++      other = k < 2 ? k + 2 : k - 2;
++      mark = (k == 0 || k == 511) ? new_mark() : 0;
++      if (k == 0) first_mark = mark;
++      if (k == 511) last_mark = mark;
++      push(1'b1, store_op(with_quarter(pool[4 * (k % 32) + (k + k / 32) % 4], (k / 2) % 2), 2'd3, random64(), mark),
++           1'b1, load_op(with_quarter(pool[4 * (k % 32) + (other + other / 32) % 4], (other / 2) % 2)));
++    end
++    wait_slots();
++    accesses_per_cycle = rate(first_mark, last_mark, 1024);
++    $display("FIGURE macro_turn_per_cycle %0.3f", accesses_per_cycle);
++    if (accesses_per_cycle < 1.98)
++      fail($sformatf("stores over four data macros paired with loads gave %0.3f accesses a cycle, fewer than 1.98",
++                     accesses_per_cycle));
++    wait_quiet();
++  endtask
++
++  task automatic test_quarter();
++    real cycles_per_store;
++    real accesses_per_cycle;
++
++    l2_profile(4, 12, 100, 100, 100);
++    make_pool(32, 4, 1, 8'h40);
++    fill_by_line();
++    quarter_streams("distinct halt bits", 2, cycles_per_store, accesses_per_cycle);
++    $display("quarter 2 store stream: %0.3f cycles a store", cycles_per_store);
++    $display("quarter 2 store and quarter 3 load pairs: %0.3f cycles a pair, %0.3f accesses a cycle",
++             2.0 / accesses_per_cycle, accesses_per_cycle);
++    macro_turn_pairs();
 +    read_back();
++  endtask
++
++  // The low eight tag bits of the four lines of a set differ, while lines 0 and 1 share
++  // their low two bits and lines 2 and 3 another value. Below eight halt bits a lookup
++  // then enables two ways, and the other two stay idle for a drain.
++  task automatic test_shared_halt();
++    bit [17:0] upper;
++    bit [5:0] middle;
++    bit [1:0] low;
++    real cycles_per_store;
++    real accesses_per_cycle;
++
++    l2_profile(4, 12, 100, 100, 100);
++    upper = 18'(random64());
++    middle = 6'(random64());
++    low = 2'(random64());
++    pool.delete();
++    for (int s = 0; s < 32; s++) begin
++      for (int k = 0; k < 4; k++) pool.push_back(line_address({upper, middle ^ 6'(k), low ^ 2'(k / 2)}, 8'h60 + 8'(s)));
++    end
++    fill_by_line();
++    quarter_streams("halt bits shared in pairs", 0, cycles_per_store, accesses_per_cycle);
++    $display("FIGURE shared_halt_cycles_per_store %0.3f", cycles_per_store);
++    $display("FIGURE shared_halt_per_cycle %0.3f", accesses_per_cycle);
 +  endtask
 +
    // error log helpers
    task automatic expect_log(bit [7:0] set_index, bit [3:0] ways, bit uncorrectable, bit lost, int missed,
                              string what);
-@@ -1504,8 +1560,106 @@
+@@ -1504,8 +1624,106 @@
      flush_and_compare();
    endtask
  
@@ -217,7 +282,7 @@ index 0a234fa..4e5ba9f 100644
      int index;
      int mark;
      int waits;
-@@ -1621,6 +1775,19 @@
+@@ -1621,6 +1839,19 @@
      expect_model("uncorrectable event replaces the correctable one after presetn");
      clear_log();
      evidence_blocked = 1'b0;
@@ -237,7 +302,7 @@ index 0a234fa..4e5ba9f 100644
      hit_phase(60);
      flush_and_compare();
    endtask
-@@ -1771,3 +1938,63 @@
+@@ -1771,3 +2002,63 @@
      random_traffic(300);
      flush_and_compare();
    endtask

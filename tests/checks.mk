@@ -14,7 +14,7 @@ TECH_LEF = $(KIT)/lef/asap7_tech_m7.lef
 include tools/checks_tools.mk
 
 .PHONY: checks test-checks scan-shift test-scan-shift reset-sim reset-sim-layout test-reset-sim \
-    gds-layers test-gds-layers strap-share test-strap-share
+    gds-layers test-gds-layers strap-share test-strap-share eco2-workload-halt2
 
 checks: scan-shift reset-sim reset-sim-layout gds-layers strap-share
 test-checks: test-scan-shift test-reset-sim test-gds-layers test-strap-share
@@ -107,3 +107,22 @@ test-strap-share: $(KIT)/kit.tcl
 	    if [ $$status -ne 1 ]; then echo "the check passed a grid over the limit"; exit 1; fi; \
 	    grep -q '^FAIL M7 straps take' $(CHECKS_DIR)/strap_share_bad.txt || { echo "the check missed the M7 share"; exit 1; }; \
 	    echo "grid over the limit rejected as expected"
+
+# ECO 2's workload run at HALT_BITS 2, the smallest accepted size. The testbench
+# instantiates the cache with its default, so a copy of the patched RTL takes 2
+# as its default and the testbench stays as the sign-off command runs it.
+ECO2_HALT2 := $(ECO2)/halt2
+
+eco2-workload-halt2: eco2-src $(CHECKS_DIR)/cells.v
+	rm -rf $(ECO2_HALT2)
+	mkdir -p $(ECO2_HALT2)/obj
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_HALT2)/
+	sed -i 's/parameter int HALT_BITS = 8$$/parameter int HALT_BITS = 2/' $(ECO2_HALT2)/rtl/$(TOP).sv
+	@grep -q 'parameter int HALT_BITS = 2$$' $(ECO2_HALT2)/rtl/$(TOP).sv \
+	    || { echo "no HALT_BITS default of 8 in $(TOP).sv"; exit 1; }
+	cd $(ECO2_HALT2) && $(call build_bench,$(TOP)_tb,obj,$(RTL) -v $(abspath $(CHECKS_DIR)/cells.v) -f tb/bench.f) \
+	    || { tail -n 20 $(ECO2_HALT2)/obj/build.log; exit 1; }
+	@cd $(ECO2_HALT2) && obj/bench +test=workload > workload.log 2>&1; \
+	    grep -E '^(FIGURE|BENCH)' workload.log; \
+	    grep -q '^BENCH PASS' workload.log && ! grep -q 'BENCH FAIL' workload.log \
+	    || { echo "the workload run failed at HALT_BITS 2, see $(ECO2_HALT2)/workload.log"; exit 1; }
