@@ -97,7 +97,7 @@ Units
    * - ``request_queue``
      - the 16 requests in age order, issue into stage A, registered ready
    * - ``stage_a``
-     - address units, halt array reads, pairing, way enables, macro arbitration, the 20 macro flop sets, quarter write-data registers, maintenance slots
+     - address units, halt array reads, pairing, way enables, macro arbitration, the 20 macro flop sets, refill write-data registers, maintenance slots
    * - ``tag_lookup``
      - tag encode in M, compare for each pipe and way, SEC-DED check of each way, way select for each quarter in T
    * - ``stage_w``
@@ -334,21 +334,25 @@ an entry, and is released when the store is replayed or misses.
 
 The buffer holds 16 quarters and drains one entry a cycle into a data macro
 (way and quarter) that neither pipe's halt compare enables and no
-maintenance slot uses. It offers up to two pending entries from flops,
-chosen a cycle ahead and side by side from one pool (the entries of a flush
-first): the first and the last in a round-robin order of four groups of
-four. The second is dropped when it falls on the first one's macro, and an
-offer that was dropped does not sit out the next choice. Stage A
-takes the first unless a pipe reads its macro, and otherwise the second
-unless a pipe reads that one, so the late way enables pass only a few gates
-before the macro flops, and it registers its choice. The first offer loads
-the quarter write-data registers and the second a register of its own, and
-a select registered in A picks between them for each quarter in M. The
-entry leaves the pending set at the next edge unless a store merged into it
-at its drain edge. The drain rate is the requirements',
-so two accesses a cycle are sustained by loads, by stores that merge, and
-by mixes that open at most one new entry a cycle. A stream of stores that
-each open an entry runs at one store a cycle.
+maintenance slot uses. A refill write takes the write data of all four
+quarters, so no drain goes with it. Each macro offers one of its pending
+entries from flops, chosen a cycle ahead: an entry of a flush first, else
+the lowest-numbered entry that is not on offer in the current cycle, else
+the one on offer again, which is withdrawn if it drained in that cycle.
+From the second cycle after its store's W, an entry's macro therefore holds
+an offer until the entry drains. Stage A takes the first offer, in macro
+order, in a quarter that no pipe uses, which depends on flops alone.
+Otherwise it takes the lowest free way of pipe 0's quarter, then of pipe
+1's, from terms formed beforehand, so the late way enables pass only a few
+gates before the drain flops. An entry drains in every cycle in which an
+offered macro is free. Stage A registers the drained macro, and in M the
+store buffer drives that entry's set and data to the macro's pins. A store
+that merged into the entry at the drain edge is therefore written with it,
+and the entry leaves the pending set at the end of M unless a store merges
+into it in that cycle. The drain rate is the requirements', so two accesses
+a cycle are sustained by loads, by stores that merge, and by mixes that
+open at most one new entry a cycle. A stream of stores that each open an
+entry runs at one store a cycle.
 
 A drained entry stays visible for matching and merging until every access
 that entered stage A up to its drain cycle has left W. A drain accepted in

@@ -22,16 +22,18 @@ if {[llength [info commands layout_hook]]} {
 # macro enable and address flops, with the logic between them.  The enable
 # flops would otherwise follow their macros across the die and stretch the
 # one-cycle lookup; the wires to the macros then get cycle M.  The write data
-# registers are left out, because they belong under the quarter groups.
+# registers are left out, because they belong under the quarter groups.  Where
+# the macro enables are formed in M (ECO 2), the drain and pipe-read flops end
+# stage A instead.
 source $layout_dir/floorplan.plan.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set stage_a_flops [get_cells -quiet {u_stage_a.*}]
-set stage_a_ends [get_pins -quiet {u_stage_a.data_enable*/D u_stage_a.tag_enable*/D}]
+set stage_a_ends [get_pins -quiet {u_stage_a.data_enable*/D u_stage_a.tag_enable*/D u_stage_a.drain_taken*/D u_stage_a.pipe_select*/D}]
 set stage_a_insts {}
 foreach cell [concat $stage_a_flops [get_fanin -to $stage_a_ends -only_cells -flat]] {
   set inst [sta::sta_to_db_inst $cell]
-  if {$inst ne "NULL" && ![regexp {quarter_write_data|tag_write_data} [$inst getName]]} {
+  if {$inst ne "NULL" && ![regexp {quarter_write_data|refill_quarter_data|tag_write_data} [$inst getName]]} {
     dict set stage_a_insts $inst 1
   }
 }
