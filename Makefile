@@ -188,7 +188,7 @@ test-reset-bound-check: $(LAYOUT_DIR)/7_route.odb
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_DIR := $(BUILD)/signoff
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function layout early layout-check equiv slack checks \
+CI_STEPS := function halt2 layout early layout-check equiv slack checks \
     grade-function grade-layout grade-early grade-layout-check grade-equiv grade-slack
 CI_SIGNOFF_JOBS ?= 4
 
@@ -198,6 +198,9 @@ CI_SIGNOFF_JOBS ?= 4
 ci-function:
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci_function \
 	    -j $(CI_SIGNOFF_JOBS)
+
+# the workload run again on a copy of the patched RTL with two halt bits
+ci-halt2: eco2-workload-halt2
 
 ci-layout: eco2-route
 
@@ -254,6 +257,7 @@ ECO2_PLACED = $(KIT)/kit.tcl $(ECO2_BLOCK_LAYOUT)/3_pdn.odb $(ECO2_BLOCK_LAYOUT)
 ECO2_GRADE_PLACED = $(KIT)/kit.tcl $(ECO2_GRADE_LAYOUT)/3_pdn.odb $(ECO2_GRADE_LAYOUT)/5_resize.odb \
     $(ECO2_GRADE)/synth/$(TOP).v
 CI_HOLD_function = -o $(ECO2_SRC)/applied
+CI_HOLD_halt2 = -o $(ECO2_SRC)/applied
 CI_HOLD_layout = $(CI_SHARED) ECO2_HOLD="-o $(KIT)/kit.tcl"
 CI_HOLD_early = $(CI_SHARED) ECO2_HOLD="$(ECO2_PLACED:%=-o %)"
 CI_HOLD_layout-check = $(CI_HOLD_early)
@@ -331,6 +335,7 @@ signoff:
 	$(MAKE) --no-print-directory eco2-src pdn || failed="$$failed sources"; \
 	$(MAKE) --no-print-directory eco2-backend || failed="$$failed backend"; \
 	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory eco2-workload-halt2 || failed="$$failed halt2"; \
 	$(MAKE) --no-print-directory eco2-checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory eco2-grade-backend || failed="$$failed grade-backend"; \
 	signoff run $(ECO2_GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_GRADE_SIGNOFF_DIR) || failed="$$failed grade-sign-off"; \
