@@ -21,7 +21,10 @@ requirements, the released design and the sign-off command's documentation
 (ECO-01 to ECO-05), as was the plan of the 1150 MHz grade (GR-01 to
 GR-05). Tests at the ports of release 1.1's RTL found three faults, a
 reading of the constraints found a bound that no layout timed, and laying
-the repaired RTL out found four more (E2-01 to E2-08).
+the repaired RTL out found four more (E2-01 to E2-08). Two more cases at the
+ports found drain cycles that ECO 2's two offers still lost (E2-09), and
+laying out its repair found a placement region that no longer fitted the
+design (E2-10).
 
 The last column names the testbench runs, model runs and flow runs that
 cover each finding. All twelve testbench runs (``workload``, ``random``
@@ -274,7 +277,7 @@ testbench and RTL patches of ECO 1 applied.
    * - E2-03
      - medium
      - Stores that keep one quarter number drain at half rate, because the drain avoided a whole quarter number that a pipe used.
-     - The store buffer offers two entries on different data macros, and stage A takes one that no pipe's way enables read.
+     - Stage A treats a data macro as busy only while a pipe's way enables read it (E2-09 gives the drain's choice).
      - ``workload`` run: 1.930 cycles a store and 1.024 accesses a cycle on the released RTL, 1.000 and 2.000 on ECO 2
    * - E2-04
      - medium
@@ -301,3 +304,13 @@ testbench and RTL patches of ECO 1 applied.
      - Sign-off read the L2 refill data inputs 9.6 ps (block) and 1.6 ps (grade) short of hold at FF. The repair stage counted the port budgets from a register that lies far from the mean clock arrival, where sign-off picks its own for each corner.
      - A hold stage after the repair rounds counts each corner's budgets from a register that a session of that corner alone picks, at FF the earliest within 5 ps of the mean, and repairs hold at FF with setup at SS in view.
      - runs eco2-b8s and eco2-g8s: hold +1.5 and +3.1 ps, setup +20.6 and +30.6 ps at SS
+   * - E2-09
+     - medium
+     - A drain cycle was lost while entries waited for idle data macros: the two offers, chosen a cycle ahead, both fell on macros that the pipes read.
+     - Every data macro offers one pending entry from flops, and stage A takes any offer whose macro no pipe reads and no slot uses. The drained entry's set and data reach the macro in M.
+     - ``workload`` run: four-macro pairs 1.610 accesses a cycle before, 2.000 after; shared halt bits 1.066 cycles a store and 1.852 accesses a cycle at HALT_BITS 2 before, 1.000 and 2.000 after (``make eco2-workload-halt2``)
+   * - E2-10
+     - high
+     - With the macro enables formed in M, stage A's placement region took the 512 refill write-data registers and left out the drain logic. The block's router stopped at about 250 violations at the west strip's east edge and the grade placed at -101 ps.
+     - The region takes the fan-in of the drain and pipe-read flops and leaves the refill write-data registers out.
+     - runs eco2-d3 (the fault) and eco2-d4 (placed +33.6 and +29.1 ps, routed with no violation)

@@ -117,10 +117,10 @@ up to 9 ps in their early edge, so a layout whose sign-off pick falls
 outside that window can miss again. The block's worst hold end at FF has
 1.5 ps at sign-off (run eco2-so2), a hop between two halt flops.
 
-ECO 2's mutant draw passes its bars at 93.3% and 70.0%, the control bar
-exactly, and leaves eight survivors (run eco2-so2). Three lie in lines that
-ECO 2 added: the dirty-bit queue's pending count and its offered-slot
-compare, and the store buffer's offered group. None has yet been read
+ECO 2's mutant draw passes its bars at 93.3% and 75.0% and leaves seven
+survivors (run eco2-f1). Two lie in lines that ECO 2 added, the dirty-bit
+queue's pending count and its offered-slot compare, and one in the byte
+merge of a port 0 store into an existing entry. None has yet been read
 against the interface or answered by a test.
 
 The equivalence check takes an x of the reference as don't-care. In ECO 2
@@ -135,10 +135,19 @@ are then replayed. The ``workload`` case has one first store a cycle, and
 the ``tagerr`` run replayed four such stores on the queue repair alone (run
 eco2-q1).
 
-The drain takes one of two offers a cycle. When both pipes read both
-offered macros while a third free macro holds an entry, or halt bits that
-match in several ways enable more macros, a drain cycle is lost. The
-``workload`` case uses distinct halt bits and does not reach this.
+The drain picks among free macros in a fixed order: the lowest macro of a
+quarter that no pipe uses, else the lowest free way of pipe 0's quarter,
+then of pipe 1's. An entry whose macro comes late in that order can wait
+while earlier macros keep receiving new entries, and a flush entry has no
+precedence over another macro's entry, so a flush can wait behind such a
+stream. Neither the interface nor the bench bounds the time an entry waits.
+An entry is first offered in the second cycle after its store's W, so an
+idle macro in the cycle between is not used for it.
+
+The write data of a drain is selected in M, after the drained macro's flop,
+through the store buffer's entry select. That path had +58.6 ps in the
+grade's placement against +154 ps for the registered write data it
+replaced (run eco2-d4).
 
 A reset of ``clk`` alone drops the count of events held with an event, as
 the interface now says (section Error log); no run requires it.

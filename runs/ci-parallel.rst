@@ -344,3 +344,30 @@ The same on a clean clone of the commit that records ECO 2's sign-off,
 whose changes since ci16 are documents, records, pictures and a comment in
 flow/eco2/port_reference.tcl: 13 of 13 passed in 19 min 15 s, the function
 step again the longest (1,130 s), and both routed DEFs equal those of ci16.
+
+Run ci18 (commit 7a1d483, the drain repair)
+-------------------------------------------
+
+A clean clone with the environment cleared to ``PATH`` and an empty
+``HOME``, while sign-off's slack check of the grade ran beside it: 14 of
+14 passed in 21 min 6 s. The new step ``halt2`` runs the workload at
+HALT_BITS 2 in 10 s. Both routed DEFs equal those of run eco2-d4 (sha256
+6d2efa94... and ac99bd99...).
+
+::
+
+   passed  function        1179 s
+   passed  halt2             10 s
+   passed  layout          1101 s
+   passed  early            611 s
+   passed  layout-check       7 s
+   passed  equiv             71 s
+   passed  slack             18 s
+   passed  checks            75 s
+   passed  grade-function    10 s
+   passed  grade-layout    1204 s
+   passed  grade-early      555 s
+   passed  grade-layout-check     7 s
+   passed  grade-equiv       42 s
+   passed  grade-slack        8 s
+   14 passed, 0 failed

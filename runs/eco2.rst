@@ -388,6 +388,126 @@ eco2-b8 and eco2-g8), and every step passed:
 Four-state reset, GDS layers, floorplan, keep-outs, equivalence with the
 patched RTL and the bad inputs of each check passed too.
 
+Drain into idle macros
+----------------------
+
+Two further cases at the ports showed drain cycles that the two offers
+still lost. In the first, pairs turn their stores over four data macros,
+two ways in quarter 0 and two in quarter 1, and each load reads the macro
+stored two pairs before, so two macros that hold pending entries are idle
+in every cycle. In the second, the quarter streams run over sets whose lines
+share their low two tag bits in pairs, so at HALT_BITS 2 each lookup enables
+two ways and two macros of the quarter stay idle. Both offers, chosen a
+cycle ahead without regard to the macros that the pipes would read, often
+fell on the read macros, and the cycle passed without a drain while the
+buffer filled. The cases open ``workload``, and ``make
+eco2-workload-halt2`` runs that run on a copy of the patched RTL whose
+default is two halt bits (the sign-off command allows no parameter
+override in a bench). Figures from the bench in Verilator (previous RTL)
+and the simulator with assertions on (repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (bound)
+     - previous RTL, HALT_BITS 8
+     - previous RTL, HALT_BITS 2
+     - repair, 8 and 2
+   * - 512 pairs turning over four macros, each load on the macro stored
+       two pairs before (1.98 accesses a cycle)
+     - 1.610 (636 cycles)
+     - 1.610
+     - 2.000
+   * - 512 stores to quarter 0 over lines whose low two tag bits match in
+       pairs (1.01 cycles a store)
+     - 1.000
+     - 1.066 (546 cycles)
+     - 1.000
+   * - the same stores paired with loads of quarter 1 (1.98 accesses a
+       cycle)
+     - 2.000
+     - 1.852 (553 cycles)
+     - 2.000
+
+In the repair every data macro offers one of its pending entries from
+flops, and stage A takes any offer whose macro no pipe reads and no slot
+uses: the first in a quarter that no pipe uses, from flops, or else the
+lowest free way of pipe 0's quarter and then of pipe 1's. It registers the
+drained macro, and in M the store buffer drives that entry's set and data
+to the macro pins, where the macro enables are now formed from the
+pipe-read, slot and drain flops. The second offer's write-data register
+and select are gone. A macro that holds an entry of a flush offers that
+entry first, so other macros keep draining during a flush. Every bench run
+passed on the repair at both sizes.
+
+The layout was judged at placement, on both configurations side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - block placed
+     - grade placed
+     - note
+   * - eco2-d1
+     - data selected in M, enable flops in A
+     - +15.2 ps
+     - -5.1 ps
+     - ``data_write`` -5.1 ps in the grade, 210 ps of drain logic after the way enables; write data into the macros +58 ps (+154 ps before)
+   * - eco2-d2
+     - late terms formed beforehand, macro enables formed in M
+     - +12.7 ps
+     - +25.0 ps
+     - drain flops +21.3 and +25.2 ps; flushes still drained alone
+   * - eco2-d3
+     - flush entries first within their macro
+     - +2.3 ps
+     - -101.1 ps (TNS -4,500 ps)
+     - block's router stopped improving at about 250 violations on M6 at x = 59 to 61 um
+   * - eco2-d4
+     - eco2-d3, placement region mended
+     - +33.6 ps
+     - +29.1 ps
+     - drain flops +91.6 and +55.3 ps; routed with no violation
+
+Run eco2-d3's violations lay at the west strip's east edge, where wires
+climb to M6 to cross the macros (record section Layout). The placement
+holds stage A's flops and the fan-in of its enable flops in a west-strip
+region, leaving out registers named as quarter write data. With the macro
+enables formed in M, the refill's write-data registers (512 flops, under a
+new name) fell into the region and the drain logic out of it, so the
+refill's data crossed the strip edge twice. The region now takes the fan-in
+of the drain and pipe-read flops and leaves the refill registers out
+(flow/place.tcl), which leaves the released netlists' region as it was.
+
+Routed (run eco2-d4), the block read +34.7 ps setup and +4.2 ps hold in the
+layout's timer and the grade -0.02 ps and +4.3 ps (a store-buffer match
+to the load return data), both with no router violation. Sign-off's slack
+and electrical checks (run eco2-d4s):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 903 s
+   PASS  slack        42 of 42 items passed, 905 s
+   figures: period_ns=0.952 setup_slack_ns=0.047177 hold_slack_ns=0.002523
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 978 s
+   PASS  slack        42 of 42 items passed, 980 s
+   figures: period_ns=0.869 setup_slack_ns=0.010161 hold_slack_ns=0.002005
+
+The first block is the block's and the second the grade's. Sign-off read
+the grade 10.2 ps better than the layout's timer.
+
+The sign-off command's lock, design, bench, coverage and mutant checks
+passed on the repair (run eco2-f1): bench 16 of 16, coverage 99.51% of
+lines and 98.93% of branches, mutants 28 of 30 and 15 of 20 caught. Of the
+seven survivors none lies in the new drain logic. The store buffer's
+offered group, a survivor before, is gone with its code, and a new one
+lies in the byte merge of port 0 into entry 1, a released line.
+
 Whole sign-off (runs eco2-so2 and eco2-so3, make signoff eco2-clean)
 --------------------------------------------------------------------
 

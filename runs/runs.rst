@@ -1099,3 +1099,73 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 13 of 13 passed in 19 min 15 s, both routed DEFs equal to eco2-b8's and eco2-g8's; `CI steps side by side <ci-parallel.rst>`__
+   * - eco2-d1
+     - trial (not committed)
+     - placement, block and grade
+     - +15.2 block, -5.1 grade
+     - 0, -5.1
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - drain data selected in M, drain pick before the enable flops: 210 ps after the way enables; `ECO 2 <eco2.rst>`__
+   * - eco2-d2
+     - trial (not committed)
+     - placement, block and grade
+     - +12.7 block, +25.0 grade
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - late terms formed beforehand, macro enables formed in M; `ECO 2 <eco2.rst>`__
+   * - eco2-d3
+     - trial (not committed)
+     - detailed routing (block, stopped)
+     - +2.3 block, -101.1 grade (placed)
+     - -4,500 grade
+     - n/a
+     - n/a
+     - about 250 on M6 at x = 59 to 61 um, not converging
+     - see record
+     - refill write-data registers in stage A's region, drain logic outside it; `ECO 2 <eco2.rst>`__
+   * - eco2-d4
+     - 43ddd56
+     - port hold stage, block and grade
+     - +34.7 block, -0.02 grade
+     - 0, -0.02
+     - +4.2, +4.3
+     - n/a
+     - 0
+     - 13,201 block, 13,312 grade
+     - region mended; placed +33.6 and +29.1; 83,816 and 84,486 cells; `ECO 2 <eco2.rst>`__
+   * - eco2-d4s
+     - 43ddd56
+     - sign-off slack of eco2-d4
+     - +47.2 block, +10.2 grade (sign-off)
+     - n/a
+     - +2.5 block, +2.0 grade (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - slack and electrical passed on both; `ECO 2 <eco2.rst>`__
+   * - eco2-f1
+     - 7a1d483
+     - sign-off function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lock, design, bench 16 of 16, coverage 99.51/98.93%, mutants 28 of 30 and 15 of 20; `ECO 2 <eco2.rst>`__
+   * - ci18
+     - 7a1d483
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14 of 14 passed in 21 min 6 s, both routed DEFs equal to eco2-d4's; `CI steps side by side <ci-parallel.rst>`__

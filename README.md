@@ -116,6 +116,8 @@ run side by side as soon as their inputs are built:
 - the sign-off command's lock, design, bench, mutant and coverage checks on
   the block's configuration, and its lock and design checks on the grade's
   (the grade has the same RTL and bench)
+- the bench's workload run on a copy of the patched RTL with two halt bits
+  (`make eco2-workload-halt2`), since the bench uses the default of eight
 - for each of the two, the layout flow through detailed routing, the early
   sign-off of the placed design, the floorplan and scan check, the
   equivalence of the routed netlist with the patched RTL, and the routed
@@ -127,14 +129,16 @@ run side by side as soon as their inputs are built:
 
 Each step logs to build/ci/, and a step whose inputs failed is skipped. The
 logs of failed steps are printed, and the run ends with `N passed, N
-failed`. A clean clone passed all thirteen steps in 15 min 54 s with the
-environment cleared to PATH and HOME (run ci16, run record CI steps side by side).
+failed`. A clean clone passed all fourteen steps in 21 min 6 s with the
+environment cleared to PATH and HOME (run ci18, run record CI steps side by
+side).
 
 `make signoff` rebuilds both configurations of ECO 2 from a clean checkout to
 GDS and the hand-off views, and runs the whole sign-off of each in turn
 (`signoff run signoff/pagosa_l1d_eco2.toml --record -j 6`, then
-signoff/pagosa_l1d_1150_eco2.toml), with every own check and view check on
-both layouts (`make eco2-checks`, `make eco2-grade-checks`). `make
+signoff/pagosa_l1d_1150_eco2.toml), with the workload at HALT_BITS 2 and
+every own check and view check on both layouts (`make eco2-checks`, `make
+eco2-grade-checks`). `make
 eco2-TARGET` and `make eco2-grade-TARGET` make TARGET of either under
 build/eco2 (flow/eco2.mk). `make model` runs the two Murphi models in about
 3 minutes. Both targets run outside CI. `make eco2-views` writes the
