@@ -106,8 +106,9 @@ ECO 2
 
 Releases 1.0 to 1.2 carry the three faults at the ports that ECO 2 repairs
 (PAGOSA-L1D releases, section Faults of releases 1.0 to 1.2). ECO 2 is
-signed off in the block and the grade (runs eco2-so2 and eco2-so3) and not
-yet released.
+signed off in the block (run eco2-so4). The grade's whole sign-off (run
+eco2-so5) had passed every check that had reported when this was recorded,
+and its setup at SS is +10.2 ps (run eco2-d4s). ECO 2 is not yet released.
 
 The hold of ECO 2's L2 refill inputs at FF rests on a port reference that
 the layout picks to bound sign-off's: at FF the register of earliest early
@@ -115,12 +116,16 @@ arrival within 5 ps of the mean clock arrival. Sign-off's pick lay 4.4 ps
 from this timer's mean in the block, and registers near the mean differ by
 up to 9 ps in their early edge, so a layout whose sign-off pick falls
 outside that window can miss again. The block's worst hold end at FF has
-1.5 ps at sign-off (run eco2-so2), a hop between two halt flops.
+2.5 ps at sign-off (run eco2-so4), a scan hop between two halt flops.
 
 ECO 2's mutant draw passes its bars at 93.3% and 75.0% and leaves seven
 survivors (run eco2-f1). Two lie in lines that ECO 2 added, the dirty-bit
 queue's pending count and its offered-slot compare, and one in the byte
-merge of a port 0 store into an existing entry. None has yet been read
+merge of a port 0 store into an existing entry. A reading of stage W
+(not a proof) finds the last one unobservable: a store's write data holds
+the entry's bytes already, because W takes the quarter from the matching
+entry and merges the older stores still in T and W, so keeping the entry's
+bytes changes nothing. The two dirty-bit queue survivors have not been read
 against the interface or answered by a test.
 
 The equivalence check takes an x of the reference as don't-care. In ECO 2

@@ -608,9 +608,106 @@ survivors, three of them in lines that ECO 2 added (the dirty-bit queue's
 pending count and offered-slot compare, the store buffer's offered group);
 they are listed as a weak point and have no better test yet.
 
+Whole sign-off of the drain repair (runs eco2-so4 and eco2-so5, make signoff eco2-clean2)
+-------------------------------------------------------------------------------------------
+
+``make signoff`` ran in the clone of CI run ci18 (commit 7a1d483) beside
+the locked copy, after that CI run had built both layouts. The block's
+whole sign-off (run eco2-so4, 66 min) ended in SIGNOFF PASS with 29 checks
+passed and the pending list empty. The workload at HALT_BITS 2 and the
+block's own checks and view checks passed (``eco2-checks: every step
+passed``: SLVT 16.9% of the routed netlist, reset bound +527.8 ps at SS,
+814 pins on their sides, every flop loaded by the scan description).
+The grade's whole sign-off (run eco2-so5) started next. When this was
+recorded it had run 80 min and passed 24 checks, every one that had
+reported (lock to mutants, with slack, ir, drc, gatesim and bench), and its
+clocks, exceptions, constrained, sdc and goals checks had not reported.
+The grade's own checks had not run. Its static drop read VDD 2.82% (19.8
+mV) and VSS 2.77%.
+
+.. code-block:: text
+
+   SIGNOFF PASS pagosa_l1d_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block (eco2-so4)
+     - grade (eco2-so5)
+   * - setup at SS, TT, FF (func)
+     - +47.2, +170.2, +219.2 ps
+     - +10.2 ps at SS (run eco2-d4s)
+   * - setup at SS (shift)
+     - +215.9 ps
+     - not read
+   * - hold at SS, TT, FF
+     - +13.2, +10.9, +2.5 ps
+     - +2.0 ps, worst corner (run eco2-d4s)
+   * - worst setup end
+     - ``core_req1_offset[0]`` to ``u_queue.a_quarter[0]``
+     - not read
+   * - static drop, VDD and VSS
+     - 2.66% (18.6 mV), 2.49% at 95.49 mW
+     - 2.82% (19.8 mV), 2.77%
+   * - synthesized cells
+     - 83,816
+     - 84,486
+   * - bench
+     - 16 of 16, 2.000 a cycle, latency 5, store stream 1.001, four-macro pairs 2.000, shared halt bits 1.000 and 2.000, 256 first-store pairs in 256 cycles
+     - the block's
+   * - DRC
+     - 0 markers outside the stock rules (237,440 in stock rules, not judged)
+     - passed, figures not read
+   * - coverage, lines and branches
+     - 99.51%, 98.93%
+     - the same
+   * - mutants, all and control
+     - 93.3%, 75.0% (bars 85% and 70%)
+     - the same
+
+The block's report (run eco2-so4), check by check:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  grid         7 of 7 items passed, 100 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  crossings    9 of 9 items passed, 219 s
+   PASS  frozen       4 of 4 items passed, 342 s
+   PASS  lvs          7 of 7 items passed, 595 s
+   PASS  equiv        6 of 6 items passed, 653 s
+   PASS  electrical   13 of 13 items passed, 1037 s
+   PASS  parasitics   3 of 3 items passed, 1040 s
+   PASS  slack        42 of 42 items passed, 1044 s
+   PASS  corners      11 of 11 items passed, 1044 s
+   PASS  coverage     3 of 3 items passed, 1047 s
+   PASS  bench        16 of 16 items passed, 1120 s
+   PASS  macros       11 of 11 items passed, 1198 s
+   PASS  rtl          7 of 7 items passed, 1984 s
+   PASS  power        4 of 4 items passed, 2448 s
+   PASS  routing      6 of 6 items passed, 2622 s
+   PASS  ir           2 of 2 items passed, 2704 s
+   PASS  gatesim      24 of 24 items passed, 2773 s
+   PASS  drc          3 of 3 items passed, 3414 s
+   PASS  mutants      2 of 2 items passed, 3901 s
+   PASS  exceptions   3 of 3 items passed, 3947 s
+   PASS  clocks       16 of 16 items passed, 3947 s
+   PASS  constrained  19 of 19 items passed, 3947 s
+   PASS  sdc          23 of 23 items passed, 3948 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ir drop/VDD 2.663 % (at most 3), 18.6 mV at clkbuf_leaf_90_clk (59.994, 130.41)
+   setup/func/SS 0.047177 ns (at least 0), core_req1_offset[0] to u_queue.a_quarter[0]$_DFF_P_/D
+
 Not done
 --------
 
 ECO 2 is not released: the release runs (``--release``) of both
-configurations on the build of run eco2-clean have not been made. The
-eight mutant survivors have not been answered by tests.
+configurations have not been made. The layouts signed off before the drain
+repair (runs eco2-so2 and eco2-so3) are superseded and their figures stand
+only in this record. Two mutant survivors in the dirty-bit queue have no
+better test. The waiting time of an entry behind the drain's fixed order is
+not bounded by any test.

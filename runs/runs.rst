@@ -1169,3 +1169,33 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - 14 of 14 passed in 21 min 6 s, both routed DEFs equal to eco2-d4's; `CI steps side by side <ci-parallel.rst>`__
+   * - eco2-so4
+     - 7a1d483
+     - whole sign-off, block
+     - +47.2 (sign-off)
+     - n/a
+     - +2.5 (sign-off, FF)
+     - n/a
+     - 0 outside stock rules
+     - 17,810 placed
+     - SIGNOFF PASS, 29 passed, IR 2.66%/2.49%; `ECO 2 <eco2.rst>`__
+   * - eco2-so5
+     - 7a1d483
+     - whole sign-off, grade (running when recorded)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed
+     - n/a
+     - 24 checks passed, 5 not yet reported; IR 2.82%/2.77%; `ECO 2 <eco2.rst>`__
+   * - eco2-clean2
+     - 7a1d483
+     - make signoff (clone of ci18)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - block sign-off, workload at HALT_BITS 2 and block checks passed; the grade's steps still running when recorded; `ECO 2 <eco2.rst>`__

@@ -72,22 +72,25 @@ pagosa_l1d_eco1,setup_slack_ns,0.026816
 pagosa_l1d_eco1,synth_cells,82274
 pagosa_l1d_eco1,timed_endpoints,88174
 pagosa_l1d_eco1,wire_length_um,1.35782e+06
-pagosa_l1d_eco2,bench_first_store_cycles,405
+pagosa_l1d_eco2,bench_first_store_cycles,256
 pagosa_l1d_eco2,bench_load_latency,5
+pagosa_l1d_eco2,bench_macro_turn_per_cycle,2
 pagosa_l1d_eco2,bench_ops_per_cycle,2
+pagosa_l1d_eco2,bench_shared_halt_cycles_per_store,1
+pagosa_l1d_eco2,bench_shared_halt_per_cycle,2
 pagosa_l1d_eco2,bench_store_stream_per_cycle,1.001
-pagosa_l1d_eco2,bench_workload_end_ns,16896.6
-pagosa_l1d_eco2,bench_workload_start_ns,14039.6
-pagosa_l1d_eco2,cell_area_um2,18309
+pagosa_l1d_eco2,bench_workload_end_ns,21265.3
+pagosa_l1d_eco2,bench_workload_start_ns,18408.3
+pagosa_l1d_eco2,cell_area_um2,17810.3
 pagosa_l1d_eco2,core_area_um2,58840
 pagosa_l1d_eco2,die_area_um2,60973.9
-pagosa_l1d_eco2,excepted_endpoints,8364
+pagosa_l1d_eco2,excepted_endpoints,8208
 pagosa_l1d_eco2,exceptions,14
-pagosa_l1d_eco2,hold_slack_ns,0.001493
+pagosa_l1d_eco2,hold_slack_ns,0.002523
 pagosa_l1d_eco2,max_delays_ns,0.952
 pagosa_l1d_eco2,period_ns,0.952
-pagosa_l1d_eco2,power_mw,95.6568
-pagosa_l1d_eco2,setup_slack_ns,0.020616
-pagosa_l1d_eco2,synth_cells,84619
-pagosa_l1d_eco2,timed_endpoints,89618
-pagosa_l1d_eco2,wire_length_um,1.3599e+06
+pagosa_l1d_eco2,power_mw,95.4896
+pagosa_l1d_eco2,setup_slack_ns,0.047177
+pagosa_l1d_eco2,synth_cells,83816
+pagosa_l1d_eco2,timed_endpoints,88250
+pagosa_l1d_eco2,wire_length_um,1.26906e+06
