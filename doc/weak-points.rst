@@ -106,9 +106,9 @@ ECO 2
 
 Releases 1.0 to 1.2 carry the three faults at the ports that ECO 2 repairs
 (PAGOSA-L1D releases, section Faults of releases 1.0 to 1.2). ECO 2 is
-signed off in the block (run eco2-so4). The grade's whole sign-off (run
-eco2-so5) had passed every check that had reported when this was recorded,
-and its setup at SS is +10.2 ps (run eco2-d4s). ECO 2 is not yet released.
+signed off in the block and the grade (runs eco2-so4 and eco2-so5) and not
+yet released. The grade's setup at SS is +10.2 ps, on the drain's write
+data in M.
 
 The hold of ECO 2's L2 refill inputs at FF rests on a port reference that
 the layout picks to bound sign-off's: at FF the register of earliest early
@@ -152,7 +152,8 @@ idle macro in the cycle between is not used for it.
 The write data of a drain is selected in M, after the drained macro's flop,
 through the store buffer's entry select. That path had +58.6 ps in the
 grade's placement against +154 ps for the registered write data it
-replaced (run eco2-d4).
+replaced (run eco2-d4), and it is the grade's worst setup end at sign-off,
++10.2 ps (run eco2-so5).
 
 A reset of ``clk`` alone drops the count of events held with an event, as
 the interface now says (section Error log); no run requires it.

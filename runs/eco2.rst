@@ -618,16 +618,16 @@ passed and the pending list empty. The workload at HALT_BITS 2 and the
 block's own checks and view checks passed (``eco2-checks: every step
 passed``: SLVT 16.9% of the routed netlist, reset bound +527.8 ps at SS,
 814 pins on their sides, every flop loaded by the scan description).
-The grade's whole sign-off (run eco2-so5) started next. When this was
-recorded it had run 80 min and passed 24 checks, every one that had
-reported (lock to mutants, with slack, ir, drc, gatesim and bench), and its
-clocks, exceptions, constrained, sdc and goals checks had not reported.
-The grade's own checks had not run. Its static drop read VDD 2.82% (19.8
-mV) and VSS 2.77%.
+The grade's whole sign-off (run eco2-so5, 80 min) ended in SIGNOFF PASS
+with 29 checks passed as well. Its worst setup end is the drain's write
+data in M (store-buffer entry address to ``u_data_w1_q0`` ``wd_in[96]``,
++10.2 ps), the path that the weak points name. The grade's own checks were
+still running when this was recorded.
 
 .. code-block:: text
 
    SIGNOFF PASS pagosa_l1d_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pagosa_l1d_1150_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -637,28 +637,28 @@ mV) and VSS 2.77%.
      - grade (eco2-so5)
    * - setup at SS, TT, FF (func)
      - +47.2, +170.2, +219.2 ps
-     - +10.2 ps at SS (run eco2-d4s)
+     - +10.2, +101.3, +150.5 ps
    * - setup at SS (shift)
      - +215.9 ps
-     - not read
+     - +205.1 ps
    * - hold at SS, TT, FF
      - +13.2, +10.9, +2.5 ps
-     - +2.0 ps, worst corner (run eco2-d4s)
+     - +18.4, +10.7, +2.0 ps
    * - worst setup end
      - ``core_req1_offset[0]`` to ``u_queue.a_quarter[0]``
-     - not read
+     - store-buffer entry address to ``u_data_w1_q0`` ``wd_in[96]``
    * - static drop, VDD and VSS
      - 2.66% (18.6 mV), 2.49% at 95.49 mW
-     - 2.82% (19.8 mV), 2.77%
+     - 2.82% (19.8 mV), 2.77% at 106.1 mW
    * - synthesized cells
      - 83,816
      - 84,486
    * - bench
      - 16 of 16, 2.000 a cycle, latency 5, store stream 1.001, four-macro pairs 2.000, shared halt bits 1.000 and 2.000, 256 first-store pairs in 256 cycles
-     - the block's
+     - 16 of 16, the block's figures
    * - DRC
      - 0 markers outside the stock rules (237,440 in stock rules, not judged)
-     - passed, figures not read
+     - 0 outside the stock rules (242,373 in stock rules)
    * - coverage, lines and branches
      - 99.51%, 98.93%
      - the same

@@ -1181,14 +1181,14 @@ Each record named in the last column gives the cause, the fix and the figures.
      - SIGNOFF PASS, 29 passed, IR 2.66%/2.49%; `ECO 2 <eco2.rst>`__
    * - eco2-so5
      - 7a1d483
-     - whole sign-off, grade (running when recorded)
+     - whole sign-off, grade
+     - +10.2 (sign-off)
      - n/a
+     - +2.0 (sign-off, FF)
      - n/a
+     - 0 outside stock rules
      - n/a
-     - n/a
-     - passed
-     - n/a
-     - 24 checks passed, 5 not yet reported; IR 2.82%/2.77%; `ECO 2 <eco2.rst>`__
+     - SIGNOFF PASS, 29 passed, IR 2.82%/2.77%; `ECO 2 <eco2.rst>`__
    * - eco2-clean2
      - 7a1d483
      - make signoff (clone of ci18)
@@ -1198,4 +1198,4 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - n/a
-     - block sign-off, workload at HALT_BITS 2 and block checks passed; the grade's steps still running when recorded; `ECO 2 <eco2.rst>`__
+     - both sign-offs SIGNOFF PASS, workload at HALT_BITS 2 and block checks passed; the grade's own checks still running when recorded; `ECO 2 <eco2.rst>`__

@@ -35,25 +35,28 @@ pagosa_l1d_1150,setup_slack_ns,0.019342
 pagosa_l1d_1150,synth_cells,80851
 pagosa_l1d_1150,timed_endpoints,88174
 pagosa_l1d_1150,wire_length_um,1.40558e+06
-pagosa_l1d_1150_eco2,bench_first_store_cycles,366
+pagosa_l1d_1150_eco2,bench_first_store_cycles,256
 pagosa_l1d_1150_eco2,bench_load_latency,5
+pagosa_l1d_1150_eco2,bench_macro_turn_per_cycle,2
 pagosa_l1d_1150_eco2,bench_ops_per_cycle,2
+pagosa_l1d_1150_eco2,bench_shared_halt_cycles_per_store,1
+pagosa_l1d_1150_eco2,bench_shared_halt_per_cycle,2
 pagosa_l1d_1150_eco2,bench_store_stream_per_cycle,1.001
-pagosa_l1d_1150_eco2,bench_workload_end_ns,15467.3
-pagosa_l1d_1150_eco2,bench_workload_start_ns,12856.4
-pagosa_l1d_1150_eco2,cell_area_um2,17926.5
+pagosa_l1d_1150_eco2,bench_workload_end_ns,19462.3
+pagosa_l1d_1150_eco2,bench_workload_start_ns,16851.5
+pagosa_l1d_1150_eco2,cell_area_um2,17969
 pagosa_l1d_1150_eco2,core_area_um2,58840
 pagosa_l1d_1150_eco2,die_area_um2,60973.9
-pagosa_l1d_1150_eco2,excepted_endpoints,8364
+pagosa_l1d_1150_eco2,excepted_endpoints,8208
 pagosa_l1d_1150_eco2,exceptions,14
-pagosa_l1d_1150_eco2,hold_slack_ns,0.00312
+pagosa_l1d_1150_eco2,hold_slack_ns,0.002005
 pagosa_l1d_1150_eco2,max_delays_ns,0.869
 pagosa_l1d_1150_eco2,period_ns,0.869
-pagosa_l1d_1150_eco2,power_mw,104.285
-pagosa_l1d_1150_eco2,setup_slack_ns,0.030604
-pagosa_l1d_1150_eco2,synth_cells,83660
-pagosa_l1d_1150_eco2,timed_endpoints,89618
-pagosa_l1d_1150_eco2,wire_length_um,1.39495e+06
+pagosa_l1d_1150_eco2,power_mw,106.114
+pagosa_l1d_1150_eco2,setup_slack_ns,0.010161
+pagosa_l1d_1150_eco2,synth_cells,84486
+pagosa_l1d_1150_eco2,timed_endpoints,88250
+pagosa_l1d_1150_eco2,wire_length_um,1.29391e+06
 pagosa_l1d_eco1,bench_load_latency,5
 pagosa_l1d_eco1,bench_ops_per_cycle,2
 pagosa_l1d_eco1,bench_store_stream_per_cycle,1.001
