@@ -621,8 +621,10 @@ passed``: SLVT 16.9% of the routed netlist, reset bound +527.8 ps at SS,
 The grade's whole sign-off (run eco2-so5, 80 min) ended in SIGNOFF PASS
 with 29 checks passed as well. Its worst setup end is the drain's write
 data in M (store-buffer entry address to ``u_data_w1_q0`` ``wd_in[96]``,
-+10.2 ps), the path that the weak points name. The grade's own checks were
-still running when this was recorded.
++10.2 ps), the path that the weak points name. The grade's own checks and
+view checks passed (SLVT 21.0% of the routed netlist, footprint and 816
+pins equal the released abstract's), and ``make signoff`` ended with
+``make signoff: every step passed`` after 151 min 56 s.
 
 .. code-block:: text
 

@@ -1198,4 +1198,4 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - n/a
-     - both sign-offs SIGNOFF PASS, workload at HALT_BITS 2 and block checks passed; the grade's own checks still running when recorded; `ECO 2 <eco2.rst>`__
+     - every step passed in 151 min 56 s, runs eco2-so4 and eco2-so5 within it; `ECO 2 <eco2.rst>`__

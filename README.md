@@ -82,9 +82,8 @@ and at 2 through `make eco2-workload-halt2`), and `make eco2-TARGET` and
 the grade (flow/eco2.mk, run record ECO 2). ECO 2 is **signed off** in both:
 `make signoff` on a clone of commit 7a1d483 gave SIGNOFF PASS for the block
 and the grade (runs eco2-clean2, eco2-so4 and eco2-so5), with the workload
-at HALT_BITS 2 and the block's own checks and view checks passed; the
-grade's own checks were still running when this was recorded. CI builds
-both. It is not yet released. Its figures are below,
+at HALT_BITS 2 and every own check and view check of both passed (`make
+signoff: every step passed`, 151 min 56 s). CI builds both. It is not yet released. Its figures are below,
 and pictures of its routed placement are in doc/layout_eco2.png (block) and
 doc/layout_eco2_1150.png (grade).
 
@@ -98,7 +97,7 @@ doc/layout_eco2_1150.png (grade).
 | store stream | one new quarter a cycle | 1.001, and 1.000 cycles a store with shared halt bits | 1.001, and 1.000 |
 | first stores to clean lines | at most one lost cycle each | 256 pairs in 256 cycles (bound 512) | 256 pairs in 256 cycles |
 | size | about 84,000 cells | 83,816 cells synthesized | 84,486 cells synthesized |
-| SLVT share | at most 32% of instances | 16.9% of the routed netlist | not yet read (own checks running) |
+| SLVT share | at most 32% of instances | 16.9% of the routed netlist | 21.0% of the routed netlist |
 | static IR drop | at most 3% a rail | VDD 2.66% (18.6 mV), VSS 2.49%, at 95.5 mW | VDD 2.82% (19.8 mV), VSS 2.77%, at 106.1 mW |
 | DRC | no class of error beyond a stock block's | 0 markers outside the stock rules | 0 markers outside the stock rules |
 | router violations | none | 0 | 0 |
