@@ -1,3 +1,16 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index 2d3af46..cfb7292 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -109,7 +109,7 @@ Runs
+    * - plusargs
+      - covers
+    * - ``+test=workload``
+-     - 32 sets of four lines with distinct halt bits, filled line by line with a store to each quarter, so that line *k* of every set sits in one way; 512 stores to quarter 2 whose way turns with every store (at most 1.01 cycles a store), then the same stores paired with loads of quarter 3 (at least 1.98 accesses a cycle); 512 pairs whose stores turn over four data macros, two ways in quarter 0 and two in quarter 1, each with a load of the macro stored two pairs before, so that two macros holding pending entries are idle in every cycle (at least 1.98 accesses a cycle, ``FIGURE macro_turn_per_cycle``); the two quarter streams again in quarter 0, with loads of quarter 1, over 32 more sets whose lines share their low two tag bits in pairs, so that below eight halt bits every lookup enables two ways (same bounds, ``FIGURE shared_halt_cycles_per_store`` and ``shared_halt_per_cycle``); 256 clean lines in 64 consecutive sets, then in every cycle a first store to a clean line on pipe 0 and a load of another line of the set on pipe 1, all 512 accepted within 512 cycles with no line read, ``FIGURE first_store_cycles``; then 3,000 cycles of same-set, different-quarter pairs of loads and stores over 256 present, dirty lines, at most one store a cycle needing a new store-buffer entry; ``FIGURE ops_per_cycle``, then a stream of stores that each need a new entry on both pipes, ``FIGURE store_stream_per_cycle``; ``FIGURE workload_start_ns`` and ``workload_end_ns`` bound the measured window for power
++     - 32 sets of four lines with distinct halt bits, filled line by line with a store to each quarter, so that line *k* of every set sits in one way; 512 stores to quarter 2 whose way turns with every store (at most 1.01 cycles a store), then the same stores paired with loads of quarter 3 (at least 1.98 accesses a cycle); 512 pairs whose stores turn over four data macros, two ways in quarter 0 and two in quarter 1, each with a load of the macro stored two pairs before, so that two macros holding pending entries are idle in every cycle (at least 1.98 accesses a cycle, ``FIGURE macro_turn_per_cycle``); for each of the 24 choices of three lines X, Y and Z of those sets, 288 pairs in three phases (a store to quarter 1 of X with a load of quarter 2 of Y, a store to quarter 2 of Y with a load of quarter 3 of Z, a store to quarter 3 of Z with a load of quarter 0 of Y), so that in every cycle a macro whose entry opened in the cycle before, or an older one, is idle (at least 1.98 accesses a cycle for each choice, ``FIGURE three_phase_per_cycle`` the lowest); the two quarter streams again in quarter 0, with loads of quarter 1, over 32 more sets whose lines share their low two tag bits in pairs, so that below eight halt bits every lookup enables two ways (same bounds, ``FIGURE shared_halt_cycles_per_store`` and ``shared_halt_per_cycle``); 256 clean lines in 64 consecutive sets, then in every cycle a first store to a clean line on pipe 0 and a load of another line of the set on pipe 1, all 512 accepted within 512 cycles with no line read, ``FIGURE first_store_cycles``; then 3,000 cycles of same-set, different-quarter pairs of loads and stores over 256 present, dirty lines, at most one store a cycle needing a new store-buffer entry; ``FIGURE ops_per_cycle``, then a stream of stores that each need a new entry on both pipes, ``FIGURE store_stream_per_cycle``; ``FIGURE workload_start_ns`` and ``workload_end_ns`` bound the measured window for power
+    * - ``+test=random +seed=1``
+      - random mix over 16 sets of 6 lines, evictions and write-backs, phases of hits for the latency bound
+    * - ``+test=random +seed=2``
 diff --git a/tb/pagosa_l1d_tb.sv b/tb/pagosa_l1d_tb.sv
 index 26efe25..a608f8b 100644
 --- a/tb/pagosa_l1d_tb.sv
@@ -45,10 +58,10 @@ index 26efe25..a608f8b 100644
        "evict":    test_evict();
        "order":    test_order();
 diff --git a/tb/pagosa_l1d_tests.svh b/tb/pagosa_l1d_tests.svh
-index 0a234fa..665ab3f 100644
+index 0a234fa..135511f 100644
 --- a/tb/pagosa_l1d_tests.svh
 +++ b/tb/pagosa_l1d_tests.svh
-@@ -575,6 +575,126 @@
+@@ -575,6 +575,174 @@
      flush_and_compare();
    endtask
  
@@ -133,6 +146,53 @@ index 0a234fa..665ab3f 100644
 +    wait_quiet();
 +  endtask
 +
++  // Pairs in three phases over lines X, Y and Z of each set, every line in one way:
++  // phase 0 stores quarter 1 of X and loads quarter 2 of Y, phase 1 stores quarter 2 of Y
++  // and loads quarter 3 of Z, phase 2 stores quarter 3 of Z and loads quarter 0 of Y. The
++  // pipes leave (Z, 3) idle in phase 0, (X, 1) in phases 1 and 2 and (Y, 2) in phase 2
++  // alone, every store needs a new entry, and so one entry can drain in every cycle. All
++  // 24 choices of three of the four lines are run.
++  task automatic three_phase_pairs();
++    real worst;
++    worst = 2.0;
++    for (int x = 0; x < 4; x++) begin
++      for (int y = 0; y < 4; y++) begin
++        for (int z = 0; z < 4; z++) begin
++          int first_mark;
++          int last_mark;
++          real accesses_per_cycle;
++          if (x == y || x == z || y == z) continue;
++          phase($sformatf("pairs in three phases, X line %0d, Y line %0d, Z line %0d", x, y, z));
++          for (int k = 0; k < 288; k++) begin
++            int mark;
++            int s;
++            s = k % 32;
++            mark = (k == 0 || k == 287) ? new_mark() : 0;
++            if (k == 0) first_mark = mark;
++            if (k == 287) last_mark = mark;
++            case (k % 3)
++              0: push(1'b1, store_op(with_quarter(pool[4 * s + x], 1), 2'd3, random64(), mark),
++                      1'b1, load_op(with_quarter(pool[4 * s + y], 2)));
++              1: push(1'b1, store_op(with_quarter(pool[4 * s + y], 2), 2'd3, random64(), mark),
++                      1'b1, load_op(with_quarter(pool[4 * s + z], 3)));
++              default: push(1'b1, store_op(with_quarter(pool[4 * s + z], 3), 2'd3, random64(), mark),
++                            1'b1, load_op(with_quarter(pool[4 * s + y], 0)));
++            endcase
++          end
++          wait_slots();
++          accesses_per_cycle = rate(first_mark, last_mark, 576);
++          $display("pairs in three phases, X %0d, Y %0d, Z %0d: %0.3f accesses a cycle", x, y, z, accesses_per_cycle);
++          if (accesses_per_cycle < worst) worst = accesses_per_cycle;
++          if (accesses_per_cycle < 1.98)
++            fail($sformatf("pairs in three phases with X line %0d, Y line %0d, Z line %0d gave %0.3f accesses a cycle, fewer than 1.98",
++                           x, y, z, accesses_per_cycle));
++          wait_quiet();
++        end
++      end
++    end
++    $display("FIGURE three_phase_per_cycle %0.3f", worst);
++  endtask
++
 +  task automatic test_quarter();
 +    real cycles_per_store;
 +    real accesses_per_cycle;
@@ -145,6 +205,7 @@ index 0a234fa..665ab3f 100644
 +    $display("quarter 2 store and quarter 3 load pairs: %0.3f cycles a pair, %0.3f accesses a cycle",
 +             2.0 / accesses_per_cycle, accesses_per_cycle);
 +    macro_turn_pairs();
++    three_phase_pairs();
 +    read_back();
 +  endtask
 +
@@ -175,7 +236,7 @@ index 0a234fa..665ab3f 100644
    // error log helpers
    task automatic expect_log(bit [7:0] set_index, bit [3:0] ways, bit uncorrectable, bit lost, int missed,
                              string what);
-@@ -1504,8 +1624,106 @@
+@@ -1504,8 +1672,106 @@
      flush_and_compare();
    endtask
  
@@ -282,7 +343,7 @@ index 0a234fa..665ab3f 100644
      int index;
      int mark;
      int waits;
-@@ -1621,6 +1839,19 @@
+@@ -1621,6 +1887,19 @@
      expect_model("uncorrectable event replaces the correctable one after presetn");
      clear_log();
      evidence_blocked = 1'b0;
@@ -302,7 +363,7 @@ index 0a234fa..665ab3f 100644
      hit_phase(60);
      flush_and_compare();
    endtask
-@@ -1771,3 +2002,63 @@
+@@ -1771,3 +2050,63 @@
      random_traffic(300);
      flush_and_compare();
    endtask
