@@ -24,7 +24,8 @@ reading of the constraints found a bound that no layout timed, and laying
 the repaired RTL out found four more (E2-01 to E2-08). Two more cases at the
 ports found drain cycles that ECO 2's two offers still lost (E2-09), and
 laying out its repair found a placement region that no longer fitted the
-design (E2-10).
+design (E2-10). A third case found the cycle that a new entry still lost
+(E2-11).
 
 The last column names the testbench runs, model runs and flow runs that
 cover each finding. All twelve testbench runs (``workload``, ``random``
@@ -314,3 +315,8 @@ testbench and RTL patches of ECO 1 applied.
      - With the macro enables formed in M, stage A's placement region took the 512 refill write-data registers and left out the drain logic. The block's router stopped at about 250 violations at the west strip's east edge and the grade placed at -101 ps.
      - The region takes the fan-in of the drain and pipe-read flops and leaves the refill write-data registers out.
      - runs eco2-d3 (the fault) and eco2-d4 (placed +33.6 and +29.1 ps, routed with no violation)
+   * - E2-11
+     - medium
+     - An entry was offered only from the second cycle after its store's W, because each macro's offer was chosen a cycle ahead from the pending set. In its first cycle in the buffer its idle macro took no drain, and pairs in three phases ran at 1.674 to 1.783 accesses a cycle in 12 of 24 choices of lines.
+     - A macro is offered in every cycle in which it holds a pending entry, from the entry's first cycle, and chooses in that cycle the entry it would drain. Stage A asserts that a cycle in which an offered macro is used by no pipe and no slot drains one.
+     - ``workload`` run, pairs in three phases: 1.674 to 1.783 accesses a cycle before, 2.000 in all 24 choices after, at HALT_BITS 8 and 2 (run eco2-c1)

@@ -335,18 +335,19 @@ an entry, and is released when the store is replayed or misses.
 The buffer holds 16 quarters and drains one entry a cycle into a data macro
 (way and quarter) that neither pipe's halt compare enables and no
 maintenance slot uses. A refill write takes the write data of all four
-quarters, so no drain goes with it. Each macro offers one of its pending
-entries from flops, chosen a cycle ahead: an entry of a flush first, else
-the lowest-numbered entry that is not on offer in the current cycle, else
-the one on offer again, which is withdrawn if it drained in that cycle.
-From the second cycle after its store's W, an entry's macro therefore holds
-an offer until the entry drains. Stage A takes the first offer, in macro
-order, in a quarter that no pipe uses, which depends on flops alone.
+quarters, so no drain goes with it. A macro is offered in every cycle in
+which it holds a pending entry, from the entry's first cycle in the buffer,
+the cycle after its store's W. In the same cycle each offered macro chooses
+the entry it would drain, an entry of a flush first, else the
+lowest-numbered, and registers the choice. An entry drained in the cycle
+before is neither offered nor chosen. Stage A takes the first offer, in macro
+order, in a quarter that no pipe uses, which does not wait for the way
+enables.
 Otherwise it takes the lowest free way of pipe 0's quarter, then of pipe
 1's, from terms formed beforehand, so the late way enables pass only a few
 gates before the drain flops. An entry drains in every cycle in which an
 offered macro is free. Stage A registers the drained macro, and in M the
-store buffer drives that entry's set and data to the macro's pins. A store
+store buffer drives the chosen entry's set and data to the macro's pins. A store
 that merged into the entry at the drain edge is therefore written with it,
 and the entry leaves the pending set at the end of M unless a store merges
 into it in that cycle. The drain rate is the requirements', so two accesses

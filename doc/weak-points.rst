@@ -146,8 +146,6 @@ then of pipe 1's. An entry whose macro comes late in that order can wait
 while earlier macros keep receiving new entries, and a flush entry has no
 precedence over another macro's entry, so a flush can wait behind such a
 stream. Neither the interface nor the bench bounds the time an entry waits.
-An entry is first offered in the second cycle after its store's W, so an
-idle macro in the cycle between is not used for it.
 
 The write data of a drain is selected in M, after the drained macro's flop,
 through the store buffer's entry select. That path had +58.6 ps in the

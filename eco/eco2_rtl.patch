@@ -259,7 +259,7 @@ index 343f5d8..3885aa6 100644
      .request_mask (mask_request_mask),
      .applied      (mask_applied),
 diff --git a/rtl/stage_a.sv b/rtl/stage_a.sv
-index 20dcbc5..822e5ce 100644
+index 20dcbc5..c3aba08 100644
 --- a/rtl/stage_a.sv
 +++ b/rtl/stage_a.sv
 @@ -37,12 +37,10 @@ module stage_a #(
@@ -278,7 +278,7 @@ index 20dcbc5..822e5ce 100644
  
    // dirty-bit queue
    input  logic                 dirty_offer,
-@@ -147,62 +145,149 @@ module stage_a #(
+@@ -147,62 +145,151 @@ module stage_a #(
    assign tag_used = enable[0] | enable[1];
    assign pipe_set = set_index[0];
  
@@ -445,10 +445,12 @@ index 20dcbc5..822e5ce 100644
 +    assign quarter_write_data[q] = refill_write ? refill_quarter_data[q] : drain_data;
 +  end
 +
-+  // a drain never meets a pipe read or a refill
++  // a drain never meets a pipe read or a refill, and a cycle in which an offered macro
++  // is used by no pipe and no slot drains one
 +  always_ff @(posedge clk) begin
 +    if (rst_n) begin
 +      assert ($countones(drain_pick) <= 1);
++      assert (|drain_pick || (drain_ready & ~pipe_read) == '0);
 +      assert ((drain_pick & pipe_read) == '0);
 +      assert (!(|drain_pick) || !slot_write);
 +      assert ((drain_pick & ~drain_offer) == '0);
@@ -458,7 +460,7 @@ index 20dcbc5..822e5ce 100644
    // tag macro flop sets
    logic [3:0] slot_tag;
    logic [3:0] dirty_go;
-@@ -226,14 +311,17 @@ module stage_a #(
+@@ -226,14 +313,17 @@ module stage_a #(
      end
    end
  
@@ -480,7 +482,7 @@ index 20dcbc5..822e5ce 100644
        end
        if (slot_tag[w] && slot_refill) begin
          tag_write_data[w] <= refill_word;
-@@ -245,6 +333,10 @@ module stage_a #(
+@@ -245,6 +335,10 @@ module stage_a #(
      end
    end
  
@@ -492,7 +494,7 @@ index 20dcbc5..822e5ce 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 diff --git a/rtl/store_buffer.sv b/rtl/store_buffer.sv
-index ed7d05f..360075d 100644
+index ed7d05f..11915a5 100644
 --- a/rtl/store_buffer.sv
 +++ b/rtl/store_buffer.sv
 @@ -30,12 +30,10 @@ module store_buffer (
@@ -511,7 +513,7 @@ index ed7d05f..360075d 100644
  
    input  logic         flush_enable,
    input  logic [7:0]   flush_set,
-@@ -117,55 +115,80 @@ module store_buffer (
+@@ -117,55 +115,84 @@ module store_buffer (
    assign target0 = write0_any_hit ? write0_hit : lowest_free;
    assign target1 = write1_any_hit ? write1_hit : highest_free;
  
@@ -530,12 +532,13 @@ index ed7d05f..360075d 100644
 -  for (genvar e = 0; e < Entries; e++) begin : g_idle
 -    assign quarter_idle[e] = ~drain_busy[address_q[e][5:4]];
 +  // drain offers
-+  // one pending entry per data macro (way and quarter) is chosen a cycle ahead and
-+  // offered from flops, so stage A only combines the offers with its way enables. Stage A
-+  // registers the macro it drained, and the entry it took leaves pending at the next edge.
++  // a data macro (way and quarter) is offered in every cycle in which it holds a pending
++  // entry, from the entry's first cycle in the buffer. In the same cycle each macro chooses
++  // the entry it would drain (a flush entry first, else its lowest) and registers the
++  // choice. Stage A registers the macro it drained, and the chosen entry of that macro is
++  // taken in the next cycle and leaves pending at the following edge.
 +  logic [Entries-1:0]       written;
-+  logic [Entries-1:0]       offered_q;
-+  logic [Entries-1:0]       previous_q;
++  logic [Entries-1:0]       chosen_q;
 +  logic [Entries-1:0][3:0]  macro;
 +  logic [Entries-1:0][15:0] macro_select;
 +  logic [Entries-1:0]       same_macro [Entries];
@@ -543,24 +546,15 @@ index ed7d05f..360075d 100644
 +  logic [Entries-1:0]       eligible;
 +  logic [Entries-1:0]       flush_candidates;
 +  logic [Entries-1:0]       pool;
-+  logic [Entries-1:0]       fresh;
 +  logic [Entries-1:0]       choice;
 +
-+  for (genvar e = 0; e < Entries; e++) begin : g_macro
-+    assign macro[e] = {way_q[e], address_q[e][5:4]};
-+    assign macro_select[e] = 16'd1 << macro[e];
-+    for (genvar f = 0; f < Entries; f++) begin : g_same
-+      assign same_macro[e][f] = macro[e] == macro[f];
-+    end
-+    assign taken[e] = previous_q[e] & |(drain_taken & macro_select[e]);
-+  end
++  // drain_taken is one-hot, so the drained macro is the one whose way and quarter both match
++  logic [3:0]               drain_way;
++  logic [3:0]               drain_quarter;
 +
-+  // a macro that holds an entry of a flush offers that one first
-+  assign eligible = pending_q & ~taken;
-+  assign flush_candidates = eligible & flush_vector & {Entries{flush_enable}};
-+
-+  for (genvar e = 0; e < Entries; e++) begin : g_pool
-+    assign pool[e] = eligible[e] & (flush_candidates[e] | ~|(flush_candidates & same_macro[e]));
++  for (genvar i = 0; i < 4; i++) begin : g_drained
++    assign drain_way[i] = |drain_taken[4*i +: 4];
++    assign drain_quarter[i] = drain_taken[i] | drain_taken[4 + i] | drain_taken[8 + i] | drain_taken[12 + i];
    end
  
 -  assign candidates = pending_q & quarter_idle;
@@ -571,16 +565,18 @@ index ed7d05f..360075d 100644
 -  assign ordered_pool = (|upper_pool) ? upper_pool : chosen_pool;
 -  assign drain_vector = ordered_pool & (~ordered_pool + 1'b1);
 -  assign drain_valid = |candidates;
-+  // each macro offers its lowest entry that is not on offer now, since that one may be
-+  // taken in this cycle, and otherwise offers the same entry again
-+  assign fresh = pool & ~offered_q;
- 
-+  for (genvar e = 0; e < Entries; e++) begin : g_choice
-+    localparam logic [Entries-1:0] Lower = ~({Entries{1'b1}} << e);
-+    assign choice[e] = (fresh[e] & ~|(fresh & same_macro[e] & Lower)) | (pool[e] & offered_q[e] & ~|(fresh & same_macro[e]));
++  for (genvar e = 0; e < Entries; e++) begin : g_macro
++    assign macro[e] = {way_q[e], address_q[e][5:4]};
++    assign macro_select[e] = 16'd1 << macro[e];
++    for (genvar f = 0; f < Entries; f++) begin : g_same
++      assign same_macro[e][f] = macro[e] == macro[f];
++    end
++    assign taken[e] = chosen_q[e] & drain_way[way_q[e]] & drain_quarter[address_q[e][5:4]];
 +  end
 +
-+  // an offer repeated after its drain is withdrawn
++  // an entry drained in the cycle before is no longer offered
++  assign eligible = pending_q & ~taken;
+ 
    always_comb begin
 -    drain_index = '0;
 -    drain_address = '0;
@@ -592,20 +588,30 @@ index ed7d05f..360075d 100644
 -      drain_address = drain_address | (address_q[e] & {36{drain_vector[e]}});
 -      drain_way = drain_way | (way_q[e] & {2{drain_vector[e]}});
 -      drain_data = drain_data | (data_q[e] & {128{drain_vector[e]}});
-+      drain_offer = drain_offer | (macro_select[e] & {16{offered_q[e] & ~taken[e]}});
++      drain_offer = drain_offer | (macro_select[e] & {16{eligible[e]}});
      end
    end
  
++  // a macro that holds an entry of a flush chooses that one first
++  assign flush_candidates = eligible & flush_vector & {Entries{flush_enable}};
++
++  for (genvar e = 0; e < Entries; e++) begin : g_pool
++    assign pool[e] = eligible[e] & (flush_candidates[e] | ~|(flush_candidates & same_macro[e]));
++  end
++
++  for (genvar e = 0; e < Entries; e++) begin : g_choice
++    localparam logic [Entries-1:0] Lower = ~({Entries{1'b1}} << e);
++    assign choice[e] = pool[e] & ~|(pool & same_macro[e] & Lower);
++  end
++
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      pointer_q <= '0;
 -    end else if (drain_accept) begin
 -      pointer_q <= drain_index + 4'd1;
-+      offered_q <= '0;
-+      previous_q <= '0;
++      chosen_q <= '0;
 +    end else begin
-+      offered_q <= choice;
-+      previous_q <= offered_q;
++      chosen_q <= choice;
 +    end
 +  end
 +
@@ -627,7 +633,7 @@ index ed7d05f..360075d 100644
    logic [Entries-1:0] expiring;
  
    for (genvar e = 0; e < Entries; e++) begin : g_entry
-@@ -210,7 +233,6 @@ module store_buffer (
+@@ -210,7 +237,6 @@ module store_buffer (
      assign address_q[e] = entry_address_q;
      assign way_q[e] = entry_way_q;
  
@@ -635,7 +641,7 @@ index ed7d05f..360075d 100644
      assign expiring[e] = valid_q[e] & ~pending_q[e] & (linger_q[e] == 2'd1) & ~linger_hold & ~written[e];
  
      always_ff @(posedge clk) begin
-@@ -222,9 +244,10 @@ module store_buffer (
+@@ -222,9 +248,10 @@ module store_buffer (
          if (written[e]) begin
            valid_q[e] <= 1'b1;
            pending_q[e] <= 1'b1;
@@ -648,7 +654,7 @@ index ed7d05f..360075d 100644
          end else if (expiring[e]) begin
            valid_q[e] <= 1'b0;
            linger_q[e] <= 2'd0;
-@@ -286,7 +309,12 @@ module store_buffer (
+@@ -286,7 +313,12 @@ module store_buffer (
    always_ff @(posedge clk) begin
      if (rst_n) begin
        assert (!(write0_enable && write1_enable) || write0_address != write1_address);
@@ -657,7 +663,7 @@ index ed7d05f..360075d 100644
 +      assert ($countones(taken) == $countones(drain_taken));
 +      assert ((taken & ~pending_q) == '0);
 +      for (int e = 0; e < Entries; e++) begin
-+        assert (!offered_q[e] || (offered_q & same_macro[e]) == (Entries)'(1) << e);
++        assert (!chosen_q[e] || (chosen_q & same_macro[e]) == (Entries)'(1) << e);
 +      end
        assert (!(write0_allocate && write1_allocate) || lowest_free != highest_free);
        assert (used_q + reserved_q <= 5'(Entries));
