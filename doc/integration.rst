@@ -597,7 +597,7 @@ ECO 2
 
 ECO 2 repairs three faults at the ports of releases 1.0 to 1.2 (PAGOSA-L1D
 releases, section Faults of releases 1.0 to 1.2). It is signed off in the
-block and the grade (runs eco2-so4 and eco2-so5) and not released. Its
+block and the grade (runs eco2-so6 and eco2-so7) and not released. Its
 block and grade are laid out again from synthesis on the released die,
 pins and supply grid, and their views come from ``make eco2-backend`` in
 ``build/eco2/block/views`` and ``make eco2-grade-backend`` in

@@ -377,9 +377,10 @@ uses different quarters, every line is present and at most one store per
 cycle needs a new store-buffer entry. A store needs a new entry when no
 older store to the same 16 bytes (address bits [39:4]) is still held. The
 buffer drains one entry per cycle into any data macro that neither pipe
-reads and no maintenance slot uses, from the cycle after the entry's store
-enters the buffer. A stream of stores that each need a new
-entry runs at one store per cycle. A store that is the first to a clean
+reads and no maintenance slot uses: an entry drains in every cycle in which
+such a macro holds one, from the cycle after that entry's store enters the
+buffer. A stream of stores that each need a new entry runs at one store per
+cycle. A store that is the first to a clean
 line since its fill makes a dirty-bit tag write, which can take one cycle
 from the pipes (Where requests meet). Stores that all fall in one data
 macro drain only when ready falls, at about one store every two cycles,

@@ -106,20 +106,22 @@ ECO 2
 
 Releases 1.0 to 1.2 carry the three faults at the ports that ECO 2 repairs
 (PAGOSA-L1D releases, section Faults of releases 1.0 to 1.2). ECO 2 is
-signed off in the block and the grade (runs eco2-so4 and eco2-so5) and not
-yet released. The grade's setup at SS is +10.2 ps, on the drain's write
-data in M.
+signed off in the block and the grade (runs eco2-so6 and eco2-so7) and not
+yet released. The grade's setup at SS is +11.3 ps, on an L2 refill input,
+and its drain write data into the macros had +3.25 ps in the layout's
+timer (run eco2-e2).
 
 The hold of ECO 2's L2 refill inputs at FF rests on a port reference that
 the layout picks to bound sign-off's: at FF the register of earliest early
 arrival within 5 ps of the mean clock arrival. Sign-off's pick lay 4.4 ps
 from this timer's mean in the block, and registers near the mean differ by
 up to 9 ps in their early edge, so a layout whose sign-off pick falls
-outside that window can miss again. The block's worst hold end at FF has
-2.5 ps at sign-off (run eco2-so4), a scan hop between two halt flops.
+outside that window can miss again. The worst hold end at FF has 3.2 ps
+in the block and 3.3 ps in the grade at sign-off (runs eco2-so6 and
+eco2-so7), a scan hop between two halt flops in both.
 
 ECO 2's mutant draw passes its bars at 93.3% and 75.0% and leaves seven
-survivors (run eco2-f1). Two lie in lines that ECO 2 added, the dirty-bit
+survivors (runs eco2-f1 and eco2-f3). Two lie in lines that ECO 2 added, the dirty-bit
 queue's pending count and its offered-slot compare, and one in the byte
 merge of a port 0 store into an existing entry. A reading of stage W
 (not a proof) finds the last one unobservable: a store's write data holds
@@ -148,10 +150,13 @@ precedence over another macro's entry, so a flush can wait behind such a
 stream. Neither the interface nor the bench bounds the time an entry waits.
 
 The write data of a drain is selected in M, after the drained macro's flop,
-through the store buffer's entry select. That path had +58.6 ps in the
-grade's placement against +154 ps for the registered write data it
-replaced (run eco2-d4), and it is the grade's worst setup end at sign-off,
-+10.2 ps (run eco2-so5).
+through the store buffer's entry select, its fan-out to 128 data bits per
+entry and the 16-entry mux, to macro pins that are clocked ahead of the
+logic. Its margin follows placement: in the grade it missed by 156 ps at
+global routing in one layout of the repair (run eco2-e1) and had +3.25 ps
+routed in the layout's timer in the next, with a shorter select
+(run eco2-e2). Sign-off does not report this path's own slack when it is
+not the worst end.
 
 A reset of ``clk`` alone drops the count of events held with an event, as
 the interface now says (section Error log); no run requires it.

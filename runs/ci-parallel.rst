@@ -371,3 +371,29 @@ HALT_BITS 2 in 10 s. Both routed DEFs equal those of run eco2-d4 (sha256
    passed  grade-equiv       42 s
    passed  grade-slack        8 s
    14 passed, 0 failed
+
+Run ci19 (commit 36d677b, an entry's first cycle)
+-------------------------------------------------
+
+A clean clone with the environment cleared to ``PATH`` and an empty
+``HOME``, with nothing else running: 14 of 14 passed in 17 min 57 s. Both
+routed DEFs equal those of run eco2-e2 (sha256 7d473ea9... and
+276d4354...). The commits after 36d677b add pictures and records only.
+
+::
+
+   passed  function        1056 s
+   passed  halt2             11 s
+   passed  layout           714 s
+   passed  early            420 s
+   passed  layout-check       4 s
+   passed  equiv             59 s
+   passed  slack             19 s
+   passed  checks            76 s
+   passed  grade-function     7 s
+   passed  grade-layout     789 s
+   passed  grade-early      407 s
+   passed  grade-layout-check     6 s
+   passed  grade-equiv       54 s
+   passed  grade-slack       12 s
+   14 passed, 0 failed

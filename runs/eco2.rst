@@ -704,12 +704,215 @@ The block's report (run eco2-so4), check by check:
    ir drop/VDD 2.663 % (at most 3), 18.6 mV at clkbuf_leaf_90_clk (59.994, 130.41)
    setup/func/SS 0.047177 ns (at least 0), core_req1_offset[0] to u_queue.a_quarter[0]$_DFF_P_/D
 
+An entry's first cycle in the buffer
+------------------------------------
+
+A third case at the ports (case C) showed a drain cycle that the per-macro
+offers still lost. Four lines of each of 32 sets sit one to a way and are
+dirty. For three of them, X, Y and Z, 288 pairs run in three phases: a
+store to quarter 1 of X with a load of quarter 2 of Y, a store to quarter 2
+of Y with a load of quarter 3 of Z, and a store to quarter 3 of Z with a
+load of quarter 0 of Y. Every store needs a new entry, and in every phase a
+macro that holds a pending entry is idle, so one entry can drain each
+cycle. The bench runs all 24 choices of X, Y and Z after the four-macro
+pairs in ``workload`` and fails a choice under 1.98 accesses a cycle
+(``FIGURE three_phase_per_cycle``, the lowest).
+
+Run eco2-c1, the simulator with assertions on, testbench of commit e94a45c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - HALT_BITS 8
+     - HALT_BITS 2
+   * - ECO 2 before the repair (commit 9bbbdf2)
+     - 12 of 24 choices fail: 1.674 (344 cycles) or 1.783 (323 cycles), every choice with X below Y; the other 12 at 2.000; ``BENCH FAIL 12 failures``
+     - the same 12 failures, the same figures
+   * - repair (commit 36d677b)
+     - 2.000 in all 24 choices; all twelve bench runs pass
+     - 2.000 in all 24; all twelve bench runs pass
+
+Each macro chose its offer a cycle ahead from the pending set, and an entry
+that W wrote in cycle *t* joined that set at the edge after *t*, so it was
+first offered in cycle *t* + 2. In its first cycle its macro could be idle
+while the pipes read every offered macro. In the repair a macro is offered
+in every cycle in which it holds a pending entry that did not drain in the
+cycle before, and chooses in that cycle the entry it would drain (a flush
+entry first, else the lowest); the choice is registered, and in M the
+entry of the drained macro is taken. The cause is gone for flushes too,
+since a flush's entries are chosen in the cycle the flush asks for them.
+Stage A now asserts that a cycle in which an offered macro is used by no
+pipe and no slot drains one; with its late terms cut (a copy of the RTL,
+not kept) the ``workload`` run stopped on that assertion.
+
+The first-store figure of ``workload`` depends on the random tags that the
+run draws, and case C draws before it: with case C the run gave 431 cycles
+on the repair, and with the first-store test moved ahead of the other cases
+in a private copy of the bench, 387 on both RTLs (bound 512, 256 in the
+bench before case C).
+
+The layout was judged at placement and global route, on both
+configurations side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - block
+     - grade
+   * - eco2-e1
+     - the repair, the taken entry found by its macro number (as before)
+     - placed +60.1 ps; routed with no violation, +12.9 ps setup, +4.2 ps hold in the layout's timer
+     - placed +18.8 ps (drain write data +42.2 ps); -79.3 ps at global routing, -156.3 ps after its repair and reroute (overflow 13,346), every miss on the drain's write data into the data macros; stopped in detailed routing
+   * - eco2-e2
+     - the taken entry found by the drained way and quarter (commit 36d677b)
+     - placed +18.1 ps (drain write data +76.9 ps); routed with no violation, +16.6 and +4.9 ps
+     - placed +1.0 ps (ends at core request inputs; drain write data +61.0 ps); -64.8 ps at global routing, -34.0 ps after its repair (overflow 7,775); routed with no violation, -21.5 ps, then +3.1 and +4.3 ps after two repair rounds
+
+The drain's write data path runs from the drained macro's flop in stage A
+through the selection of the taken entry, the fan-out of that select to the
+entry's 128 data bits, the 16-entry data mux and the quarter's refill mux to
+the macro pins, which lead the logic's clock (in eco2-d4's routed grade
+the gated entry flops were clocked 170 ps after the macros, in eco2-e2's
+the drain flops 116 ps after). In eco2-e1 the select compared each entry's
+macro number with the one-hot drained macro, six gates from the entry's
+address flop in the grade's placement. Since drain_taken is one-hot, the
+drained macro is the one whose way and whose quarter both match, so
+eco2-e2 takes an OR of four drain_taken bits for each way and each quarter
+and picks them by the entry's way and quarter: four gates from the drain
+flop in the routed grade. Its worst path to the macros' write data had
++3.25 ps in the layout's timer (from ``drain_taken[14]``).
+
+Sign-off's slack and electrical checks of eco2-e2 (run eco2-e2s):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 877 s
+   PASS  slack        42 of 42 items passed, 878 s
+   figures: period_ns=0.952 setup_slack_ns=0.021735 hold_slack_ns=0.003195
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1003 s
+   PASS  slack        42 of 42 items passed, 1005 s
+   figures: period_ns=0.869 setup_slack_ns=0.011321 hold_slack_ns=0.003259
+
+The first block is the block's and the second the grade's. The worst setup
+end of both is an L2 refill input (``l2_rfl_valid`` to ``u_refill.line_data``),
+and the worst hold end a scan hop between halt flops at FF.
+
+The sign-off command's lock, design, bench, coverage and mutant checks
+passed on eco2-e1's RTL (run eco2-f2) and on eco2-e2's (run eco2-f3); the
+lock check had no locked copy beside that work copy and compared nothing: bench 16 of 16 with
+``three_phase_per_cycle`` 2.000, coverage 99.51% of lines and 98.93% of
+branches, mutants 28 of 30 and 15 of 20 caught, the seven survivors those
+of run eco2-f1 (none in the drain logic).
+
+Whole sign-off of the first-cycle repair (runs eco2-so6 and eco2-so7, make signoff eco2-clean3)
+-----------------------------------------------------------------------------------------------
+
+``make signoff`` ran in the clone of CI run ci19 (commit 36d677b) beside
+the locked copy, after that CI run had built both layouts, with the
+environment cleared to ``PATH`` and an empty ``HOME``. The block's whole
+sign-off (run eco2-so6, 63 min) and the grade's (run eco2-so7, 80 min)
+ended in SIGNOFF PASS with 29 checks passed each and the pending list
+empty. The workload at HALT_BITS 2 passed, the block's own checks and view
+checks passed (SLVT 17.2% of the routed netlist, reset bound +472.6 ps at
+SS, 814 pins on their sides), the grade's as well (SLVT 21.6%, reset bound
++445.2 ps, footprint and 816 pins equal the released abstract's), and
+``make signoff`` ended with ``make signoff: every step passed`` after 149
+min 21 s. The worst setup end of both is an L2 refill input, and the
+drain's write data into the macros is no longer the grade's worst end.
+
+.. code-block:: text
+
+   SIGNOFF PASS pagosa_l1d_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pagosa_l1d_1150_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block (eco2-so6)
+     - grade (eco2-so7)
+   * - setup at SS, TT, FF (func)
+     - +21.7, +148.9, +206.7 ps
+     - +11.3, +110.6, +154.4 ps
+   * - setup at SS (shift)
+     - +209.1 ps
+     - +202.6 ps
+   * - hold at SS, TT, FF
+     - +16.3, +10.7, +3.2 ps
+     - +16.9, +11.7, +3.3 ps
+   * - worst setup end
+     - ``l2_rfl_valid`` to ``u_refill.line_data[193]``
+     - ``l2_rfl_valid`` to ``u_refill.line_data[468]``
+   * - worst hold end (FF)
+     - a scan hop between two halt flops
+     - a scan hop between two halt flops
+   * - static drop, VDD and VSS
+     - 2.41% (16.8 mV), 2.55% (17.8 mV) at 96.8 mW
+     - 2.71% (19.0 mV), 2.66% (18.6 mV) at 106.8 mW
+   * - synthesized cells
+     - 82,791
+     - 84,024
+   * - bench
+     - 16 of 16, 2.000 a cycle, latency 5, store stream 1.001, four-macro pairs 2.000, pairs in three phases 2.000, shared halt bits 1.000 and 2.000, 256 first-store pairs in 431 cycles
+     - 16 of 16, the block's figures
+   * - DRC
+     - 0 markers outside the stock rules (235,453 in stock rules, not judged)
+     - 0 outside the stock rules (236,726 in stock rules)
+   * - coverage, lines and branches
+     - 99.51%, 98.93%
+     - the same
+   * - mutants, all and control
+     - 93.3%, 75.0% (bars 85% and 70%)
+     - the same
+
+The block's report (run eco2-so6), check by check, with the worst item of ir and slack from its report.json:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 67 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  grid         7 of 7 items passed, 102 s
+   PASS  design       14 of 14 items passed, 150 s
+   PASS  crossings    9 of 9 items passed, 232 s
+   PASS  frozen       4 of 4 items passed, 321 s
+   PASS  bench        16 of 16 items passed, 589 s
+   PASS  equiv        6 of 6 items passed, 603 s
+   PASS  lvs          7 of 7 items passed, 670 s
+   PASS  parasitics   3 of 3 items passed, 1014 s
+   PASS  electrical   13 of 13 items passed, 1014 s
+   PASS  slack        42 of 42 items passed, 1019 s
+   PASS  corners      11 of 11 items passed, 1019 s
+   PASS  coverage     3 of 3 items passed, 1290 s
+   PASS  macros       11 of 11 items passed, 1388 s
+   PASS  rtl          7 of 7 items passed, 2006 s
+   PASS  power        4 of 4 items passed, 2388 s
+   PASS  routing      6 of 6 items passed, 2502 s
+   PASS  ir           2 of 2 items passed, 2686 s
+   PASS  gatesim      24 of 24 items passed, 2741 s
+   PASS  drc          3 of 3 items passed, 3440 s
+   PASS  exceptions   3 of 3 items passed, 3478 s
+   PASS  constrained  19 of 19 items passed, 3479 s
+   PASS  clocks       16 of 16 items passed, 3479 s
+   PASS  sdc          23 of 23 items passed, 3480 s
+   PASS  mutants      2 of 2 items passed, 3780 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ir drop/VSS 2.5464 % (at most 3), 17.8 mV at clkbuf_6_46__f_clk (186.084, 132.84)
+   slack setup/func/SS 0.021735 ns (at least 0), l2_rfl_valid to u_refill.line_data[193]$_DFFE_PP_/D
+
 Not done
 --------
 
 ECO 2 is not released: the release runs (``--release``) of both
-configurations have not been made. The layouts signed off before the drain
-repair (runs eco2-so2 and eco2-so3) are superseded and their figures stand
+configurations have not been made. The layouts signed off before this
+repair (runs eco2-so2 to eco2-so5) are superseded and their figures stand
 only in this record. Two mutant survivors in the dirty-bit queue have no
 better test. The waiting time of an entry behind the drain's fixed order is
 not bounded by any test.

@@ -1199,3 +1199,103 @@ Each record named in the last column gives the cause, the fix and the figures.
      - n/a
      - n/a
      - every step passed in 151 min 56 s, runs eco2-so4 and eco2-so5 within it; `ECO 2 <eco2.rst>`__
+   * - eco2-c1
+     - e94a45c, 36d677b
+     - simulation, case C
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pairs in three phases: 12 of 24 choices at 1.674 to 1.783 accesses a cycle before the repair, 2.000 in all 24 after, at HALT_BITS 8 and 2; `ECO 2 <eco2.rst>`__
+   * - eco2-e1
+     - trial (not committed)
+     - detailed routing (grade, stopped)
+     - +12.9 block (routed), -156.3 grade (global route)
+     - 0 block, -61,868 grade
+     - +4.2 block
+     - 13,346 grade
+     - 0 block
+     - see record
+     - taken entry found by its macro number; the grade's drain write data missed at global routing; `ECO 2 <eco2.rst>`__
+   * - eco2-f2
+     - trial (not committed)
+     - sign-off function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 16 of 16, coverage 99.51/98.93%, mutants 28 of 30 and 15 of 20; `ECO 2 <eco2.rst>`__
+   * - eco2-e2
+     - 36d677b
+     - port hold stage, block and grade
+     - +16.6 block, +3.1 grade
+     - 0, 0
+     - +4.9, +4.3
+     - 7,775 grade (global route)
+     - 0
+     - 13,143 block, 13,267 grade
+     - taken entry found by the drained way and quarter; placed +18.1 and +1.0; `ECO 2 <eco2.rst>`__
+   * - eco2-e2s
+     - 36d677b
+     - sign-off slack of eco2-e2
+     - +21.7 block, +11.3 grade (sign-off)
+     - n/a
+     - +3.2 block, +3.3 grade (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - slack and electrical passed on both; `ECO 2 <eco2.rst>`__
+   * - eco2-f3
+     - 36d677b
+     - sign-off function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 16 of 16, coverage 99.51/98.93%, mutants 28 of 30 and 15 of 20; `ECO 2 <eco2.rst>`__
+   * - ci19
+     - 36d677b
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14 of 14 passed in 17 min 57 s, both routed DEFs equal to eco2-e2's; `CI steps side by side <ci-parallel.rst>`__
+   * - eco2-so6
+     - 36d677b
+     - whole sign-off, block
+     - +21.7 (sign-off)
+     - n/a
+     - +3.2 (sign-off, FF)
+     - n/a
+     - 0 outside stock rules
+     - 17,336 placed
+     - SIGNOFF PASS, 29 passed, IR 2.41%/2.55%; `ECO 2 <eco2.rst>`__
+   * - eco2-so7
+     - 36d677b
+     - whole sign-off, grade
+     - +11.3 (sign-off)
+     - n/a
+     - +3.3 (sign-off, FF)
+     - n/a
+     - 0 outside stock rules
+     - n/a
+     - SIGNOFF PASS, 29 passed, IR 2.71%/2.66%; `ECO 2 <eco2.rst>`__
+   * - eco2-clean3
+     - 36d677b
+     - make signoff (clone of ci19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every step passed in 149 min 21 s, runs eco2-so6 and eco2-so7 within it; `ECO 2 <eco2.rst>`__

@@ -73,32 +73,32 @@ way-enable change cut by `presetn` is lost, first stores to clean lines in
 every cycle cost more than one cycle each, and stores that keep one quarter
 number drain at half rate (doc/releases.rst, section Faults of releases 1.0
 to 1.2). ECO 2 repairs them, and its store buffer drains into any data
-macro that neither pipe reads and no slot uses, so drains keep pace where
-halt bits match in several ways or the pipes read the macros of recent
-stores. Its RTL and testbench changes are patches in eco/, its tests at the
+macro that neither pipe reads and no slot uses, from an entry's first cycle
+in the buffer, so drains keep pace where halt bits match in several ways or
+the pipes read the macros of recent stores. Its RTL and testbench changes are patches in eco/, its tests at the
 ports fail on the RTL before each repair and pass on ECO 2 (at HALT_BITS 8,
 and at 2 through `make eco2-workload-halt2`), and `make eco2-TARGET` and
 `make eco2-grade-TARGET` lay it out again from synthesis for the block and
 the grade (flow/eco2.mk, run record ECO 2). ECO 2 is **signed off** in both:
-`make signoff` on a clone of commit 7a1d483 gave SIGNOFF PASS for the block
-and the grade (runs eco2-clean2, eco2-so4 and eco2-so5), with the workload
+`make signoff` on a clone of commit 36d677b gave SIGNOFF PASS for the block
+and the grade (runs eco2-clean3, eco2-so6 and eco2-so7), with the workload
 at HALT_BITS 2 and every own check and view check of both passed (`make
-signoff: every step passed`, 151 min 56 s). CI builds both. It is not yet released. Its figures are below,
+signoff: every step passed`, 149 min 21 s). CI builds both. It is not yet released. Its figures are below,
 and pictures of its routed placement are in doc/layout_eco2.png (block) and
 doc/layout_eco2_1150.png (grade).
 
-| target | specification | ECO 2 block, 952 ps (run eco2-so4) | ECO 2 grade, 869 ps (run eco2-so5) |
+| target | specification | ECO 2 block, 952 ps (run eco2-so6) | ECO 2 grade, 869 ps (run eco2-so7) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty | SIGNOFF PASS, 29 checks passed, pending list empty |
-| clock | at SS with OCV and uncertainty | setup +47.2, +170.2 and +219.2 ps at SS, TT and FF (func); +215.9 ps at SS (shift) | setup +10.2, +101.3 and +150.5 ps at SS, TT and FF (func); +205.1 ps at SS (shift) |
-| hold | met at every corner | +13.2, +10.9 and +2.5 ps at SS, TT and FF | +18.4, +10.7 and +2.0 ps at SS, TT and FF |
-| accesses a cycle | at least 1.98 | 2.000, and 2.000 in the four-macro and shared-halt-bit cases | 2.000, and 2.000 in both cases |
+| clock | at SS with OCV and uncertainty | setup +21.7, +148.9 and +206.7 ps at SS, TT and FF (func); +209.1 ps at SS (shift) | setup +11.3, +110.6 and +154.4 ps at SS, TT and FF (func); +202.6 ps at SS (shift) |
+| hold | met at every corner | +16.3, +10.7 and +3.2 ps at SS, TT and FF | +16.9, +11.7 and +3.3 ps at SS, TT and FF |
+| accesses a cycle | at least 1.98 | 2.000, and 2.000 in the four-macro, three-phase (all 24 choices) and shared-halt-bit cases | 2.000, and 2.000 in the three cases |
 | load latency | at most 5 cycles | 5 | 5 |
 | store stream | one new quarter a cycle | 1.001, and 1.000 cycles a store with shared halt bits | 1.001, and 1.000 |
-| first stores to clean lines | at most one lost cycle each | 256 pairs in 256 cycles (bound 512) | 256 pairs in 256 cycles |
-| size | about 84,000 cells | 83,816 cells synthesized | 84,486 cells synthesized |
-| SLVT share | at most 32% of instances | 16.9% of the routed netlist | 21.0% of the routed netlist |
-| static IR drop | at most 3% a rail | VDD 2.66% (18.6 mV), VSS 2.49%, at 95.5 mW | VDD 2.82% (19.8 mV), VSS 2.77%, at 106.1 mW |
+| first stores to clean lines | at most one lost cycle each | 256 pairs in 431 cycles (bound 512) | 256 pairs in 431 cycles |
+| size | about 84,000 cells | 82,791 cells synthesized | 84,024 cells synthesized |
+| SLVT share | at most 32% of instances | 17.2% of the routed netlist | 21.6% of the routed netlist |
+| static IR drop | at most 3% a rail | VDD 2.41% (16.8 mV), VSS 2.55% (17.8 mV), at 96.8 mW | VDD 2.71% (19.0 mV), VSS 2.66% (18.6 mV), at 106.8 mW |
 | DRC | no class of error beyond a stock block's | 0 markers outside the stock rules | 0 markers outside the stock rules |
 | router violations | none | 0 | 0 |
 | outline and pins | the released die, pins and order | frozen check 4 of 4 | frozen check 4 of 4 |
@@ -133,8 +133,8 @@ run side by side as soon as their inputs are built:
 
 Each step logs to build/ci/, and a step whose inputs failed is skipped. The
 logs of failed steps are printed, and the run ends with `N passed, N
-failed`. A clean clone passed all fourteen steps in 21 min 6 s with the
-environment cleared to PATH and HOME (run ci18, run record CI steps side by
+failed`. A clean clone passed all fourteen steps in 17 min 57 s with the
+environment cleared to PATH and HOME (run ci19, run record CI steps side by
 side).
 
 `make signoff` rebuilds both configurations of ECO 2 from a clean checkout to
