@@ -774,7 +774,7 @@ configurations side by side.
 The drain's write data path runs from the drained macro's flop in stage A
 through the selection of the taken entry, the fan-out of that select to the
 entry's 128 data bits, the 16-entry data mux and the quarter's refill mux to
-the macro pins, which lead the logic's clock (in eco2-d4's routed grade
+the macro pins, which are clocked ahead of the logic (in eco2-d4's routed grade
 the gated entry flops were clocked 170 ps after the macros, in eco2-e2's
 the drain flops 116 ps after). In eco2-e1 the select compared each entry's
 macro number with the one-hot drained macro, six gates from the entry's
